@@ -1,0 +1,584 @@
+Chambeshi-ARE interface
+=======================
+
+This page gives what is seen at the ports of the engine (``chambeshi_are``)
+and of its hardened slice (``are_slice``), and the registers. It is the
+reference for the testbench and the reference model. Widths are given for the
+built size, ``UNITS_PER_SLICE`` = 16 (N), so the engine has 8N = 128 units.
+The protocol itself is described in the specification (doc/specification.rst).
+
+Conventions
+-----------
+
+A signal is "high in cycle t" when the register that drives it was loaded at
+rising edge t. All data streams are AXI4-Stream. A transfer happens on a rising
+edge of ``clk`` at which ``tvalid`` and ``tready`` are both high.
+
+A block is 32 elements of 32 bits (two's complement fixed point) and always
+travels as two 512-bit beats. Beat 0 carries elements 0 to 15 and beat 1
+elements 16 to 31. Element e of a beat sits in bits ``[32e+31:32e]``.
+An index is 24 bits. The all-ones index (``24'hFFFFFF``) means "none left".
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.125 GHz (888.8 ps)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion; released synchronously inside
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - AHB-Lite reset, active low, asynchronous assertion; released synchronously inside
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1 in scan modes: clock gates open, reset synchronizers bypassed
+   * - ``scan_in[7:0]``
+     - in
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - scan chain outputs (0 in the RTL; the chains are stitched in the layout)
+
+While ``rst_n`` is low, ``ingest_tready``, ``mac_rx_tready``, ``ingest_req_valid``,
+``mac_tx_tvalid`` and ``writeback_tvalid`` are low. While ``hresetn`` is low
+the AHB-Lite slave answers no transfer and ``ahb_hreadyout`` is high.
+
+DMA ingest
+----------
+
+Blocks arrive in batches. A batch answers one request on the batch request
+channel, carries blocks of that request's unit only, in increasing index order,
+and ends with ``ingest_tlast`` on its last beat. It carries at least one block
+and at most the requested count. The last block of a unit's stream has the
+final flag. The DMA engine never sends a batch that was not requested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``ingest_tdata``
+     - in
+     - 512
+     - block beat
+   * - ``ingest_tvalid``
+     - in
+     - 1
+     -
+   * - ``ingest_tready``
+     - out
+     - 1
+     - high except in core reset; the engine never stalls ingest
+   * - ``ingest_tlast``
+     - in
+     - 1
+     - last beat of a batch
+   * - ``ingest_tuser``
+     - in
+     - 42
+     - ``[7:0]`` unit, ``[31:8]`` block index, ``[39:32]`` scale,
+       ``[40]`` first beat of a block, ``[41]`` final block of the unit's stream;
+       the same on both beats of a block
+   * - ``ingest_req_valid``
+     - out
+     - 1
+     - batch request
+   * - ``ingest_req_ready``
+     - in
+     - 1
+     - request taken when valid and ready are high
+   * - ``ingest_req_unit``
+     - out
+     - 8
+     - unit whose queue is to be filled
+   * - ``ingest_req_blocks``
+     - out
+     - 4
+     - most blocks the batch may carry (the configured batch size)
+
+DMA write-back
+--------------
+
+Each summed block returned by the switch is written back as one two-beat
+packet, ``writeback_tlast`` on beat 1. Results of one unit leave in round
+order; results of different units interleave freely at packet boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``writeback_tdata``
+     - out
+     - 512
+     - summed block beat
+   * - ``writeback_tvalid``
+     - out
+     - 1
+     -
+   * - ``writeback_tready``
+     - in
+     - 1
+     - may be held low for any time
+   * - ``writeback_tlast``
+     - out
+     - 1
+     - beat 1 of the block
+   * - ``writeback_tuser``
+     - out
+     - 40
+     - ``[7:0]`` unit, ``[31:8]`` block index, ``[39:32]`` scale (from the reply)
+
+MAC TX
+------
+
+A request is a packet of two beats (kind block) or one beat (kind empty).
+The header is in ``mac_tx_tuser`` and is the same on every beat of a packet.
+An empty request carries zero data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``mac_tx_tdata``
+     - out
+     - 512
+     -
+   * - ``mac_tx_tvalid``
+     - out
+     - 1
+     -
+   * - ``mac_tx_tready``
+     - in
+     - 1
+     - may be held low for any time
+   * - ``mac_tx_tlast``
+     - out
+     - 1
+     - last beat of the request
+   * - ``mac_tx_tuser``
+     - out
+     - 98
+     - ``[0]`` first beat, ``[1]`` kind (1 block, 0 empty), ``[17:2]``
+       aggregator id, ``[41:18]`` round index, ``[65:42]`` next index,
+       ``[73:66]`` scale, ``[81:74]`` round sequence, ``[97:82]`` worker id
+
+MAC RX
+------
+
+A reply is a packet of two beats (kind sum) or one beat (kind empty), with
+the header in ``mac_rx_tuser`` on every beat. Beats of one reply may have idle
+cycles between them. ``mac_rx_tready`` is high except in core reset, so the
+MAC can never be stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``mac_rx_tdata``
+     - in
+     - 512
+     - summed block beat
+   * - ``mac_rx_tvalid``
+     - in
+     - 1
+     -
+   * - ``mac_rx_tready``
+     - out
+     - 1
+     - high except in core reset
+   * - ``mac_rx_tlast``
+     - in
+     - 1
+     - last beat of the reply
+   * - ``mac_rx_tuser``
+     - in
+     - 82
+     - ``[0]`` first beat, ``[1]`` kind (1 sum, 0 empty), ``[17:2]``
+       aggregator id, ``[41:18]`` round index, ``[65:42]`` global next index,
+       ``[73:66]`` scale, ``[81:74]`` round sequence
+
+AHB-Lite
+--------
+
+A 32-bit AHB-Lite slave on ``hclk``. Only word transfers (``ahb_hsize`` = 2)
+are supported, ``ahb_hburst`` and ``ahb_hprot`` are ignored, and the slave
+decodes ``ahb_haddr[11:2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+   * - ``ahb_hsel``
+     - in
+     - 1
+   * - ``ahb_haddr``
+     - in
+     - 32
+   * - ``ahb_htrans``
+     - in
+     - 2
+   * - ``ahb_hwrite``
+     - in
+     - 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+   * - ``ahb_hburst``
+     - in
+     - 3
+   * - ``ahb_hprot``
+     - in
+     - 4
+   * - ``ahb_hwdata``
+     - in
+     - 32
+   * - ``ahb_hready``
+     - in
+     - 1
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+   * - ``ahb_hresp``
+     - out
+     - 1
+   * - ``ahb_hrdata``
+     - out
+     - 32
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CAPABILITY``
+     - RO
+     - 0x0820_0810
+     - ``[7:0]`` units per slice (N), ``[15:8]`` blocks per unit (128 / N),
+       ``[23:16]`` result slots per slice (32), ``[31:24]`` slices (8)
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``[0]`` enable. Writing 1 while the engine is stopped starts a job.
+       Writing 0 stops it.
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - ``[0]`` running, ``[1]`` idle (every unit stopped and emptied),
+       ``[2]`` done (every enabled unit has finished its stream),
+       ``[3]`` error (some unit hit its retry limit),
+       ``[8]`` core reset seen (sticky, write 1 to clear)
+   * - 0x010
+     - ``WORKER_ID``
+     - RW, cfg
+     - 0
+     - ``[15:0]`` worker id, sent in every request
+   * - 0x014
+     - ``AGG_BASE``
+     - RW, cfg
+     - 0
+     - ``[15:0]`` aggregator id of unit 0; unit u uses ``AGG_BASE`` + u
+   * - 0x018
+     - ``RETRY_TIMEOUT``
+     - RW, cfg
+     - 1024
+     - ``[15:0]`` cycles of ``clk`` from a request leaving to its retransmission,
+       at least 1
+   * - 0x01C
+     - ``RETRY_LIMIT``
+     - RW, cfg
+     - 7
+     - ``[3:0]`` retransmissions allowed per round
+   * - 0x020
+     - ``BATCH``
+     - RW, cfg
+     - 4
+     - ``[3:0]`` blocks per batch request, 1 to 128 / N - 1
+   * - 0x024
+     - ``WATERMARK``
+     - RW, cfg
+     - 4
+     - ``[3:0]`` a unit is refilled when it holds fewer blocks than this,
+       2 to 128 / N
+   * - 0x040 + 4w
+     - ``UNIT_ENABLE[w]``
+     - RW, cfg
+     - all built units
+     - bit b enables unit 32w + b, for w from 0 to 7; bits of units that are not
+       built read 0
+   * - 0x080 + 4w
+     - ``DONE[w]``
+     - RO
+     - 0
+     - bit b: unit 32w + b has finished its stream
+   * - 0x0A0 + 4w
+     - ``ERROR[w]``
+     - RO
+     - 0
+     - bit b: unit 32w + b stopped at its retry limit
+   * - 0x0C0
+     - ``DROPPED``
+     - RO
+     - 0
+     - replies dropped, counted on their first beat
+   * - 0x0C4
+     - ``ZERO_BLOCKS``
+     - RO
+     - 0
+     - all-zero blocks dropped by the zero-detect scan
+   * - 0x0C8
+     - ``RETRANSMITS``
+     - RO
+     - 0
+     - requests sent again after a time-out
+
+The registers marked cfg are configuration. A write to one of them is accepted
+only while ``STATUS.running`` is 0 and ``STATUS.idle`` is 1; otherwise it gets
+an ERROR response and the register keeps its value. A write of ``BATCH`` or
+``WATERMARK`` outside its range gets an ERROR response too. A write to a
+read-only register gets an ERROR response. A read of an unmapped address gives 0
+with an OKAY response. The counters wrap, and are cleared when a job starts and
+by a core reset.
+
+``STATUS``, ``DONE``, ``ERROR`` and the counters are kept in the core clock
+domain. A read of one of them is answered with wait states until the value has
+been fetched across the clock domains, which takes at most 12 cycles of
+``hclk``. A write to ``CONTROL`` also waits until the core has taken the
+command. The value read is the one sampled when the core answered.
+
+Starting and stopping
+---------------------
+
+A write of 1 to ``CONTROL.enable`` while the engine is stopped copies the
+configuration into the core and starts a job: every enabled unit starts a new
+stream at index 0 with round sequence 0, every queue is empty, and the refill
+scheduler has the full depth of credits for each unit. ``STATUS.running`` reads 1
+from then on.
+
+A write of 0, a core reset and an AHB reset each stop the engine. A packet that
+has started on ``mac_tx`` or ``writeback`` is finished. Every unit then drops
+its round, its queued blocks and its results, and the credits are restored.
+Ingest beats and replies that arrive while the engine is stopped are accepted
+and discarded. ``STATUS.idle`` reads 1 once this is done. The host must start
+the next job only after the DMA engine has delivered or dropped every batch of
+the last one, and after aborting the job on the switch.
+
+A unit that has finished its stream, or has stopped at its retry limit, stays
+in that state until the engine is stopped. ``STATUS.done`` is 1 once every
+enabled unit has finished.
+
+Reset of one domain alone
+-------------------------
+
+A core reset (``rst_n``) alone stops the engine as above and sets
+``STATUS.core_reset``. The AHB registers keep their values. The host must write
+``CONTROL.enable`` with 1 again (after a 0 if it still reads 1) to start a new
+job, which reloads the configuration.
+
+An AHB reset (``hresetn``) alone returns every register to its reset value and
+stops the engine. While ``hresetn`` is low, the core takes no configuration.
+The core's own copy of the configuration is not cleared by the AHB reset.
+
+Collisions and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - requests that meet
+     - outcome
+   * - block queue port (slice)
+     - fill write and transmit read
+     - the fill write goes first; a read is issued only in a cycle with no fill
+   * - index FIFO port (slice)
+     - fill write and a unit's index read
+     - the fill write goes first
+   * - receive buffer port (slice)
+     - reply write and write-back read
+     - the reply write goes first
+   * - ``mac_tx``
+     - requests of several slices
+     - round robin over the slices at packet boundaries; the order between
+       slices is free, and each unit's requests leave in its own order
+   * - ``writeback``
+     - results of several slices
+     - round robin over the slices; each unit's results leave in round order
+   * - ``CONTROL`` write
+     - a stop while a packet is on a port
+     - the packet is finished first
+   * - ``STATUS.core_reset``
+     - a write of 1 in the same ``hclk`` cycle as a new core reset is seen
+     - the bit stays set
+   * - counters
+     - a read and an increment in the same cycle
+     - the read gives the value before the increment
+   * - a cfg register
+     - a write while running
+     - ERROR response, no change
+   * - ingest, ``mac_rx``
+     - a beat in the first cycle after a core reset ends
+     - accepted and discarded
+
+Slice ports
+-----------
+
+The slice ``are_slice`` is hardened and placed eight times. Its ports face the
+spine. Unit fields on the slice are local (0 to N - 1); the top adds
+``16 * slice`` to make the engine's unit number, and ``AGG_BASE`` to make the
+aggregator id. The slice has no parameter other than ``UNITS_PER_SLICE``, so
+all eight copies are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - core clock; synchronous reset, active high, from the top
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - as at the top
+   * - ``cfg_run``
+     - in
+     - 1
+     - engine running; a rising edge arms every enabled unit, a falling edge
+       stops and empties them
+   * - ``cfg_unit_enable``
+     - in
+     - N
+     - enabled units
+   * - ``cfg_retry_timeout``, ``cfg_retry_limit``
+     - in
+     - 16, 4
+     - as in the registers; static while ``cfg_run`` is 1
+   * - ``fill_early``
+     - in
+     - 1
+     - high in cycle t exactly when ``fill_valid`` is high in cycle t + 2
+   * - ``fill_valid``, ``fill_first``, ``fill_marker``, ``fill_final``
+     - in
+     - 1 each
+     - one fill beat; first beat of a block; a marker alone (an all-zero final
+       block, one beat, no data); the block is its unit's last
+   * - ``fill_unit``, ``fill_index``, ``fill_scale``, ``fill_data``
+     - in
+     - 5, 24, 8, 512
+     - header on both beats, and the beat's data
+   * - ``rx_valid``, ``rx_first``, ``rx_last``, ``rx_kind``
+     - in
+     - 1 each
+     - one reply beat; first and last beat; kind (1 sum, 0 empty)
+   * - ``rx_unit``, ``rx_index``, ``rx_gnext``, ``rx_scale``, ``rx_seq``, ``rx_data``
+     - in
+     - 5, 24, 24, 8, 8, 512
+     - header on every beat, and the beat's data
+   * - ``tx_offer``, ``tx_offer_single``
+     - out
+     - 1, 1
+     - one-cycle pulse: a request is ready to be granted; it is one beat long
+   * - ``tx_grant``
+     - in
+     - 1
+     - one-cycle pulse answering an offer
+   * - ``tx_valid``, ``tx_first``, ``tx_last``, ``tx_kind``
+     - out
+     - 1 each
+     - request beat
+   * - ``tx_unit``, ``tx_index``, ``tx_next``, ``tx_scale``, ``tx_seq``, ``tx_data``
+     - out
+     - 5, 24, 24, 8, 8, 512
+     - header on every beat, and the beat's data
+   * - ``wb_offer``
+     - out
+     - 1
+     - one-cycle pulse: a whole result is staged
+   * - ``wb_grant``
+     - in
+     - 1
+     - one-cycle pulse answering an offer
+   * - ``wb_valid``, ``wb_first``, ``wb_last``
+     - out
+     - 1 each
+     - result beat
+   * - ``wb_unit``, ``wb_index``, ``wb_scale``, ``wb_data``
+     - out
+     - 5, 24, 8, 512
+     - header on both beats, and the beat's data
+   * - ``pop_valid``, ``pop_unit``
+     - out
+     - 1, 5
+     - one block slot of the unit has been freed (one a cycle at most)
+   * - ``status_done``, ``status_error``
+     - out
+     - N, N
+     - unit finished; unit stopped at its retry limit (cleared when stopped)
+   * - ``status_idle``
+     - out
+     - 1
+     - every unit stopped and emptied, no packet staged
+   * - ``status_drop``, ``status_retry``
+     - out
+     - 1, 1
+     - one-cycle pulses: a reply dropped (on its first beat); a retransmission
+
+Every output of the slice comes from a register, and every input goes first
+into a register, except ``scan_in``, ``scan_out``, ``clk`` and ``rst``.
+
+Offer and grant. A slice has at most one offered request and one offered
+result outstanding. It makes a new offer only after the grant for the last one
+has arrived. If ``tx_grant`` is high in cycle t, the request's beats are on
+``tx_*`` in cycles t + 2 and, for a two-beat request, t + 3. The same holds for
+``wb_grant`` and ``wb_*``. The top grants an offer made in cycle t in cycle
+t + 2 at the earliest, and the slice has the request staged by then. Every
+grant is honoured. The top grants only as many packets as it has room for
+behind ``mac_tx`` and ``writeback``.
+
+Fill. A block is two fill beats, ``fill_first`` on beat 0. The slice writes its
+beats into the unit's next block slot, and an index word (index and scale) into
+the unit's index FIFO. A block with ``fill_final`` also gets a marker word (the
+all-ones index) after it. A ``fill_marker`` beat writes only a marker word.
+The top sends a fill only for a unit that has room, so the slice never refuses
+one. Beats of two blocks never interleave.
