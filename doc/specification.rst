@@ -60,3 +60,208 @@ an old sequence and is dropped.
 A reply that is accepted while a retransmission of the same round is still
 waiting to leave does not cancel it. The retransmission leaves, and its answer
 is dropped as a duplicate.
+
+Sizes and rates
+---------------
+
+The engine must carry one 128-byte block every two cycles, which is 512 bits a
+cycle on each of the four external streams (ingest, ``mac_tx``, ``mac_rx`` and
+write-back). A reply returns within 128 cycles, and the path from a reply at the
+``mac_rx`` port to the next request at the ``mac_tx`` port adds at most 15
+cycles (4 to the slice, 6 in the slice, 4 back out and the input register). A
+round therefore takes at most about 143 cycles, and one block every two cycles
+needs about 72 rounds in flight. Each unit has one round in flight, so the
+8N = 128 units at N = 16 give 1.8 times that. The accepted range of N (12 to
+20) gives 96 to 160 units and keeps the block rate.
+
+.. list-table:: Memories of one slice at N = 16
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organisation
+     - share of a unit
+   * - block queue
+     - four ``fakeram_256x128``
+     - 512 bits by 256 rows, one block in two rows
+     - 128 / N = 8 blocks
+   * - index FIFO
+     - one ``fakeram7_256x32``
+     - 32 bits by 256 words, a ring per unit
+     - 256 / N = 16 words
+   * - receive buffer
+     - two ``fakeram7_64x256``
+     - 512 bits by 64 rows, one result in two rows
+     - shared pool of 32 results
+
+Seven SRAMs in each of eight slices give the 56 macros of the engine.
+
+An index FIFO word holds a block's index in bits 23 to 0 and its scale in bits
+31 to 24. The end of a stream is a separate marker word with the all-ones
+index, because index, scale and a final flag would need 33 bits. A unit holds at
+most 8 blocks and one marker, so 16 words are more than enough.
+
+Top level
+---------
+
+Refill scheduler
+~~~~~~~~~~~~~~~~
+
+The scheduler keeps, for each unit, a credit count (free block slots as seen
+from the top, B = 128 / N when a job starts), a flag for an outstanding batch
+and a flag for a final block seen. It polls one unit a cycle in the order
+unit s * N + k, stepping the slice s from 0 to 7 before k advances, so a slice
+is offered at most one batch in eight. A unit is asked for a batch of
+``BATCH`` blocks when the engine runs, the unit is enabled, it has no batch
+outstanding, it has not seen its final block, it holds fewer than
+``WATERMARK`` blocks and it has room for the whole batch.
+
+A credit comes back for every block slot that the slice frees (``pop``), at
+once for every all-zero block that the scan drops, and at the batch's
+``tlast`` for every block asked for and not delivered. Only one batch per unit
+is outstanding, so every batch is closed by its own ``tlast`` and all credits
+are back when a stream ends. After a final block the unit is not polled again
+until the next job.
+
+``BATCH`` must be at most B - 1 and ``WATERMARK`` at least 2. A unit needs two
+entries to send its head block (the head and the index after it), so with a
+batch of B, or a watermark of 1, a unit holding one block could wait forever for
+a batch that never fits.
+
+Zero-detect scan and distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingest is never stalled. The scan holds a block's first beat, ORs both beats,
+drops an all-zero block and returns its credit. A dropped block that carries
+the final flag still sends a marker to its unit. Every other block goes to its
+slice as two fill beats on a broadcast bus with a valid for each slice. The
+slice is told of each fill beat two cycles ahead (``fill_early``), so that it
+can plan its block queue reads around the fills.
+
+While the engine is stopped every ingest beat is accepted and discarded. After
+a core reset the engine stays stopped until the host starts it again, so the
+rest of a batch that was cut by the reset never reaches a queue.
+
+Transmit arbitration and write-back merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice offers a request with a one-cycle pulse and the top grants it. The top
+grants round robin over the slices at packet boundaries, and issues a grant
+while the previous packet is still on its way, so that packets from different
+slices follow each other on ``mac_tx`` with no idle cycle. It grants only as
+many beats as it has room for behind ``mac_tx``. A slice offers only a
+request that it is sure to have staged by the earliest grant, and honours every
+grant at once. Write-back works the same way, but a slice stages the whole
+result before it offers, because receive writes have priority at the receive
+buffer and would otherwise delay a granted read.
+
+Receive steering
+~~~~~~~~~~~~~~~~
+
+The unit of a reply is its aggregator id less ``AGG_BASE``. A reply for a unit
+outside the engine, for a disabled unit, or arriving while the engine is stopped
+is dropped; the first case is counted in ``DROPPED``. Other replies go to their
+slice on a broadcast bus with a valid for each slice. Steering never stalls.
+
+Registers and the clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are on ``hclk``. Configuration can be written only while the
+engine is stopped and idle, so it is static whenever a unit runs. A start
+command crosses to ``clk`` by a request and acknowledge handshake through
+two-stage synchronizers. The core then captures the configuration into its
+own capture register and registers it again before it fans out. Reads of core
+state use the same handshake: the core copies the word into a holding register
+that ``hclk`` reads after the acknowledge.
+
+Slice
+-----
+
+Coordination unit
+~~~~~~~~~~~~~~~~~
+
+Each unit holds its state, expected index, round sequence, queue pointers,
+retry timer and count, and its reserved result slot. It also keeps its head
+entry and the next two index words in registers, read ahead from the index FIFO
+in free cycles, so an accepted reply never waits for an index read.
+
+A reply header is captured in the slice's input register. In the next cycle
+it is compared with the unit's outstanding request, and on a match the unit
+takes the new expected index, frees its head block if the request carried it,
+and chooses its block queue read pointer. This match is fixed at one cycle.
+The unit's next request is then offered, the top grants it, and the slice
+launches it six cycles after the reply header was captured.
+
+Memories and their ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory has one port. At the block queue and the index FIFO, fill writes
+never wait. A transmit read of a block takes two free cycles, and the slice
+issues it only when ``fill_early`` shows that both are free. At the receive
+buffer, reply writes never wait and write-back reads use the free cycles. A
+result slot is reserved from a shared free list of 32 before each new request,
+and returns to the list when its result has been read for write-back, or at
+once for an empty reply. At N = 20 this leaves 12 slots for results waiting
+on write-back, where a fixed share would give each unit only one slot.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 1.125 GHz (888.8 ps)
+     - the core: scheduler, scan, buses, slices
+   * - ``hclk``
+     - 400 MHz, asynchronous to ``clk``
+     - the AHB-Lite registers
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+from the tester and are timed as one clock, clock gates are forced on, and the
+reset synchronizers are bypassed by ``test_mode``.
+
+Each domain has its own reset synchronizer, with asynchronous assertion and
+synchronous release. Every other register uses a synchronous reset, because
+the kit's scan flop has none, and every clock gate is forced on while its
+domain's synchronized reset is asserted, so a gated register is reset too.
+
+A core reset alone stops the engine, empties every queue, credit and round,
+and sets the sticky ``STATUS.core_reset``. The registers keep their values. An
+AHB reset alone returns the registers to their reset values, and its
+synchronized level stops the engine at once and blocks configuration captures.
+The core's capture register is not cleared by it, so the core never takes a
+half-reset configuration word.
+
+Latency budgets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - counted between
+   * - ``mac_rx`` port to slice port
+     - 4 cycles
+     - the top's input register capturing the first beat, the slice's input
+       register capturing it
+   * - reply at slice port to next request leaving it
+     - 6 cycles
+     - the slice's input register capturing the reply header, the slice's output
+       register launching the request's first beat
+   * - slice port to ``mac_tx`` port
+     - 4 cycles
+     - the slice's output register launching, the top's output register
+       launching
+   * - sustained rate
+     - 2.0 cycles per block
+     - ``FIGURE cycles_per_block`` of the workload run, block requests on
+       ``mac_tx`` over the steady window
+
+At the top ports these add up to 15 cycles from a reply's first beat on
+``mac_rx`` to the unit's next request on ``mac_tx``, when nothing else
+competes. The testbench checks that figure.
