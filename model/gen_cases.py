@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Write the testbench case files tests/cases/NAME.hex from the reference model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+from are_model import Case, Job, Profile, UNITS, format_case, run_unit
+
+GENERATOR = "model/gen_cases.py"
+CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+
+def units_with(profile_of, units):
+    return {unit: profile_of(unit) for unit in units}
+
+
+def dense(length):
+    return lambda unit: Profile(length=length)
+
+
+def workload():
+    job = Job(tag=1, worker_id=0x0005, agg_base=0x0100,
+              profiles=units_with(dense(16), range(UNITS)))
+    return Case("workload", 0x5EED0001, 4, [job])
+
+
+def sparse():
+    shapes = [
+        Profile(length=24, density0=128, density_other=128),
+        Profile(length=20, prefix0=2),
+        Profile(length=20, prefix_other=3),
+        Profile(length=20, prefix0=3, prefix_other=3, density0=200, density_other=200),
+        Profile(length=16, density0=0, density_other=96),
+        Profile(length=24, density0=40),
+        Profile(length=24, density_other=40),
+        Profile(length=28, density0=64, density_other=64),
+    ]
+    profiles = {unit: shapes[(unit // 2) % 8] for unit in range(0, UNITS, 2)}
+    # No worker has any block: one empty round ends the stream
+    profiles[126] = Profile(length=4, density0=0, density_other=0)
+    job = Job(tag=11, worker_id=0x0021, agg_base=0x0800, profiles=profiles)
+    return Case("sparse", 0x5EED0002, 4, [job])
+
+
+def stream_end():
+    units = [5 * k + 1 for k in range(24)]
+    plans = [
+        (21, 4, 4, [Profile(length=4), Profile(length=10), Profile(length=1),
+                    Profile(length=9, final_zero=True), Profile(length=5, final_zero=True),
+                    Profile(length=8)]),
+        (22, 4, 4, [Profile(length=4), Profile(length=6), Profile(length=13),
+                    Profile(length=3, final_zero=True), Profile(length=10),
+                    Profile(length=2, density_other=0)]),
+        (23, 3, 5, [Profile(length=7, density0=200), Profile(length=11, density0=200),
+                    Profile(length=4, final_zero=True), Profile(length=9, density0=200),
+                    Profile(length=1, final_zero=True), Profile(length=12, density0=200)]),
+        (24, 4, 4, [Profile(length=4), Profile(length=10)] * 3),
+    ]
+    jobs = []
+    for tag, batch, watermark, shapes in plans:
+        profiles = {unit: shapes[number % len(shapes)] for number, unit in enumerate(units)}
+        jobs.append(Job(tag=tag, batch=batch, watermark=watermark, worker_id=0x0013,
+                        agg_base=0x0300, profiles=profiles))
+    return Case("stream_end", 0x5EED0003, 3, jobs)
+
+
+def faults():
+    profiles = units_with(lambda unit: Profile(length=14, density0=200, density_other=200),
+                          range(0, UNITS, 4))
+    job = Job(tag=31, timeout=200, limit=3, worker_id=0x0777, agg_base=0x3000,
+              profiles=profiles)
+    return Case("faults", 0x5EED0004, 3, [job])
+
+
+def core_reset():
+    odd = range(1, UNITS, 2)
+    first = Job(tag=41, worker_id=0x0102, agg_base=0x0400, complete=False,
+                profiles=units_with(lambda unit: Profile(length=24, density0=220,
+                                                         density_other=220), odd))
+    second = Job(tag=42, worker_id=0x0102, agg_base=0x0400,
+                 profiles=units_with(lambda unit: Profile(length=12, density0=220), odd))
+    return Case("core_reset", 0x5EED0005, 3, [first, second])
+
+
+def ahb_reset():
+    running = Job(tag=51, worker_id=0x00A5, agg_base=0x0200, complete=False,
+                  profiles=units_with(dense(24), range(0, UNITS, 2)))
+    interrupted = Job(tag=52, batch=2, watermark=3, timeout=900, limit=5,
+                      worker_id=0x0B0B, agg_base=0x0600, complete=False,
+                      profiles=units_with(dense(10), range(1, UNITS, 4)))
+    recovery = Job(tag=53, batch=3, watermark=6, timeout=500, limit=6,
+                   worker_id=0x1234, agg_base=0x0A00,
+                   profiles=units_with(lambda unit: Profile(length=12, density0=200),
+                                       range(2, UNITS, 4)))
+    return Case("ahb_reset", 0x5EED0006, 3, [running, interrupted, recovery])
+
+
+def config():
+    deep = Job(tag=61, batch=7, watermark=8, worker_id=0x0042, agg_base=0x0000,
+               profiles=units_with(dense(20), [3, 100, *range(32, 48)]))
+    shallow = Job(tag=62, batch=1, watermark=2, worker_id=0xFFFF, agg_base=0xFFC0,
+                  profiles=units_with(lambda unit: Profile(length=8, density0=180),
+                                      range(0, UNITS, 9)))
+    stopped = Job(tag=63, worker_id=0x0303, agg_base=0x1000, complete=False,
+                  profiles=units_with(lambda unit: Profile(length=40, density0=230,
+                                                           density_other=230), range(64, 96)))
+    clean = Job(tag=64, worker_id=0x0303, agg_base=0x1000,
+                profiles=units_with(dense(10), range(64, 96)))
+    return Case("config", 0x5EED0007, 2, [deep, shallow, stopped, clean])
+
+
+def backpressure():
+    job = Job(tag=71, timeout=0xFFFF, worker_id=0x0009, agg_base=0x0040,
+              profiles=units_with(lambda unit: Profile(length=20, density0=200,
+                                                       density_other=200),
+                                  range(1, UNITS, 2)))
+    return Case("backpressure", 0x5EED0008, 3, [job])
+
+
+def fill_burst():
+    every = Job(tag=81, profiles=units_with(dense(8), range(UNITS)))
+    one_slice = Job(tag=82, batch=7, watermark=8, worker_id=0x0055, agg_base=0x0500,
+                    profiles=units_with(dense(24), range(80, 96)))
+    scattered = Job(tag=83, worker_id=0x0056, agg_base=0x0700,
+                    profiles=units_with(dense(12),
+                                        [0, 3, 15, 17, 18, 40, 41, 64, 77, 100, 101, 127]))
+    return Case("fill_burst", 0x5EED0009, 2, [every, one_slice, scattered])
+
+
+def latency():
+    alone = lambda unit: Profile(length=24, density0=200)
+    first = Job(tag=91, worker_id=0x0066, agg_base=0x0900,
+                profiles=units_with(alone, [37]))
+    second = Job(tag=92, worker_id=0x0066, agg_base=0x0900,
+                 profiles=units_with(alone, [122]))
+    waiting = Job(tag=93, worker_id=0x0066, agg_base=0x0900, complete=False,
+                  profiles=units_with(dense(10), range(3, UNITS, 4)))
+    after = Job(tag=94, worker_id=0x0066, agg_base=0x0900,
+                profiles=units_with(lambda unit: Profile(length=10, density0=200),
+                                    range(3, UNITS, 4)))
+    return Case("latency", 0x5EED000A, 2, [first, second, waiting, after])
+
+
+CASES = [workload, sparse, stream_end, faults, core_reset, ahb_reset, config,
+         backpressure, fill_burst, latency]
+
+
+def build(name=None):
+    return {case.name: case for case in (make() for make in CASES)
+            if name is None or case.name == name}
+
+
+def show(case, job_number, unit):
+    job = case.jobs[job_number]
+    outcome = run_unit(case.seed, case.workers, job, unit)
+    for number, round_ in enumerate(outcome.rounds):
+        request, reply = round_.request, round_.reply
+        print(f"round {number:3d} seq {request.seq:3d} index {request.index:6x} "
+              f"{'block' if request.kind else 'empty'} next {request.next:6x} "
+              f"scale {request.scale:02x} -> {'sum  ' if reply.kind else 'empty'} "
+              f"gnext {reply.gnext:6x} scale {reply.scale:02x}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true",
+                        help="fail if a case file differs from what the model writes")
+    parser.add_argument("--show", nargs=3, metavar=("CASE", "JOB", "UNIT"),
+                        help="print one unit's rounds")
+    args = parser.parse_args()
+
+    if args.show:
+        name, job_number, unit = args.show
+        show(build(name)[name], int(job_number), int(unit))
+        return 0
+
+    stale = []
+    for name, case in build().items():
+        path = CASE_DIR / f"{name}.hex"
+        text = format_case(case, GENERATOR)
+        if args.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(path.name)
+        else:
+            path.write_text(text)
+    if stale:
+        print("out of date: " + " ".join(stale), file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1189 @@
+// Top-level testbench of Chambeshi-ARE
+module are_tb;
+  import are_tb_pkg::*;
+
+  // The core reset reaches the port registers through the reset synchronizer
+  // and the reset distribution, so a port may still move on the first three
+  // edges after rst_n falls. From the fourth edge on it must be closed.
+  localparam int RESET_GRACE = 3;
+  localparam int READY_AFTER_RESET = 16;
+  localparam int CORE_READ_WAITS = 12;
+  localparam int CONTROL_WAITS = 32;
+  localparam int STOP_DRAIN = 64;
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  // Clocks and resets
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  int clk_high_ps = 444;
+  int clk_low_ps = 445;
+
+  initial begin
+    real period_ns;
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8888;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 1ps) clk = 1'b1;
+      #(clk_high_ps * 1ps) clk = 1'b0;
+    end
+  end
+
+  // hclk at 2.5 ns with a phase that never lines up with clk
+  initial begin
+    #(707ps);
+    forever begin
+      #(1250ps) hclk = 1'b1;
+      #(1250ps) hclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    if (cycle > run_limit) begin
+      $display("BENCH FAIL cycle %0d: watchdog, the run did not end", cycle);
+      $finish;
+    end
+  end
+
+  always @(rst_n) core_reset_low = !rst_n;
+  always @(negedge rst_n) core_reset_epoch++;
+
+  // Design under test
+
+  logic [511:0] ingest_tdata;
+  logic ingest_tvalid;
+  logic ingest_tready;
+  logic ingest_tlast;
+  logic [41:0] ingest_tuser;
+  logic ingest_req_valid;
+  logic ingest_req_ready;
+  logic [7:0] ingest_req_unit;
+  logic [3:0] ingest_req_blocks;
+  logic [511:0] writeback_tdata;
+  logic writeback_tvalid;
+  logic writeback_tready;
+  logic writeback_tlast;
+  logic [39:0] writeback_tuser;
+  logic [511:0] mac_tx_tdata;
+  logic mac_tx_tvalid;
+  logic mac_tx_tready;
+  logic mac_tx_tlast;
+  logic [97:0] mac_tx_tuser;
+  logic [511:0] mac_rx_tdata;
+  logic mac_rx_tvalid;
+  logic mac_rx_tready;
+  logic mac_rx_tlast;
+  logic [81:0] mac_rx_tuser;
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = HTRANS_IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [7:0] scan_out;
+
+  // Another slave on the bus, in its data phase, drives hready instead
+  logic other_data_phase = 1'b0;
+  logic other_hready = 1'b1;
+  assign ahb_hready = other_data_phase ? other_hready : ahb_hreadyout;
+
+  chambeshi_are dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (8'd0),
+    .scan_out          (scan_out),
+    .ingest_tdata      (ingest_tdata),
+    .ingest_tvalid     (ingest_tvalid),
+    .ingest_tready     (ingest_tready),
+    .ingest_tlast      (ingest_tlast),
+    .ingest_tuser      (ingest_tuser),
+    .ingest_req_valid  (ingest_req_valid),
+    .ingest_req_ready  (ingest_req_ready),
+    .ingest_req_unit   (ingest_req_unit),
+    .ingest_req_blocks (ingest_req_blocks),
+    .writeback_tdata   (writeback_tdata),
+    .writeback_tvalid  (writeback_tvalid),
+    .writeback_tready  (writeback_tready),
+    .writeback_tlast   (writeback_tlast),
+    .writeback_tuser   (writeback_tuser),
+    .mac_tx_tdata      (mac_tx_tdata),
+    .mac_tx_tvalid     (mac_tx_tvalid),
+    .mac_tx_tready     (mac_tx_tready),
+    .mac_tx_tlast      (mac_tx_tlast),
+    .mac_tx_tuser      (mac_tx_tuser),
+    .mac_rx_tdata      (mac_rx_tdata),
+    .mac_rx_tvalid     (mac_rx_tvalid),
+    .mac_rx_tready     (mac_rx_tready),
+    .mac_rx_tlast      (mac_rx_tlast),
+    .mac_rx_tuser      (mac_rx_tuser),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata)
+  );
+
+  are_tb_dma u_dma (
+    .clk               (clk),
+    .ingest_tdata      (ingest_tdata),
+    .ingest_tvalid     (ingest_tvalid),
+    .ingest_tready     (ingest_tready),
+    .ingest_tlast      (ingest_tlast),
+    .ingest_tuser      (ingest_tuser),
+    .ingest_req_valid  (ingest_req_valid),
+    .ingest_req_ready  (ingest_req_ready),
+    .ingest_req_unit   (ingest_req_unit),
+    .ingest_req_blocks (ingest_req_blocks)
+  );
+
+  are_tb_switch u_switch (
+    .clk           (clk),
+    .mac_tx_tdata  (mac_tx_tdata),
+    .mac_tx_tvalid (mac_tx_tvalid),
+    .mac_tx_tready (mac_tx_tready),
+    .mac_tx_tlast  (mac_tx_tlast),
+    .mac_tx_tuser  (mac_tx_tuser),
+    .mac_rx_tdata  (mac_rx_tdata),
+    .mac_rx_tvalid (mac_rx_tvalid),
+    .mac_rx_tready (mac_rx_tready),
+    .mac_rx_tlast  (mac_rx_tlast),
+    .mac_rx_tuser  (mac_rx_tuser)
+  );
+
+  are_tb_writeback u_writeback (
+    .clk              (clk),
+    .writeback_tdata  (writeback_tdata),
+    .writeback_tvalid (writeback_tvalid),
+    .writeback_tready (writeback_tready),
+    .writeback_tlast  (writeback_tlast),
+    .writeback_tuser  (writeback_tuser)
+  );
+
+  // Ports during resets
+
+  // Outputs are judged only once the power-on reset has acted
+  int reset_grace = 10;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int ahb_low_edges = 0;
+  longint stop_deadline = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_low_edges >= reset_grace) begin
+        if (ingest_tready) fail("ingest_tready high in core reset");
+        if (mac_rx_tready) fail("mac_rx_tready high in core reset");
+        if (ingest_req_valid) fail("ingest_req_valid high in core reset");
+        if (mac_tx_tvalid) fail("mac_tx_tvalid high in core reset");
+        if (writeback_tvalid) fail("writeback_tvalid high in core reset");
+      end
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_high_edges >= READY_AFTER_RESET && !ingest_tready) fail("ingest_tready low outside core reset");
+      if (core_high_edges >= READY_AFTER_RESET && !mac_rx_tready) fail("mac_rx_tready low outside core reset");
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if (engine_quiet && ingest_req_valid && core_high_edges > RESET_GRACE) begin
+      fail("ingest_req_valid high while the engine is stopped");
+    end
+    if (stop_deadline >= 0 && cycle > stop_deadline && mac_tx_tvalid && mac_tx_tready && mac_tx_tuser[0]
+        && rst_n) begin
+      fail($sformatf("mac_tx request begins %0d cycles after the stop", cycle - stop_deadline + STOP_DRAIN));
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (ahb_low_edges >= RESET_GRACE && !ahb_hreadyout) fail("ahb_hreadyout low while hresetn is low");
+      ahb_low_edges++;
+    end else begin
+      ahb_low_edges = 0;
+    end
+  end
+
+  // AHB-Lite master: a state machine on hclk that also checks each response
+
+  localparam int MASTER_IDLE = 0;
+  localparam int MASTER_ADDRESS = 1;
+  localparam int MASTER_DATA = 2;
+  localparam int MASTER_OTHER = 3;
+
+  bit command_valid = 0;
+  bit command_write = 0;
+  bit command_behind_other = 0;
+  bit command_check = 0;
+  bit command_expect_error = 0;
+  bit command_allow_abort = 0;
+  logic [31:0] command_address = '0;
+  logic [31:0] command_wdata = '0;
+  logic [31:0] command_expected = '0;
+  logic [31:0] command_mask = '0;
+  string command_name = "";
+  bit command_done = 0;
+  logic [31:0] result_data = '0;
+  bit result_aborted = 0;
+  bit ahb_address_taken = 0;
+  int master_state = MASTER_IDLE;
+  int master_count = 0;
+  int master_waits = 0;
+  bit error_first_cycle = 0;
+
+  task automatic ahb_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwrite <= 1'b0;
+  endtask
+
+  task automatic ahb_address(input logic [31:0] address, input bit write);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= HTRANS_NONSEQ;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'd2;
+  endtask
+
+  function automatic string response_name(input bit error);
+    string name;
+    if (error) name = "ERROR";
+    else name = "OKAY";
+    return name;
+  endfunction
+
+  task automatic master_finish(input bit aborted, input bit error);
+    string access;
+    if (command_write) access = $sformatf("AHB write of %h", command_address);
+    else access = $sformatf("AHB read of %h", command_address);
+    if (command_name != "") access = {access, " (", command_name, ")"};
+    result_aborted = aborted;
+    if (aborted) begin
+      if (!command_allow_abort) fail({access, " cut by hresetn"});
+    end else if (error != command_expect_error) begin
+      fail($sformatf("%s: %s response, expected %s", access, response_name(error),
+                     response_name(command_expect_error)));
+    end else if (command_write && command_address[11:0] == REG_CONTROL && master_waits > CONTROL_WAITS) begin
+      fail($sformatf("%s took %0d wait states", access, master_waits));
+    end else if (!command_write && master_waits > CORE_READ_WAITS) begin
+      fail($sformatf("%s took %0d wait states, the bound is %0d", access, master_waits, CORE_READ_WAITS));
+    end else if (command_check && (result_data & command_mask) != (command_expected & command_mask)) begin
+      fail($sformatf("%s reads %h, expected %h under mask %h", access, result_data, command_expected,
+                     command_mask));
+    end
+    command_done = 1;
+    master_state = MASTER_IDLE;
+  endtask
+
+  always @(posedge hclk) begin
+    case (master_state)
+      MASTER_IDLE: begin
+        if (command_valid && !command_done && hresetn) begin
+          ahb_address_taken = 0;
+          error_first_cycle = 0;
+          master_waits = 0;
+          if (command_behind_other) begin
+            // Another slave's transfer first; it then inserts two wait states
+            ahb_hsel <= 1'b0;
+            ahb_haddr <= 32'h1000_0000;
+            ahb_htrans <= HTRANS_NONSEQ;
+            ahb_hwrite <= 1'b1;
+            master_count = 0;
+            master_state = MASTER_OTHER;
+          end else begin
+            ahb_address(command_address, command_write);
+            master_state = MASTER_ADDRESS;
+          end
+        end
+      end
+      MASTER_OTHER: begin
+        master_count++;
+        if (master_count == 1) begin
+          other_data_phase <= 1'b1;
+          other_hready <= 1'b0;
+          ahb_address(command_address, command_write);
+          ahb_hwdata <= 32'hDEAD_BEEF;
+        end else if (master_count == 3) begin
+          other_hready <= 1'b1;
+          master_state = MASTER_ADDRESS;
+        end
+      end
+      MASTER_ADDRESS: begin
+        if (!hresetn) begin
+          ahb_idle();
+          master_finish(1, 0);
+        end else if (ahb_hready) begin
+          ahb_address_taken = 1;
+          other_data_phase <= 1'b0;
+          ahb_idle();
+          ahb_hwdata <= command_wdata;
+          master_state = MASTER_DATA;
+        end
+      end
+      MASTER_DATA: begin
+        if (!hresetn) begin
+          master_finish(1, 0);
+        end else if (ahb_hreadyout) begin
+          result_data = ahb_hrdata;
+          if (ahb_hresp && !error_first_cycle) begin
+            fail($sformatf("AHB ERROR response to %h without its first cycle (hresp high, hreadyout low)",
+                           command_address));
+          end
+          master_finish(0, ahb_hresp);
+        end else begin
+          error_first_cycle = ahb_hresp;
+          master_waits++;
+          if (master_waits > 200) begin
+            fail($sformatf("AHB access to %h never completes", command_address));
+            $finish;
+          end
+        end
+      end
+      default: master_state = MASTER_IDLE;
+    endcase
+  end
+
+  task automatic ahb_command(input bit write, input logic [31:0] address, input logic [31:0] wdata,
+                             input bit check, input logic [31:0] expected, input logic [31:0] mask,
+                             input bit expect_error, input string name, input bit allow_abort = 0,
+                             input bit behind_other = 0);
+    command_write = write;
+    command_address = address;
+    command_wdata = wdata;
+    command_check = check;
+    command_expected = expected;
+    command_mask = mask;
+    command_expect_error = expect_error;
+    command_name = name;
+    command_allow_abort = allow_abort;
+    command_behind_other = behind_other;
+    command_done = 0;
+    command_valid = 1;
+    wait (command_done);
+    command_valid = 0;
+    command_done = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] offset, input logic [31:0] value, input bit expect_error = 0,
+                           input logic [19:0] page = '0);
+    ahb_command(1, {page, offset}, value, 0, '0, '0, expect_error, "");
+  endtask
+
+  task automatic reg_read(input logic [11:0] offset, output logic [31:0] value);
+    ahb_command(0, {20'd0, offset}, '0, 0, '0, '0, 0, "");
+    value = result_data;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] offset, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF, input string name = "");
+    ahb_command(0, {20'd0, offset}, '0, 1, expected, mask, 0, name);
+  endtask
+
+  // Sequence steps, run by one process so that each is expanded once
+
+  localparam int STEP_CONFIGURE = 1;
+  localparam int STEP_CHECK_CONFIGURATION = 2;
+  localparam int STEP_START = 3;
+  localparam int STEP_WAIT_JOB = 4;
+  localparam int STEP_CHECK_JOB_END = 5;
+  localparam int STEP_STOP = 6;
+  localparam int STEP_WAIT_IDLE = 7;
+  localparam int STEP_FLUSH = 8;
+  localparam int STEP_RUN_JOB = 9;
+  localparam int STEP_CHECK_RESET_VALUES = 10;
+  localparam int STEP_RESTART_CONTROL = 11;
+
+  bit step_valid = 0;
+  bit step_done = 0;
+  int step_code = 0;
+  int step_first = 0;
+  int step_second = 0;
+  int step_third = 0;
+  string step_text = "";
+
+  task automatic step(input int code, input int first = 0, input int second = 0, input int third = 0,
+                      input string text = "");
+    step_code = code;
+    step_first = first;
+    step_second = second;
+    step_third = third;
+    step_text = text;
+    step_done = 0;
+    step_valid = 1;
+    wait (step_done);
+    step_valid = 0;
+    step_done = 0;
+  endtask
+
+  task automatic configure(input int number);
+    step(STEP_CONFIGURE, number);
+  endtask
+
+  task automatic check_configuration();
+    step(STEP_CHECK_CONFIGURATION);
+  endtask
+
+  task automatic start();
+    step(STEP_START);
+  endtask
+
+  task automatic wait_job(input int limit);
+    step(STEP_WAIT_JOB, limit);
+  endtask
+
+  task automatic check_job_end();
+    step(STEP_CHECK_JOB_END);
+  endtask
+
+  task automatic stop_engine(input bit deliver_replies = 1);
+    step(STEP_STOP, deliver_replies);
+  endtask
+
+  task automatic wait_idle(input string why);
+    step(STEP_WAIT_IDLE, 0, 0, 0, why);
+  endtask
+
+  task automatic flush(input bit deliver_replies = 1, input bit deliver_batches = 1);
+    step(STEP_FLUSH, deliver_replies, deliver_batches);
+  endtask
+
+  task automatic run_job(input int number, input int limit, input bit write_config = 1);
+    step(STEP_RUN_JOB, number, limit, write_config);
+  endtask
+
+  task automatic check_reset_values();
+    step(STEP_CHECK_RESET_VALUES);
+  endtask
+
+  // After a core reset CONTROL may still read 1: write 0 and wait for idle
+  task automatic restart_control();
+    step(STEP_RESTART_CONTROL);
+  endtask
+
+  // Jobs
+
+  task automatic do_configure(input int number);
+    load_job(number);
+    reg_write(REG_BATCH, cfg_batch);
+    reg_write(REG_WATERMARK, cfg_watermark);
+    reg_write(REG_RETRY_TIMEOUT, cfg_timeout);
+    reg_write(REG_RETRY_LIMIT, cfg_limit);
+    reg_write(REG_WORKER_ID, {16'd0, cfg_worker_id});
+    reg_write(REG_AGG_BASE, {16'd0, cfg_agg_base});
+    for (int word = 0; word < 4; word++) begin
+      reg_write(REG_UNIT_ENABLE + 12'(4 * word), job_enable_words[word]);
+    end
+    do_check_configuration();
+  endtask
+
+  task automatic do_check_configuration();
+    reg_expect(REG_BATCH, cfg_batch, '1, "BATCH");
+    reg_expect(REG_WATERMARK, cfg_watermark, '1, "WATERMARK");
+    reg_expect(REG_RETRY_TIMEOUT, cfg_timeout, '1, "RETRY_TIMEOUT");
+    reg_expect(REG_RETRY_LIMIT, cfg_limit, '1, "RETRY_LIMIT");
+    reg_expect(REG_WORKER_ID, {16'd0, cfg_worker_id}, '1, "WORKER_ID");
+    reg_expect(REG_AGG_BASE, {16'd0, cfg_agg_base}, '1, "AGG_BASE");
+    // Words 4 to 7 name units that are not built and read 0
+    for (int word = 0; word < 8; word++) begin
+      reg_expect(REG_UNIT_ENABLE + 12'(4 * word), (word < 4) ? job_enable_words[word] : 32'd0, '1, "UNIT_ENABLE");
+    end
+  endtask
+
+  task automatic arm();
+    reset_job_state();
+    stop_deadline = -1;
+    dma_drop_pending = 0;
+    rx_drop_pending = 0;
+    rx_hold = 0;
+    job_stopping = 0;
+    engine_quiet = 0;
+    job_active = 1;
+  endtask
+
+  task automatic do_start();
+    arm();
+    reg_write(REG_CONTROL, 32'd1);
+    reg_expect(REG_STATUS, 32'd1, 32'd1, "STATUS.running after the start");
+  endtask
+
+  function automatic bit job_finished();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!unit_enabled[unit]) continue;
+      if (unit == exhaust_unit) begin
+        if (transmissions[unit] < 1 + cfg_limit || cycle < last_tx_cycle[unit] + cfg_timeout + 64) return 0;
+      end else if (!unit_done[unit] || result_queue[unit].size() > 0) begin
+        return 0;
+      end
+    end
+    return !dma_busy;
+  endfunction
+
+  function automatic void report_stuck();
+    int shown;
+    shown = 0;
+    for (int unit = 0; unit < UNITS && shown < 8; unit++) begin
+      if (!unit_enabled[unit] || (unit_done[unit] && result_queue[unit].size() == 0)) continue;
+      $display("  unit %0d: index %h seq %0d, request out %0d, %0d sends, %0d rounds of %0d, %0d results waiting, stream at %0d of %0d, %0d batches open",
+               unit, unit_expected[unit], unit_sequence[unit], round_open[unit], transmissions[unit], rounds_done[unit], unit_rounds[unit], result_queue[unit].size(),
+               stream_position[unit], unit_length[unit], batches_open[unit]);
+      shown++;
+    end
+  endfunction
+
+  task automatic do_wait_job(input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!job_finished()) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("job %0d did not finish in %0d cycles", job_number, limit));
+        report_stuck();
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_replies_drained();
+    longint deadline;
+    deadline = cycle + 4000;
+    while (rx_replies_waiting > 0 || rx_busy) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail("replies still queued at the switch");
+        return;
+      end
+    end
+    repeat (48) @(posedge clk);
+  endtask
+
+  function automatic int total_rounds();
+    int total;
+    total = 0;
+    for (int unit = 0; unit < UNITS; unit++) total += rounds_done[unit];
+    return total;
+  endfunction
+
+  function automatic void check_model();
+    if (exhaust_unit == NO_UNIT && zero_blocks_delivered != job_zero_blocks) begin
+      fail($sformatf("job %0d: %0d all-zero blocks sent, the model counts %0d", job_number,
+                     zero_blocks_delivered, job_zero_blocks));
+    end
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!unit_enabled[unit] || unit == exhaust_unit) continue;
+      if (rounds_done[unit] != unit_rounds[unit] || digest_seen[unit] != unit_digest[unit]) begin
+        fail($sformatf("unit %0d: %0d rounds with request digest %h, the model gives %0d rounds with %h", unit,
+                       rounds_done[unit], digest_seen[unit], unit_rounds[unit], unit_digest[unit]));
+      end
+      if (results_seen[unit] != unit_result_count[unit]) begin
+        fail($sformatf("unit %0d: %0d results written back, the model gives %0d", unit, results_seen[unit],
+                       unit_result_count[unit]));
+      end
+    end
+  endfunction
+
+  // Registers and the model at the end of a job that ran to its end
+  task automatic do_check_job_end();
+    logic [31:0] done_words [4];
+    logic [31:0] error_words [4];
+    bit exhausted;
+    wait_replies_drained();
+    exhausted = exhaust_unit != NO_UNIT;
+    for (int word = 0; word < 4; word++) begin
+      done_words[word] = job_enable_words[word];
+      error_words[word] = 0;
+    end
+    if (exhausted) begin
+      done_words[exhaust_unit / 32][exhaust_unit % 32] = 0;
+      error_words[exhaust_unit / 32][exhaust_unit % 32] = 1;
+    end
+    reg_expect(REG_STATUS, {28'd0, exhausted, !exhausted, 1'b0, 1'b1}, 32'h0000_000D, "STATUS");
+    for (int word = 0; word < 8; word++) begin
+      reg_expect(REG_DONE + 12'(4 * word), (word < 4) ? done_words[word] : 32'd0, '1, "DONE");
+      reg_expect(REG_ERROR + 12'(4 * word), (word < 4) ? error_words[word] : 32'd0, '1, "ERROR");
+    end
+    reg_expect(REG_DROPPED, drops_expected, '1, "DROPPED");
+    reg_expect(REG_ZERO_BLOCKS, zero_blocks_delivered, '1, "ZERO_BLOCKS");
+    reg_expect(REG_RETRANSMITS, retransmissions_seen, '1, "RETRANSMITS");
+    if (job_complete) check_model();
+    if (drops_expected > 0) begin
+      $display("dropped replies: %0d repeated rounds, %0d after the unit finished, %0d wrong index, %0d wrong sequence, %0d aggregator out of range, %0d disabled unit",
+               drops_by_kind[DROP_REPEAT], drops_by_kind[DROP_FINISHED], drops_by_kind[DROP_WRONG_INDEX],
+               drops_by_kind[DROP_WRONG_SEQUENCE], drops_by_kind[DROP_OUT_OF_RANGE],
+               drops_by_kind[DROP_DISABLED_UNIT]);
+    end
+    $display("job %0d: %0d rounds, %0d replies (%0d dropped), %0d retransmissions (%0d after the reply), %0d zero blocks, %0d batch requests, cycle %0d",
+             job_number, total_rounds(), replies_counted, drops_expected, retransmissions_seen, stale_retransmissions,
+             zero_blocks_delivered, batch_requests, cycle);
+  endtask
+
+  // Poll STATUS until the engine reads stopped and idle
+  task automatic do_wait_idle(input string why);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("engine not idle after %s (STATUS %h)", why, status));
+        $finish;
+      end
+    end while (status[STATUS_RUNNING] || !status[STATUS_IDLE]);
+    engine_quiet = 1;
+    job_active = 0;
+  endtask
+
+  // After the engine is idle: replies still held at the switch reach the
+  // stopped engine (or are dropped), and the DMA model finishes its batches
+  task automatic do_flush(input bit deliver_replies, input bit deliver_batches);
+    longint deadline;
+    job_stopping = 1;
+    if (deliver_replies) rx_hold = 0;
+    else rx_drop_pending = 1;
+    dma_drop_pending = !deliver_batches;
+    dma_hold_mid_block = 0;
+    rx_hold_mid_reply = 0;
+    deadline = cycle + 5000;
+    while (rx_replies_waiting > 0 || rx_busy || dma_busy) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail("switch or DMA model did not drain after the stop");
+        return;
+      end
+    end
+    repeat (16) @(posedge clk);
+    rx_drop_pending = 0;
+    dma_drop_pending = 0;
+    for (int unit = 0; unit < UNITS; unit++) result_queue[unit].delete();
+  endtask
+
+  task automatic do_stop(input bit deliver_replies);
+    job_stopping = 1;
+    rx_hold = 1;
+    reg_write(REG_CONTROL, 32'd0);
+    stop_deadline = cycle + STOP_DRAIN;
+    do_wait_idle("CONTROL.enable = 0");
+    do_flush(deliver_replies, 1);
+  endtask
+
+  task automatic do_check_reset_values();
+    reg_expect(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY");
+    reg_expect(REG_CONTROL, 32'd0, '1, "CONTROL");
+    reg_expect(REG_WORKER_ID, 32'd0, '1, "WORKER_ID");
+    reg_expect(REG_AGG_BASE, 32'd0, '1, "AGG_BASE");
+    reg_expect(REG_RETRY_TIMEOUT, 32'd1024, '1, "RETRY_TIMEOUT");
+    reg_expect(REG_RETRY_LIMIT, 32'd7, '1, "RETRY_LIMIT");
+    reg_expect(REG_BATCH, 32'd4, '1, "BATCH");
+    reg_expect(REG_WATERMARK, 32'd4, '1, "WATERMARK");
+    for (int word = 0; word < 8; word++) begin
+      reg_expect(REG_UNIT_ENABLE + 12'(4 * word), (word < 4) ? 32'hFFFF_FFFF : 32'd0, '1, "UNIT_ENABLE");
+    end
+  endtask
+
+  task automatic do_restart_control();
+    logic [31:0] value;
+    reg_read(REG_CONTROL, value);
+    if (value[0]) begin
+      reg_write(REG_CONTROL, 32'd0);
+      do_wait_idle("CONTROL.enable = 0 after a core reset");
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (step_valid && !step_done);
+      case (step_code)
+        STEP_CONFIGURE: do_configure(step_first);
+        STEP_CHECK_CONFIGURATION: do_check_configuration();
+        STEP_START: do_start();
+        STEP_WAIT_JOB: do_wait_job(step_first);
+        STEP_CHECK_JOB_END: do_check_job_end();
+        STEP_STOP: do_stop(step_first != 0);
+        STEP_WAIT_IDLE: do_wait_idle(step_text);
+        STEP_FLUSH: do_flush(step_first != 0, step_second != 0);
+        STEP_CHECK_RESET_VALUES: do_check_reset_values();
+        STEP_RESTART_CONTROL: do_restart_control();
+        STEP_RUN_JOB: begin
+          if (step_third != 0) do_configure(step_first);
+          else load_job(step_first);
+          do_start();
+          do_wait_job(step_second);
+          do_check_job_end();
+          do_stop(1);
+        end
+        default: fail($sformatf("unknown sequence step %0d", step_code));
+      endcase
+      step_done = 1;
+    end
+  end
+
+  // Resets
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (12) @(posedge clk);
+    #(310ps) hresetn = 1'b1;
+    repeat (6) @(posedge clk);
+    #(270ps) rst_n = 1'b1;
+    repeat (24) @(posedge clk);
+    engine_quiet = 1;
+    reset_grace = RESET_GRACE;
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    @(posedge clk);
+    #(310ps) rst_n = 1'b0;
+    job_stopping = 1;
+    repeat (length) @(posedge clk);
+    #(370ps) rst_n = 1'b1;
+  endtask
+
+  task automatic ahb_reset_pulse(input int length);
+    @(posedge hclk);
+    #(900ps) hresetn = 1'b0;
+    job_stopping = 1;
+    rx_hold = 1;
+    stop_deadline = cycle + STOP_DRAIN;
+    repeat (length) @(posedge hclk);
+    #(400ps) hresetn = 1'b1;
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    int tx_idle;
+    int ingest_idle;
+    int writeback_idle;
+    int count;
+    int first;
+    int last;
+    real figure;
+    reply_latency_min = 96;
+    reply_latency_max = 104;
+    order_check = 1;
+    configure(0);
+    start();
+    wait_job(20000);
+    check_job_end();
+    count = block_request_cycles.size();
+    first = count / 4;
+    last = (3 * count) / 4;
+    figure = real'(block_request_cycles[last] - block_request_cycles[first]) / real'(last - first);
+    tx_idle = 0;
+    ingest_idle = 0;
+    writeback_idle = 0;
+    for (longint moment = block_request_cycles[first]; moment < block_request_cycles[last]; moment++) begin
+      if (moment < ACTIVITY_CYCLES) begin
+        tx_idle += !tx_activity[moment];
+        writeback_idle += !writeback_activity[moment];
+        ingest_idle += !ingest_activity[moment];
+      end
+    end
+    $display("steady window: block requests %0d to %0d of %0d, cycles %0d to %0d", first, last, count,
+             block_request_cycles[first], block_request_cycles[last]);
+    $display("cycles without a beat in the window: mac_tx %0d, ingest %0d, write-back %0d", tx_idle, ingest_idle,
+             writeback_idle);
+    $display("FIGURE cycles_per_block %0.3f", figure);
+    stop_engine();
+  endtask
+
+  task automatic test_sparse();
+    reply_latency_min = 20;
+    reply_latency_max = 120;
+    rx_gap_percent = 20;
+    tx_ready_percent = 90;
+    wb_ready_percent = 90;
+    dma_gap_percent = 10;
+    dma_short_percent = 20;
+    dma_request_ready_percent = 80;
+    run_job(0, 20000);
+  endtask
+
+  task automatic test_stream_end();
+    reply_latency_min = 10;
+    reply_latency_max = 60;
+    dma_latency_max = 12;
+    for (int number = 0; number < 4; number++) begin
+      dma_short_percent = (number == 1) ? 15 : (number == 2) ? 35 : 0;
+      run_job(number, 8000);
+    end
+  endtask
+
+  task automatic test_faults();
+    reply_latency_min = 30;
+    reply_latency_max = 70;
+    fault_lose_permille = 80;
+    fault_lose_twice_permille = 30;
+    fault_duplicate_permille = 80;
+    fault_late_permille = 50;
+    fault_border_permille = 80;
+    fault_bogus_permille = 60;
+    exhaust_unit = 8;
+    exhaust_round = 4;
+    duplicate_final = 1;
+    rx_gap_percent = 10;
+    run_job(0, 20000);
+    exhaust_unit = NO_UNIT;
+  endtask
+
+  task automatic test_core_reset();
+    longint deadline;
+    longint release_cycle;
+    reply_latency_min = 30;
+    reply_latency_max = 90;
+    dma_latency_max = 8;
+    configure(0);
+    start();
+    repeat (1200) @(posedge clk);
+
+    // Cut an all-zero block of a batch and a reply in the middle
+    dma_hold_mid_block = 1;
+    dma_hold_zero_only = 1;
+    rx_hold_mid_reply = 1;
+    deadline = cycle + 3000;
+    while (!(dma_mid_block && rx_mid_reply)) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail("no cycle with a batch and a reply both half delivered");
+        $finish;
+      end
+    end
+    dma_drop_pending = 1;
+    fork
+      core_reset_pulse(30);
+      begin
+        // The rest of the block and of the reply wait at the closed ports
+        repeat (RESET_GRACE + 1) @(posedge clk);
+        dma_hold_mid_block = 0;
+        rx_hold_mid_reply = 0;
+        repeat (4) @(posedge clk);
+        // AHB registers answer while the core is in reset and keep their values
+        reg_expect(REG_WORKER_ID, {16'd0, cfg_worker_id}, '1, "WORKER_ID in core reset");
+      end
+    join
+    release_cycle = cycle;
+    // An access in the first hclk cycle after rst_n rises
+    reg_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0101, "STATUS in the first cycle after a core reset");
+    $display("core reset released in cycle %0d: held ingest beat taken in cycle %0d, held mac_rx beat in cycle %0d",
+             release_cycle, ingest_resume_cycle, rx_resume_cycle);
+    if (ingest_resume_cycle <= release_cycle || rx_resume_cycle <= release_cycle) begin
+      fail("a beat held at a port in core reset was taken before the reset ended");
+    end
+    engine_quiet = 1;
+    job_active = 0;
+    wait_idle("the core reset");
+    flush(1, 0);
+    dma_hold_zero_only = 0;
+    // The rest of the cut batch was discarded, not taken by the zero-detect scan
+    reg_expect(REG_ZERO_BLOCKS, 32'd0, '1, "ZERO_BLOCKS after the rest of a cut batch");
+
+    reg_expect(REG_STATUS, 32'h0000_0102, 32'h0000_010F, "STATUS after the core reset");
+    check_configuration();
+    restart_control();
+    reg_write(REG_STATUS, 32'h0000_0100);
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_010F, "STATUS after clearing core_reset");
+
+    // The next job runs on the configuration that the core reset kept
+    run_job(1, 12000, 0);
+  endtask
+
+  task automatic test_ahb_reset();
+    reply_latency_min = 30;
+    reply_latency_max = 90;
+    configure(0);
+    start();
+    repeat (1200) @(posedge clk);
+
+    // hresetn alone in mid-traffic
+    ahb_reset_pulse(6);
+    reg_expect(REG_WORKER_ID, 32'd0, '1, "WORKER_ID in the first cycle after hresetn");
+    reg_expect(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY after hresetn");
+    wait_idle("hresetn");
+    flush(1, 1);
+    check_reset_values();
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_010B, "STATUS after hresetn");
+
+    // hresetn during the configuration handshake of a start
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      configure(1);
+      arm();
+      ahb_address_taken = 0;
+      fork
+        ahb_command(1, {20'd0, REG_CONTROL}, 32'd1, 0, '0, '0, 0, "CONTROL", 1);
+        begin
+          while (!ahb_address_taken) @(posedge hclk);
+          repeat (1 + 3 * attempt) @(posedge hclk);
+          #(300ps) hresetn = 1'b0;
+          job_stopping = 1;
+          rx_hold = 1;
+          stop_deadline = cycle + STOP_DRAIN;
+        end
+      join
+      $display("hresetn in the start handshake, %0d hclk cycles after its address phase: CONTROL write cut %0d, %0d batch requests seen",
+               1 + 3 * attempt, result_aborted, batch_requests);
+      repeat (5) @(posedge hclk);
+      #(400ps) hresetn = 1'b1;
+      reg_expect(REG_BATCH, 32'd4, '1, "BATCH in the first cycle after hresetn");
+      wait_idle("hresetn in the start handshake");
+      flush(1, 1);
+      check_reset_values();
+    end
+
+    // A clean job on a rewritten configuration
+    run_job(2, 12000);
+  endtask
+
+  task automatic test_config();
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h03C, 12'h060, 12'h09C, 12'h0CC, 12'h100, 12'hFFC};
+    logic [11:0] read_only [8] = '{REG_CAPABILITY, REG_DONE, REG_DONE + 12'h1C, REG_ERROR, REG_ERROR + 12'h0C,
+                                   REG_DROPPED, REG_ZERO_BLOCKS, REG_RETRANSMITS};
+
+    check_reset_values();
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_000F, "STATUS after power-on");
+    for (int entry = 0; entry < 8; entry++) begin
+      reg_expect(unmapped[entry], 32'd0, '1, "unmapped");
+    end
+    for (int word = 0; word < 8; word++) begin
+      reg_expect(REG_DONE + 12'(4 * word), 32'd0, '1, "DONE after power-on");
+      reg_expect(REG_ERROR + 12'(4 * word), 32'd0, '1, "ERROR after power-on");
+    end
+    reg_expect(REG_DROPPED, 32'd0, '1, "DROPPED after power-on");
+    reg_expect(REG_ZERO_BLOCKS, 32'd0, '1, "ZERO_BLOCKS after power-on");
+    reg_expect(REG_RETRANSMITS, 32'd0, '1, "RETRANSMITS after power-on");
+
+    // Read-only registers refuse writes
+    for (int entry = 0; entry < 8; entry++) begin
+      reg_write(read_only[entry], 32'hFFFF_FFFF, 1);
+    end
+    reg_expect(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY after a write");
+    reg_expect(REG_DROPPED, 32'd0, '1, "DROPPED after a write");
+    reg_expect(REG_DONE, 32'd0, '1, "DONE after a write");
+
+    // Range limits of BATCH and WATERMARK, both ends
+    reg_write(REG_BATCH, 32'd1);
+    reg_expect(REG_BATCH, 32'd1, '1, "BATCH");
+    reg_write(REG_BATCH, 32'd7);
+    reg_expect(REG_BATCH, 32'd7, '1, "BATCH");
+    reg_write(REG_BATCH, 32'd8, 1);
+    reg_write(REG_BATCH, 32'd0, 1);
+    reg_write(REG_BATCH, 32'd15, 1);
+    reg_expect(REG_BATCH, 32'd7, '1, "BATCH after refused writes");
+    reg_write(REG_WATERMARK, 32'd2);
+    reg_expect(REG_WATERMARK, 32'd2, '1, "WATERMARK");
+    reg_write(REG_WATERMARK, 32'd8);
+    reg_expect(REG_WATERMARK, 32'd8, '1, "WATERMARK");
+    reg_write(REG_WATERMARK, 32'd1, 1);
+    reg_write(REG_WATERMARK, 32'd9, 1);
+    reg_write(REG_WATERMARK, 32'd0, 1);
+    reg_expect(REG_WATERMARK, 32'd8, '1, "WATERMARK after refused writes");
+
+    // Field widths and the decode of haddr[11:2]
+    reg_write(REG_WORKER_ID, 32'hABCD_1234);
+    reg_expect(REG_WORKER_ID, 32'h0000_1234, '1, "WORKER_ID");
+    reg_write(REG_AGG_BASE, 32'h5555_AAAA, 0, 20'hABCDE);
+    reg_expect(REG_AGG_BASE, 32'h0000_AAAA, '1, "AGG_BASE");
+    reg_write(REG_RETRY_TIMEOUT, 32'h1234_5678);
+    reg_expect(REG_RETRY_TIMEOUT, 32'h0000_5678, '1, "RETRY_TIMEOUT");
+    reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFF5);
+    reg_expect(REG_RETRY_LIMIT, 32'h0000_0005, '1, "RETRY_LIMIT");
+    reg_write(REG_UNIT_ENABLE + 12'h8, 32'h5A5A_5A5A);
+    reg_expect(REG_UNIT_ENABLE + 12'h8, 32'h5A5A_5A5A, '1, "UNIT_ENABLE[2]");
+    reg_write(REG_UNIT_ENABLE + 12'h10, 32'hFFFF_FFFF);
+    reg_expect(REG_UNIT_ENABLE + 12'h10, 32'd0, '1, "UNIT_ENABLE[4] (not built)");
+    ahb_command(1, {20'd0, REG_WORKER_ID}, 32'h0000_0F0F, 0, '0, '0, 0, "WORKER_ID behind another slave", 0, 1);
+    reg_expect(REG_WORKER_ID, 32'h0000_0F0F, '1, "WORKER_ID written behind another slave");
+
+    // Deepest and shallowest legal refill settings
+    reply_latency_min = 20;
+    reply_latency_max = 60;
+    run_job(0, 6000);
+    run_job(1, 6000);
+
+    // Configuration writes while running are refused and change nothing
+    configure(2);
+    start();
+    repeat (600) @(posedge clk);
+    reg_write(REG_BATCH, 32'd2, 1);
+    reg_write(REG_WATERMARK, 32'd6, 1);
+    reg_write(REG_RETRY_TIMEOUT, 32'd77, 1);
+    reg_write(REG_RETRY_LIMIT, 32'd2, 1);
+    reg_write(REG_WORKER_ID, 32'h0000_7777, 1);
+    reg_write(REG_AGG_BASE, 32'h0000_0001, 1);
+    reg_write(REG_UNIT_ENABLE + 12'h8, 32'd0, 1);
+    reg_write(REG_CAPABILITY, 32'd0, 1);
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0003, "STATUS while running");
+    check_configuration();
+
+    // Stop in mid-traffic, then a clean job on the kept configuration
+    stop_engine();
+    run_job(3, 8000, 0);
+  endtask
+
+  task automatic test_backpressure();
+    int short_units;
+    reply_latency_min = 20;
+    reply_latency_max = 100;
+    tx_on_max = 200;
+    tx_off_max = 150;
+    wb_on_max = 300;
+    wb_off_max = 300;
+    configure(0);
+    start();
+    repeat (500) @(posedge clk);
+
+    // A long write-back stall: every unit must still fill both result slots
+    tx_on_max = 0;
+    tx_ready_percent = 100;
+    wb_force_low = 1;
+    repeat (1500) @(posedge clk);
+    short_units = 0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      int unsigned left;
+      if (!unit_enabled[unit] || unit_done[unit]) continue;
+      left = unit_result_count[unit] - results_seen[unit];
+      if (pending_results[unit] < ((left < 2) ? left : 2)) begin
+        if (short_units < 4) begin
+          fail($sformatf("unit %0d holds %0d results behind the write-back stall and sends no more requests",
+                         unit, pending_results[unit]));
+        end
+        short_units++;
+      end
+    end
+    $display("write-back stalled for 1500 cycles: %0d units short of results", short_units);
+    wb_force_low = 0;
+    repeat (400) @(posedge clk);
+
+    // A long mac_tx stall with write-back free
+    tx_force_low = 1;
+    repeat (900) @(posedge clk);
+    tx_force_low = 0;
+    tx_on_max = 60;
+    tx_off_max = 60;
+    wait_job(20000);
+    check_job_end();
+    stop_engine();
+  endtask
+
+  task automatic test_fill_burst();
+    reply_latency_min = 30;
+    reply_latency_max = 40;
+    order_check = 1;
+    run_job(0, 8000);
+    reply_latency_min = 10;
+    reply_latency_max = 14;
+    run_job(1, 8000);
+    reply_latency_min = 20;
+    reply_latency_max = 30;
+    run_job(2, 6000);
+  endtask
+
+  function automatic bit all_rounds_open();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit_enabled[unit] && !round_open[unit]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic test_latency();
+    longint deadline;
+    reply_latency_min = 24;
+    reply_latency_max = 24;
+    latency_check = 1;
+    run_job(0, 6000);
+    $display("unit alone: worst reply to next request %0d cycles over %0d rounds", latency_worst, latency_samples);
+    run_job(1, 6000);
+    $display("unit alone: worst reply to next request %0d cycles over %0d rounds", latency_worst, latency_samples);
+    latency_check = 0;
+
+    // Core reset with the engine stopped and its clock gates idle
+    repeat (100) @(posedge clk);
+    core_reset_pulse(10);
+    engine_quiet = 1;
+    job_active = 0;
+    wait_idle("a core reset while idle");
+    reg_expect(REG_STATUS, 32'h0000_0102, 32'h0000_0103, "STATUS after a core reset while idle");
+    restart_control();
+
+    // Core reset while every unit waits for a late reply
+    reply_latency_min = 400;
+    reply_latency_max = 420;
+    configure(2);
+    start();
+    deadline = cycle + 3000;
+    while (dma_busy || !all_rounds_open()) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail("units never all waited for replies");
+        $finish;
+      end
+    end
+    repeat (60) @(posedge clk);
+    core_reset_pulse(10);
+    engine_quiet = 1;
+    job_active = 0;
+    wait_idle("a core reset while units wait");
+    flush(0, 0);
+    restart_control();
+    reply_latency_min = 20;
+    reply_latency_max = 40;
+    run_job(3, 6000, 0);
+  endtask
+
+  // Main sequence
+
+  initial begin
+    string name;
+    int seed_value;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if ($value$plusargs("seed=%d", seed_value)) draw_seed = seed_value;
+    load_case({"tests/cases/", name, ".hex"});
+    power_on();
+    case (name)
+      "workload": test_workload();
+      "sparse": test_sparse();
+      "stream_end": test_stream_end();
+      "faults": test_faults();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "fill_burst": test_fill_burst();
+      "latency": test_latency();
+      default: fail($sformatf("no run named %s", name));
+    endcase
+    repeat (8) @(posedge clk);
+    if (error_count == 0) begin
+      $display("run %s ends at cycle %0d", name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
