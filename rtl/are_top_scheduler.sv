@@ -1,0 +1,160 @@
+// Refill scheduler
+// Each unit has a credit count of free block slots, taken when a nonzero
+// block is filed and given back when its slice pops one, plus flags for an
+// outstanding batch and a seen final block. Groups of eight units with the
+// same local number (one per slice) are fetched in turn, and the eligible
+// ones in a group are requested in slice order before the next group.
+module are_top_scheduler #(
+  parameter int UNITS_PER_SLICE = 16
+) (
+  input  logic                         clk,
+  input  logic                         core_reset,
+  input  logic                         core_reset_now,
+  input  logic                         run,
+
+  input  logic [3:0]                   cfg_batch,
+  input  logic [3:0]                   cfg_threshold,
+  input  logic [8*UNITS_PER_SLICE-1:0] cfg_unit_enable,
+
+  input  logic                         file_event,
+  input  logic                         final_event,
+  input  logic                         last_event,
+  input  logic [7:0]                   event_unit,
+
+  input  logic [7:0]                   pop_valid,
+  input  logic [7:0][4:0]              pop_unit,
+
+  output logic                         ingest_req_valid,
+  input  logic                         ingest_req_ready,
+  output logic [7:0]                   ingest_req_unit,
+  output logic [3:0]                   ingest_req_blocks,
+
+  output logic [8*UNITS_PER_SLICE-1:0] outstanding
+);
+
+  localparam int UNITS = 8 * UNITS_PER_SLICE;
+  localparam int BLOCKS = 128 / UNITS_PER_SLICE;
+
+  logic [7:0]                 pop_valid_q;
+  logic [7:0][4:0]            pop_unit_q;
+  logic [3:0]                 credit [UNITS];
+  logic [UNITS-1:0]           final_seen;
+  logic [UNITS-1:0]           eligible;
+  logic [7:0]                 group_eligible;
+  logic [7:0]                 remaining;
+  logic [7:0]                 remaining_after;
+  logic [2:0]                 lowest;
+  logic [4:0]                 fetch_local;
+  logic [4:0]                 issue_local;
+  logic                       accept;
+  logic                       issue_free;
+
+  // Pops from the slices
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pop_valid_q <= '0;
+    end else begin
+      pop_valid_q <= pop_valid;
+    end
+    pop_unit_q <= pop_unit;
+  end
+
+  assign accept = ingest_req_valid && ingest_req_ready;
+
+  // Unit state
+  // Everything is held at its start value while the engine is stopped, so a
+  // start finds full credits and no batch outstanding.
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    localparam int SLICE = u / UNITS_PER_SLICE;
+    localparam int LOCAL = u % UNITS_PER_SLICE;
+
+    logic popped;
+    logic filed;
+
+    assign popped = pop_valid_q[SLICE] && pop_unit_q[SLICE] == 5'(LOCAL);
+    assign filed = file_event && event_unit == 8'(u);
+
+    always_ff @(posedge clk) begin
+      if (core_reset || !run) begin
+        credit[u] <= 4'(BLOCKS);
+        outstanding[u] <= 1'b0;
+        final_seen[u] <= 1'b0;
+      end else begin
+        if (popped && !filed) begin
+          credit[u] <= credit[u] + 4'd1;
+        end else if (filed && !popped) begin
+          credit[u] <= credit[u] - 4'd1;
+        end
+        if (accept && ingest_req_unit == 8'(u)) begin
+          outstanding[u] <= 1'b1;
+        end else if (last_event && event_unit == 8'(u)) begin
+          outstanding[u] <= 1'b0;
+        end
+        if (final_event && event_unit == 8'(u)) begin
+          final_seen[u] <= 1'b1;
+        end
+      end
+    end
+
+    assign eligible[u] = cfg_unit_enable[u] && !outstanding[u] && !final_seen[u] && credit[u] >= cfg_threshold;
+  end
+
+  // Group of the fetch pointer
+  always_comb begin
+    group_eligible = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < UNITS_PER_SLICE; k++) begin
+        if (fetch_local == 5'(k)) begin
+          group_eligible[s] = eligible[s*UNITS_PER_SLICE+k];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    lowest = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (remaining[s]) begin
+        lowest = 3'(s);
+      end
+    end
+    remaining_after = remaining;
+    remaining_after[lowest] = 1'b0;
+  end
+
+  // Request channel
+  // The request ready is used in the cycle it arrives, as a stream ready is.
+  // A request is withdrawn when the engine stops, because a batch for a
+  // stopped job would only be discarded.
+  assign issue_free = !ingest_req_valid || accept;
+
+  always_ff @(posedge clk) begin
+    if (core_reset_now || core_reset || !run) begin
+      ingest_req_valid <= 1'b0;
+      remaining <= '0;
+      fetch_local <= '0;
+      issue_local <= '0;
+    end else if (issue_free) begin
+      ingest_req_valid <= remaining != '0;
+      if (remaining == '0 || remaining_after == '0) begin
+        remaining <= group_eligible;
+        issue_local <= fetch_local;
+        if (fetch_local == 5'(UNITS_PER_SLICE - 1)) begin
+          fetch_local <= '0;
+        end else begin
+          fetch_local <= fetch_local + 5'd1;
+        end
+      end else begin
+        remaining <= remaining_after;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_free && remaining != '0) begin
+      ingest_req_unit <= 8'(lowest) * 8'(UNITS_PER_SLICE) + 8'(issue_local);
+      ingest_req_blocks <= cfg_batch;
+    end
+  end
+
+endmodule

@@ -1,0 +1,618 @@
+// Chambeshi-ARE engine top
+// The top refills the unit queues from the DMA engine, drops all-zero blocks
+// and spreads the rest over eight slices, steers replies to them, and merges
+// their requests onto mac_tx and their results onto the write-back stream.
+// Every bus along the spine is registered at the port and near the slices.
+module chambeshi_are #(
+  parameter int UNITS_PER_SLICE = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out,
+
+  input  logic [511:0] ingest_tdata,
+  input  logic         ingest_tvalid,
+  output logic         ingest_tready,
+  input  logic         ingest_tlast,
+  input  logic [41:0]  ingest_tuser,
+  output logic         ingest_req_valid,
+  input  logic         ingest_req_ready,
+  output logic [7:0]   ingest_req_unit,
+  output logic [3:0]   ingest_req_blocks,
+
+  output logic [511:0] writeback_tdata,
+  output logic         writeback_tvalid,
+  input  logic         writeback_tready,
+  output logic         writeback_tlast,
+  output logic [39:0]  writeback_tuser,
+
+  output logic [511:0] mac_tx_tdata,
+  output logic         mac_tx_tvalid,
+  input  logic         mac_tx_tready,
+  output logic         mac_tx_tlast,
+  output logic [97:0]  mac_tx_tuser,
+
+  input  logic [511:0] mac_rx_tdata,
+  input  logic         mac_rx_tvalid,
+  output logic         mac_rx_tready,
+  input  logic         mac_rx_tlast,
+  input  logic [81:0]  mac_rx_tuser,
+
+  // The slave decodes haddr[11:2], and tells a transfer by htrans[1]
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         ahb_hsel,
+  input  logic [31:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [2:0]   ahb_hburst,
+  input  logic [3:0]   ahb_hprot,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic [31:0]  ahb_hrdata
+);
+
+  localparam int N = UNITS_PER_SLICE;
+  localparam int UNITS = 8 * N;
+
+  // Beats held behind each outgoing port, the port register included. A
+  // grant's room comes back six cycles later at the earliest, and two-beat
+  // packets need two free slots, so seven keep a port busy every cycle.
+  localparam int TX_SLOTS = 7;
+  localparam int WB_SLOTS = 7;
+
+  localparam int TX_WIDTH = 1 + 1 + 1 + 16 + 24 + 24 + 8 + 8 + 512;
+  localparam int WB_WIDTH = 1 + 8 + 24 + 8 + 512;
+
+  // Scan chains are stitched in the layout
+  assign scan_out = '0;
+
+  // Resets
+  logic core_reset_now;
+  logic core_reset;
+  logic ahb_reset_core;
+  logic ahb_reset;
+  logic core_reset_ahb;
+
+  are_top_reset u_reset (
+    .clk            (clk),
+    .hclk           (hclk),
+    .rst_n          (rst_n),
+    .hresetn        (hresetn),
+    .test_mode      (test_mode),
+    .core_reset_now (core_reset_now),
+    .core_reset     (core_reset),
+    .ahb_reset_core (ahb_reset_core),
+    .ahb_reset      (ahb_reset),
+    .core_reset_ahb (core_reset_ahb)
+  );
+
+  // Registers
+  logic [15:0]      config_worker_id;
+  logic [15:0]      config_agg_base;
+  logic [15:0]      config_retry_timeout;
+  logic [3:0]       config_retry_limit;
+  logic [3:0]       config_batch;
+  logic [3:0]       config_watermark;
+  logic [UNITS-1:0] config_unit_enable;
+  logic             request_toggle;
+  logic             command_control;
+  logic             command_enable;
+  logic [5:0]       command_word;
+  logic             acknowledge;
+  logic [31:0]      hold_word;
+  logic             engine_idle;
+
+  are_ahb_slave #(
+    .UNITS_PER_SLICE (N)
+  ) u_ahb_slave (
+    .hclk                 (hclk),
+    .ahb_reset            (ahb_reset),
+    .core_reset_ahb       (core_reset_ahb),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr[11:2]),
+    .ahb_transfer         (ahb_htrans[1]),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .ahb_hrdata           (ahb_hrdata),
+    .config_worker_id     (config_worker_id),
+    .config_agg_base      (config_agg_base),
+    .config_retry_timeout (config_retry_timeout),
+    .config_retry_limit   (config_retry_limit),
+    .config_batch         (config_batch),
+    .config_watermark     (config_watermark),
+    .config_unit_enable   (config_unit_enable),
+    .request_toggle       (request_toggle),
+    .command_control      (command_control),
+    .command_enable       (command_enable),
+    .command_word         (command_word),
+    .acknowledge          (acknowledge),
+    .hold_word            (hold_word),
+    .engine_idle          (engine_idle)
+  );
+
+  // Core control
+  logic             run;
+  logic             start_now;
+  logic [15:0]      cfg_worker_id;
+  logic [15:0]      cfg_agg_base;
+  logic [15:0]      cfg_retry_timeout;
+  logic [3:0]       cfg_retry_limit;
+  logic [3:0]       cfg_batch;
+  logic [3:0]       cfg_threshold;
+  logic [UNITS-1:0] cfg_unit_enable;
+  logic [UNITS-1:0] done_bits;
+  logic [UNITS-1:0] error_bits;
+  logic             status_done;
+  logic             status_error;
+  logic [31:0]      dropped;
+  logic [31:0]      zero_blocks;
+  logic [31:0]      retransmits;
+  logic             slices_idle;
+  logic             top_quiet;
+
+  are_top_control #(
+    .UNITS_PER_SLICE (N)
+  ) u_control (
+    .clk                  (clk),
+    .core_reset           (core_reset),
+    .ahb_reset_core       (ahb_reset_core),
+    .request_toggle       (request_toggle),
+    .command_control      (command_control),
+    .command_enable       (command_enable),
+    .command_word         (command_word),
+    .acknowledge          (acknowledge),
+    .hold_word            (hold_word),
+    .engine_idle          (engine_idle),
+    .config_worker_id     (config_worker_id),
+    .config_agg_base      (config_agg_base),
+    .config_retry_timeout (config_retry_timeout),
+    .config_retry_limit   (config_retry_limit),
+    .config_batch         (config_batch),
+    .config_watermark     (config_watermark),
+    .config_unit_enable   (config_unit_enable),
+    .done_bits            (done_bits),
+    .error_bits           (error_bits),
+    .status_done          (status_done),
+    .status_error         (status_error),
+    .dropped              (dropped),
+    .zero_blocks          (zero_blocks),
+    .retransmits          (retransmits),
+    .slices_idle          (slices_idle),
+    .top_quiet            (top_quiet),
+    .run                  (run),
+    .start_now            (start_now),
+    .cfg_worker_id        (cfg_worker_id),
+    .cfg_agg_base         (cfg_agg_base),
+    .cfg_retry_timeout    (cfg_retry_timeout),
+    .cfg_retry_limit      (cfg_retry_limit),
+    .cfg_batch            (cfg_batch),
+    .cfg_threshold        (cfg_threshold),
+    .cfg_unit_enable      (cfg_unit_enable)
+  );
+
+  // Slice-facing buses
+  logic [7:0]        slice_reset;
+  logic [7:0]        slice_run;
+  logic [N-1:0]      slice_unit_enable [8];
+  logic [15:0]       slice_retry_timeout [8];
+  logic [3:0]        slice_retry_limit [8];
+
+  logic [7:0]        fill_early;
+  logic [7:0]        fill_valid;
+  logic              fill_first;
+  logic              fill_marker;
+  logic              fill_final;
+  logic [4:0]        fill_unit;
+  logic [23:0]       fill_index;
+  logic [7:0]        fill_scale;
+  logic [511:0]      fill_data;
+
+  logic [7:0]        rx_valid;
+  logic              rx_first;
+  logic              rx_last;
+  logic              rx_kind;
+  logic [4:0]        rx_unit;
+  logic [23:0]       rx_index;
+  logic [23:0]       rx_gnext;
+  logic [7:0]        rx_scale;
+  logic [7:0]        rx_seq;
+  logic [511:0]      rx_data;
+
+  logic [7:0]        tx_offer;
+  logic [7:0]        tx_offer_single;
+  logic [7:0]        tx_grant;
+  logic [7:0]        tx_valid;
+  logic [7:0]        tx_first;
+  logic [7:0]        tx_last;
+  logic [7:0]        tx_kind;
+  logic [7:0][4:0]   tx_unit;
+  logic [7:0][23:0]  tx_index;
+  logic [7:0][23:0]  tx_next;
+  logic [7:0][7:0]   tx_scale;
+  logic [7:0][7:0]   tx_seq;
+  logic [7:0][511:0] tx_data;
+
+  logic [7:0]        wb_offer;
+  logic [7:0]        wb_grant;
+  logic [7:0]        wb_valid;
+  // The first beat of a result is known from the grant
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]        wb_first;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]        wb_last;
+  logic [7:0][4:0]   wb_unit;
+  logic [7:0][23:0]  wb_index;
+  logic [7:0][7:0]   wb_scale;
+  logic [7:0][511:0] wb_data;
+
+  logic [7:0]        pop_valid;
+  logic [7:0][4:0]   pop_unit;
+  logic [7:0][N-1:0] status_done_slice;
+  logic [7:0][N-1:0] status_error_slice;
+  logic [7:0]        status_idle_slice;
+  logic [7:0]        status_drop_slice;
+  logic [7:0]        status_retry_slice;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0][7:0]   slice_scan_out;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Run reaches the slices four cycles late. A fill beat decided while
+  // running is at the slice port three or four cycles after the decision
+  // (beat 1 follows beat 0), so it always lands before the slice sees a stop.
+  logic [2:0] run_delayed;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      run_delayed <= '0;
+    end else begin
+      run_delayed <= {run_delayed[1:0], run};
+    end
+  end
+
+  // Per-slice copies placed near each slice
+  for (genvar s = 0; s < 8; s++) begin : g_slice_control
+    always_ff @(posedge clk) begin
+      slice_reset[s] <= core_reset;
+      if (core_reset) begin
+        slice_run[s] <= 1'b0;
+      end else begin
+        slice_run[s] <= run_delayed[2];
+      end
+      slice_unit_enable[s] <= cfg_unit_enable[s*N +: N];
+      slice_retry_timeout[s] <= cfg_retry_timeout;
+      slice_retry_limit[s] <= cfg_retry_limit;
+    end
+  end
+
+  // Refill scheduler
+  logic             file_event;
+  logic             final_event;
+  logic             last_event;
+  logic             zero_event;
+  logic [7:0]       event_unit;
+  logic [UNITS-1:0] outstanding;
+
+  are_top_scheduler #(
+    .UNITS_PER_SLICE (N)
+  ) u_scheduler (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .core_reset_now    (core_reset_now),
+    .run               (run),
+    .cfg_batch         (cfg_batch),
+    .cfg_threshold     (cfg_threshold),
+    .cfg_unit_enable   (cfg_unit_enable),
+    .file_event        (file_event),
+    .final_event       (final_event),
+    .last_event        (last_event),
+    .event_unit        (event_unit),
+    .pop_valid         (pop_valid),
+    .pop_unit          (pop_unit),
+    .ingest_req_valid  (ingest_req_valid),
+    .ingest_req_ready  (ingest_req_ready),
+    .ingest_req_unit   (ingest_req_unit),
+    .ingest_req_blocks (ingest_req_blocks),
+    .outstanding       (outstanding)
+  );
+
+  // Ingest and fill distribution
+  logic fill_busy;
+
+  are_top_ingest #(
+    .UNITS_PER_SLICE (N)
+  ) u_ingest (
+    .clk            (clk),
+    .core_reset_now (core_reset_now),
+    .core_reset     (core_reset),
+    .test_mode      (test_mode),
+    .run            (run),
+    .outstanding    (outstanding),
+    .ingest_tdata   (ingest_tdata),
+    .ingest_tvalid  (ingest_tvalid),
+    .ingest_tready  (ingest_tready),
+    .ingest_tlast   (ingest_tlast),
+    .ingest_tuser   (ingest_tuser),
+    .file_event     (file_event),
+    .final_event    (final_event),
+    .last_event     (last_event),
+    .zero_event     (zero_event),
+    .event_unit     (event_unit),
+    .fill_early     (fill_early),
+    .fill_valid     (fill_valid),
+    .fill_first     (fill_first),
+    .fill_marker    (fill_marker),
+    .fill_final     (fill_final),
+    .fill_unit      (fill_unit),
+    .fill_index     (fill_index),
+    .fill_scale     (fill_scale),
+    .fill_data      (fill_data),
+    .busy           (fill_busy)
+  );
+
+  // Receive steering
+  logic rx_drop;
+  logic rx_busy;
+
+  are_top_receive #(
+    .UNITS_PER_SLICE (N)
+  ) u_receive (
+    .clk             (clk),
+    .core_reset_now  (core_reset_now),
+    .core_reset      (core_reset),
+    .test_mode       (test_mode),
+    .run             (run),
+    .cfg_agg_base    (cfg_agg_base),
+    .cfg_unit_enable (cfg_unit_enable),
+    .mac_rx_tdata    (mac_rx_tdata),
+    .mac_rx_tvalid   (mac_rx_tvalid),
+    .mac_rx_tready   (mac_rx_tready),
+    .mac_rx_tlast    (mac_rx_tlast),
+    .mac_rx_tuser    (mac_rx_tuser),
+    .rx_valid        (rx_valid),
+    .rx_first        (rx_first),
+    .rx_last         (rx_last),
+    .rx_kind         (rx_kind),
+    .rx_unit         (rx_unit),
+    .rx_index        (rx_index),
+    .rx_gnext        (rx_gnext),
+    .rx_scale        (rx_scale),
+    .rx_seq          (rx_seq),
+    .rx_data         (rx_data),
+    .drop_event      (rx_drop),
+    .busy            (rx_busy)
+  );
+
+  // Transmit arbitration and merge
+  logic [7:0]          tx_source;
+  logic                tx_busy;
+  logic                tx_write_valid;
+  logic [TX_WIDTH-1:0] tx_write_data;
+  logic [TX_WIDTH-1:0] tx_out_data;
+  logic                tx_beat_sent;
+  logic [7:0]          tx_merged_unit;
+  logic [15:0]         tx_worker_id;
+
+  are_top_arbiter #(
+    .SLOTS (TX_SLOTS)
+  ) u_tx_arbiter (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .run          (run),
+    .offer        (tx_offer),
+    .offer_single (tx_offer_single),
+    .beat_sent    (tx_beat_sent),
+    .grant        (tx_grant),
+    .source       (tx_source),
+    .busy         (tx_busy)
+  );
+
+  // The granted slice is the only one sending, so its beat is picked by the
+  // registered source select and the others read as zero.
+  always_comb begin
+    tx_write_valid = 1'b0;
+    tx_merged_unit = '0;
+    tx_write_data = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (tx_source[s]) begin
+        tx_write_valid = tx_write_valid | tx_valid[s];
+        tx_merged_unit = tx_merged_unit | (8'(s * N) + 8'(tx_unit[s]));
+        tx_write_data[TX_WIDTH-1 -: 3] = tx_write_data[TX_WIDTH-1 -: 3] | {tx_last[s], tx_first[s], tx_kind[s]};
+        tx_write_data[TX_WIDTH-20:0] = tx_write_data[TX_WIDTH-20:0] | {tx_index[s], tx_next[s], tx_scale[s], tx_seq[s], tx_data[s]};
+      end
+    end
+    tx_write_data[TX_WIDTH-4 -: 16] = cfg_agg_base + 16'(tx_merged_unit);
+  end
+
+  are_top_output_queue #(
+    .WIDTH (TX_WIDTH),
+    .DEPTH (TX_SLOTS - 1)
+  ) u_tx_queue (
+    .clk            (clk),
+    .core_reset_now (core_reset_now),
+    .core_reset     (core_reset),
+    .test_mode      (test_mode),
+    .write_valid    (tx_write_valid),
+    .write_data     (tx_write_data),
+    .out_valid      (mac_tx_tvalid),
+    .out_data       (tx_out_data),
+    .out_ready      (mac_tx_tready),
+    .beat_sent      (tx_beat_sent)
+  );
+
+  always_ff @(posedge clk) begin
+    tx_worker_id <= cfg_worker_id;
+  end
+
+  assign mac_tx_tlast = tx_out_data[TX_WIDTH-1];
+  assign mac_tx_tdata = tx_out_data[511:0];
+  assign mac_tx_tuser = {
+    tx_worker_id,
+    tx_out_data[519:512],
+    tx_out_data[527:520],
+    tx_out_data[551:528],
+    tx_out_data[575:552],
+    tx_out_data[591:576],
+    tx_out_data[592],
+    tx_out_data[593]
+  };
+
+  // Write-back arbitration and merge
+  logic [7:0]          wb_source;
+  logic                wb_busy;
+  logic                wb_write_valid;
+  logic [WB_WIDTH-1:0] wb_write_data;
+  logic [WB_WIDTH-1:0] wb_out_data;
+  logic                wb_beat_sent;
+
+  are_top_arbiter #(
+    .SLOTS (WB_SLOTS)
+  ) u_wb_arbiter (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .run          (run),
+    .offer        (wb_offer),
+    .offer_single (8'd0),
+    .beat_sent    (wb_beat_sent),
+    .grant        (wb_grant),
+    .source       (wb_source),
+    .busy         (wb_busy)
+  );
+
+  always_comb begin
+    wb_write_valid = 1'b0;
+    wb_write_data = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (wb_source[s]) begin
+        wb_write_valid = wb_write_valid | wb_valid[s];
+        wb_write_data = wb_write_data | {wb_last[s], 8'(s * N) + 8'(wb_unit[s]), wb_index[s], wb_scale[s], wb_data[s]};
+      end
+    end
+  end
+
+  are_top_output_queue #(
+    .WIDTH (WB_WIDTH),
+    .DEPTH (WB_SLOTS - 1)
+  ) u_wb_queue (
+    .clk            (clk),
+    .core_reset_now (core_reset_now),
+    .core_reset     (core_reset),
+    .test_mode      (test_mode),
+    .write_valid    (wb_write_valid),
+    .write_data     (wb_write_data),
+    .out_valid      (writeback_tvalid),
+    .out_data       (wb_out_data),
+    .out_ready      (writeback_tready),
+    .beat_sent      (wb_beat_sent)
+  );
+
+  assign writeback_tlast = wb_out_data[WB_WIDTH-1];
+  assign writeback_tdata = wb_out_data[511:0];
+  assign writeback_tuser = {wb_out_data[519:512], wb_out_data[543:520], wb_out_data[551:544]};
+
+  // Status and counters
+  are_top_status #(
+    .UNITS_PER_SLICE (N)
+  ) u_status (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .run             (run),
+    .start_now       (start_now),
+    .cfg_unit_enable (cfg_unit_enable),
+    .slice_done      (status_done_slice),
+    .slice_error     (status_error_slice),
+    .slice_idle      (status_idle_slice),
+    .slice_drop      (status_drop_slice),
+    .slice_retry     (status_retry_slice),
+    .top_drop        (rx_drop),
+    .zero_event      (zero_event),
+    .done_bits       (done_bits),
+    .error_bits      (error_bits),
+    .status_done     (status_done),
+    .status_error    (status_error),
+    .slices_idle     (slices_idle),
+    .dropped         (dropped),
+    .zero_blocks     (zero_blocks),
+    .retransmits     (retransmits)
+  );
+
+  assign top_quiet = !tx_busy && !wb_busy && !fill_busy && !rx_busy && !ingest_req_valid;
+
+  // Slices
+  for (genvar s = 0; s < 8; s++) begin : g_slice
+    are_slice #(
+      .UNITS_PER_SLICE (N)
+    ) u_slice (
+      .clk               (clk),
+      .rst               (slice_reset[s]),
+      .scan_en           (scan_en),
+      .test_mode         (test_mode),
+      .scan_in           (scan_in),
+      .scan_out          (slice_scan_out[s]),
+      .cfg_run           (slice_run[s]),
+      .cfg_unit_enable   (slice_unit_enable[s]),
+      .cfg_retry_timeout (slice_retry_timeout[s]),
+      .cfg_retry_limit   (slice_retry_limit[s]),
+      .fill_early        (fill_early[s]),
+      .fill_valid        (fill_valid[s]),
+      .fill_first        (fill_first),
+      .fill_marker       (fill_marker),
+      .fill_final        (fill_final),
+      .fill_unit         (fill_unit),
+      .fill_index        (fill_index),
+      .fill_scale        (fill_scale),
+      .fill_data         (fill_data),
+      .rx_valid          (rx_valid[s]),
+      .rx_first          (rx_first),
+      .rx_last           (rx_last),
+      .rx_kind           (rx_kind),
+      .rx_unit           (rx_unit),
+      .rx_index          (rx_index),
+      .rx_gnext          (rx_gnext),
+      .rx_scale          (rx_scale),
+      .rx_seq            (rx_seq),
+      .rx_data           (rx_data),
+      .tx_offer          (tx_offer[s]),
+      .tx_offer_single   (tx_offer_single[s]),
+      .tx_grant          (tx_grant[s]),
+      .tx_valid          (tx_valid[s]),
+      .tx_first          (tx_first[s]),
+      .tx_last           (tx_last[s]),
+      .tx_kind           (tx_kind[s]),
+      .tx_unit           (tx_unit[s]),
+      .tx_index          (tx_index[s]),
+      .tx_next           (tx_next[s]),
+      .tx_scale          (tx_scale[s]),
+      .tx_seq            (tx_seq[s]),
+      .tx_data           (tx_data[s]),
+      .wb_offer          (wb_offer[s]),
+      .wb_grant          (wb_grant[s]),
+      .wb_valid          (wb_valid[s]),
+      .wb_first          (wb_first[s]),
+      .wb_last           (wb_last[s]),
+      .wb_unit           (wb_unit[s]),
+      .wb_index          (wb_index[s]),
+      .wb_scale          (wb_scale[s]),
+      .wb_data           (wb_data[s]),
+      .pop_valid         (pop_valid[s]),
+      .pop_unit          (pop_unit[s]),
+      .status_done       (status_done_slice[s]),
+      .status_error      (status_error_slice[s]),
+      .status_idle       (status_idle_slice[s]),
+      .status_drop       (status_drop_slice[s]),
+      .status_retry      (status_retry_slice[s])
+    );
+  end
+
+endmodule
