@@ -4,7 +4,8 @@ Chambeshi-ARE interface
 This page gives what is seen at the ports of the engine (``chambeshi_are``)
 and of its hardened slice (``are_slice``), and the registers. It is the
 reference for the testbench and the reference model. Widths are given for the
-built size, ``UNITS_PER_SLICE`` = 16 (N), so the engine has 8N = 128 units.
+built size, ``UNITS_PER_SLICE`` = 12 (N), so the engine has 8N = 96 units
+and each unit has B = 128 / N = 10 block slots.
 The protocol itself is described in the specification (doc/specification.rst).
 
 Conventions
@@ -53,9 +54,12 @@ Clocks and resets
      - out
      - scan chain outputs (0 in the RTL; the chains are stitched in the layout)
 
-While ``rst_n`` is low, ``ingest_tready``, ``mac_rx_tready``, ``ingest_req_valid``,
-``mac_tx_tvalid`` and ``writeback_tvalid`` are low. While ``hresetn`` is low
-the AHB-Lite slave answers no transfer and ``ahb_hreadyout`` is high.
+``ingest_tready``, ``mac_rx_tready``, ``ingest_req_valid``, ``mac_tx_tvalid``
+and ``writeback_tvalid`` are low from the third rising edge of ``clk`` after
+``rst_n`` falls until ``rst_n`` has risen again, and for at most 16 cycles after
+that while the reset is released inside. A packet that a core reset cuts on
+``mac_tx`` or ``writeback`` is not finished. While ``hresetn`` is low the
+AHB-Lite slave answers no transfer and ``ahb_hreadyout`` is high.
 
 DMA ingest
 ----------
@@ -65,6 +69,9 @@ channel, carries blocks of that request's unit only, in increasing index order,
 and ends with ``ingest_tlast`` on its last beat. It carries at least one block
 and at most the requested count. The last block of a unit's stream has the
 final flag. The DMA engine never sends a batch that was not requested.
+A unit has at most one batch outstanding. The engine polls the units in the
+order s * N + k, stepping the slice s from 0 to 7 before k advances, and asks
+for a batch for a polled unit when the conditions in the specification hold.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +295,7 @@ Every register is 32 bits wide at a word address. Unlisted bits read 0.
    * - 0x000
      - ``CAPABILITY``
      - RO
-     - 0x0820_0810
+     - 0x0820_0A0C
      - ``[7:0]`` units per slice (N), ``[15:8]`` blocks per unit (128 / N),
        ``[23:16]`` result slots per slice (32), ``[31:24]`` slices (8)
    * - 0x004
@@ -300,9 +307,10 @@ Every register is 32 bits wide at a word address. Unlisted bits read 0.
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x2
      - ``[0]`` running, ``[1]`` idle (every unit stopped and emptied),
-       ``[2]`` done (every enabled unit has finished its stream),
+       ``[2]`` done (running, and every enabled unit has finished its stream;
+       a unit stopped at its retry limit has not finished),
        ``[3]`` error (some unit hit its retry limit),
        ``[8]`` core reset seen (sticky, write 1 to clear)
    * - 0x010
@@ -319,8 +327,8 @@ Every register is 32 bits wide at a word address. Unlisted bits read 0.
      - ``RETRY_TIMEOUT``
      - RW, cfg
      - 1024
-     - ``[15:0]`` cycles of ``clk`` from a request leaving to its retransmission,
-       at least 1
+     - ``[15:0]`` cycles of ``clk`` from a request leaving to its retransmission;
+       0 acts as 1
    * - 0x01C
      - ``RETRY_LIMIT``
      - RW, cfg
@@ -373,9 +381,14 @@ The registers marked cfg are configuration. A write to one of them is accepted
 only while ``STATUS.running`` is 0 and ``STATUS.idle`` is 1; otherwise it gets
 an ERROR response and the register keeps its value. A write of ``BATCH`` or
 ``WATERMARK`` outside its range gets an ERROR response too. A write to a
-read-only register gets an ERROR response. A read of an unmapped address gives 0
-with an OKAY response. The counters wrap, and are cleared when a job starts and
-by a core reset.
+read-only register gets an ERROR response. A read of an unmapped address gives 0,
+and a write to one is ignored, both with an OKAY response. Bits of a field beyond
+its width are ignored on writes and read 0. Every transfer gets at least one
+wait state. ``DROPPED`` counts every reply that arrives while the engine runs
+and is not accepted: an aggregator id outside the engine, a disabled unit, or a
+reply that does not match its unit's outstanding request. The counters wrap,
+and are cleared when a job starts and by a core reset, but not by an AHB reset.
+``DONE`` and ``ERROR`` are cleared when the engine stops.
 
 ``STATUS``, ``DONE``, ``ERROR`` and the counters are kept in the core clock
 domain. A read of one of them is answered with wait states until the value has
@@ -462,7 +475,7 @@ Slice ports
 
 The slice ``are_slice`` is hardened and placed eight times. Its ports face the
 spine. Unit fields on the slice are local (0 to N - 1); the top adds
-``16 * slice`` to make the engine's unit number, and ``AGG_BASE`` to make the
+``N * slice`` to make the engine's unit number, and ``AGG_BASE`` to make the
 aggregator id. The slice has no parameter other than ``UNITS_PER_SLICE``, so
 all eight copies are the same.
 
@@ -579,6 +592,7 @@ behind ``mac_tx`` and ``writeback``.
 Fill. A block is two fill beats, ``fill_first`` on beat 0. The slice writes its
 beats into the unit's next block slot, and an index word (index and scale) into
 the unit's index FIFO. A block with ``fill_final`` also gets a marker word (the
-all-ones index) after it. A ``fill_marker`` beat writes only a marker word.
+all-ones index) after it. A ``fill_marker`` beat writes only a marker word; the top drives
+``fill_first`` and ``fill_final`` low with it.
 The top sends a fill only for a unit that has room, so the slice never refuses
 one. Beats of two blocks never interleave.

@@ -3,7 +3,7 @@ Chambeshi-ARE specification
 
 Chambeshi-ARE is the NIC side of a streaming sparse all-reduce. The DMA engine
 brings gradient blocks from the host, the engine drops the all-zero ones, and
-128 coordination units each run one stream against one switch aggregator. In
+96 coordination units each run one stream against one switch aggregator. In
 every round a unit sends its block for the round's index, or an empty request,
 together with the index of its next nonzero block. The switch adds the blocks
 of all workers and answers with the sum and the smallest next index over the
@@ -71,10 +71,12 @@ write-back). A reply returns within 128 cycles, and the path from a reply at the
 cycles (4 to the slice, 6 in the slice, 4 back out and the input register). A
 round therefore takes at most about 143 cycles, and one block every two cycles
 needs about 72 rounds in flight. Each unit has one round in flight, so the
-8N = 128 units at N = 16 give 1.8 times that. The accepted range of N (12 to
-20) gives 96 to 160 units and keeps the block rate.
+8N = 96 units at the built size N = 12 give 1.3 times that. The accepted range
+of N (12 to 20) gives 96 to 160 units and keeps the block rate. N was set to 12
+from the first synthesis, as the size nearest the planned 26,000 cells a slice
+(runs/sizing.rst).
 
-.. list-table:: Memories of one slice at N = 16
+.. list-table:: Memories of one slice at N = 12
    :header-rows: 1
 
    * - memory
@@ -84,11 +86,11 @@ needs about 72 rounds in flight. Each unit has one round in flight, so the
    * - block queue
      - four ``fakeram_256x128``
      - 512 bits by 256 rows, one block in two rows
-     - 128 / N = 8 blocks
+     - 128 / N = 10 blocks
    * - index FIFO
      - one ``fakeram7_256x32``
      - 32 bits by 256 words, a ring per unit
-     - 256 / N = 16 words
+     - 256 / N = 21 words
    * - receive buffer
      - two ``fakeram7_64x256``
      - 512 bits by 64 rows, one result in two rows
@@ -99,7 +101,7 @@ Seven SRAMs in each of eight slices give the 56 macros of the engine.
 An index FIFO word holds a block's index in bits 23 to 0 and its scale in bits
 31 to 24. The end of a stream is a separate marker word with the all-ones
 index, because index, scale and a final flag would need 33 bits. A unit holds at
-most 8 blocks and one marker, so 16 words are more than enough.
+most 10 blocks and one marker, so 21 words are enough.
 
 Top level
 ---------
@@ -201,8 +203,9 @@ issues it only when ``fill_early`` shows that both are free. At the receive
 buffer, reply writes never wait and write-back reads use the free cycles. A
 result slot is reserved from a shared free list of 32 before each new request,
 and returns to the list when its result has been read for write-back, or at
-once for an empty reply. At N = 20 this leaves 12 slots for results waiting
-on write-back, where a fixed share would give each unit only one slot.
+once for an empty reply. At N = 12 this leaves 20 slots for results waiting
+on write-back, and at N = 20 still 12, where a fixed share would give each unit
+only one slot.
 
 Clocks, resets and modes
 ------------------------

@@ -5,7 +5,7 @@
 // stable once the acknowledge has been synchronized. Every transfer gets at
 // least one wait state, so write data is checked before the response.
 module are_ahb_slave #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                         hclk,
   input  logic                         ahb_reset,

@@ -7,7 +7,7 @@
 // are written into the unit's reserved slot and leave on the write-back port
 // in the order they completed.
 module are_slice #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                       clk,
   input  logic                       rst,

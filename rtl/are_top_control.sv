@@ -5,7 +5,7 @@
 // While either reset is seen the acknowledge simply follows the request, so
 // the two toggles meet again without running a stale command.
 module are_top_control #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                         clk,
   input  logic                         core_reset,

@@ -6,7 +6,7 @@
 // the decision, so fill_early can come straight from the decision and lead
 // fill_valid by exactly two cycles at the slice.
 module are_top_ingest #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                         clk,
   input  logic                         core_reset_now,

@@ -5,7 +5,7 @@
 // is counted as dropped while running; one that arrives while stopped is not. Two stages sit between the input register and the
 // slice, so the slice captures a beat three cycles after the input register.
 module are_top_receive #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                         clk,
   input  logic                         core_reset_now,

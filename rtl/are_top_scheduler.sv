@@ -5,7 +5,7 @@
 // same local number (one per slice) are fetched in turn, and the eligible
 // ones in a group are requested in slice order before the next group.
 module are_top_scheduler #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                         clk,
   input  logic                         core_reset,

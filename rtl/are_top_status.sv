@@ -1,6 +1,6 @@
 // Unit status and event counters
 module are_top_status #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                             clk,
   input  logic                             core_reset,

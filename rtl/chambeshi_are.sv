@@ -4,7 +4,7 @@
 // their requests onto mac_tx and their results onto the write-back stream.
 // Every bus along the spine is registered at the port and near the slices.
 module chambeshi_are #(
-  parameter int UNITS_PER_SLICE = 16
+  parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
