@@ -1,0 +1,35 @@
+# Team tools: synthesis (gatesyn), place and route (laypnr), simulation
+# (poppy) and equivalence (eqcheck). Everything that names them is here.
+
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+THREADS := 8
+
+# Synthesis of the slice
+$(SLICE_NETLIST): tools/synth_slice.tcl constraints/are_slice.func.sdc $(SLICE_RTL)
+	mkdir -p $(SLICE_SYNTH_DIR)
+	$(SYNTHESIS) --run-record $(SLICE_SYNTH_DIR)/run.json tools/synth_slice.tcl \
+	  $(SLICE_SYNTH_DIR) constraints/are_slice.func.sdc $(SLICE_RTL) \
+	  2>&1 | tee $(SLICE_SYNTH_DIR)/synth.log
+
+# Synthesis of the top, slices as black boxes
+$(TOP_NETLIST): tools/synth_top.tcl constraints/chambeshi_are.func.sdc $(TOP_RTL)
+	mkdir -p $(TOP_SYNTH_DIR)
+	$(SYNTHESIS) --run-record $(TOP_SYNTH_DIR)/run.json tools/synth_top.tcl \
+	  $(TOP_SYNTH_DIR) constraints/chambeshi_are.func.sdc $(TOP_RTL) \
+	  2>&1 | tee $(TOP_SYNTH_DIR)/synth.log
+
+# Layout flow
+# The stock flow runs on the layout tool, with one thread count everywhere
+# and a fixed placement seed. Its own settings go into the database at the
+# macro step (layout_settings.tcl).
+LAYOUT_FLOW_VARS := OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+  PNR_SEED=1
+
+LAYOUT_HOOKS := PRE_MACRO_PLACE_TCL=tools/layout_settings.tcl
+
+# Reading a layout database: only the layout tool reads its own .odb
+LAYOUT_RUN := $(LAYOUT) -no_splash -threads $(THREADS) -exit
+
+# Failing paths by register, from the layout tool's own report
+SLICE_PATHS_REPORT = $(LAYOUT_RUN) tools/failing_paths.tcl
