@@ -550,10 +550,10 @@ module chambeshi_are #(
   assign top_quiet = !tx_busy && !wb_busy && !fill_busy && !rx_busy && !ingest_req_valid;
 
   // Slices
+  // The slice is hardened at its own default size, so it takes no parameter
+  // here. Its UNITS_PER_SLICE default must equal the one above.
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    are_slice #(
-      .UNITS_PER_SLICE (N)
-    ) u_slice (
+    are_slice u_slice (
       .clk               (clk),
       .rst               (slice_reset[s]),
       .scan_en           (scan_en),

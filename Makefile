@@ -1,0 +1,102 @@
+# Chambeshi-ARE build
+# The tool commands and their options are in tools/tools.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD := build/flow
+
+# Sources, as the design descriptions list them
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+SLICE_RTL := $(call design_files,designs/are_slice.json)
+TOP_RTL := $(call design_files,design.json)
+
+# Slice
+SLICE_SYNTH_DIR := $(BUILD)/are_slice/synth
+SLICE_NETLIST := $(SLICE_SYNTH_DIR)/are_slice.v
+SLICE_WORK := $(BUILD)/are_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/are_slice/base
+SLICE_PLACED_DEF := $(SLICE_WORK)/placed.def
+
+# Top
+TOP_SYNTH_DIR := $(BUILD)/chambeshi_are/synth
+TOP_NETLIST := $(TOP_SYNTH_DIR)/chambeshi_are.v
+
+include tools/tools.mk
+
+# The platform sets its own list of barred cells, so ours goes on the command
+# line. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/are_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  SLICE_NETLIST=$(SLICE_NETLIST) DONT_USE_CELLS="$(DONT_USE)" \
+  $(LAYOUT_FLOW_VARS) $(LAYOUT_HOOKS)
+
+# Stages written as DEF beside their databases
+SLICE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: synth-slice floorplan-slice place-slice slice-timing slice-route-estimate slice-picture synth-top early test \
+  check-floorplan clean-slice
+
+synth-slice: $(SLICE_NETLIST)
+
+# The stock flow would copy the netlist again, and so redo every stage, on
+# each call. It does so only when synthesis has written a new netlist; a
+# stage is redone by removing its results.
+SLICE_COPIED := $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+define slice_flow
+	if [ -f $(SLICE_RESULTS)/1_2_yosys.v ] && [ $(SLICE_NETLIST) -nt $(SLICE_RESULTS)/1_2_yosys.v ]; then \
+	  rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects; fi
+	keep=""; if [ -f $(SLICE_RESULTS)/1_2_yosys.v ]; then keep="$(foreach file,$(SLICE_COPIED),-o $(file))"; fi; \
+	  $(SLICE_FLOW) $$keep $(1)
+endef
+
+floorplan-slice: $(SLICE_NETLIST)
+	$(call slice_flow,floorplan)
+
+place-slice: $(SLICE_NETLIST)
+	$(call slice_flow,place)
+	for stage in $(SLICE_STAGES); do \
+	  ODB_FILE=$(SLICE_RESULTS)/$$stage.odb DEF_FILE=$(SLICE_RESULTS)/$$stage.def \
+	    $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_$$stage.log 2>&1 || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/3_5_place_dp.def $(SLICE_PLACED_DEF)
+	$(MAKE) --no-print-directory slice-timing slice-picture check-floorplan
+
+slice-timing:
+	mkdir -p $(SLICE_WORK)/timing
+	ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_WORK)/timing \
+	  $(LAYOUT_RUN) flow/common/slice_timing.tcl 2>&1 | tee $(SLICE_WORK)/timing/timing.log
+	ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_WORK)/timing \
+	  $(SLICE_PATHS_REPORT) > $(SLICE_WORK)/timing/failing_paths.log 2>&1
+
+# Global routing of the placement, for congestion only
+slice-route-estimate:
+	mkdir -p $(SLICE_WORK)/route_estimate
+	ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_WORK)/route_estimate \
+	  $(LAYOUT_RUN) flow/common/route_estimate.tcl > $(SLICE_WORK)/route_estimate/route_estimate.log 2>&1
+
+# The committed runs/are_slice_placed.png is a copy of this picture
+slice-picture:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_PLACED_DEF) IMAGE_FILE=$(SLICE_WORK)/are_slice_placed.png \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/common/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/are_slice/config.mk \
+	  --floorplan $(SLICE_RESULTS)/2_4_floorplan_pdn.def --placed $(SLICE_PLACED_DEF)
+
+synth-top: $(TOP_NETLIST)
+
+# Constraints and taps of each level before routing
+early:
+	signoff run signoff/are_slice.toml --early $(SLICE_PLACED_DEF) --out $(BUILD)/signoff/are_slice.early -j 4
+	signoff run signoff/chambeshi_are.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/chambeshi_are.early -j 4
+
+# Checks of the project's own scripts
+test:
+	python3 scripts/check_floorplan.py --self-test
+
+clean-slice:
+	rm -rf $(SLICE_WORK)

@@ -1,0 +1,86 @@
+# are_slice, functional mode (ps, fF)
+
+set period 888.8
+
+# Core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan held off
+# The layout flow sets SDC_FREE_TEST_PORTS to leave scan_en and test_mode
+# free, so that shift paths get hold repair in the same session.
+if {![info exists ::env(SDC_FREE_TEST_PORTS)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs get 10%
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Boundary budgets
+# The slice abuts the spine, and every data port has a register right behind
+# it. The top's side of such a path carries the spine wire and its repeaters,
+# so it gets 600 ps of the period, and the slice keeps the rest for a port
+# buffer and the register.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set boundary 600
+
+# Configuration
+set config [get_ports {cfg_*}]
+set_input_delay {*}$outside -max $boundary $config
+set_input_delay {*}$outside -min 0 $config
+
+# Fill
+set fill [get_ports {fill_*}]
+set_input_delay {*}$outside -max $boundary $fill
+set_input_delay {*}$outside -min 0 $fill
+
+# Receive
+set receive [get_ports {rx_*}]
+set_input_delay {*}$outside -max $boundary $receive
+set_input_delay {*}$outside -min 0 $receive
+
+# Transmit
+set_input_delay {*}$outside -max $boundary [get_ports tx_grant]
+set_input_delay {*}$outside -min 0 [get_ports tx_grant]
+set transmit [get_ports {tx_offer* tx_valid tx_first tx_last tx_kind tx_unit* tx_index* tx_next* tx_scale* tx_seq* tx_data*}]
+set_output_delay {*}$outside -max $boundary $transmit
+set_output_delay {*}$outside -min 0 $transmit
+
+# Write-back
+set_input_delay {*}$outside -max $boundary [get_ports wb_grant]
+set_input_delay {*}$outside -min 0 [get_ports wb_grant]
+set write_back [get_ports {wb_offer wb_valid wb_first wb_last wb_unit* wb_index* wb_scale* wb_data*}]
+set_output_delay {*}$outside -max $boundary $write_back
+set_output_delay {*}$outside -min 0 $write_back
+
+# Pop and status
+set status [get_ports {pop_* status_*}]
+set_output_delay {*}$outside -max $boundary $status
+set_output_delay {*}$outside -min 0 $status
+
+# Reset
+# rst reaches every unit's state, so the slice keeps most of the period for
+# its buffer tree
+set_input_delay {*}$outside -max 250 [get_ports rst]
+set_input_delay {*}$outside -min 0 [get_ports rst]
+
+# Scan and test
+set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,98 @@
+# chambeshi_are, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 888.8 [get_ports clk]
+
+# AHB-Lite fabric clock
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan held off
+# The layout flow sets SDC_FREE_TEST_PORTS to leave scan_en and test_mode
+# free, so that shift paths get hold repair in the same session.
+if {![info exists ::env(SDC_FREE_TEST_PORTS)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their arcs get 10%
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# DMA ingest
+set ingest_in [get_ports {ingest_tdata* ingest_tvalid ingest_tlast ingest_tuser* ingest_req_ready}]
+set ingest_out [get_ports {ingest_tready ingest_req_valid ingest_req_unit* ingest_req_blocks*}]
+set_input_delay {*}$core -max 400 $ingest_in
+set_input_delay {*}$core -min 0 $ingest_in
+set_output_delay {*}$core -max 400 $ingest_out
+set_output_delay {*}$core -min 0 $ingest_out
+
+# DMA write-back
+set_input_delay {*}$core -max 400 [get_ports writeback_tready]
+set_input_delay {*}$core -min 0 [get_ports writeback_tready]
+set writeback_out [get_ports {writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser*}]
+set_output_delay {*}$core -max 400 $writeback_out
+set_output_delay {*}$core -min 0 $writeback_out
+
+# MAC TX
+set_input_delay {*}$core -max 355 [get_ports mac_tx_tready]
+set_input_delay {*}$core -min 0 [get_ports mac_tx_tready]
+set mac_tx_out [get_ports {mac_tx_tdata* mac_tx_tvalid mac_tx_tlast mac_tx_tuser*}]
+set_output_delay {*}$core -max 355 $mac_tx_out
+set_output_delay {*}$core -min 0 $mac_tx_out
+
+# MAC RX
+set mac_rx_in [get_ports {mac_rx_tdata* mac_rx_tvalid mac_rx_tlast mac_rx_tuser*}]
+set_input_delay {*}$core -max 355 $mac_rx_in
+set_input_delay {*}$core -min 0 $mac_rx_in
+set_output_delay {*}$core -max 355 [get_ports mac_rx_tready]
+set_output_delay {*}$core -min 0 [get_ports mac_rx_tready]
+
+# AHB-Lite
+set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$fabric -max 1100 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set_output_delay {*}$fabric -max 1100 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# Scan and test ports, 45% of the core clock
+set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Resets
+# rst_n and hresetn are asserted asynchronously and released through the
+# reset synchronizers, so they have no input delay. Their paths to the
+# synchronizers' clears are bounded to one core clock period instead, and
+# carry no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Crossings between clk and hclk
+# Every crossing goes through are_sync or is a held word whose load follows
+# a synchronized handshake. Its delay is bounded to one core clock period,
+# so that a held word settles before the handshake can sample it; hold
+# between the unrelated clocks is not checked.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

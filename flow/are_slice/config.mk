@@ -1,0 +1,75 @@
+# Slice layout settings, by stage of the flow
+
+export DESIGN_NAME = are_slice
+export DESIGN_NICKNAME = are_slice
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE = constraints/are_slice.func.sdc
+export SDC_FREE_TEST_PORTS = 1
+
+# Libraries
+# LVT is the first threshold, so clock buffers, ties, taps and fill are LVT.
+# The SRAMs have one typical view, used at both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The core is 372 rows high (100.44 um) and as wide as 52% utilization of
+# the synthesized cells, taps and SRAMs needs; outline.tcl works it out.
+export SLICE_UTILIZATION = 52
+export SLICE_CORE_ROWS = 372
+export SLICE_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
+# No repair on wire-load models at the floorplan: its threshold swaps would
+# stand until placement. The netlist's buffers go here; timed placement and
+# repair buffer anew.
+export REMOVE_ABC_BUFFERS = 1
+
+# Macros
+# Rows stop 4.32 um east and west of each SRAM, which leaves its pins an
+# escape channel free of cells, and 2.16 um north and south. Neighbouring
+# SRAMs stand 4.32 um apart.
+export SLICE_MACRO_GAP = 4.32
+export SLICE_MACRO_HALO_X = 4.32
+export SLICE_MACRO_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 4.32 2.16
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+
+# Taps
+export SLICE_TAP_DISTANCE = 20
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+
+# Power grid
+export SLICE_M5_PITCH = 5.4
+export SLICE_M6_PITCH = 10.8
+export SLICE_M6_WIDTH = 0.288
+export SLICE_M6_SPACING = 0.096
+export SLICE_M6_OFFSET = 2.7
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Port band
+# The registers behind the data ports stay within 21.6 um of the port edge
+export SLICE_PORT_BAND = 21.6
+export POST_PDN_TCL = $(DESIGN_DIR)/port_band.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export SLICE_SCAN_CHAINS = 8
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6

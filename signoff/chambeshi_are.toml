@@ -1,0 +1,48 @@
+include = "signoff/chambeshi_are.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/chambeshi_are/synth/chambeshi_are.v"
+def = "build/flow/chambeshi_are/final.def"
+gds = "build/flow/chambeshi_are/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chambeshi_are.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chambeshi_are.shift.sdc"]
+
+# Hardened slice, from its own layout
+[[macro]]
+name = "are_slice"
+lef = "build/flow/are_slice/are_slice.lef"
+gds = "build/flow/are_slice/final.gds"
+lib = { slow = "build/flow/are_slice/are_slice_slow.lib", fast = "build/flow/are_slice/are_slice_fast.lib", typical = "build/flow/are_slice/are_slice_typ.lib" }
+
+# SRAMs inside the slices, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "outside resets, asserted asynchronously and released through are_reset_sync"
