@@ -12,13 +12,6 @@ $(SLICE_NETLIST): tools/synth_slice.tcl constraints/are_slice.func.sdc $(SLICE_R
 	  $(SLICE_SYNTH_DIR) constraints/are_slice.func.sdc $(SLICE_RTL) \
 	  2>&1 | tee $(SLICE_SYNTH_DIR)/synth.log
 
-# Synthesis of the top, slices as black boxes
-$(TOP_NETLIST): tools/synth_top.tcl constraints/chambeshi_are.func.sdc $(TOP_RTL)
-	mkdir -p $(TOP_SYNTH_DIR)
-	$(SYNTHESIS) --run-record $(TOP_SYNTH_DIR)/run.json tools/synth_top.tcl \
-	  $(TOP_SYNTH_DIR) constraints/chambeshi_are.func.sdc $(TOP_RTL) \
-	  2>&1 | tee $(TOP_SYNTH_DIR)/synth.log
-
 # Layout flow
 # The stock flow runs on the layout tool, with one thread count everywhere
 # and a fixed placement seed. Its own settings go into the database at the
