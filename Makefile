@@ -23,6 +23,7 @@ TOP_SYNTH_DIR := $(BUILD)/chambeshi_are/synth
 TOP_NETLIST := $(TOP_SYNTH_DIR)/chambeshi_are.v
 
 include tools/tools.mk
+include flow/chambeshi_are/top.mk
 
 # The platform sets its own list of barred cells, so ours goes on the command
 # line. DFFHQx4 and DFFLQx4 have no scan twin.

@@ -1,0 +1,54 @@
+# Top layout settings, by stage of the flow
+
+export DESIGN_NAME = chambeshi_are
+export DESIGN_NICKNAME = chambeshi_are
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export SDC_FREE_TEST_PORTS = 1
+
+# Libraries
+# As in the slice, LVT comes first, so flops, clock buffers, taps and fill
+# are LVT. Each slice is a hard macro, read from its abstract and from one
+# timing view a corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+# Floorplan
+# The flow starts from a plain box; outline.tcl redraws the die as an L from
+# the slice's outline.
+export DIE_AREA = 0 0 640 640
+export CORE_AREA = 0 0 640 640
+export FOOTPRINT_TCL = $(DESIGN_DIR)/outline.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
+# Slices
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/slices.tcl
+
+# Taps
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(DESIGN_DIR)/grid.tcl
+
+# Regions for the port registers
+export POST_PDN_TCL = $(DESIGN_DIR)/port_regions.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/release_buffers.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/release_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,88 @@
+# Top level: synthesis with the slices as black boxes, floorplan, placement,
+# timing at placement and a picture. Included by the Makefile after
+# tools/tools.mk.
+
+TOP_BUILD ?= build/topflow
+TOP_RTL ?= $(wildcard rtl/*.sv)
+TOP_OWN_RTL := $(filter-out rtl/are_slice.sv rtl/are_slice_%.sv rtl/are_unit%.sv rtl/are_%_ram.sv,$(TOP_RTL))
+TOP_SDC ?= constraints/chambeshi_are.func.sdc
+TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
+TOP_NETLIST ?= $(TOP_SYNTH_DIR)/chambeshi_are.v
+TOP_THREADS := 6
+
+# Slice views
+# The top reads the slice as an abstract and a timing view a corner, written
+# from the slice's latest layout database.
+SLICE_RESULTS ?= build/flow/are_slice/results/asap7/are_slice/base
+SLICE_DB ?= $(lastword $(wildcard $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/3_place.odb))
+SLICE_SDC ?= constraints/are_slice.func.sdc
+SLICE_LEF ?= $(TOP_BUILD)/slice/are_slice.lef
+SLICE_SLOW_LIB ?= $(TOP_BUILD)/slice/are_slice_slow.lib
+SLICE_FAST_LIB ?= $(TOP_BUILD)/slice/are_slice_fast.lib
+
+TOP_LAYOUT_RUN = $(LAYOUT) -no_splash -threads $(TOP_THREADS) -exit
+
+$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) &: $(SLICE_DB) flow/chambeshi_are/slice_views.tcl
+	test -n "$(SLICE_DB)" || { echo "no slice layout database in $(SLICE_RESULTS)"; exit 1; }
+	mkdir -p $(dir $(SLICE_LEF))
+	for corner in slow fast; do \
+	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_CORNER=$$corner \
+	  SLICE_LIB=$(TOP_BUILD)/slice/are_slice_$$corner.lib \
+	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/slice_views.tcl \
+	  > $(TOP_BUILD)/slice/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: slice-views-top
+slice-views-top: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
+# Synthesis
+# The recipe names the synthesis tool, so it stands in tools/.
+include tools/top_flow.mk
+
+.PHONY: synth-top
+synth-top: $(TOP_NETLIST)
+
+# Layout through the stock flow
+TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results/asap7/chambeshi_are/base
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/chambeshi_are/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+  $(LAYOUT_FLOW_VARS) $(LAYOUT_HOOKS) NUM_CORES=$(TOP_THREADS) \
+  $(if $(DONT_USE),DONT_USE_CELLS="$(DONT_USE)") \
+  TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/$(TOP_SDC) \
+  SLICE_LEF=$(CURDIR)/$(SLICE_LEF) \
+  SLICE_SLOW_LIB=$(CURDIR)/$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(CURDIR)/$(SLICE_FAST_LIB)
+
+# The stock flow would copy the netlist again, and so redo every stage, on
+# each call. It starts afresh only when synthesis has written a new netlist.
+TOP_COPIED := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+define top_flow
+	if [ -f $(TOP_RESULTS)/1_2_yosys.v ] && [ $(TOP_NETLIST) -nt $(TOP_RESULTS)/1_2_yosys.v ]; then \
+	  rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects; fi
+	keep=""; if [ -f $(TOP_RESULTS)/1_2_yosys.v ]; then keep="$(foreach file,$(TOP_COPIED),-o $(file))"; fi; \
+	  $(TOP_FLOW) $$keep $(1)
+endef
+
+.PHONY: floorplan-top
+floorplan-top: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+	$(call top_flow,floorplan)
+	LAYOUT_DB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(TOP_RESULTS)/2_floorplan.def \
+	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
+
+.PHONY: place-top
+place-top: floorplan-top
+	$(call top_flow,place)
+	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
+	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
+
+# Timing at placement, slow corner
+.PHONY: timing-top
+timing-top:
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_SDC) SLICE_LIB=$(SLICE_SLOW_LIB) \
+	  TOP_REPORTS=$(TOP_BUILD)/timing $(TOP_LAYOUT_RUN) flow/chambeshi_are/timing.tcl \
+	  2>&1 | tee $(TOP_BUILD)/timing.log
+
+# Picture of the placed top
+runs/chambeshi_are_placed.png: flow/chambeshi_are/picture.tcl $(TOP_RESULTS)/3_place.def
+	TOP_DEF=$(TOP_RESULTS)/3_place.def SLICE_LEF=$(SLICE_LEF) PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/chambeshi_are/picture.tcl

@@ -1,0 +1,18 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+are_slice-place-1,placed,-141.8,-141.8,-2.5,,,15268
+are_slice-place-2,placed,-369.4,-116107.9,-2.4,,,15425
+are_slice-place-3,placed,-3.4,-3.4,-1.9,,,15362
+are_slice-place-4,placed,12.4,0.0,-2.6,64708,,15387
+are_slice-place-5b,placed,-59.7,-4252.0,-1.1,83828,,15525
+are_slice-place-5c,placed,-177.1,-99906.4,3.3,131630,,15488
+are_slice-place-5d,placed,-57.8,-501.7,-3.1,57942,,15423
+are_slice-place-5e,placed,19.1,0.0,12.0,50280,,15261
+are_slice-place-5f,placed,12.9,0.0,4.9,56134,,15317
+are_slice-place-6,placed,22.9,0.0,7.7,48941,,15302
+are_slice-place-7,placed,33.5,0.0,13.1,48037,,14753
+chambeshi_are-place-1,placed,-2448.8,-5992435.9,13.2,,,245429
+chambeshi_are-place-2,placed,-2383.0,-9587847.3,13.6,,,248972
+chambeshi_are-place-3,placed,-2238.0,-7320484.7,13.1,,,246519
+chambeshi_are-place-4,placed,-15963.9,-10258492.5,20.2,,,252047
+chambeshi_are-place-5,placed,-1951.4,-654432.6,19.8,,,234750
+chambeshi_are-place-6,placed,-430.6,-198911.5,18.1,,,236069
