@@ -268,3 +268,88 @@ Latency budgets
 At the top ports these add up to 15 cycles from a reply's first beat on
 ``mac_rx`` to the unit's next request on ``mac_tx``, when nothing else
 competes. The testbench checks that figure.
+
+Floorplan
+---------
+
+The outline is an L. The bounding box is 684.5 by 626.7 um, and the
+north-east quarter above y = 313.5 um and east of x = 342.3 um is notched out
+for the NIC's PCIe controller and DMA engine. The sizes follow from the slice.
+
+Slice. The slice's outline is set from its synthesized netlist at 52%
+utilization (standard cells, taps and SRAMs over the core), with every flop
+counted at the area of the scan flop that replaces it. At N = 12 that gives a
+core of 270.1 by 100.4 um and a die of 272.2 by 102.6 um
+(are_slice-place-7). The short edge is the port edge, because every slice must
+touch the spine with it and the eight slices must fit the die's height. Its
+2,379 signal ports take about 23 pins per um on M4 and M6. The four block
+queue SRAMs stand in a row along the south edge, the index FIFO and the two
+receive buffer SRAMs follow to the east, and every SRAM's pin edge faces the
+logic. The registers behind the data ports are kept in a band 21.6 um deep
+along the port edge.
+
+.. list-table:: Top-level regions
+   :header-rows: 1
+
+   * - region
+     - where (um)
+     - contents
+   * - west stack
+     - x 0 to 272.2, six slices 104.64 apart (channels of 2.04)
+     - slices 0 to 5, R0, port edge east
+   * - spine
+     - x 272.2 to 342.3, full height
+     - the top's logic and the four buses, clock trunk
+   * - east stack
+     - x 342.3 to 614.5, y 0.4 to 207.6
+     - slices 6 and 7, MY, port edge west
+   * - band
+     - x 342.3 to 684.5, y 207.6 to 313.5
+     - write-back merge and receive steering
+   * - east strip
+     - x 614.5 to 684.5, y 0 to 207.6
+     - ``mac_rx`` input registers, which the ECO's new pin site reaches
+
+Pins. Ingest stands on the notch's west face and write-back on its south face.
+``mac_tx`` leaves on the south edge under the spine, which is the part of the
+south edge's west half that a wire can reach past the west stack. ``mac_rx``
+enters on the east edge beside the east stack, AHB-Lite, resets and test pins on
+the north edge over the spine, and ``clk`` at the notch's inner corner
+(342.2, 314.5), the middle of the spine.
+
+Layers. A slice routes to M6 and has its VDD and VSS pins on M6. The top routes
+signals to M7, over the slices too, and carries power on M8 (horizontal, 1.6 um
+straps on a 10.8 um pitch) and M9 (vertical, 1.6 um, each rail's straps 50 um
+apart), joined down to each slice's M6 pins by M7 straps.
+
+Power. The static IR-drop limit of 3% per rail is shared as 1% inside a slice
+and 2% in the top's grid, because the drops add. The supply enters at C4 bumps,
+each rail's bumps 50 um apart on M9, and every SRAM is taken at 3 mW.
+
+Clocking
+--------
+
+The core clock enters at the notch's inner corner, which is the middle of the
+spine, so the top and bottom slices are equally far from it. A trunk runs down
+the spine with a tap at each slice's ``clk`` pin, in the middle of its port
+edge. The top's registers are balanced against the slice's insertion delay,
+and the skew across the hierarchy must stay within 100 ps in flat timing.
+
+Paths across the slice boundary are short, because the top's boundary
+registers stand a few um from the slice's port registers. At the fast corner
+such a path has about 60 ps of data delay and needs about 23 ps of hold plus
+the skew. With 100 ps of skew, each of about 9,600 boundary bits would need two
+hold cells. The boundary therefore gets a skew budget of 25 ps at SS and FF,
+between the spine's boundary registers and the slice's port registers, both fed
+from the same trunk tap.
+
+Scan
+----
+
+Each slice has 8 chains. Chain k of the top runs through the top's own flops
+and then through chain k of every slice in spine order (slices 0 to 5 down the
+west stack, then 6 and 7). A lockup latch stands at every change of clock
+domain in a chain, and the ``shift`` constraints time ``hclk`` and ``clk`` as
+one tester clock, so the hop is checked. No chain ends on a synchronizer's
+first stage. The kit's scan flop has only an inverted output and no
+asynchronous reset, so the reset synchronizers' flops stay out of the chains.
