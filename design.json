@@ -56,7 +56,9 @@
       "tb/are_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -68,11 +70,14 @@
       "+test=config",
       "+test=backpressure",
       "+test=fill_burst",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=core_reset +seed=2",
+      "+test=backpressure +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/are_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
@@ -81,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/chambeshi_are/config.mk",
     "sdc": [
       "constraints/chambeshi_are.func.sdc"
     ]

@@ -44,15 +44,20 @@
       "tb/are_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=core_reset +seed=2",
+      "+test=backpressure +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/are_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

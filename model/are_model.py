@@ -11,9 +11,17 @@ from dataclasses import dataclass, field
 
 MASK = 0xFFFFFFFF
 NONE = 0xFFFFFF
-UNITS = 128
-UNITS_PER_SLICE = 16
+
+# Built size, from which every other size follows
+UNITS_PER_SLICE = 12
 SLICES = 8
+UNITS = SLICES * UNITS_PER_SLICE
+BLOCKS_PER_UNIT = 128 // UNITS_PER_SLICE
+RESULT_SLOTS = 32
+CAPABILITY = (SLICES << 24) | (RESULT_SLOTS << 16) | (BLOCKS_PER_UNIT << 8) | UNITS_PER_SLICE
+BATCH_RANGE = range(1, BLOCKS_PER_UNIT)
+WATERMARK_RANGE = range(2, BLOCKS_PER_UNIT + 1)
+
 ELEMENTS = 32
 MAX_WORKERS = 4
 MAX_LENGTH = 64
@@ -24,8 +32,9 @@ TAG_NONZERO = 2
 TAG_SCALE = 3
 
 CASE_MAGIC = 0x41524531
-JOB_HEADER_WORDS = 16
-UNIT_WORDS = 10
+ENABLE_WORDS = 8
+JOB_HEADER_WORDS = 11 + ENABLE_WORDS
+UNIT_WORDS = 7
 
 
 def mix32(value):
@@ -67,15 +76,19 @@ class Job:
     worker_id: int = 0
     agg_base: int = 0
     profiles: dict = field(default_factory=dict)
-    # A job that the testbench stops early carries no result lists
+    # A job that the testbench stops early carries no expected results
     complete: bool = True
+
+    def __post_init__(self):
+        assert self.batch in BATCH_RANGE and self.watermark in WATERMARK_RANGE
+        assert all(0 <= unit < UNITS for unit in self.profiles)
 
     @property
     def enabled(self):
         return sorted(self.profiles)
 
     def enable_words(self):
-        words = [0, 0, 0, 0]
+        words = [0] * ENABLE_WORDS
         for unit in self.profiles:
             words[unit // 32] |= 1 << (unit % 32)
         return words
@@ -277,12 +290,13 @@ def hash_check(seed):
 def case_words(case):
     """The case file as 32-bit words; the layout is read by the testbench."""
     assert 2 <= case.workers <= MAX_WORKERS
-    words = [CASE_MAGIC, case.seed, case.workers, len(case.jobs), hash_check(case.seed)]
+    words = [CASE_MAGIC, case.seed, case.workers, len(case.jobs), hash_check(case.seed),
+             UNITS_PER_SLICE]
     offset_slots = len(words)
     words += [0] * len(case.jobs)
     for number, job in enumerate(case.jobs):
         words[offset_slots + number] = len(words)
-        words += job_words(case, job, len(words))
+        words += job_words(case, job)
     return words
 
 
@@ -290,32 +304,44 @@ def result_word(reply):
     return fold([reply.index, reply.scale, block_checksum(reply.data)])
 
 
-def job_words(case, job, start):
-    """One job: header, a record per enabled unit, the result lists, the poll order."""
+def result_digest(results):
+    """The write-back results of one unit in order, folded into one word."""
+    return fold(result_word(reply) for reply in results)
+
+
+def profile_words(unit, profile):
+    assert 1 <= profile.length <= MAX_LENGTH
+    assert max(profile.prefix0, profile.prefix_other) < 256
+    assert max(profile.density0, profile.density_other) <= 256
+    return [
+        unit | (profile.length << 8) | (int(profile.final_zero) << 16),
+        profile.prefix0 | (profile.prefix_other << 8),
+        profile.density0 | (profile.density_other << 16),
+    ]
+
+
+def job_words(case, job):
+    """One job: header, a record per enabled unit, the poll order."""
     outcomes = {unit: run_unit(case.seed, case.workers, job, unit) for unit in job.enabled}
     order = poll_order(job.enabled)
-    records, results = [], []
+    records = []
     for unit in job.enabled:
-        profile = job.profiles[unit]
-        assert 1 <= profile.length <= MAX_LENGTH
         outcome = outcomes[unit]
-        records += [
-            unit, profile.length, profile.prefix0, profile.density0,
-            profile.prefix_other, profile.density_other, int(profile.final_zero),
-            len(outcome.rounds), request_digest(outcome.rounds),
-            len(outcome.results) if job.complete else 0,
-        ]
+        records += profile_words(unit, job.profiles[unit])
+        records += [len(outcome.rounds), request_digest(outcome.rounds)]
         if job.complete:
-            results += [result_word(reply) for reply in outcome.results]
+            records += [len(outcome.results), result_digest(outcome.results)]
+        else:
+            records += [0, 0]
     header = [
         job.tag, job.batch, job.watermark, job.timeout, job.limit,
         job.worker_id, job.agg_base,
         sum(outcome.zero_blocks for outcome in outcomes.values()),
         *job.enable_words(),
-        int(job.complete), len(results), len(job.enabled), len(order),
+        int(job.complete), len(job.enabled), len(order),
     ]
     assert len(header) == JOB_HEADER_WORDS and len(records) == UNIT_WORDS * len(job.enabled)
-    return header + records + results + order
+    return header + records + order
 
 
 def format_case(case, generator):

@@ -5,10 +5,12 @@ import argparse
 import sys
 from pathlib import Path
 
-from are_model import Case, Job, Profile, UNITS, format_case, run_unit
+from are_model import (BLOCKS_PER_UNIT, UNITS, UNITS_PER_SLICE, Case, Job, Profile, format_case,
+                       run_unit)
 
 GENERATOR = "model/gen_cases.py"
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
+WORKLOAD_LENGTH = 40
 
 
 def units_with(profile_of, units):
@@ -21,7 +23,7 @@ def dense(length):
 
 def workload():
     job = Job(tag=1, worker_id=0x0005, agg_base=0x0100,
-              profiles=units_with(dense(16), range(UNITS)))
+              profiles=units_with(dense(WORKLOAD_LENGTH), range(UNITS)))
     return Case("workload", 0x5EED0001, 4, [job])
 
 
@@ -38,13 +40,14 @@ def sparse():
     ]
     profiles = {unit: shapes[(unit // 2) % 8] for unit in range(0, UNITS, 2)}
     # No worker has any block: one empty round ends the stream
-    profiles[126] = Profile(length=4, density0=0, density_other=0)
+    profiles[UNITS - 2] = Profile(length=4, density0=0, density_other=0)
     job = Job(tag=11, worker_id=0x0021, agg_base=0x0800, profiles=profiles)
     return Case("sparse", 0x5EED0002, 4, [job])
 
 
 def stream_end():
-    units = [5 * k + 1 for k in range(24)]
+    units = [4 * k + 1 for k in range(24)]
+    deepest = BLOCKS_PER_UNIT - 1
     plans = [
         (21, 4, 4, [Profile(length=4), Profile(length=10), Profile(length=1),
                     Profile(length=9, final_zero=True), Profile(length=5, final_zero=True),
@@ -52,9 +55,11 @@ def stream_end():
         (22, 4, 4, [Profile(length=4), Profile(length=6), Profile(length=13),
                     Profile(length=3, final_zero=True), Profile(length=10),
                     Profile(length=2, density_other=0)]),
-        (23, 3, 5, [Profile(length=7, density0=200), Profile(length=11, density0=200),
-                    Profile(length=4, final_zero=True), Profile(length=9, density0=200),
-                    Profile(length=1, final_zero=True), Profile(length=12, density0=200)]),
+        (23, deepest, BLOCKS_PER_UNIT,
+         [Profile(length=deepest, density0=200), Profile(length=BLOCKS_PER_UNIT),
+          Profile(length=2 * deepest), Profile(length=1, final_zero=True),
+          Profile(length=2 * deepest + 1, density0=200),
+          Profile(length=2 * BLOCKS_PER_UNIT, final_zero=True)]),
         (24, 4, 4, [Profile(length=4), Profile(length=10)] * 3),
     ]
     jobs = []
@@ -66,11 +71,15 @@ def stream_end():
 
 
 def faults():
-    profiles = units_with(lambda unit: Profile(length=14, density0=200, density_other=200),
-                          range(0, UNITS, 4))
+    shape = lambda unit: Profile(length=14, density0=200, density_other=200)
+    profiles = units_with(shape, range(0, UNITS, 4))
     job = Job(tag=31, timeout=200, limit=3, worker_id=0x0777, agg_base=0x3000,
               profiles=profiles)
-    return Case("faults", 0x5EED0004, 3, [job])
+    # RETRY_TIMEOUT = 0, one unit in each of five slices
+    hasty = Job(tag=32, timeout=0, limit=15, worker_id=0x0778, agg_base=0x3000,
+                profiles=units_with(lambda unit: Profile(length=10, density0=200),
+                                    [8, 29, 50, 71, UNITS - 1]))
+    return Case("faults", 0x5EED0004, 3, [job, hasty])
 
 
 def core_reset():
@@ -97,16 +106,19 @@ def ahb_reset():
 
 
 def config():
-    deep = Job(tag=61, batch=7, watermark=8, worker_id=0x0042, agg_base=0x0000,
-               profiles=units_with(dense(20), [3, 100, *range(32, 48)]))
+    last_slice = range(UNITS - UNITS_PER_SLICE, UNITS)
+    deep = Job(tag=61, batch=BLOCKS_PER_UNIT - 1, watermark=BLOCKS_PER_UNIT,
+               worker_id=0x0042, agg_base=0x0000,
+               profiles=units_with(dense(20), [3, UNITS // 2 + 5, *last_slice]))
     shallow = Job(tag=62, batch=1, watermark=2, worker_id=0xFFFF, agg_base=0xFFC0,
                   profiles=units_with(lambda unit: Profile(length=8, density0=180),
                                       range(0, UNITS, 9)))
+    upper = range(UNITS // 2, UNITS)
     stopped = Job(tag=63, worker_id=0x0303, agg_base=0x1000, complete=False,
                   profiles=units_with(lambda unit: Profile(length=40, density0=230,
-                                                           density_other=230), range(64, 96)))
+                                                           density_other=230), upper))
     clean = Job(tag=64, worker_id=0x0303, agg_base=0x1000,
-                profiles=units_with(dense(10), range(64, 96)))
+                profiles=units_with(dense(10), upper))
     return Case("config", 0x5EED0007, 2, [deep, shallow, stopped, clean])
 
 
@@ -120,11 +132,13 @@ def backpressure():
 
 def fill_burst():
     every = Job(tag=81, profiles=units_with(dense(8), range(UNITS)))
-    one_slice = Job(tag=82, batch=7, watermark=8, worker_id=0x0055, agg_base=0x0500,
-                    profiles=units_with(dense(24), range(80, 96)))
+    slice_five = range(5 * UNITS_PER_SLICE, 6 * UNITS_PER_SLICE)
+    one_slice = Job(tag=82, batch=BLOCKS_PER_UNIT - 1, watermark=BLOCKS_PER_UNIT,
+                    worker_id=0x0055, agg_base=0x0500,
+                    profiles=units_with(dense(24), slice_five))
     scattered = Job(tag=83, worker_id=0x0056, agg_base=0x0700,
                     profiles=units_with(dense(12),
-                                        [0, 3, 15, 17, 18, 40, 41, 64, 77, 100, 101, 127]))
+                                        [0, 3, 11, 12, 13, 40, 41, 64, 77, 84, 90, UNITS - 1]))
     return Case("fill_burst", 0x5EED0009, 2, [every, one_slice, scattered])
 
 
@@ -133,7 +147,7 @@ def latency():
     first = Job(tag=91, worker_id=0x0066, agg_base=0x0900,
                 profiles=units_with(alone, [37]))
     second = Job(tag=92, worker_id=0x0066, agg_base=0x0900,
-                 profiles=units_with(alone, [122]))
+                 profiles=units_with(alone, [UNITS - 1]))
     waiting = Job(tag=93, worker_id=0x0066, agg_base=0x0900, complete=False,
                   profiles=units_with(dense(10), range(3, UNITS, 4)))
     after = Job(tag=94, worker_id=0x0066, agg_base=0x0900,

@@ -459,8 +459,8 @@ module are_tb;
     step(STEP_CHECK_JOB_END);
   endtask
 
-  task automatic stop_engine(input bit deliver_replies = 1);
-    step(STEP_STOP, deliver_replies);
+  task automatic stop_engine(input bit deliver_replies = 1, input bit job_ended = 0);
+    step(STEP_STOP, deliver_replies, job_ended);
   endtask
 
   task automatic wait_idle(input string why);
@@ -494,7 +494,7 @@ module are_tb;
     reg_write(REG_RETRY_LIMIT, cfg_limit);
     reg_write(REG_WORKER_ID, {16'd0, cfg_worker_id});
     reg_write(REG_AGG_BASE, {16'd0, cfg_agg_base});
-    for (int word = 0; word < 4; word++) begin
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
       reg_write(REG_UNIT_ENABLE + 12'(4 * word), job_enable_words[word]);
     end
     do_check_configuration();
@@ -507,9 +507,8 @@ module are_tb;
     reg_expect(REG_RETRY_LIMIT, cfg_limit, '1, "RETRY_LIMIT");
     reg_expect(REG_WORKER_ID, {16'd0, cfg_worker_id}, '1, "WORKER_ID");
     reg_expect(REG_AGG_BASE, {16'd0, cfg_agg_base}, '1, "AGG_BASE");
-    // Words 4 to 7 name units that are not built and read 0
-    for (int word = 0; word < 8; word++) begin
-      reg_expect(REG_UNIT_ENABLE + 12'(4 * word), (word < 4) ? job_enable_words[word] : 32'd0, '1, "UNIT_ENABLE");
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      reg_expect(REG_UNIT_ENABLE + 12'(4 * word), job_enable_words[word], '1, "UNIT_ENABLE");
     end
   endtask
 
@@ -570,7 +569,7 @@ module are_tb;
   task automatic wait_replies_drained();
     longint deadline;
     deadline = cycle + 4000;
-    while (rx_replies_waiting > 0 || rx_busy) begin
+    while (rx_replies_waiting > 0 || rx_busy || inject_enabled > 0 || inject_outside > 0 || inject_disabled > 0) begin
       @(posedge clk);
       if (cycle > deadline) begin
         fail("replies still queued at the switch");
@@ -601,18 +600,21 @@ module are_tb;
       if (results_seen[unit] != unit_result_count[unit]) begin
         fail($sformatf("unit %0d: %0d results written back, the model gives %0d", unit, results_seen[unit],
                        unit_result_count[unit]));
+      end else if (results_digest[unit] != unit_result_digest[unit]) begin
+        fail($sformatf("unit %0d: write-back digest %h, the model gives %h", unit, results_digest[unit],
+                       unit_result_digest[unit]));
       end
     end
   endfunction
 
   // Registers and the model at the end of a job that ran to its end
   task automatic do_check_job_end();
-    logic [31:0] done_words [4];
-    logic [31:0] error_words [4];
+    logic [31:0] done_words [ENABLE_WORDS];
+    logic [31:0] error_words [ENABLE_WORDS];
     bit exhausted;
     wait_replies_drained();
     exhausted = exhaust_unit != NO_UNIT;
-    for (int word = 0; word < 4; word++) begin
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
       done_words[word] = job_enable_words[word];
       error_words[word] = 0;
     end
@@ -621,9 +623,9 @@ module are_tb;
       error_words[exhaust_unit / 32][exhaust_unit % 32] = 1;
     end
     reg_expect(REG_STATUS, {28'd0, exhausted, !exhausted, 1'b0, 1'b1}, 32'h0000_000D, "STATUS");
-    for (int word = 0; word < 8; word++) begin
-      reg_expect(REG_DONE + 12'(4 * word), (word < 4) ? done_words[word] : 32'd0, '1, "DONE");
-      reg_expect(REG_ERROR + 12'(4 * word), (word < 4) ? error_words[word] : 32'd0, '1, "ERROR");
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      reg_expect(REG_DONE + 12'(4 * word), done_words[word], '1, "DONE");
+      reg_expect(REG_ERROR + 12'(4 * word), error_words[word], '1, "ERROR");
     end
     reg_expect(REG_DROPPED, drops_expected, '1, "DROPPED");
     reg_expect(REG_ZERO_BLOCKS, zero_blocks_delivered, '1, "ZERO_BLOCKS");
@@ -638,6 +640,10 @@ module are_tb;
     $display("job %0d: %0d rounds, %0d replies (%0d dropped), %0d retransmissions (%0d after the reply), %0d zero blocks, %0d batch requests, cycle %0d",
              job_number, total_rounds(), replies_counted, drops_expected, retransmissions_seen, stale_retransmissions,
              zero_blocks_delivered, batch_requests, cycle);
+    if (retransmissions_seen > 0) begin
+      $display("copies of a round on mac_tx %0d to %0d cycles apart, RETRY_TIMEOUT %0d", retry_gap_min, retry_gap_max,
+               cfg_timeout);
+    end
   endtask
 
   // Poll STATUS until the engine reads stopped and idle
@@ -681,13 +687,33 @@ module are_tb;
     for (int unit = 0; unit < UNITS; unit++) result_queue[unit].delete();
   endtask
 
-  task automatic do_stop(input bit deliver_replies);
+  task automatic do_stop(input bit deliver_replies, input bit job_ended);
     job_stopping = 1;
     rx_hold = 1;
     reg_write(REG_CONTROL, 32'd0);
     stop_deadline = cycle + STOP_DRAIN;
     do_wait_idle("CONTROL.enable = 0");
     do_flush(deliver_replies, 1);
+    if (job_ended) do_check_stopped();
+  endtask
+
+  // The job had ended before the stop, so the counters are exact
+  task automatic do_check_stopped();
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_000F, "STATUS after the stop");
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      if (built_units(word) == 0) continue;
+      reg_expect(REG_DONE + 12'(4 * word), 32'd0, '1, "DONE after the stop");
+      reg_expect(REG_ERROR + 12'(4 * word), 32'd0, '1, "ERROR after the stop");
+    end
+
+    // Replies to a stopped engine are discarded and not counted
+    inject_enabled = 2;
+    inject_outside = 2;
+    if (disabled_unit != NO_UNIT) inject_disabled = 2;
+    wait_replies_drained();
+    reg_expect(REG_DROPPED, drops_expected, '1, "DROPPED after replies to the stopped engine");
+    reg_expect(REG_ZERO_BLOCKS, zero_blocks_delivered, '1, "ZERO_BLOCKS after the stop");
+    reg_expect(REG_RETRANSMITS, retransmissions_seen, '1, "RETRANSMITS after the stop");
   endtask
 
   task automatic do_check_reset_values();
@@ -699,8 +725,8 @@ module are_tb;
     reg_expect(REG_RETRY_LIMIT, 32'd7, '1, "RETRY_LIMIT");
     reg_expect(REG_BATCH, 32'd4, '1, "BATCH");
     reg_expect(REG_WATERMARK, 32'd4, '1, "WATERMARK");
-    for (int word = 0; word < 8; word++) begin
-      reg_expect(REG_UNIT_ENABLE + 12'(4 * word), (word < 4) ? 32'hFFFF_FFFF : 32'd0, '1, "UNIT_ENABLE");
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      reg_expect(REG_UNIT_ENABLE + 12'(4 * word), built_units(word), '1, "UNIT_ENABLE");
     end
   endtask
 
@@ -722,7 +748,7 @@ module are_tb;
         STEP_START: do_start();
         STEP_WAIT_JOB: do_wait_job(step_first);
         STEP_CHECK_JOB_END: do_check_job_end();
-        STEP_STOP: do_stop(step_first != 0);
+        STEP_STOP: do_stop(step_first != 0, step_second != 0);
         STEP_WAIT_IDLE: do_wait_idle(step_text);
         STEP_FLUSH: do_flush(step_first != 0, step_second != 0);
         STEP_CHECK_RESET_VALUES: do_check_reset_values();
@@ -733,7 +759,7 @@ module are_tb;
           do_start();
           do_wait_job(step_second);
           do_check_job_end();
-          do_stop(1);
+          do_stop(1, 1);
         end
         default: fail($sformatf("unknown sequence step %0d", step_code));
       endcase
@@ -788,11 +814,16 @@ module are_tb;
     order_check = 1;
     configure(0);
     start();
-    wait_job(20000);
+    wait_job(30000);
     check_job_end();
+
+    // Steady window: block requests count/8 to 7count/8, each timed by the cycle of
+    // its first beat on mac_tx. This leaves out the queues filling and the first
+    // replies at the start, and the units finishing at the end. The figure is the
+    // cycles between the first beats at the two ends over the requests between them.
     count = block_request_cycles.size();
-    first = count / 4;
-    last = (3 * count) / 4;
+    first = count / 8;
+    last = (7 * count) / 8;
     figure = real'(block_request_cycles[last] - block_request_cycles[first]) / real'(last - first);
     tx_idle = 0;
     ingest_idle = 0;
@@ -808,8 +839,16 @@ module are_tb;
              block_request_cycles[first], block_request_cycles[last]);
     $display("cycles without a beat in the window: mac_tx %0d, ingest %0d, write-back %0d", tx_idle, ingest_idle,
              writeback_idle);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int from;
+      int to;
+      from = first + quarter * (last - first) / 4;
+      to = first + (quarter + 1) * (last - first) / 4;
+      $display("  requests %0d to %0d: %0.3f cycles a block", from, to,
+               real'(block_request_cycles[to] - block_request_cycles[from]) / real'(to - from));
+    end
     $display("FIGURE cycles_per_block %0.3f", figure);
-    stop_engine();
+    stop_engine(1, 1);
   endtask
 
   task automatic test_sparse();
@@ -821,7 +860,16 @@ module are_tb;
     dma_gap_percent = 10;
     dma_short_percent = 20;
     dma_request_ready_percent = 80;
-    run_job(0, 20000);
+    fork
+      run_job(0, 20000);
+      begin
+        // Replies for a disabled unit and beyond the engine while it runs are counted
+        wait (job_active);
+        repeat (800) @(posedge clk);
+        inject_disabled = 5;
+        inject_outside = 3;
+      end
+    join
   endtask
 
   task automatic test_stream_end();
@@ -835,6 +883,7 @@ module are_tb;
   endtask
 
   task automatic test_faults();
+    int send_delay;
     reply_latency_min = 30;
     reply_latency_max = 70;
     fault_lose_permille = 80;
@@ -847,12 +896,51 @@ module are_tb;
     exhaust_round = 4;
     duplicate_final = 1;
     rx_gap_percent = 10;
+    retry_late_check = 1;
     run_job(0, 20000);
+    // Cycles from the end of a time-out to the copy's first beat on mac_tx
+    send_delay = int'(retry_gap_min) - int'(cfg_timeout);
+
+    // RETRY_TIMEOUT = 0 acts as 1, so the closest copies are one cycle more than that delay apart
+    fault_lose_permille = 150;
+    fault_lose_twice_permille = 0;
+    fault_duplicate_permille = 0;
+    fault_late_permille = 0;
+    fault_border_permille = 0;
+    fault_bogus_permille = 0;
+    duplicate_final = 0;
+    rx_gap_percent = 0;
+    reply_latency_min = 6;
+    reply_latency_max = 12;
+    reply_once = 1;
+    exhaust_round = 3;
+    retry_late_slack = 48;
+    run_job(1, 8000);
+    if (retry_gap_min != send_delay + 1) begin
+      fail($sformatf("RETRY_TIMEOUT = 0: the closest copies of a round are %0d cycles apart, a time-out of 1 gives %0d",
+                     retry_gap_min, send_delay + 1));
+    end
     exhaust_unit = NO_UNIT;
   endtask
 
-  task automatic test_core_reset();
+  function automatic bit holds_engaged();
+    return (!dma_hold_mid_block || dma_mid_block) && (!rx_hold_mid_reply || rx_mid_reply)
+           && (!tx_hold_mid_packet || tx_mid_packet) && (!wb_hold_mid_packet || wb_mid_packet);
+  endfunction
+
+  task automatic await_holds(input string what);
     longint deadline;
+    deadline = cycle + 3000;
+    while (!holds_engaged()) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("no cycle with %s", what));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
     longint release_cycle;
     reply_latency_min = 30;
     reply_latency_max = 90;
@@ -861,26 +949,31 @@ module are_tb;
     start();
     repeat (1200) @(posedge clk);
 
-    // Cut an all-zero block of a batch and a reply in the middle
+    // Cut an all-zero block of a batch, a block request, a write-back packet and a reply
     dma_hold_mid_block = 1;
     dma_hold_zero_only = 1;
+    await_holds("a batch half delivered");
+    tx_hold_mid_packet = 1;
+    wb_hold_mid_packet = 1;
+    await_holds("a block request and a write-back packet half taken");
     rx_hold_mid_reply = 1;
-    deadline = cycle + 3000;
-    while (!(dma_mid_block && rx_mid_reply)) begin
-      @(posedge clk);
-      if (cycle > deadline) begin
-        fail("no cycle with a batch and a reply both half delivered");
-        $finish;
-      end
-    end
+    await_holds("a reply half delivered");
+    $display("core reset in cycle %0d cuts a block request of aggregator %h and a write-back of unit %0d", cycle,
+             u_switch.tx_header[17:2], u_writeback.header[7:0]);
     dma_drop_pending = 1;
     fork
-      core_reset_pulse(30);
       begin
-        // The rest of the block and of the reply wait at the closed ports
+        core_reset_pulse(30);
+        engine_quiet = 1;
+        job_active = 0;
+      end
+      begin
+        // The rest of each cut transfer waits at the closed ports, and the engine must not finish its own packets
         repeat (RESET_GRACE + 1) @(posedge clk);
         dma_hold_mid_block = 0;
         rx_hold_mid_reply = 0;
+        tx_hold_mid_packet = 0;
+        wb_hold_mid_packet = 0;
         repeat (4) @(posedge clk);
         // AHB registers answer while the core is in reset and keep their values
         reg_expect(REG_WORKER_ID, {16'd0, cfg_worker_id}, '1, "WORKER_ID in core reset");
@@ -894,13 +987,14 @@ module are_tb;
     if (ingest_resume_cycle <= release_cycle || rx_resume_cycle <= release_cycle) begin
       fail("a beat held at a port in core reset was taken before the reset ended");
     end
-    engine_quiet = 1;
-    job_active = 0;
     wait_idle("the core reset");
     flush(1, 0);
     dma_hold_zero_only = 0;
-    // The rest of the cut batch was discarded, not taken by the zero-detect scan
+    // The core reset cleared the counters, and the rest of the cut batch was
+    // discarded rather than counted by the zero-detect scan
     reg_expect(REG_ZERO_BLOCKS, 32'd0, '1, "ZERO_BLOCKS after the rest of a cut batch");
+    reg_expect(REG_DROPPED, 32'd0, '1, "DROPPED after the core reset");
+    reg_expect(REG_RETRANSMITS, 32'd0, '1, "RETRANSMITS after the core reset");
 
     reg_expect(REG_STATUS, 32'h0000_0102, 32'h0000_010F, "STATUS after the core reset");
     check_configuration();
@@ -954,21 +1048,41 @@ module are_tb;
       check_reset_values();
     end
 
-    // A clean job on a rewritten configuration
-    run_job(2, 12000);
+    // A job on a rewritten configuration, with lost and stray replies so that
+    // every counter moves, then hresetn once it has ended
+    fault_lose_permille = 60;
+    fault_bogus_permille = 60;
+    configure(2);
+    start();
+    wait_job(12000);
+    check_job_end();
+    ahb_reset_pulse(6);
+    wait_idle("hresetn after a job");
+    flush(1, 1);
+    check_reset_values();
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_010F, "STATUS after hresetn at the end of a job");
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      if (built_units(word) == 0) continue;
+      reg_expect(REG_DONE + 12'(4 * word), 32'd0, '1, "DONE after hresetn");
+    end
+    reg_expect(REG_DROPPED, drops_expected, '1, "DROPPED after hresetn");
+    reg_expect(REG_ZERO_BLOCKS, zero_blocks_delivered, '1, "ZERO_BLOCKS after hresetn");
+    reg_expect(REG_RETRANSMITS, retransmissions_seen, '1, "RETRANSMITS after hresetn");
+    $display("counters kept through hresetn: DROPPED %0d, ZERO_BLOCKS %0d, RETRANSMITS %0d", drops_expected,
+             zero_blocks_delivered, retransmissions_seen);
   endtask
 
   task automatic test_config();
-    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h03C, 12'h060, 12'h09C, 12'h0CC, 12'h100, 12'hFFC};
-    logic [11:0] read_only [8] = '{REG_CAPABILITY, REG_DONE, REG_DONE + 12'h1C, REG_ERROR, REG_ERROR + 12'h0C,
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h03C, 12'h060, 12'h07C, 12'h0CC, 12'h100, 12'hFFC};
+    logic [11:0] read_only [8] = '{REG_CAPABILITY, REG_DONE, REG_DONE + 12'h1C, REG_ERROR, REG_ERROR + 12'h1C,
                                    REG_DROPPED, REG_ZERO_BLOCKS, REG_RETRANSMITS};
 
     check_reset_values();
-    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_000F, "STATUS after power-on");
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'hFFFF_FEFF, "STATUS after power-on");
     for (int entry = 0; entry < 8; entry++) begin
       reg_expect(unmapped[entry], 32'd0, '1, "unmapped");
     end
-    for (int word = 0; word < 8; word++) begin
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
       reg_expect(REG_DONE + 12'(4 * word), 32'd0, '1, "DONE after power-on");
       reg_expect(REG_ERROR + 12'(4 * word), 32'd0, '1, "ERROR after power-on");
     end
@@ -984,25 +1098,40 @@ module are_tb;
     reg_expect(REG_DROPPED, 32'd0, '1, "DROPPED after a write");
     reg_expect(REG_DONE, 32'd0, '1, "DONE after a write");
 
+    // Unmapped addresses take writes with OKAY and ignore them
+    for (int entry = 0; entry < 8; entry++) begin
+      reg_write(unmapped[entry], 32'hA5A5_A5A5);
+    end
+    for (int entry = 0; entry < 8; entry++) begin
+      reg_expect(unmapped[entry], 32'd0, '1, "unmapped after a write");
+    end
+    check_reset_values();
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'hFFFF_FEFF, "STATUS after writes to unmapped addresses");
+
     // Range limits of BATCH and WATERMARK, both ends
     reg_write(REG_BATCH, 32'd1);
     reg_expect(REG_BATCH, 32'd1, '1, "BATCH");
-    reg_write(REG_BATCH, 32'd7);
-    reg_expect(REG_BATCH, 32'd7, '1, "BATCH");
-    reg_write(REG_BATCH, 32'd8, 1);
+    reg_write(REG_BATCH, BATCH_MAX);
+    reg_expect(REG_BATCH, BATCH_MAX, '1, "BATCH");
+    reg_write(REG_BATCH, BATCH_MAX + 1, 1);
     reg_write(REG_BATCH, 32'd0, 1);
     reg_write(REG_BATCH, 32'd15, 1);
-    reg_expect(REG_BATCH, 32'd7, '1, "BATCH after refused writes");
-    reg_write(REG_WATERMARK, 32'd2);
-    reg_expect(REG_WATERMARK, 32'd2, '1, "WATERMARK");
-    reg_write(REG_WATERMARK, 32'd8);
-    reg_expect(REG_WATERMARK, 32'd8, '1, "WATERMARK");
-    reg_write(REG_WATERMARK, 32'd1, 1);
-    reg_write(REG_WATERMARK, 32'd9, 1);
+    reg_expect(REG_BATCH, BATCH_MAX, '1, "BATCH after refused writes");
+    reg_write(REG_WATERMARK, WATERMARK_MIN);
+    reg_expect(REG_WATERMARK, WATERMARK_MIN, '1, "WATERMARK");
+    reg_write(REG_WATERMARK, WATERMARK_MAX);
+    reg_expect(REG_WATERMARK, WATERMARK_MAX, '1, "WATERMARK");
+    reg_write(REG_WATERMARK, WATERMARK_MIN - 1, 1);
+    reg_write(REG_WATERMARK, WATERMARK_MAX + 1, 1);
     reg_write(REG_WATERMARK, 32'd0, 1);
-    reg_expect(REG_WATERMARK, 32'd8, '1, "WATERMARK after refused writes");
+    reg_write(REG_WATERMARK, 32'd15, 1);
+    reg_expect(REG_WATERMARK, WATERMARK_MAX, '1, "WATERMARK after refused writes");
 
-    // Field widths and the decode of haddr[11:2]
+    // Bits beyond a field, and the decode of haddr[11:2]
+    reg_write(REG_BATCH, 32'hFFFF_FFF3);
+    reg_expect(REG_BATCH, 32'd3, '1, "BATCH written with high bits set");
+    reg_write(REG_WATERMARK, 32'h0000_0125);
+    reg_expect(REG_WATERMARK, 32'd5, '1, "WATERMARK written with high bits set");
     reg_write(REG_WORKER_ID, 32'hABCD_1234);
     reg_expect(REG_WORKER_ID, 32'h0000_1234, '1, "WORKER_ID");
     reg_write(REG_AGG_BASE, 32'h5555_AAAA, 0, 20'hABCDE);
@@ -1011,10 +1140,15 @@ module are_tb;
     reg_expect(REG_RETRY_TIMEOUT, 32'h0000_5678, '1, "RETRY_TIMEOUT");
     reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFF5);
     reg_expect(REG_RETRY_LIMIT, 32'h0000_0005, '1, "RETRY_LIMIT");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(REG_CONTROL, 32'd0, '1, "CONTROL written with only high bits set");
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'hFFFF_FEFF, "STATUS after CONTROL written with only high bits set");
     reg_write(REG_UNIT_ENABLE + 12'h8, 32'h5A5A_5A5A);
-    reg_expect(REG_UNIT_ENABLE + 12'h8, 32'h5A5A_5A5A, '1, "UNIT_ENABLE[2]");
-    reg_write(REG_UNIT_ENABLE + 12'h10, 32'hFFFF_FFFF);
-    reg_expect(REG_UNIT_ENABLE + 12'h10, 32'd0, '1, "UNIT_ENABLE[4] (not built)");
+    reg_expect(REG_UNIT_ENABLE + 12'h8, 32'h5A5A_5A5A & built_units(2), '1, "UNIT_ENABLE[2]");
+    reg_write(REG_UNIT_ENABLE + 12'hC, 32'hFFFF_FFFF);
+    reg_expect(REG_UNIT_ENABLE + 12'hC, built_units(3), '1, "UNIT_ENABLE[3]");
+    reg_write(REG_UNIT_ENABLE + 12'h1C, 32'hFFFF_FFFF);
+    reg_expect(REG_UNIT_ENABLE + 12'h1C, built_units(7), '1, "UNIT_ENABLE[7]");
     ahb_command(1, {20'd0, REG_WORKER_ID}, 32'h0000_0F0F, 0, '0, '0, 0, "WORKER_ID behind another slave", 0, 1);
     reg_expect(REG_WORKER_ID, 32'h0000_0F0F, '1, "WORKER_ID written behind another slave");
 
@@ -1036,6 +1170,7 @@ module are_tb;
     reg_write(REG_AGG_BASE, 32'h0000_0001, 1);
     reg_write(REG_UNIT_ENABLE + 12'h8, 32'd0, 1);
     reg_write(REG_CAPABILITY, 32'd0, 1);
+    reg_write(unmapped[1], 32'hA5A5_A5A5);
     reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0003, "STATUS while running");
     check_configuration();
 
@@ -1045,7 +1180,10 @@ module are_tb;
   endtask
 
   task automatic test_backpressure();
-    int short_units;
+    int starved;
+    int used [SLICES];
+    int waiting [SLICES];
+    int short_cycles [SLICES];
     reply_latency_min = 20;
     reply_latency_max = 100;
     tx_on_max = 200;
@@ -1056,25 +1194,39 @@ module are_tb;
     start();
     repeat (500) @(posedge clk);
 
-    // A long write-back stall: every unit must still fill both result slots
+    // A long write-back stall. While one of its units has work, a slice must
+    // keep every result slot in use, so results held by a unit never stop it
+    // while slots are free. Results already granted to the write-back port
+    // count here but no longer in the slice, so the check can miss a fault
+    // but never reports a false one.
     tx_on_max = 0;
     tx_ready_percent = 100;
     wb_force_low = 1;
-    repeat (1500) @(posedge clk);
-    short_units = 0;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      int unsigned left;
-      if (!unit_enabled[unit] || unit_done[unit]) continue;
-      left = unit_result_count[unit] - results_seen[unit];
-      if (pending_results[unit] < ((left < 2) ? left : 2)) begin
-        if (short_units < 4) begin
-          fail($sformatf("unit %0d holds %0d results behind the write-back stall and sends no more requests",
-                         unit, pending_results[unit]));
+    repeat (1400) @(posedge clk);
+    for (int slice = 0; slice < SLICES; slice++) short_cycles[slice] = 0;
+    repeat (100) begin
+      @(posedge clk);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        used[slice] = 0;
+        waiting[slice] = 0;
+        for (int unit = slice * UNITS_PER_SLICE; unit < (slice + 1) * UNITS_PER_SLICE; unit++) begin
+          if (!unit_enabled[unit]) continue;
+          used[slice] += pending_results[unit] + round_open[unit];
+          if (!unit_done[unit] && !round_open[unit]) waiting[slice]++;
         end
-        short_units++;
+        if (used[slice] < RESULT_SLOTS && waiting[slice] > 0) short_cycles[slice]++;
       end
     end
-    $display("write-back stalled for 1500 cycles: %0d units short of results", short_units);
+    starved = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (short_cycles[slice] == 100) begin
+        fail($sformatf("slice %0d: %0d results and requests hold slots, %0d units wait with slots free",
+                       slice, used[slice], waiting[slice]));
+        starved++;
+      end
+    end
+    $display("write-back stalled for 1500 cycles: slots held in slice 0 %0d, slice 7 %0d, %0d slices starved",
+             used[0], used[SLICES - 1], starved);
     wb_force_low = 0;
     repeat (400) @(posedge clk);
 
@@ -1086,7 +1238,7 @@ module are_tb;
     tx_off_max = 60;
     wait_job(20000);
     check_job_end();
-    stop_engine();
+    stop_engine(1, 1);
   endtask
 
   task automatic test_fill_burst();

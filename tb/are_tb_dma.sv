@@ -62,6 +62,9 @@ module are_tb_dma
       order_position++;
     end
     if (job_active && !job_stopping && refill_check) begin
+      if (batches_open[unit] > 0) begin
+        fail($sformatf("batch request for unit %0d while its last batch is still open", unit));
+      end
       held = delivered_nonzero[unit] - freed[unit];
       if (held + reserved[unit] + blocks > DEPTH) begin
         fail($sformatf("batch request for unit %0d overfills its queue: %0d held, %0d requested before, %0d now",

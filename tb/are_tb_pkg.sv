@@ -1,12 +1,21 @@
 // Common state, case data and reference functions of the Chambeshi-ARE testbench
 package are_tb_pkg;
 
-  localparam int UNITS = 128;
-  localparam int DEPTH = 8;
+  // Built size of the design, from which every other size follows
+  localparam int UNITS_PER_SLICE = 12;
+  localparam int SLICES = 8;
+  localparam int UNITS = SLICES * UNITS_PER_SLICE;
+  localparam int DEPTH = 128 / UNITS_PER_SLICE;
+  localparam int RESULT_SLOTS = 32;
+  localparam int BATCH_MAX = DEPTH - 1;
+  localparam int WATERMARK_MIN = 2;
+  localparam int WATERMARK_MAX = DEPTH;
+  localparam int ENABLE_WORDS = 8;
+
   localparam int ELEMENTS = 32;
   localparam int MAX_WORKERS = 4;
   localparam int MAX_LENGTH = 64;
-  localparam int CASE_WORDS = 32768;
+  localparam int CASE_WORDS = 8192;
   localparam logic [23:0] NONE = 24'hFFFFFF;
   localparam int NO_UNIT = -1;
 
@@ -16,8 +25,9 @@ package are_tb_pkg;
   localparam int TAG_DATA = 1;
   localparam int TAG_NONZERO = 2;
   localparam int TAG_SCALE = 3;
-  localparam int JOB_HEADER_WORDS = 16;
-  localparam int UNIT_WORDS = 10;
+  localparam int CASE_HEADER_WORDS = 6;
+  localparam int JOB_HEADER_WORDS = 11 + ENABLE_WORDS;
+  localparam int UNIT_WORDS = 7;
 
   // Register map
   localparam logic [11:0] REG_CAPABILITY = 12'h000;
@@ -36,7 +46,7 @@ package are_tb_pkg;
   localparam logic [11:0] REG_ZERO_BLOCKS = 12'h0C4;
   localparam logic [11:0] REG_RETRANSMITS = 12'h0C8;
 
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h0820_0810;
+  localparam logic [31:0] CAPABILITY_VALUE = {8'(SLICES), 8'(RESULT_SLOTS), 8'(DEPTH), 8'(UNITS_PER_SLICE)};
   localparam int STATUS_RUNNING = 0;
   localparam int STATUS_IDLE = 1;
 
@@ -156,7 +166,21 @@ package are_tb_pkg;
     if (case_words[4] != hash_check(case_seed)) begin
       fail("the testbench hash differs from the reference model's");
     end
+    if (case_words[5] != UNITS_PER_SLICE) begin
+      fail($sformatf("case file %s was written for %0d units a slice, the testbench has %0d", path,
+                     case_words[5], UNITS_PER_SLICE));
+      $finish;
+    end
   endtask
+
+  // UNIT_ENABLE word with every built unit set
+  function automatic logic [31:0] built_units(input int word);
+    logic [31:0] bits;
+    for (int bit_number = 0; bit_number < 32; bit_number++) begin
+      bits[bit_number] = 32 * word + bit_number < UNITS;
+    end
+    return bits;
+  endfunction
 
   function automatic logic [31:0] hash_check(input logic [31:0] seed);
     logic [1023:0] data;
@@ -179,7 +203,7 @@ package are_tb_pkg;
   logic [15:0] cfg_agg_base = 0;
   int unsigned job_zero_blocks = 0;
   bit job_complete = 0;
-  logic [31:0] job_enable_words [4] = '{default: 0};
+  logic [31:0] job_enable_words [ENABLE_WORDS] = '{default: 0};
   int unsigned order_base = 0;
   int unsigned order_count = 0;
   int disabled_unit = NO_UNIT;
@@ -188,8 +212,8 @@ package are_tb_pkg;
   int unsigned unit_length [UNITS] = '{default: 0};
   int unsigned unit_rounds [UNITS] = '{default: 0};
   logic [31:0] unit_digest [UNITS] = '{default: 0};
-  int unsigned unit_result_base [UNITS] = '{default: 0};
   int unsigned unit_result_count [UNITS] = '{default: 0};
+  logic [31:0] unit_result_digest [UNITS] = '{default: 0};
 
   bit nonzero_map [MAX_WORKERS][UNITS][MAX_LENGTH];
   int unsigned engine_head [UNITS][MAX_LENGTH + 1];
@@ -207,14 +231,13 @@ package are_tb_pkg;
   task automatic load_job(input int number);
     int unsigned base;
     int unsigned record;
-    int unsigned result;
     int unsigned units;
     if (number >= case_jobs) begin
       fail($sformatf("job %0d is not in the case file", number));
       $finish;
     end
     job_number = number;
-    base = case_words[5 + number];
+    base = case_words[CASE_HEADER_WORDS + number];
     job_tag = case_words[base];
     cfg_batch = case_words[base + 1];
     cfg_watermark = case_words[base + 2];
@@ -223,20 +246,20 @@ package are_tb_pkg;
     cfg_worker_id = case_words[base + 5][15:0];
     cfg_agg_base = case_words[base + 6][15:0];
     job_zero_blocks = case_words[base + 7];
-    for (int word = 0; word < 4; word++) begin
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
       job_enable_words[word] = case_words[base + 8 + word];
     end
-    job_complete = case_words[base + 12][0];
-    units = case_words[base + 14];
-    order_count = case_words[base + 15];
+    job_complete = case_words[base + 8 + ENABLE_WORDS][0];
+    units = case_words[base + 9 + ENABLE_WORDS];
+    order_count = case_words[base + 10 + ENABLE_WORDS];
 
     for (int unit = 0; unit < UNITS; unit++) begin
       unit_enabled[unit] = 0;
       unit_length[unit] = 0;
       unit_rounds[unit] = 0;
       unit_digest[unit] = 0;
-      unit_result_base[unit] = 0;
       unit_result_count[unit] = 0;
+      unit_result_digest[unit] = 0;
       for (int worker = 0; worker < MAX_WORKERS; worker++) begin
         for (int index = 0; index < MAX_LENGTH; index++) begin
           nonzero_map[worker][unit][index] = 0;
@@ -244,13 +267,15 @@ package are_tb_pkg;
       end
     end
 
+    // A unit record packs the stream's shape into three words, then gives the model's rounds and results
     record = base + JOB_HEADER_WORDS;
-    result = record + units * UNIT_WORDS;
     for (int entry = 0; entry < units; entry++) begin
       int unit;
       int unsigned length;
-      unit = int'(case_words[record]);
-      length = case_words[record + 1];
+      bit final_zero;
+      unit = int'(case_words[record][7:0]);
+      length = case_words[record][15:8];
+      final_zero = case_words[record][16];
       if (unit >= UNITS || length < 1 || length > MAX_LENGTH) begin
         fail($sformatf("bad unit record %0d in job %0d", entry, number));
         $finish;
@@ -260,21 +285,25 @@ package are_tb_pkg;
       for (int worker = 0; worker < case_workers; worker++) begin
         for (int index = 0; index < int'(length); index++) begin
           nonzero_map[worker][unit][index] = (worker == 0)
-            ? draw_nonzero(0, unit, index, length, case_words[record + 2], case_words[record + 3],
-                           case_words[record + 6][0])
-            : draw_nonzero(worker, unit, index, length, case_words[record + 4],
-                           case_words[record + 5], 0);
+            ? draw_nonzero(0, unit, index, length, case_words[record + 1][7:0],
+                           case_words[record + 2][15:0], final_zero)
+            : draw_nonzero(worker, unit, index, length, case_words[record + 1][15:8],
+                           case_words[record + 2][31:16], 0);
         end
       end
-      unit_rounds[unit] = case_words[record + 7];
-      unit_digest[unit] = case_words[record + 8];
-      unit_result_count[unit] = case_words[record + 9];
-      unit_result_base[unit] = result;
-      result += case_words[record + 9];
+      unit_rounds[unit] = case_words[record + 3];
+      unit_digest[unit] = case_words[record + 4];
+      unit_result_count[unit] = case_words[record + 5];
+      unit_result_digest[unit] = case_words[record + 6];
       record += UNIT_WORDS;
     end
-    order_base = result;
+    order_base = record;
 
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      if ((job_enable_words[word] & ~built_units(word)) != 0) begin
+        fail($sformatf("job %0d enables units that are not built", number));
+      end
+    end
     disabled_unit = NO_UNIT;
     for (int unit = 0; unit < UNITS; unit++) begin
       if (unit_enabled[unit] != job_enable_words[unit / 32][unit % 32]) begin
@@ -381,13 +410,17 @@ package are_tb_pkg;
   int unsigned previous_next [UNITS];
   int unsigned previous_scale [UNITS];
   longint previous_tx_cycle [UNITS];
+  int unsigned previous_transmissions [UNITS];
   longint previous_accept_cycle [UNITS];
   bit accept_seen [UNITS];
   longint last_accept_cycle [UNITS];
   int unsigned freed [UNITS];
   int unsigned pending_results [UNITS];
   int unsigned results_seen [UNITS];
-  result_t result_queue [UNITS][$];
+  logic [31:0] results_digest [UNITS];
+  // Sized to a power of two: where the simulator has to bound-check the unit
+  // index, push_back and pop_front act on a copy and are lost
+  result_t result_queue [1 << $clog2(UNITS)][$];
 
   // Host stream state of each unit, as the DMA model has sent it
   int unsigned stream_position [UNITS];
@@ -411,6 +444,8 @@ package are_tb_pkg;
   int unsigned drops_expected = 0;
   int unsigned retransmissions_seen = 0;
   int unsigned stale_retransmissions = 0;
+  longint retry_gap_min = -1;
+  longint retry_gap_max = 0;
   int unsigned zero_blocks_delivered = 0;
   int unsigned batch_requests = 0;
   int unsigned order_position = 0;
@@ -444,12 +479,14 @@ package are_tb_pkg;
       previous_next[unit] = 0;
       previous_scale[unit] = 0;
       previous_tx_cycle[unit] = 0;
+      previous_transmissions[unit] = 0;
       previous_accept_cycle[unit] = 0;
       accept_seen[unit] = 0;
       last_accept_cycle[unit] = 0;
       freed[unit] = 0;
       pending_results[unit] = 0;
       results_seen[unit] = 0;
+      results_digest[unit] = HASH_START;
       result_queue[unit].delete();
       stream_position[unit] = 0;
       delivered_nonzero[unit] = 0;
@@ -463,6 +500,8 @@ package are_tb_pkg;
     for (int kind = 0; kind < 6; kind++) drops_by_kind[kind] = 0;
     retransmissions_seen = 0;
     stale_retransmissions = 0;
+    retry_gap_min = -1;
+    retry_gap_max = 0;
     zero_blocks_delivered = 0;
     batch_requests = 0;
     order_position = 0;
@@ -476,11 +515,15 @@ package are_tb_pkg;
   int tx_on_max = 0;
   int tx_off_max = 0;
   bit tx_force_low = 0;
+  bit tx_hold_mid_packet = 0;
+  bit tx_mid_packet = 0;
   longint tx_stall_cycle = -1;
   int wb_ready_percent = 100;
   int wb_on_max = 0;
   int wb_off_max = 0;
   bit wb_force_low = 0;
+  bit wb_hold_mid_packet = 0;
+  bit wb_mid_packet = 0;
 
   // DMA
   int dma_latency_min = 2;
@@ -512,6 +555,12 @@ package are_tb_pkg;
   int fault_late_permille = 0;
   int fault_border_permille = 0;
   int fault_bogus_permille = 0;
+  int inject_enabled = 0;
+  int inject_disabled = 0;
+  int inject_outside = 0;
+  bit reply_once = 0;
+  bit retry_late_check = 0;
+  int retry_late_slack = 64;
   int exhaust_unit = NO_UNIT;
   int unsigned exhaust_round = 0;
   bit duplicate_final = 0;

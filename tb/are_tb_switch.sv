@@ -36,6 +36,7 @@ module are_tb_switch
   localparam int ACTION_BORDER = 4;
 
   reply_t replies [$];
+  reply_t rx_reply;
 
   initial begin
     mac_tx_tready = 1'b0;
@@ -125,12 +126,46 @@ module are_tb_switch
     replies.push_back(reply);
   endfunction
 
+  // Replies that the test sequence asks for, which no unit may take
+  function automatic void add_injected(input int drop_kind);
+    reply_t reply;
+    int unsigned unit;
+    unit = 0;
+    while (unit < UNITS - 1 && !unit_enabled[unit]) unit++;
+    // Round 0 of an enabled unit, so only the stop keeps the engine from taking it
+    reply = make_reply(unit, 0, 0, cycle);
+    reply.bogus = 1;
+    reply.bogus_kind = drop_kind;
+    reply.kind = 1;
+    reply.data = {32{mix32(32'(cycle))}};
+    if (drop_kind == DROP_DISABLED_UNIT) reply.agg = cfg_agg_base + 16'(disabled_unit);
+    if (drop_kind == DROP_OUT_OF_RANGE) reply.agg = cfg_agg_base + 16'(UNITS + draw(DRAW_SWITCH, 64));
+    replies.push_back(reply);
+  endfunction
+
+  function automatic bit reply_queued(input int unsigned unit, input int unsigned index,
+                                      input int unsigned round_sequence);
+    if (rx_busy && !rx_reply.bogus && rx_reply.unit == unit && rx_reply.index == 24'(index)
+        && rx_reply.seq == 8'(round_sequence)) begin
+      return 1;
+    end
+    foreach (replies[position]) begin
+      if (!replies[position].bogus && replies[position].unit == unit && replies[position].index == 24'(index)
+          && replies[position].seq == 8'(round_sequence)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void schedule(input int unsigned unit, input int unsigned index,
                                    input int unsigned round_sequence, input int unsigned attempt,
                                    input longint now);
     reply_t reply;
     int action;
     longint due;
+    // A switch that ignores a copy whose answer is already on its way
+    if (reply_once && attempt > 0 && reply_queued(unit, index, round_sequence)) return;
     due = now + draw_between(DRAW_SWITCH, reply_latency_min, reply_latency_max);
     reply = make_reply(unit, index, round_sequence, due);
     action = fault_action(unit, index, attempt, reply.gnext);
@@ -149,6 +184,11 @@ module are_tb_switch
     if (attempt == 0 && draw(DRAW_SWITCH, 1000) < fault_bogus_permille) begin
       add_bogus(unit, now + draw_between(DRAW_SWITCH, 1, reply_latency_min));
     end
+  endfunction
+
+  function automatic void note_retry_gap(input longint gap);
+    if (retry_gap_min < 0 || gap < retry_gap_min) retry_gap_min = gap;
+    if (gap > retry_gap_max) retry_gap_max = gap;
   endfunction
 
   task automatic handle_request(input logic [97:0] header, input logic [1023:0] data,
@@ -215,6 +255,7 @@ module are_tb_switch
 
       if (!round_open[unit]) begin
         round_open[unit] = 1;
+        stale_allowed[unit] = 0;
         round_kind[unit] = expected_kind;
         round_next[unit] = expected_next;
         round_scale[unit] = expected_scale;
@@ -234,6 +275,7 @@ module are_tb_switch
       end else begin
         transmissions[unit]++;
         retransmissions_seen++;
+        note_retry_gap(first_cycle - last_tx_cycle[unit]);
         if (transmissions[unit] > 1 + cfg_limit) begin
           fail($sformatf("unit %0d sent round %h %0d times, RETRY_LIMIT is %0d", unit, index,
                          transmissions[unit], cfg_limit));
@@ -248,10 +290,16 @@ module are_tb_switch
       schedule(unit, index, unit_sequence[unit], transmissions[unit] - 1, cycle);
     end else if (stale_allowed[unit] && !round_open[unit] && index == 24'(previous_index[unit])
                  && seq == 8'(previous_sequence[unit])) begin
-      // A retransmission that was waiting to leave when the reply was accepted
-      stale_allowed[unit] = 0;
+      // Copies that were on their way out when the reply was accepted. With a
+      // short RETRY_TIMEOUT there can be several between the slice and the port.
       retransmissions_seen++;
       stale_retransmissions++;
+      note_retry_gap(first_cycle - previous_tx_cycle[unit]);
+      previous_transmissions[unit]++;
+      if (previous_transmissions[unit] > 1 + cfg_limit) begin
+        fail($sformatf("unit %0d sent round %h %0d times, RETRY_LIMIT is %0d", unit, index,
+                       previous_transmissions[unit], cfg_limit));
+      end
       if (kind != previous_kind[unit] || next != 24'(previous_next[unit])
           || scale != 8'(previous_scale[unit])) begin
         fail($sformatf("unit %0d retransmission %s differs from the round it repeats (%s)", unit,
@@ -264,8 +312,11 @@ module are_tb_switch
         fail($sformatf("unit %0d retransmitted round %h although its reply came %0d cycles after the request",
                        unit, index, previous_accept_cycle[unit] - previous_tx_cycle[unit]));
       end
-      replies.push_back(make_reply(unit, index, previous_sequence[unit],
-                                   cycle + draw_between(DRAW_SWITCH, reply_latency_min, reply_latency_max)));
+      previous_tx_cycle[unit] = first_cycle;
+      if (!reply_once) begin
+        replies.push_back(make_reply(unit, index, previous_sequence[unit],
+                                     cycle + draw_between(DRAW_SWITCH, reply_latency_min, reply_latency_max)));
+      end
     end else if (unit_done[unit]) begin
       fail($sformatf("unit %0d request %s after the unit finished", unit, describe(kind, index, next, scale, seq)));
     end else begin
@@ -300,6 +351,7 @@ module are_tb_switch
     previous_next[unit] = round_next[unit];
     previous_scale[unit] = round_scale[unit];
     previous_tx_cycle[unit] = last_tx_cycle[unit];
+    previous_transmissions[unit] = transmissions[unit];
     previous_accept_cycle[unit] = cycle;
     if (reply.kind) begin
       result_queue[unit].push_back('{index: reply.index, scale: reply.scale, data: reply.data});
@@ -366,8 +418,23 @@ module are_tb_switch
     end else begin
       tx_phase_on = draw(DRAW_TX_READY, 100) < tx_ready_percent;
     end
-    if (tx_force_low || !tx_phase_on) tx_stall_cycle = cycle;
-    mac_tx_tready <= tx_phase_on && !tx_force_low;
+    tx_mid_packet = tx_hold_mid_packet && (tx_mid_packet || tx_in_packet);
+    if (tx_force_low || tx_mid_packet || !tx_phase_on) tx_stall_cycle = cycle;
+    mac_tx_tready <= tx_phase_on && !tx_force_low && !tx_mid_packet;
+
+    // A round left without an answer must be sent again once RETRY_TIMEOUT has passed
+    if (retry_late_check && job_active && !job_stopping) begin
+      int unsigned timeout;
+      timeout = (cfg_timeout == 0) ? 1 : cfg_timeout;
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (round_open[unit] && transmissions[unit] < 1 + cfg_limit
+            && cycle > last_tx_cycle[unit] + timeout + retry_late_slack) begin
+          fail($sformatf("unit %0d: round %h not sent again %0d cycles after its last send, RETRY_TIMEOUT is %0d",
+                         unit, unit_expected[unit], cycle - last_tx_cycle[unit], cfg_timeout));
+          last_tx_cycle[unit] = cycle;
+        end
+      end
+    end
   end
 
   // mac_rx driver
@@ -375,7 +442,6 @@ module are_tb_switch
   bit rx_presenting = 0;
   int rx_resume_epoch = 0;
   int unsigned rx_beat = 0;
-  reply_t rx_reply;
 
   function automatic int pick_reply();
     int chosen;
@@ -390,6 +456,16 @@ module are_tb_switch
 
   always @(posedge clk) begin
     int chosen;
+    if (inject_enabled > 0) begin
+      add_injected(DROP_REPEAT);
+      inject_enabled--;
+    end else if (inject_outside > 0) begin
+      add_injected(DROP_OUT_OF_RANGE);
+      inject_outside--;
+    end else if (inject_disabled > 0) begin
+      if (disabled_unit != NO_UNIT) add_injected(DROP_DISABLED_UNIT);
+      inject_disabled--;
+    end
     if (rx_presenting && mac_rx_tready) begin
       if (rx_resume_epoch != core_reset_epoch) begin
         rx_resume_epoch = core_reset_epoch;

@@ -24,7 +24,6 @@ module are_tb_writeback
   task automatic check_result(input logic [39:0] user, input logic [1023:0] data);
     int unsigned unit;
     result_t expected;
-    logic [31:0] word;
     unit = user[7:0];
     if (engine_quiet) begin
       fail($sformatf("write-back for unit %0d while the engine is stopped", unit));
@@ -47,18 +46,10 @@ module are_tb_writeback
       fail($sformatf("write-back for unit %0d index %h: data differs from the reply (checksum %h, expected %h)",
                      unit, expected.index, block_checksum(data), block_checksum(expected.data)));
     end
-    if (job_complete) begin
-      if (results_seen[unit] >= unit_result_count[unit]) begin
-        fail($sformatf("write-back for unit %0d beyond the model's %0d results", unit,
-                       unit_result_count[unit]));
-      end else begin
-        word = case_words[unit_result_base[unit] + results_seen[unit]];
-        if (result_word(user[31:8], user[39:32], data) != word) begin
-          fail($sformatf("write-back %0d of unit %0d (index %h) differs from the reference model", results_seen[unit],
-                         unit, user[31:8]));
-        end
-      end
+    if (job_complete && results_seen[unit] >= unit_result_count[unit]) begin
+      fail($sformatf("write-back for unit %0d beyond the model's %0d results", unit, unit_result_count[unit]));
     end
+    results_digest[unit] = fold_step(results_digest[unit], result_word(user[31:8], user[39:32], data));
     results_seen[unit]++;
   endtask
 
@@ -92,7 +83,8 @@ module are_tb_writeback
     end else begin
       phase_on = draw(DRAW_WB_READY, 100) < wb_ready_percent;
     end
-    writeback_tready <= phase_on && !wb_force_low;
+    wb_mid_packet = wb_hold_mid_packet && (wb_mid_packet || in_packet);
+    writeback_tready <= phase_on && !wb_force_low && !wb_mid_packet;
   end
 
 endmodule

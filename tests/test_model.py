@@ -139,8 +139,35 @@ def test_engine_requests_follow_the_protocol_on_generated_data():
 def test_dense_unit_has_one_round_per_block():
     case = gen_cases.build("workload")["workload"]
     outcome = model.run_unit(case.seed, case.workers, case.jobs[0], 5)
-    assert len(outcome.rounds) == 16
+    assert len(outcome.rounds) == gen_cases.WORKLOAD_LENGTH
     assert all(r.request.kind and r.reply.kind for r in outcome.rounds)
+
+
+# Built size
+
+
+def test_built_size():
+    assert (model.UNITS_PER_SLICE, model.UNITS, model.BLOCKS_PER_UNIT) == (12, 96, 10)
+    assert model.CAPABILITY == 0x08200A0C
+    assert (min(model.BATCH_RANGE), max(model.BATCH_RANGE)) == (1, 9)
+    assert (min(model.WATERMARK_RANGE), max(model.WATERMARK_RANGE)) == (2, 10)
+
+
+@pytest.mark.parametrize("settings", [{"batch": 10}, {"batch": 0}, {"watermark": 1},
+                                      {"watermark": 11}, {"profiles": {96: model.Profile(length=1)}}])
+def test_job_outside_the_built_size_is_refused(settings):
+    with pytest.raises(AssertionError):
+        model.Job(tag=0, **settings)
+
+
+def test_cases_stay_inside_the_built_size():
+    for case in gen_cases.build().values():
+        for job in case.jobs:
+            assert max(job.enabled) < model.UNITS
+            assert job.enable_words()[model.UNITS // 32:] == [0] * (model.ENABLE_WORDS - model.UNITS // 32)
+    deepest = [job for case in gen_cases.build().values() for job in case.jobs
+               if job.batch == model.BLOCKS_PER_UNIT - 1 and job.watermark == model.BLOCKS_PER_UNIT]
+    assert deepest
 
 
 # Batch request order and case files
@@ -148,9 +175,10 @@ def test_dense_unit_has_one_round_per_block():
 
 def test_poll_order_interleaves_slices():
     order = model.poll_order(range(model.UNITS))
-    assert order[:9] == [0, 16, 32, 48, 64, 80, 96, 112, 1]
+    assert order[:9] == [0, 12, 24, 36, 48, 60, 72, 84, 1]
+    assert order[-1] == 95
     assert sorted(order) == list(range(model.UNITS))
-    assert model.poll_order([3, 17, 18, 127]) == [17, 18, 3, 127]
+    assert model.poll_order([3, 13, 14, 95]) == [13, 14, 3, 95]
 
 
 def test_request_digest_sees_every_field():
@@ -170,23 +198,34 @@ def read_case(path):
 def test_case_layout_round_trips():
     case = gen_cases.build("stream_end")["stream_end"]
     words = model.case_words(case)
-    assert words[:5] == [model.CASE_MAGIC, case.seed, case.workers, len(case.jobs),
-                         model.hash_check(case.seed)]
+    assert words[:6] == [model.CASE_MAGIC, case.seed, case.workers, len(case.jobs),
+                         model.hash_check(case.seed), model.UNITS_PER_SLICE]
     for number, job in enumerate(case.jobs):
-        start = words[5 + number]
+        start = words[6 + number]
         header = words[start:start + model.JOB_HEADER_WORDS]
         assert header[:7] == [job.tag, job.batch, job.watermark, job.timeout, job.limit,
                               job.worker_id, job.agg_base]
-        count = header[14]
-        assert count == len(job.enabled)
+        assert header[8:8 + model.ENABLE_WORDS] == job.enable_words()
+        complete, count, order_count = header[8 + model.ENABLE_WORDS:]
+        assert (complete, count) == (1, len(job.enabled))
         records = words[start + model.JOB_HEADER_WORDS:
                         start + model.JOB_HEADER_WORDS + count * model.UNIT_WORDS]
-        units = records[0::model.UNIT_WORDS]
-        assert units == job.enabled
-        results = sum(records[9::model.UNIT_WORDS])
-        assert results == header[13]
-        order_start = start + model.JOB_HEADER_WORDS + count * model.UNIT_WORDS + results
-        assert words[order_start:order_start + header[15]] == model.poll_order(job.enabled)
+        assert [word & 0xFF for word in records[0::model.UNIT_WORDS]] == job.enabled
+        assert [(word >> 8) & 0xFF for word in records[0::model.UNIT_WORDS]] == \
+            [job.profiles[unit].length for unit in job.enabled]
+        for unit, result_count, digest in zip(job.enabled, records[5::model.UNIT_WORDS],
+                                              records[6::model.UNIT_WORDS]):
+            results = model.run_unit(case.seed, case.workers, job, unit).results
+            assert result_count == len(results)
+            assert digest == model.result_digest(results)
+        order_start = start + model.JOB_HEADER_WORDS + count * model.UNIT_WORDS
+        assert words[order_start:order_start + order_count] == model.poll_order(job.enabled)
+
+
+def test_result_digest_sees_order():
+    case = gen_cases.build("latency")["latency"]
+    results = model.run_unit(case.seed, case.workers, case.jobs[0], 37).results
+    assert model.result_digest(results) != model.result_digest(results[1:] + results[:1])
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.build()))
@@ -195,4 +234,4 @@ def test_case_files_are_up_to_date(name):
     path = ROOT / "tests" / "cases" / f"{name}.hex"
     assert path.read_text() == model.format_case(case, gen_cases.GENERATOR)
     words = read_case(path)
-    assert len(words) < 1 << 15
+    assert len(words) < 1 << 13
