@@ -322,7 +322,8 @@ Every register is 32 bits wide at a word address. Unlisted bits read 0.
      - ``AGG_BASE``
      - RW, cfg
      - 0
-     - ``[15:0]`` aggregator id of unit 0; unit u uses ``AGG_BASE`` + u
+     - ``[15:0]`` aggregator id of unit 0; unit u uses ``AGG_BASE`` + u,
+       modulo 2^16
    * - 0x018
      - ``RETRY_TIMEOUT``
      - RW, cfg

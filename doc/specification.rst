@@ -160,10 +160,12 @@ buffer and would otherwise delay a granted read.
 Receive steering
 ~~~~~~~~~~~~~~~~
 
-The unit of a reply is its aggregator id less ``AGG_BASE``. A reply for a unit
-outside the engine, for a disabled unit, or arriving while the engine is stopped
-is dropped; the first case is counted in ``DROPPED``. Other replies go to their
-slice on a broadcast bus with a valid for each slice. Steering never stalls.
+The unit of a reply is its aggregator id less ``AGG_BASE``, modulo 2^16. A
+reply for a unit outside the engine, for a disabled unit, or arriving while the
+engine is stopped is dropped; the first two cases are counted in ``DROPPED``.
+Other replies go to their slice on a broadcast bus with a valid for each slice,
+and the slice drops and counts a reply that does not match. Steering never
+stalls.
 
 Registers and the clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
