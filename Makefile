@@ -101,3 +101,5 @@ test:
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
+
+include flow/ci.mk

@@ -102,3 +102,46 @@ ci-cases: $(CI_PLACED)
 	$(call ci_case,supply_open,ODB_FILE=$(CI_PLACED) CASE_TCL=tests/cases/ci_supply_open.tcl \
 	  $(CI_LAYOUT_RUN) flow/common/check_placed.tcl,"connected to no net" "check_power_grid on VDD" \
 	  "check_power_grid on VSS")
+
+# Whole CI run
+# The model and the project's own checks first, then sign-off's source checks,
+# the slice through global placement with its checks and proof, the
+# floorplan check, and sign-off's early checks on both levels.
+CI_SIGNOFF := $(CI_DIR)/signoff
+CI_FLOORPLAN_DEF := $(CI_WORK)/2_4_floorplan_pdn.def
+CI_PLACED_DEF := $(CI_WORK)/3_3_place_gp.def
+CI_TOP_SYNTH_DIR := $(CI_DIR)/chambeshi_are/synth
+
+.PHONY: ci ci-model ci-signoff ci-floorplan ci-early
+
+ci: ci-model test ci-signoff ci-flow ci-cases ci-equivalence ci-equivalence-broken ci-floorplan ci-early
+	$(MAKE) --no-print-directory ci-times
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-signoff:
+	$(call ci_timed,signoff-slice-sources,signoff run signoff/are_slice.toml --only lock,design \
+	  --out $(CI_SIGNOFF)/are_slice -j 4)
+	$(call ci_timed,signoff-top-sources,signoff run signoff/chambeshi_are.toml --only lock,design,bench,mutants \
+	  --out $(CI_SIGNOFF)/chambeshi_are -j 4)
+
+$(CI_FLOORPLAN_DEF) $(CI_PLACED_DEF) &: $(CI_PLACED)
+	ODB_FILE=$(CI_RESULTS)/2_4_floorplan_pdn.odb DEF_FILE=$(CI_FLOORPLAN_DEF) \
+	  $(CI_LAYOUT_RUN) flow/common/write_def.tcl > $(CI_WORK)/write_def_floorplan.log 2>&1
+	ODB_FILE=$(CI_PLACED) DEF_FILE=$(CI_PLACED_DEF) \
+	  $(CI_LAYOUT_RUN) flow/common/write_def.tcl > $(CI_WORK)/write_def_placed.log 2>&1
+
+ci-floorplan: $(CI_FLOORPLAN_DEF) $(CI_PLACED_DEF)
+	python3 scripts/check_floorplan.py --config flow/are_slice/config.mk \
+	  --floorplan $(CI_FLOORPLAN_DEF) --placed $(CI_PLACED_DEF)
+
+# The top's synthesis reads the slice's views, written from the CI database
+ci-early: $(CI_PLACED_DEF)
+	$(call ci_timed,signoff-slice-early,signoff run signoff/are_slice.toml --early $(CI_PLACED_DEF) \
+	  --out $(CI_SIGNOFF)/are_slice.early -j 4)
+	$(call ci_timed,top-synthesis,$(MAKE) --no-print-directory synth-top SLICE_RESULTS=$(CI_RESULTS) \
+	  TOP_BUILD=$(CI_DIR)/chambeshi_are TOP_SYNTH_DIR=$(CI_TOP_SYNTH_DIR))
+	$(call ci_timed,signoff-top-early,signoff run signoff/chambeshi_are.toml --early $(CI_TOP_SYNTH_DIR)/chambeshi_are.v \
+	  --out $(CI_SIGNOFF)/chambeshi_are.early -j 4)
