@@ -135,7 +135,7 @@ $(CI_FLOORPLAN_DEF) $(CI_PLACED_DEF) &: $(CI_PLACED)
 
 ci-floorplan: $(CI_FLOORPLAN_DEF) $(CI_PLACED_DEF)
 	python3 scripts/check_floorplan.py --config flow/are_slice/config.mk \
-	  --floorplan $(CI_FLOORPLAN_DEF) --placed $(CI_PLACED_DEF)
+	  --floorplan $(CI_FLOORPLAN_DEF) --placed $(CI_PLACED_DEF) --global-placement
 
 # The top's synthesis reads the slice's views, written from the CI database
 ci-early: $(CI_PLACED_DEF)

@@ -171,7 +171,7 @@ def check_utilization(layout, sizes, settings, failures, label, target_only):
     return utilization
 
 
-def check_macros(layout, sizes, settings, failures, label):
+def check_macros(layout, sizes, settings, failures, label, halos=True):
     halo_x = float(settings["SLICE_MACRO_HALO_X"])
     halo_y = float(settings["SLICE_MACRO_HALO_Y"])
     margin = float(settings["SLICE_CORE_MARGIN"])
@@ -208,6 +208,9 @@ def check_macros(layout, sizes, settings, failures, label):
                 failures.append(f"{label}: SRAMs {first} and {second} overlap")
 
     # Halo round each SRAM, whose east side is the escape strip in front of its pins
+    if not halos:
+        print(f"{label}: SRAM halos and keep-outs not checked, since global placement does not legalize")
+        return
     zones = []
     for name, box in boxes.items():
         zones.append((name, "pin keep-out", (box[2], box[1], box[2] + halo_x, box[3])))
@@ -366,7 +369,7 @@ def check_settings(settings, failures):
             failures.append(f"settings: {key} is {settings.get(key)}, not {value}")
 
 
-def run(config, floorplan, placed):
+def run(config, floorplan, placed, placed_is_global=False):
     failures = []
     settings = read_config(config)
     check_settings(settings, failures)
@@ -379,7 +382,7 @@ def run(config, floorplan, placed):
     if placed:
         layout = read_def(placed)
         check_utilization(layout, sizes, settings, failures, "placed", False)
-        check_macros(layout, sizes, settings, failures, "placed")
+        check_macros(layout, sizes, settings, failures, "placed", not placed_is_global)
         check_pins(layout, failures, "placed")
         check_scan(layout, settings, failures, "placed")
     return failures
@@ -407,6 +410,8 @@ def main():
     parser.add_argument("--config", help="the slice's flow settings (config.mk)")
     parser.add_argument("--floorplan", help="DEF after taps, before placement")
     parser.add_argument("--placed", help="DEF after detailed placement")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed DEF is a global placement, so halos are not held to it")
     parser.add_argument("--self-test", action="store_true", help="run on the bad case in tests/cases")
     args = parser.parse_args()
     if args.self_test:
@@ -417,7 +422,7 @@ def main():
         if path and not os.path.exists(path):
             print(f"check_floorplan: {path} is missing")
             return 1
-    failures = run(args.config, args.floorplan, args.placed)
+    failures = run(args.config, args.floorplan, args.placed, args.global_placement)
     for failure in failures:
         print(f"FAIL {failure}")
     print("check_floorplan: " + ("FAIL" if failures else "PASS"))
