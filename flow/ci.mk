@@ -112,6 +112,10 @@ CI_FLOORPLAN_DEF := $(CI_WORK)/2_4_floorplan_pdn.def
 CI_PLACED_DEF := $(CI_WORK)/3_3_place_gp.def
 CI_TOP_SYNTH_DIR := $(CI_DIR)/chambeshi_are/synth
 
+# Check lists hold commas, which a call would split, so they stand here
+SIGNOFF_SOURCE_CHECKS_SLICE := lock,design
+SIGNOFF_SOURCE_CHECKS_TOP := lock,design,bench,mutants
+
 .PHONY: ci ci-model ci-signoff ci-floorplan ci-early
 
 ci: ci-model test ci-signoff ci-flow ci-cases ci-equivalence ci-equivalence-broken ci-floorplan ci-early
@@ -122,9 +126,9 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-signoff:
-	$(call ci_timed,signoff-slice-sources,signoff run signoff/are_slice.toml --only lock,design \
+	$(call ci_timed,signoff-slice-sources,signoff run signoff/are_slice.toml --only $(SIGNOFF_SOURCE_CHECKS_SLICE) \
 	  --out $(CI_SIGNOFF)/are_slice -j 4)
-	$(call ci_timed,signoff-top-sources,signoff run signoff/chambeshi_are.toml --only lock,design,bench,mutants \
+	$(call ci_timed,signoff-top-sources,signoff run signoff/chambeshi_are.toml --only $(SIGNOFF_SOURCE_CHECKS_TOP) \
 	  --out $(CI_SIGNOFF)/chambeshi_are -j 4)
 
 $(CI_FLOORPLAN_DEF) $(CI_PLACED_DEF) &: $(CI_PLACED)
