@@ -5,12 +5,12 @@ import argparse
 import sys
 from pathlib import Path
 
-from are_model import (BLOCKS_PER_UNIT, UNITS, UNITS_PER_SLICE, Case, Job, Profile, format_case,
-                       run_unit)
+from are_model import (BLOCKS_PER_UNIT, SLICES, UNITS, UNITS_PER_SLICE, Case, Job, Profile,
+                       format_case, run_unit)
 
 GENERATOR = "model/gen_cases.py"
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
-WORKLOAD_LENGTH = 40
+WORKLOAD_LENGTH = 64
 
 
 def units_with(profile_of, units):
@@ -139,7 +139,13 @@ def fill_burst():
     scattered = Job(tag=83, worker_id=0x0056, agg_base=0x0700,
                     profiles=units_with(dense(12),
                                         [0, 3, 11, 12, 13, 40, 41, 64, 77, 84, 90, UNITS - 1]))
-    return Case("fill_burst", 0x5EED0009, 2, [every, one_slice, scattered])
+    # The first three units of every slice keep their queues nearly full while
+    # their index rings wrap, so ring words stay unread for a long time and a
+    # word that another write reaches by a wrong address is seen in a request
+    front = [slice_ * UNITS_PER_SLICE + local for slice_ in range(SLICES) for local in range(3)]
+    full_rings = Job(tag=84, batch=3, watermark=BLOCKS_PER_UNIT, worker_id=0x0057,
+                     agg_base=0x0780, profiles=units_with(dense(28), front))
+    return Case("fill_burst", 0x5EED0009, 2, [every, one_slice, scattered, full_rings])
 
 
 def latency():

@@ -801,51 +801,83 @@ module are_tb;
 
   // Runs
 
+  function automatic int block_requests_between(input longint from, input longint to);
+    int count;
+    count = 0;
+    foreach (block_request_cycles[position]) begin
+      if (block_request_cycles[position] >= from && block_request_cycles[position] < to) count++;
+    end
+    return count;
+  endfunction
+
   task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    int ending_unit;
+    int count;
     int tx_idle;
     int ingest_idle;
     int writeback_idle;
-    int count;
-    int first;
-    int last;
     real figure;
     reply_latency_min = 96;
     reply_latency_max = 104;
     order_check = 1;
     configure(0);
     start();
-    wait_job(30000);
+    wait_job(40000);
     check_job_end();
 
-    // Steady window: block requests count/8 to 7count/8, each timed by the cycle of
-    // its first beat on mac_tx. This leaves out the queues filling and the first
-    // replies at the start, and the units finishing at the end. The figure is the
-    // cycles between the first beats at the two ends over the requests between them.
-    count = block_request_cycles.size();
-    first = count / 8;
-    last = (7 * count) / 8;
-    figure = real'(block_request_cycles[last] - block_request_cycles[first]) / real'(last - first);
+    // Steady window, taken from the run itself. It opens once every enabled
+    // unit has had its second batch delivered, which is when the queues have
+    // reached their steady fill, and closes when the first unit receives its
+    // final block, after which that unit is no longer refilled and the load
+    // on ingest starts to fall. The figure is the window's cycles over the
+    // block requests whose first beat on mac_tx falls inside it.
+    window_start = 0;
+    window_end = -1;
+    ending_unit = NO_UNIT;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!unit_enabled[unit]) continue;
+      if (second_batch_cycle[unit] < 0 || !final_delivered[unit]) begin
+        fail($sformatf("unit %0d never had a second batch and its final block delivered", unit));
+        return;
+      end
+      if (second_batch_cycle[unit] > window_start) window_start = second_batch_cycle[unit];
+      if (window_end < 0 || final_cycle[unit] < window_end) begin
+        window_end = final_cycle[unit];
+        ending_unit = unit;
+      end
+    end
+    count = block_requests_between(window_start, window_end);
+    $display("steady window: cycles %0d to %0d, from every unit's second batch to the final block of unit %0d",
+             window_start, window_end, ending_unit);
+    $display("block requests in the window: %0d of %0d", count, block_request_cycles.size());
+    // A window this short would say nothing about the sustained rate
+    if (count < 2000) begin
+      fail($sformatf("the steady window holds only %0d block requests", count));
+      return;
+    end
+    figure = real'(window_end - window_start) / real'(count);
+
     tx_idle = 0;
     ingest_idle = 0;
     writeback_idle = 0;
-    for (longint moment = block_request_cycles[first]; moment < block_request_cycles[last]; moment++) begin
-      if (moment < ACTIVITY_CYCLES) begin
-        tx_idle += !tx_activity[moment];
-        writeback_idle += !writeback_activity[moment];
-        ingest_idle += !ingest_activity[moment];
-      end
+    for (longint moment = window_start; moment < window_end && moment < ACTIVITY_CYCLES; moment++) begin
+      tx_idle += !tx_activity[moment];
+      writeback_idle += !writeback_activity[moment];
+      ingest_idle += !ingest_activity[moment];
     end
-    $display("steady window: block requests %0d to %0d of %0d, cycles %0d to %0d", first, last, count,
-             block_request_cycles[first], block_request_cycles[last]);
     $display("cycles without a beat in the window: mac_tx %0d, ingest %0d, write-back %0d", tx_idle, ingest_idle,
              writeback_idle);
     for (int quarter = 0; quarter < 4; quarter++) begin
-      int from;
-      int to;
-      from = first + quarter * (last - first) / 4;
-      to = first + (quarter + 1) * (last - first) / 4;
-      $display("  requests %0d to %0d: %0.3f cycles a block", from, to,
-               real'(block_request_cycles[to] - block_request_cycles[from]) / real'(to - from));
+      longint from;
+      longint to;
+      int quarter_count;
+      from = window_start + quarter * (window_end - window_start) / 4;
+      to = window_start + (quarter + 1) * (window_end - window_start) / 4;
+      quarter_count = block_requests_between(from, to);
+      $display("  cycles %0d to %0d: %0d block requests, %0.3f cycles a block", from, to, quarter_count,
+               real'(to - from) / real'(quarter_count));
     end
     $display("FIGURE cycles_per_block %0.3f", figure);
     stop_engine(1, 1);
@@ -1252,6 +1284,11 @@ module are_tb;
     reply_latency_min = 20;
     reply_latency_max = 30;
     run_job(2, 6000);
+    // Rounds slow enough for ingest to keep every queue near its depth while the rings wrap
+    reply_latency_min = 60;
+    reply_latency_max = 80;
+    run_job(3, 8000);
+    $display("blocks filed into a queue already holding %0d or more: %0d", DEPTH - 2, deep_fills);
   endtask
 
   function automatic bit all_rounds_open();

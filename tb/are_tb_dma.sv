@@ -141,6 +141,7 @@ module are_tb_dma
     end
     index = stream_position[batch_unit];
     if (block != '0) begin
+      if (delivered_nonzero[batch_unit] - freed[batch_unit] >= DEPTH - 2) deep_fills++;
       delivered_nonzero[batch_unit]++;
     end else if (job_active && !job_stopping) begin
       zero_blocks_delivered++;
@@ -154,6 +155,8 @@ module are_tb_dma
     batch_sent++;
     beat = 0;
     if (batch_sent == batch_blocks) begin
+      batches_delivered[batch_unit]++;
+      if (batches_delivered[batch_unit] == 2) second_batch_cycle[batch_unit] = cycle;
       close_batch(batch_unit, batch_asked - batch_blocks);
       sending = 0;
     end

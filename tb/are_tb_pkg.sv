@@ -429,6 +429,8 @@ package are_tb_pkg;
   int unsigned batches_open [UNITS];
   bit final_delivered [UNITS];
   longint final_cycle [UNITS];
+  int unsigned batches_delivered [UNITS];
+  longint second_batch_cycle [UNITS];
 
   // Kinds of dropped replies
   localparam int DROP_REPEAT = 0;
@@ -448,6 +450,7 @@ package are_tb_pkg;
   longint retry_gap_max = 0;
   int unsigned zero_blocks_delivered = 0;
   int unsigned batch_requests = 0;
+  int unsigned deep_fills = 0;
   int unsigned order_position = 0;
   longint block_request_cycles [$];
 
@@ -494,6 +497,8 @@ package are_tb_pkg;
       batches_open[unit] = 0;
       final_delivered[unit] = 0;
       final_cycle[unit] = 0;
+      batches_delivered[unit] = 0;
+      second_batch_cycle[unit] = -1;
     end
     replies_counted = 0;
     drops_expected = 0;
@@ -504,6 +509,7 @@ package are_tb_pkg;
     retry_gap_max = 0;
     zero_blocks_delivered = 0;
     batch_requests = 0;
+    deep_fills = 0;
     order_position = 0;
     block_request_cycles.delete();
   endfunction

@@ -143,6 +143,19 @@ def test_dense_unit_has_one_round_per_block():
     assert all(r.request.kind and r.reply.kind for r in outcome.rounds)
 
 
+def test_full_ring_job_wraps_every_index_ring():
+    case = gen_cases.build("fill_burst")["fill_burst"]
+    job = case.jobs[3]
+    ring_words = 256 // model.UNITS_PER_SLICE
+    assert job.watermark == model.BLOCKS_PER_UNIT and job.batch < model.BLOCKS_PER_UNIT
+    assert {unit // model.UNITS_PER_SLICE for unit in job.enabled} == set(range(model.SLICES))
+    for unit in job.enabled:
+        outcome = model.run_unit(case.seed, case.workers, job, unit)
+        # One index word per block sent and one for the marker
+        words = sum(1 for round_ in outcome.rounds if round_.request.kind) + 1
+        assert words > ring_words
+
+
 # Built size
 
 
