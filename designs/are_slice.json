@@ -36,6 +36,8 @@
       "rtl/are_top_scheduler.sv",
       "rtl/are_top_status.sv",
       "rtl/are_ahb_slave.sv",
+      "rtl/are_top_counter.sv",
+      "rtl/are_top_merge.sv",
       "rtl/chambeshi_are.sv",
       "tb/are_tb_pkg.sv",
       "tb/are_tb_dma.sv",

@@ -136,9 +136,11 @@ Zero-detect scan and distribution
 Ingest is never stalled. The scan holds a block's first beat, ORs both beats,
 drops an all-zero block and returns its credit. A dropped block that carries
 the final flag still sends a marker to its unit. Every other block goes to its
-slice as two fill beats on a broadcast bus with a valid for each slice. The
-slice is told of each fill beat two cycles ahead (``fill_early``), so that it
-can plan its block queue reads around the fills.
+slice as two fill beats. The fill bus is registered once on the spine for
+slices 0 to 2 and once for slices 3 to 7, and again in a register of its own at
+each slice's port edge, so that no register drives the whole die. The slice is
+told of each fill beat two cycles ahead (``fill_early``), so that it can plan
+its block queue reads around the fills.
 
 While the engine is stopped every ingest beat is accepted and discarded. After
 a core reset the engine stays stopped until the host starts it again, so the
@@ -151,7 +153,12 @@ A slice offers a request with a one-cycle pulse and the top grants it. The top
 grants round robin over the slices at packet boundaries, and issues a grant
 while the previous packet is still on its way, so that packets from different
 slices follow each other on ``mac_tx`` with no idle cycle. It grants only as
-many beats as it has room for behind ``mac_tx``. A slice offers only a
+many beats as it has room for behind ``mac_tx``. A beat from a slice is caught
+in a group register (one for slices 0 to 2, one for slices 3 to 7), passes the
+output queue and its head register, and leaves from the port register four
+cycles after the slice launched it. Each slice's aggregator id base,
+``AGG_BASE`` + s * N, is a static register, so only the local unit is added on
+the way. A slice offers only a
 request that it is sure to have staged by the earliest grant, and honours every
 grant at once. Write-back works the same way, but a slice stages the whole
 result before it offers, because receive writes have priority at the receive
@@ -163,9 +170,10 @@ Receive steering
 The unit of a reply is its aggregator id less ``AGG_BASE``, modulo 2^16. A
 reply for a unit outside the engine, for a disabled unit, or arriving while the
 engine is stopped is dropped; the first two cases are counted in ``DROPPED``.
-Other replies go to their slice on a broadcast bus with a valid for each slice,
-and the slice drops and counts a reply that does not match. Steering never
-stalls.
+Other replies go to their slice through a spine register for each half of
+the stack and a register at each slice, four cycles from the input register to
+the slice's own input register. The slice drops and counts a reply that does
+not match. Steering never stalls.
 
 Registers and the clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,8 +356,10 @@ from the same trunk tap.
 Scan
 ----
 
-Each slice has 8 chains. Chain k of the top runs through the top's own flops
-and then through chain k of every slice in spine order (slices 0 to 5 down the
+Each slice has 8 chains. The RTL already joins ``scan_in[k]`` to slice 0,
+each slice's ``scan_out[k]`` to the next slice, and the last slice to
+``scan_out[k]``. Chain k of the top runs through the top's own flops and then
+through chain k of every slice in spine order (slices 0 to 5 down the
 west stack, then 6 and 7). A lockup latch stands at every change of clock
 domain in a chain, and the ``shift`` constraints time ``hclk`` and ``clk`` as
 one tester clock, so the hop is checked. No chain ends on a synchronizer's

@@ -3,7 +3,8 @@
 // boundaries. A grant reserves room for the packet's beats behind the output
 // port, and the room comes back as beats leave it. After a two-beat grant the
 // next grant skips one cycle, so the beats of consecutive packets follow each
-// other at the slice ports without a gap and without overlap.
+// other at the slice ports without a gap and without overlap, and at most one
+// slice sends in any cycle.
 module are_top_arbiter #(
   parameter int SLOTS = 6
 ) (
@@ -14,45 +15,48 @@ module are_top_arbiter #(
   input  logic [7:0] offer_single,
   input  logic       beat_sent,
   output logic [7:0] grant,
-  output logic [7:0] source,
   output logic       busy
 );
 
   logic [7:0] pending;
   logic [7:0] single;
-  logic [2:0] last;
-  logic [2:0] chosen;
+  logic [7:0] after_last;
+  logic [7:0] later;
+  logic [7:0] candidates;
+  logic [7:0] chosen;
+  logic [7:0] candidate_below;
   logic       any_pending;
   logic       two_beats;
   logic [3:0] reserved;
-  logic [3:0] needed;
+  logic [3:0] kept;
   logic       hold;
+  logic       room;
   logic       grant_now;
   logic [7:0] grant_vector;
-  logic [7:0] grant_delayed;
-  logic       two_delayed;
-  logic       second;
 
   // Round robin choice
+  // after_last marks the slices after the last granted one. The lowest
+  // pending slice among them wins, else the lowest pending slice of all.
+  assign later = pending & after_last;
+  assign candidates = later != '0 ? later : pending;
+  assign any_pending = pending != '0;
+
   always_comb begin
-    chosen = last;
-    any_pending = 1'b0;
-    for (int step = 8; step >= 1; step--) begin
-      if (pending[3'(last + 3'(step))]) begin
-        chosen = 3'(last + 3'(step));
-        any_pending = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      candidate_below[s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        candidate_below[s] = candidate_below[s] | candidates[t];
       end
+      chosen[s] = candidates[s] && !candidate_below[s];
     end
   end
 
-  assign two_beats = !single[chosen];
-  assign needed = two_beats ? 4'd2 : 4'd1;
-  assign grant_now = run && any_pending && !hold && reserved + needed <= 4'(SLOTS);
-
-  always_comb begin
-    grant_vector = '0;
-    grant_vector[chosen] = grant_now;
-  end
+  // Room, against constants so that it does not wait for the choice
+  assign two_beats = (chosen & ~single) != '0;
+  assign room = two_beats ? reserved <= 4'(SLOTS - 2) : reserved <= 4'(SLOTS - 1);
+  assign grant_now = run && any_pending && !hold && room;
+  assign grant_vector = grant_now ? chosen : '0;
+  assign kept = beat_sent ? reserved - 4'd1 : reserved;
 
   // Offers
   // An offer that arrives while the engine is stopped is ignored, because
@@ -78,35 +82,20 @@ module are_top_arbiter #(
     if (core_reset) begin
       grant <= '0;
       hold <= 1'b0;
-      last <= 3'd7;
+      after_last <= '0;
       reserved <= '0;
     end else begin
       grant <= grant_vector;
       hold <= grant_now && two_beats;
       if (grant_now) begin
-        last <= chosen;
+        after_last <= candidate_below;
       end
-      reserved <= reserved + (grant_now ? needed : 4'd0) - (beat_sent ? 4'd1 : 4'd0);
-    end
-  end
-
-  // Source of the beats at the slice ports, two and three cycles after a grant
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      grant_delayed <= '0;
-      two_delayed <= 1'b0;
-      source <= '0;
-      second <= 1'b0;
-    end else begin
-      grant_delayed <= grant;
-      two_delayed <= hold;
-      if (grant_delayed != '0) begin
-        source <= grant_delayed;
-        second <= two_delayed;
-      end else if (second) begin
-        second <= 1'b0;
+      if (!grant_now) begin
+        reserved <= kept;
+      end else if (two_beats) begin
+        reserved <= kept + 4'd2;
       end else begin
-        source <= '0;
+        reserved <= kept + 4'd1;
       end
     end
   end

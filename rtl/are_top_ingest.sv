@@ -1,15 +1,15 @@
 // Ingest, zero-detect scan and fill distribution
 // Beat 0 of a block waits in the second stage until beat 1 is in the input
 // register, where both are ORed. A nonzero block then leaves as two fill
-// beats on the broadcast bus; an all-zero one is dropped, and leaves a marker
-// beat if it was its unit's final block. The bus has three more stages after
-// the decision, so fill_early can come straight from the decision and lead
-// fill_valid by exactly two cycles at the slice.
+// beats on the fill bus; an all-zero one is dropped, and leaves a marker beat
+// if it was its unit's final block. The bus has three more stages after the
+// decision, the last one a copy at each slice, so fill_early can come
+// straight from the decision and lead fill_valid by exactly two cycles at
+// the slice.
 module are_top_ingest #(
   parameter int UNITS_PER_SLICE = 12
 ) (
   input  logic                         clk,
-  input  logic                         core_reset_now,
   input  logic                         core_reset,
   input  logic                         test_mode,
   input  logic                         run,
@@ -29,13 +29,13 @@ module are_top_ingest #(
 
   output logic [7:0]                   fill_early,
   output logic [7:0]                   fill_valid,
-  output logic                         fill_first,
-  output logic                         fill_marker,
-  output logic                         fill_final,
-  output logic [4:0]                   fill_unit,
-  output logic [23:0]                  fill_index,
-  output logic [7:0]                   fill_scale,
-  output logic [511:0]                 fill_data,
+  output logic [7:0]                   fill_first,
+  output logic [7:0]                   fill_marker,
+  output logic [7:0]                   fill_final,
+  output logic [7:0][4:0]              fill_unit,
+  output logic [7:0][23:0]             fill_index,
+  output logic [7:0][7:0]              fill_scale,
+  output logic [7:0][511:0]            fill_data,
   output logic                         busy
 );
 
@@ -59,17 +59,26 @@ module are_top_ingest #(
   logic [7:0]   in_scale;
   logic         in_first;
   logic         in_final;
+  logic [31:0]  in_chunk_nonzero;
   logic         in_nonzero;
   logic         in_outstanding;
   logic [2:0]   in_slice;
 
   always_ff @(posedge clk) begin
-    if (core_reset_now || core_reset) begin
+    if (core_reset) begin
       ingest_tready <= 1'b0;
       in_valid <= 1'b0;
     end else begin
       ingest_tready <= 1'b1;
       in_valid <= ingest_tvalid && ingest_tready;
+    end
+  end
+
+  // The zero test starts ahead of the input register, on 16-bit chunks,
+  // to shorten the decision after it.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      in_chunk_nonzero[k] <= ingest_tdata[16*k +: 16] != '0;
     end
   end
 
@@ -83,7 +92,7 @@ module are_top_ingest #(
     in_final <= ingest_tuser[41];
   end
 
-  assign in_nonzero = |in_data;
+  assign in_nonzero = in_chunk_nonzero != '0;
   assign in_slice = slice_of(in_unit);
 
   always_comb begin
@@ -211,74 +220,121 @@ module are_top_ingest #(
     f0_data <= s2_data;
   end
 
-  // Fill bus, stage 1
-  logic         f1_clock;
-  logic         f1_valid;
-  logic [2:0]   f1_slice;
-  logic         f1_first;
-  logic         f1_marker;
-  logic         f1_final;
-  logic [4:0]   f1_local;
-  logic [23:0]  f1_index;
-  logic [7:0]   f1_scale;
-  logic [511:0] f1_data;
+  // Fill bus, stage 1, on the spine
+  // One copy serves slices 0 to 2 and another slices 3 to 7, so each sits
+  // between the ingest strip and its own slices.
+  logic         f1_valid [2];
+  logic [2:0]   f1_slice [2];
+  logic         f1_first [2];
+  logic         f1_marker [2];
+  logic         f1_final [2];
+  logic [4:0]   f1_local [2];
+  logic [23:0]  f1_index [2];
+  logic [7:0]   f1_scale [2];
+  logic [511:0] f1_data [2];
 
-  are_clock_gate u_f1_gate (
-    .clk       (clk),
-    .enable    (f0_valid),
-    .force_on  (core_reset || test_mode),
-    .gated_clk (f1_clock)
-  );
+  for (genvar g = 0; g < 2; g++) begin : g_spine
+    logic         to_group;
+    logic         group_clock;
+    logic         group_valid;
+    logic [2:0]   group_slice;
+    logic         group_first;
+    logic         group_marker;
+    logic         group_final;
+    logic [4:0]   group_local;
+    logic [23:0]  group_index;
+    logic [7:0]   group_scale;
+    logic [511:0] group_data;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      f1_valid <= 1'b0;
-    end else begin
-      f1_valid <= f0_valid;
-    end
-  end
+    assign to_group = f0_valid && (f0_slice < 3'd3) == (g == 0);
 
-  always_ff @(posedge f1_clock) begin
-    f1_slice <= f0_slice;
-    f1_first <= f0_first;
-    f1_marker <= f0_marker;
-    f1_final <= f0_final;
-    f1_local <= f0_local;
-    f1_index <= f0_index;
-    f1_scale <= f0_scale;
-    f1_data <= f0_data;
-  end
+    are_clock_gate u_f1_gate (
+      .clk       (clk),
+      .enable    (to_group),
+      .force_on  (core_reset || test_mode),
+      .gated_clk (group_clock)
+    );
 
-  // Fill bus, stage 2, broadcast to the slices
-  logic f2_clock;
-
-  are_clock_gate u_f2_gate (
-    .clk       (clk),
-    .enable    (f1_valid),
-    .force_on  (core_reset || test_mode),
-    .gated_clk (f2_clock)
-  );
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      fill_valid <= '0;
-    end else begin
-      for (int s = 0; s < 8; s++) begin
-        fill_valid[s] <= f1_valid && f1_slice == 3'(s);
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        group_valid <= 1'b0;
+      end else begin
+        group_valid <= to_group;
       end
     end
+
+    always_ff @(posedge group_clock) begin
+      group_slice <= f0_slice;
+      group_first <= f0_first;
+      group_marker <= f0_marker;
+      group_final <= f0_final;
+      group_local <= f0_local;
+      group_index <= f0_index;
+      group_scale <= f0_scale;
+      group_data <= f0_data;
+    end
+
+    assign f1_valid[g] = group_valid;
+    assign f1_slice[g] = group_slice;
+    assign f1_first[g] = group_first;
+    assign f1_marker[g] = group_marker;
+    assign f1_final[g] = group_final;
+    assign f1_local[g] = group_local;
+    assign f1_index[g] = group_index;
+    assign f1_scale[g] = group_scale;
+    assign f1_data[g] = group_data;
   end
 
-  always_ff @(posedge f2_clock) begin
-    fill_first <= f1_first;
-    fill_marker <= f1_marker;
-    fill_final <= f1_final;
-    fill_unit <= f1_local;
-    fill_index <= f1_index;
-    fill_scale <= f1_scale;
-    fill_data <= f1_data;
+  // Fill bus, stage 2, one copy at each slice
+  for (genvar s = 0; s < 8; s++) begin : g_slice
+    localparam int G = s < 3 ? 0 : 1;
+
+    logic         to_slice;
+    logic         f2_clock;
+    logic         f2_first;
+    logic         f2_marker;
+    logic         f2_final;
+    logic [4:0]   f2_local;
+    logic [23:0]  f2_index;
+    logic [7:0]   f2_scale;
+    logic [511:0] f2_data;
+
+    assign to_slice = f1_valid[G] && f1_slice[G] == 3'(s);
+
+    are_clock_gate u_f2_gate (
+      .clk       (clk),
+      .enable    (to_slice),
+      .force_on  (core_reset || test_mode),
+      .gated_clk (f2_clock)
+    );
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        fill_valid[s] <= 1'b0;
+      end else begin
+        fill_valid[s] <= to_slice;
+      end
+    end
+
+    always_ff @(posedge f2_clock) begin
+      f2_first <= f1_first[G];
+      f2_marker <= f1_marker[G];
+      f2_final <= f1_final[G];
+      f2_local <= f1_local[G];
+      f2_index <= f1_index[G];
+      f2_scale <= f1_scale[G];
+      f2_data <= f1_data[G];
+    end
+
+    assign fill_first[s] = f2_first;
+    assign fill_marker[s] = f2_marker;
+    assign fill_final[s] = f2_final;
+    assign fill_unit[s] = f2_local;
+    assign fill_index[s] = f2_index;
+    assign fill_scale[s] = f2_scale;
+    assign fill_data[s] = f2_data;
   end
 
-  assign busy = second_pending || f0_valid || f1_valid || fill_valid != '0;
+  assign busy = second_pending || f0_valid || f1_valid[0] || f1_valid[1] || fill_valid != '0;
 
 endmodule

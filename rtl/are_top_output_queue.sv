@@ -1,16 +1,16 @@
 // Output queue and port register of an outgoing stream
-// Beats from the slices are written into a small ring and leave through the
-// port register. Beats cannot be refused, so the arbiter grants only while
-// the ring and the port register have room for every beat it has granted.
-// The port ready acts on the ring in the same cycle instead of going into a
-// register first, because a transfer has to be seen at the edge where it
-// happens.
+// Beats from the slices are written into a small ring, move on into a head
+// register and leave through the port register, both of which stand at the
+// pins. Beats cannot be refused, so the arbiter grants only while the ring,
+// the head and the port register have room for every beat it has granted.
+// The port ready acts on the head and the ring in the same cycle instead of
+// going into a register first, because a transfer has to be seen at the
+// edge where it happens.
 module are_top_output_queue #(
   parameter int WIDTH = 512,
   parameter int DEPTH = 5
 ) (
   input  logic             clk,
-  input  logic             core_reset_now,
   input  logic             core_reset,
   input  logic             test_mode,
   input  logic             write_valid,
@@ -21,19 +21,25 @@ module are_top_output_queue #(
   output logic             beat_sent
 );
 
-  logic             reset;
-  logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
-  logic [2:0]       count;
-  logic             advance;
-  logic             pop;
-  logic             out_clock;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [WIDTH-1:0]             head;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  assign reset = core_reset_now || core_reset;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [DEPTH-1:0]            read_select;
+  logic [COUNT_BITS-1:0]       count;
+  logic                        advance;
+  logic                        head_take;
+  logic                        pop;
+  logic                        head_valid;
+  logic                        head_clock;
+  logic [WIDTH-1:0]            head_data;
+  logic                        out_clock;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [WIDTH-1:0]            ring_head;
+
   assign advance = !out_valid || out_ready;
-  assign pop = advance && count != '0;
+  assign head_take = !head_valid || advance;
+  assign pop = head_take && count != '0;
   assign beat_sent = out_valid && out_ready;
 
   // Ring
@@ -43,7 +49,7 @@ module are_top_output_queue #(
 
     are_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (write_valid && write_pointer == 3'(i)),
+      .enable    (write_valid && write_pointer == POINTER_BITS'(i)),
       .force_on  (core_reset || test_mode),
       .gated_clk (entry_clock)
     );
@@ -56,51 +62,73 @@ module are_top_output_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (core_reset) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (write_valid) begin
-        write_pointer <= write_pointer == 3'(DEPTH - 1) ? '0 : write_pointer + 3'd1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == 3'(DEPTH - 1) ? '0 : read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count + (write_valid ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+      count <= count + (write_valid ? COUNT_BITS'(1) : '0) - (pop ? COUNT_BITS'(1) : '0);
     end
+  end
+
+  // The read side keeps a one-hot select, so the ring's head is an AND-OR
+  // of the entries with no decode in front.
+  always_comb begin
+    ring_head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_select[i]) begin
+        ring_head = ring_head | entry[i];
+      end
+    end
+  end
+
+  // Head register
+  are_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .force_on  (core_reset || test_mode),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_valid <= 1'b0;
+    end else if (head_take) begin
+      head_valid <= count != '0;
+    end
+  end
+
+  always_ff @(posedge head_clock) begin
+    head_data <= ring_head;
   end
 
   // Port register
   are_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (pop),
+    .enable    (advance && head_valid),
     .force_on  (core_reset || test_mode),
     .gated_clk (out_clock)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (core_reset) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= count != '0;
-    end
-  end
-
-  always_comb begin
-    head = entry[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      if (read_pointer == 3'(i)) begin
-        head = entry[i];
-      end
+      out_valid <= head_valid;
     end
   end
 
   always_ff @(posedge out_clock) begin
-    out_data <= head;
+    out_data <= head_data;
   end
 
   // Every beat written must have been granted room
-  overflow : assert property (@(posedge clk) disable iff (reset) !(write_valid && count == 3'(DEPTH) && !pop));
+  overflow : assert property (@(posedge clk) disable iff (core_reset) !(write_valid && count == COUNT_BITS'(DEPTH) && !pop));
 
 endmodule

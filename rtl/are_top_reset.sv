@@ -5,7 +5,6 @@ module are_top_reset (
   input  logic rst_n,
   input  logic hresetn,
   input  logic test_mode,
-  output logic core_reset_now,
   output logic core_reset,
   output logic ahb_reset_core,
   output logic ahb_reset,
@@ -13,6 +12,7 @@ module are_top_reset (
 );
 
   logic core_reset_n_sync;
+  logic core_reset_now;
   logic ahb_reset_core_n_sync;
   logic ahb_reset_n_sync;
   logic core_reset_ahb_n_sync;

@@ -9,7 +9,6 @@ module are_top_scheduler #(
 ) (
   input  logic                         clk,
   input  logic                         core_reset,
-  input  logic                         core_reset_now,
   input  logic                         run,
 
   input  logic [3:0]                   cfg_batch,
@@ -48,6 +47,17 @@ module are_top_scheduler #(
   logic [4:0]                 issue_local;
   logic                       accept;
   logic                       issue_free;
+
+  // Configuration copies
+  // The threshold and the enables are static while the engine runs, and
+  // every unit compares against them, so they are copied next to the units.
+  logic [3:0]       local_threshold;
+  logic [UNITS-1:0] local_enable;
+
+  always_ff @(posedge clk) begin
+    local_threshold <= cfg_threshold;
+    local_enable <= cfg_unit_enable;
+  end
 
   // Pops from the slices
   always_ff @(posedge clk) begin
@@ -96,7 +106,7 @@ module are_top_scheduler #(
       end
     end
 
-    assign eligible[u] = cfg_unit_enable[u] && !outstanding[u] && !final_seen[u] && credit[u] >= cfg_threshold;
+    assign eligible[u] = local_enable[u] && !outstanding[u] && !final_seen[u] && credit[u] >= local_threshold;
   end
 
   // Group of the fetch pointer
@@ -129,7 +139,7 @@ module are_top_scheduler #(
   assign issue_free = !ingest_req_valid || accept;
 
   always_ff @(posedge clk) begin
-    if (core_reset_now || core_reset || !run) begin
+    if (core_reset || !run) begin
       ingest_req_valid <= 1'b0;
       remaining <= '0;
       fetch_local <= '0;

@@ -13,7 +13,7 @@ module are_top_status #(
   input  logic [7:0]                       slice_idle,
   input  logic [7:0]                       slice_drop,
   input  logic [7:0]                       slice_retry,
-  input  logic                             top_drop,
+  input  logic [1:0]                       top_drop,
   input  logic                             zero_event,
 
   output logic [8*UNITS_PER_SLICE-1:0]     done_bits,
@@ -29,7 +29,7 @@ module are_top_status #(
   logic [7:0] idle_q;
   logic [7:0] drop_q;
   logic [7:0] retry_q;
-  logic       top_drop_q;
+  logic [1:0] top_drop_q;
   logic       zero_q;
   logic [3:0] drop_count;
   logic [3:0] retry_count;
@@ -61,13 +61,13 @@ module are_top_status #(
   end
 
   // Event pulses
-  // Up to nine drops can come in one cycle, eight from the slices and one
+  // Up to ten drops can come in one cycle, eight from the slices and two
   // from the steering, so they are counted first and added a cycle later.
   always_ff @(posedge clk) begin
     if (core_reset || start_now) begin
       drop_q <= '0;
       retry_q <= '0;
-      top_drop_q <= 1'b0;
+      top_drop_q <= '0;
       zero_q <= 1'b0;
       drop_count <= '0;
       retry_count <= '0;
@@ -76,22 +76,31 @@ module are_top_status #(
       retry_q <= slice_retry;
       top_drop_q <= top_drop;
       zero_q <= zero_event;
-      drop_count <= ones(drop_q) + (top_drop_q ? 4'd1 : 4'd0);
+      drop_count <= ones(drop_q) + 4'(top_drop_q[0]) + 4'(top_drop_q[1]);
       retry_count <= ones(retry_q);
     end
   end
 
   // Counters
-  always_ff @(posedge clk) begin
-    if (core_reset || start_now) begin
-      dropped <= '0;
-      zero_blocks <= '0;
-      retransmits <= '0;
-    end else begin
-      dropped <= dropped + 32'(drop_count);
-      zero_blocks <= zero_blocks + (zero_q ? 32'd1 : 32'd0);
-      retransmits <= retransmits + 32'(retry_count);
-    end
-  end
+  are_top_counter u_dropped (
+    .clk       (clk),
+    .clear     (core_reset || start_now),
+    .increment (drop_count),
+    .count     (dropped)
+  );
+
+  are_top_counter u_zero_blocks (
+    .clk       (clk),
+    .clear     (core_reset || start_now),
+    .increment ({3'd0, zero_q}),
+    .count     (zero_blocks)
+  );
+
+  are_top_counter u_retransmits (
+    .clk       (clk),
+    .clear     (core_reset || start_now),
+    .increment (retry_count),
+    .count     (retransmits)
+  );
 
 endmodule

@@ -2,7 +2,8 @@
 // The top refills the unit queues from the DMA engine, drops all-zero blocks
 // and spreads the rest over eight slices, steers replies to them, and merges
 // their requests onto mac_tx and their results onto the write-back stream.
-// Every bus along the spine is registered at the port and near the slices.
+// Every bus along the spine is registered at the port, on the spine and at
+// each slice, so no single-cycle path crosses more than part of the die.
 module chambeshi_are #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -63,20 +64,17 @@ module chambeshi_are #(
   localparam int N = UNITS_PER_SLICE;
   localparam int UNITS = 8 * N;
 
-  // Beats held behind each outgoing port, the port register included. A
-  // grant's room comes back six cycles later at the earliest, and two-beat
-  // packets need two free slots, so seven keep a port busy every cycle.
-  localparam int TX_SLOTS = 7;
-  localparam int WB_SLOTS = 7;
+  // Beats held behind each outgoing port, the head and port registers
+  // included. A transmit grant's room comes back nine cycles later at the
+  // earliest, a write-back grant's eight, and two-beat packets need two free
+  // slots, so ten and nine keep a port busy every cycle.
+  localparam int TX_SLOTS = 10;
+  localparam int WB_SLOTS = 9;
 
   localparam int TX_WIDTH = 1 + 1 + 1 + 16 + 24 + 24 + 8 + 8 + 512;
   localparam int WB_WIDTH = 1 + 8 + 24 + 8 + 512;
 
-  // Scan chains are stitched in the layout
-  assign scan_out = '0;
-
   // Resets
-  logic core_reset_now;
   logic core_reset;
   logic ahb_reset_core;
   logic ahb_reset;
@@ -88,7 +86,6 @@ module chambeshi_are #(
     .rst_n          (rst_n),
     .hresetn        (hresetn),
     .test_mode      (test_mode),
-    .core_reset_now (core_reset_now),
     .core_reset     (core_reset),
     .ahb_reset_core (ahb_reset_core),
     .ahb_reset      (ahb_reset),
@@ -211,24 +208,24 @@ module chambeshi_are #(
 
   logic [7:0]        fill_early;
   logic [7:0]        fill_valid;
-  logic              fill_first;
-  logic              fill_marker;
-  logic              fill_final;
-  logic [4:0]        fill_unit;
-  logic [23:0]       fill_index;
-  logic [7:0]        fill_scale;
-  logic [511:0]      fill_data;
+  logic [7:0]        fill_first;
+  logic [7:0]        fill_marker;
+  logic [7:0]        fill_final;
+  logic [7:0][4:0]   fill_unit;
+  logic [7:0][23:0]  fill_index;
+  logic [7:0][7:0]   fill_scale;
+  logic [7:0][511:0] fill_data;
 
   logic [7:0]        rx_valid;
-  logic              rx_first;
-  logic              rx_last;
-  logic              rx_kind;
-  logic [4:0]        rx_unit;
-  logic [23:0]       rx_index;
-  logic [23:0]       rx_gnext;
-  logic [7:0]        rx_scale;
-  logic [7:0]        rx_seq;
-  logic [511:0]      rx_data;
+  logic [7:0]        rx_first;
+  logic [7:0]        rx_last;
+  logic [7:0]        rx_kind;
+  logic [7:0][4:0]   rx_unit;
+  logic [7:0][23:0]  rx_index;
+  logic [7:0][23:0]  rx_gnext;
+  logic [7:0][7:0]   rx_scale;
+  logic [7:0][7:0]   rx_seq;
+  logic [7:0][511:0] rx_data;
 
   logic [7:0]        tx_offer;
   logic [7:0]        tx_offer_single;
@@ -264,9 +261,8 @@ module chambeshi_are #(
   logic [7:0]        status_idle_slice;
   logic [7:0]        status_drop_slice;
   logic [7:0]        status_retry_slice;
-  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0][7:0]   slice_scan_in;
   logic [7:0][7:0]   slice_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   // Run reaches the slices four cycles late. A fill beat decided while
   // running is at the slice port three or four cycles after the decision
@@ -281,20 +277,44 @@ module chambeshi_are #(
     end
   end
 
-  // Per-slice copies placed near each slice
+  // Spine copies of reset and configuration
+  logic             spine_reset;
+  logic [UNITS-1:0] spine_unit_enable;
+  logic [15:0]      spine_retry_timeout;
+  logic [3:0]       spine_retry_limit;
+
+  always_ff @(posedge clk) begin
+    spine_reset <= core_reset;
+    spine_unit_enable <= cfg_unit_enable;
+    spine_retry_timeout <= cfg_retry_timeout;
+    spine_retry_limit <= cfg_retry_limit;
+  end
+
+  // Copies at each slice, fed from the spine
   for (genvar s = 0; s < 8; s++) begin : g_slice_control
     always_ff @(posedge clk) begin
-      slice_reset[s] <= core_reset;
+      slice_reset[s] <= spine_reset;
       if (core_reset) begin
         slice_run[s] <= 1'b0;
       end else begin
         slice_run[s] <= run_delayed[2];
       end
-      slice_unit_enable[s] <= cfg_unit_enable[s*N +: N];
-      slice_retry_timeout[s] <= cfg_retry_timeout;
-      slice_retry_limit[s] <= cfg_retry_limit;
+      slice_unit_enable[s] <= spine_unit_enable[s*N +: N];
+      slice_retry_timeout[s] <= spine_retry_timeout;
+      slice_retry_limit[s] <= spine_retry_limit;
     end
   end
+
+  // Scan chains
+  // Chain k enters slice 0 and runs through the slices in spine order, down
+  // the west stack and on to the east stack.
+  assign slice_scan_in[0] = scan_in;
+
+  for (genvar s = 1; s < 8; s++) begin : g_scan
+    assign slice_scan_in[s] = slice_scan_out[s-1];
+  end
+
+  assign scan_out = slice_scan_out[7];
 
   // Refill scheduler
   logic             file_event;
@@ -309,7 +329,6 @@ module chambeshi_are #(
   ) u_scheduler (
     .clk               (clk),
     .core_reset        (core_reset),
-    .core_reset_now    (core_reset_now),
     .run               (run),
     .cfg_batch         (cfg_batch),
     .cfg_threshold     (cfg_threshold),
@@ -334,7 +353,6 @@ module chambeshi_are #(
     .UNITS_PER_SLICE (N)
   ) u_ingest (
     .clk            (clk),
-    .core_reset_now (core_reset_now),
     .core_reset     (core_reset),
     .test_mode      (test_mode),
     .run            (run),
@@ -362,14 +380,13 @@ module chambeshi_are #(
   );
 
   // Receive steering
-  logic rx_drop;
+  logic [1:0] rx_drop;
   logic rx_busy;
 
   are_top_receive #(
     .UNITS_PER_SLICE (N)
   ) u_receive (
     .clk             (clk),
-    .core_reset_now  (core_reset_now),
     .core_reset      (core_reset),
     .test_mode       (test_mode),
     .run             (run),
@@ -394,15 +411,10 @@ module chambeshi_are #(
     .busy            (rx_busy)
   );
 
-  // Transmit arbitration and merge
-  logic [7:0]          tx_source;
-  logic                tx_busy;
-  logic                tx_write_valid;
-  logic [TX_WIDTH-1:0] tx_write_data;
-  logic [TX_WIDTH-1:0] tx_out_data;
-  logic                tx_beat_sent;
-  logic [7:0]          tx_merged_unit;
-  logic [15:0]         tx_worker_id;
+  // Transmit arbitration
+  logic tx_busy;
+  logic tx_beat_sent;
+  logic tx_beat_returned;
 
   are_top_arbiter #(
     .SLOTS (TX_SLOTS)
@@ -412,43 +424,76 @@ module chambeshi_are #(
     .run          (run),
     .offer        (tx_offer),
     .offer_single (tx_offer_single),
-    .beat_sent    (tx_beat_sent),
+    .beat_sent    (tx_beat_returned),
     .grant        (tx_grant),
-    .source       (tx_source),
     .busy         (tx_busy)
   );
 
-  // The granted slice is the only one sending, so its beat is picked by the
-  // registered source select and the others read as zero.
-  always_comb begin
-    tx_write_valid = 1'b0;
-    tx_merged_unit = '0;
-    tx_write_data = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (tx_source[s]) begin
-        tx_write_valid = tx_write_valid | tx_valid[s];
-        tx_merged_unit = tx_merged_unit | (8'(s * N) + 8'(tx_unit[s]));
-        tx_write_data[TX_WIDTH-1 -: 3] = tx_write_data[TX_WIDTH-1 -: 3] | {tx_last[s], tx_first[s], tx_kind[s]};
-        tx_write_data[TX_WIDTH-20:0] = tx_write_data[TX_WIDTH-20:0] | {tx_index[s], tx_next[s], tx_scale[s], tx_seq[s], tx_data[s]};
-      end
+  // The queue sits at the mac_tx pins and the arbiter on the spine, so a
+  // sent beat's room goes back through a register, which TX_SLOTS counts.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tx_beat_returned <= 1'b0;
+    end else begin
+      tx_beat_returned <= tx_beat_sent;
     end
-    tx_write_data[TX_WIDTH-4 -: 16] = cfg_agg_base + 16'(tx_merged_unit);
   end
+
+  // Aggregator ids
+  // Each slice's base, AGG_BASE + s * N, is static while the engine runs.
+  // Next to the slice only the local unit is added to its low five bits,
+  // and the carry picks the high bits or the high bits plus one, both
+  // computed ahead.
+  logic [7:0][TX_WIDTH-1:0] tx_beat;
+
+  for (genvar s = 0; s < 8; s++) begin : g_tx_beat
+    logic [15:0] agg_base;
+    logic [10:0] agg_high_next;
+    logic [5:0]  agg_low;
+    logic [15:0] agg_id;
+
+    always_ff @(posedge clk) begin
+      agg_base <= cfg_agg_base + 16'(s * N);
+      agg_high_next <= agg_base[15:5] + 11'd1;
+    end
+
+    assign agg_low = {1'b0, agg_base[4:0]} + {1'b0, tx_unit[s]};
+    assign agg_id = {agg_low[5] ? agg_high_next : agg_base[15:5], agg_low[4:0]};
+    assign tx_beat[s] = {tx_last[s], tx_first[s], tx_kind[s], agg_id, tx_index[s], tx_next[s], tx_scale[s], tx_seq[s], tx_data[s]};
+  end
+
+  // Transmit merge and queue
+  logic                tx_write_valid;
+  logic [TX_WIDTH-1:0] tx_write_data;
+  logic [TX_WIDTH-1:0] tx_out_data;
+  logic [15:0]         tx_worker_id;
+
+  are_top_merge #(
+    .WIDTH (TX_WIDTH),
+    .NORTH (8'b0000_0111)
+  ) u_tx_merge (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .test_mode  (test_mode),
+    .valid      (tx_valid),
+    .beat       (tx_beat),
+    .out_valid  (tx_write_valid),
+    .out_beat   (tx_write_data)
+  );
 
   are_top_output_queue #(
     .WIDTH (TX_WIDTH),
-    .DEPTH (TX_SLOTS - 1)
+    .DEPTH (TX_SLOTS - 2)
   ) u_tx_queue (
-    .clk            (clk),
-    .core_reset_now (core_reset_now),
-    .core_reset     (core_reset),
-    .test_mode      (test_mode),
-    .write_valid    (tx_write_valid),
-    .write_data     (tx_write_data),
-    .out_valid      (mac_tx_tvalid),
-    .out_data       (tx_out_data),
-    .out_ready      (mac_tx_tready),
-    .beat_sent      (tx_beat_sent)
+    .clk         (clk),
+    .core_reset  (core_reset),
+    .test_mode   (test_mode),
+    .write_valid (tx_write_valid),
+    .write_data  (tx_write_data),
+    .out_valid   (mac_tx_tvalid),
+    .out_data    (tx_out_data),
+    .out_ready   (mac_tx_tready),
+    .beat_sent   (tx_beat_sent)
   );
 
   always_ff @(posedge clk) begin
@@ -468,13 +513,9 @@ module chambeshi_are #(
     tx_out_data[593]
   };
 
-  // Write-back arbitration and merge
-  logic [7:0]          wb_source;
-  logic                wb_busy;
-  logic                wb_write_valid;
-  logic [WB_WIDTH-1:0] wb_write_data;
-  logic [WB_WIDTH-1:0] wb_out_data;
-  logic                wb_beat_sent;
+  // Write-back arbitration
+  logic wb_busy;
+  logic wb_beat_sent;
 
   are_top_arbiter #(
     .SLOTS (WB_SLOTS)
@@ -486,35 +527,45 @@ module chambeshi_are #(
     .offer_single (8'd0),
     .beat_sent    (wb_beat_sent),
     .grant        (wb_grant),
-    .source       (wb_source),
     .busy         (wb_busy)
   );
 
-  always_comb begin
-    wb_write_valid = 1'b0;
-    wb_write_data = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (wb_source[s]) begin
-        wb_write_valid = wb_write_valid | wb_valid[s];
-        wb_write_data = wb_write_data | {wb_last[s], 8'(s * N) + 8'(wb_unit[s]), wb_index[s], wb_scale[s], wb_data[s]};
-      end
-    end
+  // Write-back merge and queue
+  logic [7:0][WB_WIDTH-1:0] wb_beat;
+  logic                     wb_write_valid;
+  logic [WB_WIDTH-1:0]      wb_write_data;
+  logic [WB_WIDTH-1:0]      wb_out_data;
+
+  for (genvar s = 0; s < 8; s++) begin : g_wb_beat
+    assign wb_beat[s] = {wb_last[s], 8'(s * N) + 8'(wb_unit[s]), wb_index[s], wb_scale[s], wb_data[s]};
   end
+
+  are_top_merge #(
+    .WIDTH (WB_WIDTH),
+    .NORTH (8'b0000_0111)
+  ) u_wb_merge (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .test_mode  (test_mode),
+    .valid      (wb_valid),
+    .beat       (wb_beat),
+    .out_valid  (wb_write_valid),
+    .out_beat   (wb_write_data)
+  );
 
   are_top_output_queue #(
     .WIDTH (WB_WIDTH),
-    .DEPTH (WB_SLOTS - 1)
+    .DEPTH (WB_SLOTS - 2)
   ) u_wb_queue (
-    .clk            (clk),
-    .core_reset_now (core_reset_now),
-    .core_reset     (core_reset),
-    .test_mode      (test_mode),
-    .write_valid    (wb_write_valid),
-    .write_data     (wb_write_data),
-    .out_valid      (writeback_tvalid),
-    .out_data       (wb_out_data),
-    .out_ready      (writeback_tready),
-    .beat_sent      (wb_beat_sent)
+    .clk         (clk),
+    .core_reset  (core_reset),
+    .test_mode   (test_mode),
+    .write_valid (wb_write_valid),
+    .write_data  (wb_write_data),
+    .out_valid   (writeback_tvalid),
+    .out_data    (wb_out_data),
+    .out_ready   (writeback_tready),
+    .beat_sent   (wb_beat_sent)
   );
 
   assign writeback_tlast = wb_out_data[WB_WIDTH-1];
@@ -558,7 +609,7 @@ module chambeshi_are #(
       .rst               (slice_reset[s]),
       .scan_en           (scan_en),
       .test_mode         (test_mode),
-      .scan_in           (scan_in),
+      .scan_in           (slice_scan_in[s]),
       .scan_out          (slice_scan_out[s]),
       .cfg_run           (slice_run[s]),
       .cfg_unit_enable   (slice_unit_enable[s]),
@@ -566,23 +617,23 @@ module chambeshi_are #(
       .cfg_retry_limit   (slice_retry_limit[s]),
       .fill_early        (fill_early[s]),
       .fill_valid        (fill_valid[s]),
-      .fill_first        (fill_first),
-      .fill_marker       (fill_marker),
-      .fill_final        (fill_final),
-      .fill_unit         (fill_unit),
-      .fill_index        (fill_index),
-      .fill_scale        (fill_scale),
-      .fill_data         (fill_data),
+      .fill_first        (fill_first[s]),
+      .fill_marker       (fill_marker[s]),
+      .fill_final        (fill_final[s]),
+      .fill_unit         (fill_unit[s]),
+      .fill_index        (fill_index[s]),
+      .fill_scale        (fill_scale[s]),
+      .fill_data         (fill_data[s]),
       .rx_valid          (rx_valid[s]),
-      .rx_first          (rx_first),
-      .rx_last           (rx_last),
-      .rx_kind           (rx_kind),
-      .rx_unit           (rx_unit),
-      .rx_index          (rx_index),
-      .rx_gnext          (rx_gnext),
-      .rx_scale          (rx_scale),
-      .rx_seq            (rx_seq),
-      .rx_data           (rx_data),
+      .rx_first          (rx_first[s]),
+      .rx_last           (rx_last[s]),
+      .rx_kind           (rx_kind[s]),
+      .rx_unit           (rx_unit[s]),
+      .rx_index          (rx_index[s]),
+      .rx_gnext          (rx_gnext[s]),
+      .rx_scale          (rx_scale[s]),
+      .rx_seq            (rx_seq[s]),
+      .rx_data           (rx_data[s]),
       .tx_offer          (tx_offer[s]),
       .tx_offer_single   (tx_offer_single[s]),
       .tx_grant          (tx_grant[s]),
