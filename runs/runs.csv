@@ -16,3 +16,12 @@ chambeshi_are-place-3,placed,-2238.0,-7320484.7,13.1,,,246519
 chambeshi_are-place-4,placed,-15963.9,-10258492.5,20.2,,,252047
 chambeshi_are-place-5,placed,-1951.4,-654432.6,19.8,,,234750
 chambeshi_are-place-6,placed,-430.6,-198911.5,18.1,,,236069
+chambeshi_are-place-7,placed,-435.8,-131484.4,19.8,,,241507
+chambeshi_are-place-8,stopped,-14521.9,-97760307.7,,,,247522
+chambeshi_are-place-9,placed,-703.7,-537487.2,19.9,,,241947
+chambeshi_are-place-10,placed,-647.8,-181803.2,19.8,,,241840
+chambeshi_are-place-11,placed,-757.2,-158441.7,19.8,,,241928
+chambeshi_are-place-12,placed,-670.6,-115006.0,20.0,,,241304
+chambeshi_are-place-13,placed,-647.5,-64990.5,19.9,,,242332
+chambeshi_are-place-14,placed,-329.9,-8251.3,20.6,,,241057
+chambeshi_are-place-15,placed,-550.2,-71107.2,20.8,,,241457

@@ -77,16 +77,17 @@ set pin_step 0.192
 
 # Clocks, resets, test and AHB-Lite on the north edge, over the spine
 place_edge $block north {
-  scan_in scan_out scan_en test_mode rst_n hresetn hclk
+  scan_in scan_en test_mode rst_n hresetn hclk
   ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready
   ahb_haddr ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp
 } [expr {$spine_x0 + $margin}] [expr {$spine_x1 - $margin}] 0.288 {M5 M7}
 
-# MAC TX on the south edge, under the spine
+# MAC TX and the scan outputs on the south edge, under the spine
 # The slices cover the rest of the south edge's west half up to M6, and the
-# output registers sit at their pins.
+# output registers sit at their pins. The scan chains end in the last slice
+# of the east stack, at the foot of the spine.
 place_edge $block south {
-  mac_tx_tvalid mac_tx_tready mac_tx_tlast mac_tx_tuser mac_tx_tdata
+  mac_tx_tvalid mac_tx_tready mac_tx_tlast mac_tx_tuser mac_tx_tdata scan_out
 } [expr {$spine_x0 + $margin}] [expr {$spine_x1 - $margin}] 0.096 {M5 M7}
 
 # MAC RX on the east edge, beside the east stack

@@ -80,3 +80,6 @@ dict for {prefix box} $strips {
   }
   puts [format "Port regions: %d %s* registers in (%.2f %.2f) to (%.2f %.2f)" $members $prefix {*}$box]
 }
+
+# Pipeline registers in small boxes on the spine
+source [file join [file dirname [info script]] spine_regions.tcl]
