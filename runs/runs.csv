@@ -25,3 +25,9 @@ chambeshi_are-place-12,placed,-670.6,-115006.0,20.0,,,241304
 chambeshi_are-place-13,placed,-647.5,-64990.5,19.9,,,242332
 chambeshi_are-place-14,placed,-329.9,-8251.3,20.6,,,241057
 chambeshi_are-place-15,placed,-550.2,-71107.2,20.8,,,241457
+chambeshi_are-place-16,placed,-619.8,-51877.8,23.3,,,244483
+chambeshi_are-place-17,placed,-618.0,-58502.6,22.3,,,242490
+chambeshi_are-place-18,placed,-423.0,-61079.7,19.8,,,243381
+chambeshi_are-place-19,placed,-329.9,-8251.3,20.6,,,241057
+chambeshi_are-place-20,placed,-471.2,-46981.4,20.3,,,243859
+chambeshi_are-place-21,placed,-286.8,-15367.9,20.4,,,242582
