@@ -7,7 +7,7 @@ It takes gradient blocks from the DMA engine, drops the all-zero ones, and runs
 eight identical hardened slices (`are_slice`, 12 units and 7 SRAMs each) under
 an L-shaped top (`chambeshi_are`).
 
-![placed top level](runs/chambeshi_are_placed.png)
+![placed top level, run chambeshi_are-place-14](runs/chambeshi_are_placed.png)
 
 The design is **not signed off**. This is the trial netlist: the whole design
 at full size, synthesized and placed at both levels. Clock trees, routing,
