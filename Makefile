@@ -103,3 +103,4 @@ clean-slice:
 	rm -rf $(SLICE_WORK)
 
 include flow/ci.mk
+include formal/model.mk

@@ -1,0 +1,926 @@
+-- Slice pipeline, one rule firing per clock edge
+
+const
+  UNITS : 2;
+  SLOTS : 2;
+  RESULTS : 2;
+  RETRY_LIMIT : 1;
+  GRANT_DELAY : 1;
+
+  -- Parts of the environment and the pipeline each run takes in
+  STALE_REPLIES : true;
+  WRITE_BACK : true;
+  TRANSMIT : true;
+
+  -- Design choices that the mutant runs change
+  FILL_LOOKAHEAD : 2;
+  OFFERS_BEFORE_GRANT : 1;
+  WRITE_AFTER_MATCH : true;
+  CANCEL_UNOFFERED_RETRANSMISSION : true;
+
+type
+  unit_t : 0..UNITS-1;
+  slot_t : 0..SLOTS-1;
+  result_t : scalarset(RESULTS);
+  row_t : 0..1;
+  block_state_t : enum { VACANT, FILLING, HELD };
+  result_state_t : enum { FREE, RESERVED, WRITING, WAITING, READING };
+
+  fill_beat_t : record
+    unit : unit_t;
+    beat : row_t;
+  end;
+
+  block_read_t : record
+    unit : unit_t;
+    slot : slot_t;
+    row : row_t;
+  end;
+
+  block_data_t : record
+    unit : unit_t;
+    slot : slot_t;
+    row : row_t;
+    generation : boolean;
+  end;
+
+  offer_t : record
+    unit : unit_t;
+    block : boolean;
+    slot : slot_t;
+    generation : boolean;
+    age : 0..GRANT_DELAY+1;
+    granted : boolean;
+    since_grant : 0..3;
+  end;
+
+  reply_beat_t : record
+    unit : unit_t;
+    first : boolean;
+    sum : boolean;
+    current : boolean;
+    next_block : boolean;
+  end;
+
+  open_reply_t : record
+    accepted : boolean;
+    slot : result_t;
+  end;
+
+  result_row_t : record
+    slot : result_t;
+    row : row_t;
+  end;
+
+  result_slot_t : record
+    state : result_state_t;
+    unit : unit_t;
+    rows : 0..2;
+    read : 0..2;
+  end;
+
+  wb_offer_t : record
+    result : result_t;
+    age : 0..GRANT_DELAY+1;
+    granted : boolean;
+    since_grant : 0..3;
+  end;
+
+  unit_state_t : record
+    outstanding : boolean;
+    block : boolean;
+    next_block : boolean;
+    launched : boolean;
+    timer : boolean;
+    retries : 0..RETRY_LIMIT;
+    due : boolean;
+    result : result_t;
+    head : slot_t;
+    blocks : array [slot_t] of block_state_t;
+    generation : array [slot_t] of boolean;
+    rows : array [slot_t] of array [row_t] of boolean;
+    filling : slot_t;
+    words : 0..SLOTS;
+    credits : 0..SLOTS;
+    accepted : boolean;
+  end;
+
+  decision_t : record
+    offer : unit_t;
+    result : result_t;
+    wb_read : result_row_t;
+    wb_offer : boolean;
+    match : boolean;
+  end;
+
+var
+  units : array [unit_t] of unit_state_t;
+
+  -- Block queue port
+  fill_at : array [0..2] of fill_beat_t;
+  fill_open : unit_t;
+  read_at : array [0..1] of block_read_t;
+  read_out : block_data_t;
+  stage : array [row_t] of block_data_t;
+  offers : array [0..1] of offer_t;
+  offer_next : unit_t;
+
+  -- Index words on their way to the unit's registers
+  index_pipe : array [0..1] of unit_t;
+
+  -- Reply path and receive buffer port
+  rx_in : reply_beat_t;
+  rx_open : open_reply_t;
+  rx_write : result_row_t;
+  results : array [result_t] of result_slot_t;
+  wb_order : array [0..RESULTS-1] of result_t;
+  wb_read : result_row_t;
+  wb_out : result_row_t;
+  wb_stage : array [row_t] of result_t;
+  wb_offer : wb_offer_t;
+
+  -- Decisions taken from the current cycle and applied at the edge. They are
+  -- cleared before the rule ends, so they never reach a stored state.
+  decided : decision_t;
+
+-- Helpers
+
+function offers_pending() : 0..2;
+var count : 0..2;
+begin
+  count := 0;
+  for i := 0 to 1 do
+    if !isundefined(offers[i].unit) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function offered(u : unit_t) : boolean;
+begin
+  return exists i : 0..1 do !isundefined(offers[i].unit) & offers[i].unit = u end;
+end;
+
+function reply_open() : boolean;
+begin
+  if isundefined(rx_in.unit) then return !isundefined(rx_open.accepted); end;
+  return rx_in.first & rx_in.sum;
+end;
+
+function free_result() : boolean;
+begin
+  return exists s : result_t do results[s].state = FREE end;
+end;
+
+function reply_matches() : boolean;
+begin
+  return !isundefined(rx_in.unit) & rx_in.first & rx_in.current &
+         units[rx_in.unit].outstanding;
+end;
+
+function words_needed(u : unit_t) : 1..2;
+begin
+  if units[u].next_block then return 2; else return 1; end;
+end;
+
+-- A unit is ready for an offer when a retransmission is due, or when it can
+-- start a round. The unit whose reply is matched in this cycle waits a cycle.
+function ready(u : unit_t) : boolean;
+begin
+  if offered(u) then return false; end;
+  if reply_matches() & rx_in.unit = u then return false; end;
+  if units[u].due then
+    assert units[u].outstanding "retransmission still due after its round was answered";
+    return true;
+  end;
+  return !units[u].outstanding & free_result() & units[u].words >= words_needed(u);
+end;
+
+function request_has_block(u : unit_t) : boolean;
+begin
+  if units[u].due then return units[u].block; else return units[u].next_block; end;
+end;
+
+-- Both block reads must fall in port cycles that fill_early shows free.
+function read_window_free() : boolean;
+begin
+  if !TRANSMIT then return true; end;
+  if !isundefined(read_at[1].unit) then return false; end;
+  if !isundefined(fill_at[1].unit) then return false; end;
+  if FILL_LOOKAHEAD >= 2 & !isundefined(fill_at[2].unit) then return false; end;
+  return true;
+end;
+
+function may_offer() : boolean;
+begin
+  if offers_pending() = 0 then return true; end;
+  if offers_pending() = 2 then return false; end;
+  if offers[0].granted & offers[0].since_grant >= 1 then return true; end;
+  return OFFERS_BEFORE_GRANT >= 2;
+end;
+
+function wb_count() : 0..RESULTS;
+var count : 0..RESULTS;
+begin
+  count := 0;
+  for i := 0 to RESULTS-1 do
+    if !isundefined(wb_order[i]) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+procedure wb_push(s : result_t);
+var placed : boolean;
+begin
+  placed := false;
+  for i := 0 to RESULTS-1 do
+    if !placed & isundefined(wb_order[i]) then
+      wb_order[i] := s;
+      placed := true;
+    end;
+  end;
+  assert placed "write-back order overflow";
+end;
+
+procedure wb_pop();
+begin
+  for i := 0 to RESULTS-2 do
+    if isundefined(wb_order[i+1]) then
+      undefine wb_order[i];
+    else
+      wb_order[i] := wb_order[i+1];
+    end;
+  end;
+  undefine wb_order[RESULTS-1];
+end;
+
+procedure release_result(s : result_t);
+begin
+  results[s].state := FREE;
+  undefine results[s].unit;
+  undefine results[s].rows;
+  undefine results[s].read;
+end;
+
+procedure free_block(u : unit_t);
+begin
+  alias q : units[u] do
+    assert q.blocks[q.head] = HELD "freed slot does not hold a block";
+    if !TRANSMIT then return; end;
+    q.blocks[q.head] := VACANT;
+    q.head := (q.head + 1) % SLOTS;
+    q.words := q.words - 1;
+    q.credits := q.credits + 1;
+  end;
+end;
+
+-- Decisions for the next cycle, from the current one
+
+procedure decide();
+var u : unit_t;
+    chosen : boolean;
+    s : result_t;
+begin
+  undefine decided;
+  decided.match := reply_matches();
+
+  -- Transmit offer, round robin over ready units
+  if may_offer() then
+    chosen := false;
+    for step := 0 to UNITS-1 do
+      if !chosen then
+        u := (offer_next + step) % UNITS;
+        if ready(u) & (!request_has_block(u) | read_window_free()) then
+          chosen := true;
+        end;
+      end;
+    end;
+    if chosen then
+      decided.offer := u;
+      if !units[u].due then
+        for r : result_t do
+          if isundefined(decided.result) & results[r].state = FREE then
+            decided.result := r;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- Write-back read in a cycle without a reply write
+  if isundefined(rx_in.unit) & wb_count() > 0 then
+    s := wb_order[0];
+    if results[s].state = WAITING then
+      if (isundefined(wb_offer.result) & isundefined(wb_stage[0]) & isundefined(wb_stage[1])) |
+         (!isundefined(wb_offer.result) & wb_offer.granted & wb_offer.since_grant >= 1) then
+        decided.wb_read.slot := s;
+        decided.wb_read.row := 0;
+      end;
+    elsif results[s].read = 1 then
+      decided.wb_read.slot := s;
+      decided.wb_read.row := 1;
+    end;
+  end;
+
+  -- Write-back offer once a whole result is staged
+  decided.wb_offer := isundefined(wb_offer.result) &
+                      !isundefined(wb_stage[0]) & !isundefined(wb_stage[1]);
+end;
+
+-- Beats launched at this edge
+
+procedure launch_requests();
+var beat : row_t;
+    done : boolean;
+begin
+  done := false;
+  for i := 0 to 1 do
+    if !isundefined(offers[i].unit) & offers[i].granted &
+       (offers[i].since_grant = 1 | offers[i].since_grant = 2) then
+      beat := offers[i].since_grant - 1;
+      if offers[i].block & TRANSMIT then
+        assert !isundefined(stage[beat].unit) & !isundefined(stage[beat].generation) &
+               stage[beat].unit = offers[i].unit & stage[beat].slot = offers[i].slot &
+               stage[beat].row = beat & stage[beat].generation = offers[i].generation
+          "block sent before it is staged";
+        undefine stage[beat];
+      end;
+      if beat = 0 & units[offers[i].unit].outstanding then
+        units[offers[i].unit].launched := true;
+        units[offers[i].unit].timer := true;
+      end;
+      if beat = 1 | !offers[i].block then
+        assert i = 0 "request beats out of order";
+        done := true;
+      end;
+    end;
+  end;
+  if done then
+    offers[0] := offers[1];
+    undefine offers[1];
+  end;
+end;
+
+procedure launch_results();
+var beat : row_t;
+begin
+  if !isundefined(wb_offer.result) & wb_offer.granted &
+     (wb_offer.since_grant = 1 | wb_offer.since_grant = 2) then
+    beat := wb_offer.since_grant - 1;
+    assert !isundefined(wb_stage[beat]) & wb_stage[beat] = wb_offer.result
+      "result sent before it is staged";
+    undefine wb_stage[beat];
+    if beat = 1 then
+      undefine wb_offer;
+    end;
+  end;
+end;
+
+-- Staging registers take the memory outputs of the last cycle
+
+procedure capture_stage();
+begin
+  if !isundefined(read_out.unit) then
+    assert isundefined(stage[read_out.row].unit) "staging overwritten before launch";
+    stage[read_out.row] := read_out;
+  end;
+end;
+
+procedure capture_wb_stage();
+begin
+  if !isundefined(wb_out.slot) then
+    assert isundefined(wb_stage[wb_out.row]) "write-back staging overwritten before launch";
+    wb_stage[wb_out.row] := wb_out.slot;
+  end;
+end;
+
+-- Block queue port: a fill beat goes first, a transmit read only in a free cycle
+
+procedure block_queue_port();
+var s : slot_t;
+begin
+  undefine read_out;
+  if !isundefined(fill_at[0].unit) then
+    assert isundefined(read_at[0].unit) "fill beat lost";
+    alias q : units[fill_at[0].unit] do
+      if fill_at[0].beat = 0 then
+        if q.blocks[q.head] = VACANT then s := q.head; else s := (q.head + 1) % SLOTS; end;
+        assert q.blocks[s] = VACANT "fill overwrites a held block";
+        q.blocks[s] := FILLING;
+        if isundefined(q.generation[s]) then
+          q.generation[s] := false;
+        else
+          q.generation[s] := !q.generation[s];
+        end;
+        q.rows[s][0] := q.generation[s];
+        q.filling := s;
+      else
+        q.rows[q.filling][1] := q.generation[q.filling];
+        q.blocks[q.filling] := HELD;
+        undefine q.filling;
+        index_pipe[0] := fill_at[0].unit;
+      end;
+    end;
+  elsif !isundefined(read_at[0].unit) then
+    alias r : read_at[0] do
+      read_out.unit := r.unit;
+      read_out.slot := r.slot;
+      read_out.row := r.row;
+      if !isundefined(units[r.unit].rows[r.slot][r.row]) then
+        read_out.generation := units[r.unit].rows[r.slot][r.row];
+      end;
+    end;
+  end;
+end;
+
+-- Receive buffer port: a reply write goes first, a write-back read only in a free cycle
+
+procedure write_result(s : result_t);
+begin
+  assert results[s].state != WAITING & results[s].state != READING
+    "result slot written while it holds an unread result";
+  assert results[s].state = WRITING "reply written into a slot it does not own";
+  results[s].rows := results[s].rows + 1;
+  if results[s].rows = 2 then
+    if WRITE_BACK then
+      results[s].state := WAITING;
+      wb_push(s);
+    else
+      release_result(s);
+    end;
+  end;
+end;
+
+procedure receive_port();
+begin
+  undefine wb_out;
+  if !isundefined(rx_write.slot) then
+    assert isundefined(wb_read.slot) "receive buffer port collision";
+    write_result(rx_write.slot);
+  elsif !isundefined(wb_read.slot) then
+    wb_out := wb_read;
+    if wb_read.row = 1 then
+      release_result(wb_read.slot);
+      wb_pop();
+    end;
+  end;
+end;
+
+-- Reply match, fixed at one cycle
+
+procedure take_reply();
+var u : unit_t;
+    s : result_t;
+begin
+  undefine rx_write;
+  if isundefined(rx_in.unit) then return; end;
+  u := rx_in.unit;
+
+  if !rx_in.first then
+    if rx_open.accepted then
+      rx_write.slot := rx_open.slot;
+      rx_write.row := 1;
+    end;
+    undefine rx_open;
+    return;
+  end;
+
+  -- Writing the first beat before the match puts it in the unit's last slot
+  if !WRITE_AFTER_MATCH & rx_in.sum & !isundefined(units[u].result) then
+    assert isundefined(wb_read.slot) "receive buffer port collision";
+    assert results[units[u].result].state != WAITING &
+           results[units[u].result].state != READING
+      "result slot written while it holds an unread result";
+  end;
+
+  if decided.match then
+    alias q : units[u] do
+      s := q.result;
+      if q.block then
+        assert rx_in.sum "block request answered with an empty reply";
+        free_block(u);
+      end;
+      if rx_in.sum then
+        results[s].state := WRITING;
+        results[s].rows := 0;
+        if WRITE_AFTER_MATCH then
+          rx_write.slot := s;
+          rx_write.row := 0;
+        else
+          results[s].rows := 1;
+        end;
+        rx_open.accepted := true;
+        rx_open.slot := s;
+      else
+        release_result(s);
+      end;
+      q.outstanding := false;
+      undefine q.block;
+      q.next_block := rx_in.next_block;
+      q.launched := false;
+      q.timer := false;
+      q.retries := 0;
+      if CANCEL_UNOFFERED_RETRANSMISSION then
+        q.due := false;
+      end;
+      if WRITE_AFTER_MATCH then
+        undefine q.result;
+      end;
+      q.accepted := true;
+    end;
+  elsif rx_in.sum then
+    rx_open.accepted := false;
+  end;
+end;
+
+-- Offer ages and grants
+
+procedure advance_offers(grant : boolean);
+var granted_one : boolean;
+begin
+  granted_one := false;
+  for i := 0 to 1 do
+    if !isundefined(offers[i].unit) then
+      if offers[i].granted then
+        if offers[i].since_grant < 3 then
+          offers[i].since_grant := offers[i].since_grant + 1;
+        end;
+      elsif grant & !granted_one & offers[i].age >= 1 then
+        offers[i].granted := true;
+        offers[i].since_grant := 0;
+        granted_one := true;
+      elsif offers[i].age <= GRANT_DELAY then
+        offers[i].age := offers[i].age + 1;
+      end;
+    end;
+  end;
+  assert !grant | granted_one "grant without an offer";
+end;
+
+procedure advance_wb_offer(grant : boolean);
+begin
+  if !isundefined(wb_offer.result) then
+    if wb_offer.granted then
+      if wb_offer.since_grant < 3 then
+        wb_offer.since_grant := wb_offer.since_grant + 1;
+      end;
+    elsif grant & wb_offer.age >= 1 then
+      wb_offer.granted := true;
+      wb_offer.since_grant := 0;
+    elsif wb_offer.age <= GRANT_DELAY then
+      wb_offer.age := wb_offer.age + 1;
+    end;
+  end;
+end;
+
+-- Decisions take effect
+
+procedure apply_decisions();
+var u : unit_t;
+    s : result_t;
+    i : 0..1;
+begin
+  -- Transmit offer and its two block reads
+  if !isundefined(decided.offer) then
+    u := decided.offer;
+    offer_next := (u + 1) % UNITS;
+    alias q : units[u] do
+      if q.due then
+        q.due := false;
+      else
+        s := decided.result;
+        assert results[s].state = FREE "reserved result slot not free";
+        results[s].state := RESERVED;
+        results[s].unit := u;
+        q.result := s;
+        q.outstanding := true;
+        q.block := q.next_block;
+        undefine q.next_block;
+        q.launched := false;
+        q.timer := false;
+        q.retries := 0;
+      end;
+
+      if offers_pending() = 0 then i := 0; else i := 1; end;
+      offers[i].unit := u;
+      offers[i].block := q.block;
+      offers[i].age := 0;
+      offers[i].granted := false;
+      if q.block & TRANSMIT then
+        offers[i].slot := q.head;
+        offers[i].generation := q.generation[q.head];
+        assert isundefined(read_at[0].unit) "transmit reads overlap";
+        read_at[0].unit := u;
+        read_at[0].slot := q.head;
+        read_at[0].row := 0;
+        read_at[1].unit := u;
+        read_at[1].slot := q.head;
+        read_at[1].row := 1;
+      end;
+    end;
+  end;
+
+  -- Write-back read
+  if !isundefined(decided.wb_read.slot) then
+    wb_read := decided.wb_read;
+    s := decided.wb_read.slot;
+    if decided.wb_read.row = 0 then
+      results[s].state := READING;
+    end;
+    results[s].read := decided.wb_read.row + 1;
+  end;
+
+  -- Write-back offer
+  if decided.wb_offer then
+    wb_offer.result := wb_stage[0];
+    wb_offer.age := 0;
+    wb_offer.granted := false;
+  end;
+end;
+
+-- A vacant slot that no offer still reads keeps nothing worth knowing
+
+procedure tidy();
+begin
+  for u : unit_t do
+    for s : slot_t do
+      if units[u].blocks[s] = VACANT &
+         !exists i : 0..1 do
+           !isundefined(offers[i].unit) & offers[i].unit = u & offers[i].block &
+           offers[i].slot = s
+         end then
+        undefine units[u].rows[s];
+        undefine units[u].generation[s];
+      elsif !isundefined(units[u].generation[s]) & units[u].generation[s] &
+            !exists i : 0..1 do
+              !isundefined(offers[i].unit) & offers[i].unit = u & offers[i].block &
+              offers[i].slot = s
+            end then
+        -- Only the generation relative to an offer matters, so an unread
+        -- slot is kept at generation false.
+        units[u].generation[s] := false;
+        for r : row_t do
+          if !isundefined(units[u].rows[s][r]) then
+            units[u].rows[s][r] := !units[u].rows[s][r];
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Inputs the top and the network may drive
+
+-- The top grants an offer two cycles after it was made at the earliest, and
+-- the next packet only once the last one's beats are out of its way. The
+-- model lets it wait at most GRANT_DELAY cycles more.
+function tx_grant_allowed() : boolean;
+begin
+  for i := 0 to 1 do
+    if !isundefined(offers[i].unit) & !offers[i].granted then
+      if offers[i].age = 0 then return false; end;
+      if i = 1 & offers[0].granted & offers[0].block & offers[0].since_grant < 1 then
+        return false;
+      end;
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function tx_grant_due() : boolean;
+begin
+  return exists i : 0..1 do
+    !isundefined(offers[i].unit) & !offers[i].granted & offers[i].age = GRANT_DELAY+1
+  end & tx_grant_allowed();
+end;
+
+function wb_grant_allowed() : boolean;
+begin
+  return !isundefined(wb_offer.result) & !wb_offer.granted & wb_offer.age >= 1;
+end;
+
+function wb_grant_due() : boolean;
+begin
+  return wb_grant_allowed() & wb_offer.age = GRANT_DELAY+1;
+end;
+
+-- A block's two fill beats come in consecutive cycles, for a unit with room.
+function fill_allowed(fill : 0..UNITS) : boolean;
+begin
+  if fill = 0 then return true; end;
+  if !TRANSMIT then return false; end;
+  return isundefined(fill_open) & units[fill-1].credits > 0;
+end;
+
+-- Reply choices: 0 none, 1 the second beat of the open reply, then for each
+-- unit four current replies (sum or empty, next request with or without its
+-- block) and one stale sum
+const
+  REPLY_CHOICES : 2 + 5 * UNITS;
+
+function reply_unit(choice : 0..REPLY_CHOICES-1) : unit_t;
+begin
+  return (choice - 2) / 5;
+end;
+
+function reply_current(choice : 0..REPLY_CHOICES-1) : boolean;
+begin
+  return (choice - 2) % 5 < 4;
+end;
+
+function reply_sum(choice : 0..REPLY_CHOICES-1) : boolean;
+begin
+  return !reply_current(choice) | (choice - 2) % 5 < 2;
+end;
+
+function reply_next_block(choice : 0..REPLY_CHOICES-1) : boolean;
+begin
+  return reply_current(choice) & (choice - 2) % 2 = 0;
+end;
+
+function reply_allowed(choice : 0..REPLY_CHOICES-1) : boolean;
+begin
+  if choice = 0 then return true; end;
+  if choice = 1 then return reply_open(); end;
+  if reply_open() then return false; end;
+  if !reply_current(choice) then return STALE_REPLIES; end;
+  alias q : units[reply_unit(choice)] do
+    return q.outstanding & q.launched & (reply_sum(choice) | !q.block);
+  end;
+end;
+
+function timeout_allowed(t : 0..UNITS) : boolean;
+begin
+  if t = 0 then return true; end;
+  alias q : units[t-1] do
+    return q.outstanding & q.timer & !q.due & q.retries < RETRY_LIMIT & !offered(t-1);
+  end;
+end;
+
+-- Start: empty queues, every unit about to send its first request
+
+ruleset first_block_0 : boolean; first_block_1 : boolean do
+startstate "armed"
+  undefine units;
+  for u : unit_t do
+    units[u].outstanding := false;
+    units[u].launched := false;
+    units[u].timer := false;
+    units[u].retries := 0;
+    units[u].due := false;
+    units[u].head := 0;
+    units[u].accepted := false;
+    if TRANSMIT then
+      for s : slot_t do
+        units[u].blocks[s] := VACANT;
+      end;
+      units[u].words := 0;
+      units[u].credits := SLOTS;
+    else
+      for s : slot_t do
+        units[u].blocks[s] := HELD;
+      end;
+      units[u].words := SLOTS;
+      units[u].credits := 0;
+    end;
+  end;
+  units[0].next_block := first_block_0;
+  units[1].next_block := first_block_1;
+
+  undefine fill_at;
+  undefine fill_open;
+  undefine read_at;
+  undefine read_out;
+  undefine stage;
+  undefine offers;
+  offer_next := 0;
+  undefine index_pipe;
+  undefine rx_in;
+  undefine rx_open;
+  undefine rx_write;
+  undefine results;
+  for s : result_t do
+    results[s].state := FREE;
+  end;
+  undefine wb_order;
+  undefine wb_read;
+  undefine wb_out;
+  undefine wb_stage;
+  undefine wb_offer;
+  undefine decided;
+end;
+end;
+
+-- One clock edge
+
+ruleset fill : 0..UNITS; reply : 0..REPLY_CHOICES-1;
+        tx_grant : boolean; wb_grant : boolean; timeout : 0..UNITS do
+rule "clock"
+  (tx_grant -> tx_grant_allowed()) & (tx_grant_due() -> tx_grant) &
+  (wb_grant -> wb_grant_allowed()) & (wb_grant_due() -> wb_grant) &
+  timeout_allowed(timeout) &
+  fill_allowed(fill) &
+  reply_allowed(reply)
+==>
+begin
+  -- Decisions from the current cycle
+  decide();
+  for u : unit_t do units[u].accepted := false; end;
+
+  -- Outputs loaded at this edge
+  launch_requests();
+  launch_results();
+
+  -- Memories sample the ports of the cycle that ends here
+  capture_stage();
+  capture_wb_stage();
+  if !isundefined(index_pipe[1]) then
+    units[index_pipe[1]].words := units[index_pipe[1]].words + 1;
+  end;
+  undefine index_pipe[1];
+  if !isundefined(index_pipe[0]) then
+    index_pipe[1] := index_pipe[0];
+    undefine index_pipe[0];
+  end;
+  block_queue_port();
+  receive_port();
+
+  -- Time-out, then the reply match, which wins over it
+  if timeout > 0 then
+    units[timeout-1].due := true;
+    units[timeout-1].retries := units[timeout-1].retries + 1;
+    units[timeout-1].timer := false;
+  end;
+  take_reply();
+
+  -- Offers age and the top grants
+  advance_offers(tx_grant);
+  advance_wb_offer(wb_grant);
+
+  -- Schedules move on a cycle
+  read_at[0] := read_at[1];
+  undefine read_at[1];
+  undefine wb_read;
+  apply_decisions();
+  undefine decided;
+
+  -- Fill announced for two cycles ahead
+  fill_at[0] := fill_at[1];
+  fill_at[1] := fill_at[2];
+  undefine fill_at[2];
+  if !isundefined(fill_open) then
+    fill_at[2].unit := fill_open;
+    fill_at[2].beat := 1;
+    undefine fill_open;
+  elsif fill > 0 then
+    fill_at[2].unit := fill - 1;
+    fill_at[2].beat := 0;
+    fill_open := fill - 1;
+    units[fill-1].credits := units[fill-1].credits - 1;
+  end;
+
+  tidy();
+
+  -- Reply beat in the input register
+  undefine rx_in;
+  if reply = 1 then
+    rx_in.unit := 0;
+    rx_in.first := false;
+    rx_in.sum := true;
+    rx_in.current := false;
+  elsif reply >= 2 then
+    rx_in.unit := reply_unit(reply);
+    rx_in.first := true;
+    rx_in.sum := reply_sum(reply);
+    rx_in.current := reply_current(reply);
+    if rx_in.current then
+      rx_in.next_block := reply_next_block(reply);
+    end;
+  end;
+end;
+end;
+
+-- Checks
+
+liveness "unit 0 keeps completing rounds" units[0].accepted;
+liveness "unit 1 keeps completing rounds" units[1].accepted;
+
+-- A cover whose part of the pipeline a run leaves out holds there trivially.
+
+cover "both result slots wait for write-back"
+  !WRITE_BACK | forall s : result_t do results[s].state = WAITING | results[s].state = READING end;
+
+cover "a fill is announced behind a planned read"
+  !TRANSMIT | !isundefined(read_at[1].unit) & !isundefined(fill_at[2].unit);
+
+cover "reply matched while its retransmission is offered"
+  reply_matches() & offered(rx_in.unit) & units[rx_in.unit].retries > 0;
+
+cover "a slot is read after its pop"
+  !TRANSMIT | !isundefined(read_at[0].unit) & units[read_at[0].unit].blocks[read_at[0].slot] = VACANT;
+
+cover "stale reply while a result of its unit waits"
+  !STALE_REPLIES | !WRITE_BACK | !isundefined(rx_in.unit) & rx_in.first & !rx_in.current &
+  exists s : result_t do
+    results[s].state = WAITING & results[s].unit = rx_in.unit
+  end;

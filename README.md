@@ -58,6 +58,8 @@ Open:
   of 38,000: most of it is 512-bit registers at the ports, on the spine, at
   each slice and in the output queues (runs/sizing.rst,
   runs/chambeshi_are-place-14.rst).
+- The Murphi model of the slice pipeline (formal/) runs past its five-minute
+  limit and has to be cut down; the round protocol model passes.
 - Not run yet: clock trees, routing, GDS, hold, skew, IR drop, DRC, LVS,
   coverage, gate-level simulation, the scan shift simulation and the whole
   sign-off at either level.
@@ -85,7 +87,7 @@ OpenROAD, Verilator, Python 3 with pytest, and rumur for `make model`.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, SRAM and clock-gate simulation models |
 | model/ | Python reference model and the generator of tests/cases/ |
-| formal/ | Murphi models of the round protocol and the slice pipeline |
+| formal/ | Murphi models: the round protocol (checked) and the slice pipeline (not yet within its time limit) |
 | constraints/ | SDC of each level and mode |
 | flow/ | floorplan, grid, placement and CI scripts of each level |
 | tools/ | everything that names the team's tools |
