@@ -15,7 +15,8 @@ GDS and the full sign-off come in the next pass.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT; each names the run that made it.
+Figures come from the RTL and scripts of commit 0fa28f4, unchanged since; each
+names the run that made it.
 Timing at placement is the slow corner with 5% derates and 27 ps of setup
 uncertainty under ideal clocks.
 
