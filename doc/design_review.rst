@@ -24,8 +24,7 @@ found later by reading the plan; each is handled the same way.
      - fills have priority; transmit reads into a two-beat staging register in
        free cycles known from ``fill_early``; offer only a block sure to be
        staged; polling interleaved by slice
-     - ``fill_burst``, ``workload``; formal/slice_pipeline.m, which does not
-       yet finish within its time limit
+     - ``fill_burst``, ``workload``; formal/slice_pipeline.m (partial runs)
    * - R2
      - Worker A's block 0 is zero, so A's head is 2; B sends block 0; the switch
        adds A's block 2 into index 0

@@ -1,4 +1,5 @@
-# Murphi model checks, outside CI
+# Model checks of the round protocol and the slice pipeline, outside CI
+
 .PHONY: model
 model:
 	MODEL_BUILD=$(CURDIR)/build/formal/models sh formal/run_models.sh

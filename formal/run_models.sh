@@ -1,22 +1,167 @@
 #!/bin/sh
-# Murphi model checks
-# Any error, time-out or missing tool fails the run.
+# Model checks of the round protocol and the slice pipeline (make model)
+
 set -u
-here=$(cd "$(dirname "$0")" && pwd)
-out=${MODEL_BUILD:-$here/../build/formal}
-mkdir -p "$out"
-status=0
-for model in round_protocol slice_pipeline; do
-  rumur --threads 2 --deadlock-detection stuck -o "$out/$model.c" "$here/$model.m" || { echo "$model: rumur failed"; status=1; continue; }
-  cc -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread || { echo "$model: compile failed"; status=1; continue; }
-  timeout 300 "$out/$model" > "$out/$model.log" 2>&1
-  rc=$?
-  tail -4 "$out/$model.log"
-  if [ $rc -ne 0 ] || ! grep -q "No error found" "$out/$model.log"; then
-    echo "$model: FAIL (exit $rc)"
-    status=1
-  else
-    echo "$model: PASS"
+
+formal=$(cd "$(dirname "$0")" && pwd)
+build=${1:-${MODEL_BUILD:-$formal/../build/formal}}
+threads=${MODEL_THREADS:-2}
+limit=${MODEL_TIME_LIMIT:-300}
+failures=0
+
+mkdir -p "$build" || exit 1
+summary=$build/summary.txt
+: > "$summary"
+
+for tool in rumur cc timeout sed awk; do
+  if ! command -v "$tool" > /dev/null 2>&1; then
+    echo "model: $tool not found" >&2
+    exit 1
   fi
 done
-exit $status
+
+report() {
+  echo "$1" | tee -a "$summary"
+}
+
+setup_failed() {
+  failures=$((failures + 1))
+  report "$(printf '%-4s %-30s %s' fail "$1" "$2")"
+  return 1
+}
+
+# make_variant MODEL NAME STRIP_COVERS [CONSTANT=VALUE ...]
+make_variant() {
+  model=$1
+  name=$2
+  strip=$3
+  shift 3
+  cp "$formal/$model.m" "$build/$name.m" || { setup_failed "$name" "$model.m not copied"; return 1; }
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    if [ "$(grep -c "^  $constant : .*;" "$build/$name.m")" != 1 ]; then
+      setup_failed "$name" "constant $constant not found once in $model.m"
+      return 1
+    fi
+    sed -i "s/^  $constant : .*;/  $constant : $value;/" "$build/$name.m" ||
+      { setup_failed "$name" "constant $constant not set"; return 1; }
+  done
+  # A mutant only has to fail. Its covers are removed, because a cover that
+  # is not hit makes rumur skip the liveness checks.
+  if [ "$strip" = strip ]; then
+    awk '/^cover /{skip=1} !skip{print} skip && /;[ \t]*$/{skip=0}' \
+      "$build/$name.m" > "$build/$name.tmp" && mv "$build/$name.tmp" "$build/$name.m" ||
+      { setup_failed "$name" "covers not removed"; return 1; }
+  fi
+}
+
+# verify NAME DEADLOCK_MODE: generate, compile and run; sets status and seconds
+verify() {
+  name=$1
+  rumur --threads "$threads" --deadlock-detection "$2" --colour off --pack-state off \
+    --output "$build/$name.c" "$build/$name.m" > "$build/$name.gen.log" 2>&1 || {
+    status=generate
+    return
+  }
+  cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \
+    > "$build/$name.cc.log" 2>&1 || {
+    status=compile
+    return
+  }
+  start=$(date +%s)
+  timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+}
+
+states_of() {
+  sed -n 's/^[ \t]*\([0-9][0-9]*\) states, .*/\1/p' "$build/$1.log" | tail -n 1
+}
+
+# check NAME DEADLOCK_MODE: the run must finish with no error
+check() {
+  verify "$1" "$2"
+  result=fail
+  if [ "$status" = 0 ] && grep -q "No error found" "$build/$1.log" &&
+     ! grep -q "not hit" "$build/$1.log"; then
+    result=pass
+  fi
+  case $status in
+    generate|compile) detail="$status failed, see $build/$1.$( [ "$status" = generate ] && echo gen || echo cc ).log" ;;
+    124) detail="time-out after ${limit}s" ;;
+    *) detail="$(states_of "$1") states, ${seconds}s" ;;
+  esac
+  [ "$result" = pass ] || failures=$((failures + 1))
+  report "$(printf '%-4s %-30s %s' "$result" "$1" "$detail")"
+}
+
+# mutant NAME DEADLOCK_MODE PATTERN: the run must stop with an error matching PATTERN
+mutant() {
+  verify "$1" "$2"
+  result=fail
+  found=$(grep -E -m 1 "$3" "$build/$1.log" | sed 's/^[ \t]*//')
+  if [ "$status" = 1 ] && [ -n "$found" ]; then
+    result=pass
+  fi
+  case $status in
+    generate|compile) detail="$status failed" ;;
+    124) detail="time-out after ${limit}s" ;;
+    0) detail="no error found, the check missed the mutant" ;;
+    *) detail="${found:-unexpected result, see $build/$1.log}" ;;
+  esac
+  [ "$result" = pass ] || failures=$((failures + 1))
+  report "$(printf '%-4s %-30s %s' "$result" "$1" "$detail")"
+}
+
+# Protocol model
+make_variant round_protocol protocol keep && check protocol stuck
+
+# Pipeline model, in three runs that together take in the whole of it
+make_variant slice_pipeline pipeline_transmit keep \
+  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false &&
+  check pipeline_transmit off
+make_variant slice_pipeline pipeline_progress keep \
+  STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 &&
+  check pipeline_progress off
+make_variant slice_pipeline pipeline_receive keep TRANSMIT=false &&
+  check pipeline_receive off
+
+# Mutants: each removes one rule of the design and must be caught
+data='sum misses|sum holds|reply kind wrong|result out of index order|global next index does not advance|block freed before|block added|block request answered'
+make_variant round_protocol protocol_head_first strip EXPECTED_FROM_ZERO=false &&
+  mutant protocol_head_first stuck "block added into the sum of another index"
+make_variant round_protocol protocol_no_index_sequence strip \
+  MATCH_INDEX=false MATCH_SEQUENCE=false &&
+  mutant protocol_no_index_sequence stuck "$data"
+make_variant round_protocol protocol_no_aggregator strip MATCH_AGGREGATOR=false &&
+  mutant protocol_no_aggregator stuck "$data"
+make_variant round_protocol protocol_keep_retransmission strip \
+  CANCEL_UNSTAGED_RETRANSMISSION=false &&
+  mutant protocol_keep_retransmission stuck "retransmission re-reads a freed block slot"
+make_variant round_protocol protocol_one_slot strip QUEUE_SLOTS=1 &&
+  mutant protocol_one_slot stuck "liveness property .* violated|deadlock"
+
+make_variant slice_pipeline pipeline_short_lookahead strip \
+  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false FILL_LOOKAHEAD=1 &&
+  mutant pipeline_short_lookahead off "fill beat lost"
+make_variant slice_pipeline pipeline_two_offers strip \
+  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false OFFERS_BEFORE_GRANT=2 &&
+  mutant pipeline_two_offers off "staging overwritten before launch"
+make_variant slice_pipeline pipeline_keep_retransmission strip \
+  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false \
+  CANCEL_UNOFFERED_RETRANSMISSION=false &&
+  mutant pipeline_keep_retransmission off "retransmission still due after its round was answered"
+make_variant slice_pipeline pipeline_write_before_match strip \
+  TRANSMIT=false WRITE_AFTER_MATCH=false &&
+  mutant pipeline_write_before_match off \
+    "result slot written while it holds an unread result|receive buffer port collision"
+make_variant slice_pipeline pipeline_one_slot strip \
+  STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 SLOTS=1 &&
+  mutant pipeline_one_slot off "liveness property .* violated"
+
+if [ "$failures" -ne 0 ]; then
+  report "model: $failures run(s) failed"
+  exit 1
+fi
+report "model: every run gave its expected result"

@@ -7,10 +7,12 @@ const
   RETRY_LIMIT : 1;
   GRANT_DELAY : 1;
 
-  -- Parts of the environment and the pipeline each run takes in
+  -- Parts of the pipeline and its checks that a run takes in. The whole
+  -- model at once is too large, so formal/run_models.sh checks it in parts.
   STALE_REPLIES : true;
   WRITE_BACK : true;
   TRANSMIT : true;
+  PROGRESS : true;
 
   -- Design choices that the mutant runs change
   FILL_LOOKAHEAD : 2;
@@ -902,8 +904,8 @@ end;
 
 -- Checks
 
-liveness "unit 0 keeps completing rounds" units[0].accepted;
-liveness "unit 1 keeps completing rounds" units[1].accepted;
+liveness "unit 0 keeps completing rounds" !PROGRESS | units[0].accepted;
+liveness "unit 1 keeps completing rounds" !PROGRESS | units[1].accepted;
 
 -- A cover whose part of the pipeline a run leaves out holds there trivially.
 
@@ -914,10 +916,10 @@ cover "a fill is announced behind a planned read"
   !TRANSMIT | !isundefined(read_at[1].unit) & !isundefined(fill_at[2].unit);
 
 cover "reply matched while its retransmission is offered"
-  reply_matches() & offered(rx_in.unit) & units[rx_in.unit].retries > 0;
+  RETRY_LIMIT = 0 | reply_matches() & offered(rx_in.unit) & units[rx_in.unit].retries > 0;
 
 cover "a slot is read after its pop"
-  !TRANSMIT | !isundefined(read_at[0].unit) & units[read_at[0].unit].blocks[read_at[0].slot] = VACANT;
+  !TRANSMIT | RETRY_LIMIT = 0 | !isundefined(read_at[0].unit) & units[read_at[0].unit].blocks[read_at[0].slot] = VACANT;
 
 cover "stale reply while a result of its unit waits"
   !STALE_REPLIES | !WRITE_BACK | !isundefined(rx_in.unit) & rx_in.first & !rx_in.current &

@@ -59,8 +59,11 @@ Open:
   of 38,000: most of it is 512-bit registers at the ports, on the spine, at
   each slice and in the output queues (runs/sizing.rst,
   runs/chambeshi_are-place-14.rst).
-- The Murphi model of the slice pipeline (formal/) runs past its five-minute
-  limit and has to be cut down; the round protocol model passes.
+- The Murphi model of the slice pipeline (formal/) is checked in three partial
+  runs, each within five minutes, never as a whole; formal/README.rst says what
+  each leaves out. Its counterexample on a retransmission that would re-read a
+  freed slot asks for the specification's retransmission rule to be restated
+  and a testbench case; both are open.
 - Not run yet: clock trees, routing, GDS, hold, skew, IR drop, DRC, LVS,
   coverage, gate-level simulation, the scan shift simulation and the whole
   sign-off at either level.
@@ -88,7 +91,7 @@ OpenROAD, Verilator, Python 3 with pytest, and rumur for `make model`.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, SRAM and clock-gate simulation models |
 | model/ | Python reference model and the generator of tests/cases/ |
-| formal/ | Murphi models: the round protocol (checked) and the slice pipeline (not yet within its time limit) |
+| formal/ | Murphi models of the round protocol and the slice pipeline (three partial runs) |
 | constraints/ | SDC of each level and mode |
 | flow/ | floorplan, grid, placement and CI scripts of each level |
 | tools/ | everything that names the team's tools |
