@@ -58,16 +58,28 @@ export SLICE_M6_SPACING = 0.096
 export SLICE_M6_OFFSET = 2.7
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
-# Port band
-# The registers behind the data ports stay within 21.6 um of the port edge
-export SLICE_PORT_BAND = 21.6
-export POST_PDN_TCL = $(DESIGN_DIR)/port_band.tcl
-
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export SLICE_SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# Clock tree
+# Timing is repaired in the hook after the tree, with the port budgets read
+# again from the built tree. The SDC's path goes under a name of our own,
+# since the flow drops SDC_FILE by then. The port registers sit behind clock
+# gates as well as on the free tree, and their budgets count from the mean
+# arrival, so the skew is bounded at 25 ps rather than spent on timing.
+# Leaf clusters stay small, so that leaf wires are short and the port
+# registers keep their place against the mean arrival at both corners.
+# Repair already aims at the sign-off reading, so hold takes no margin.
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
+export CTS_ARGS = -max_skew 25 -sink_clustering_max_diameter 20 -sink_clustering_size 20
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
