@@ -19,15 +19,19 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/are_slice/base
 SLICE_PLACED_DEF := $(SLICE_WORK)/placed.def
 
 # Top
-TOP_SYNTH_DIR := $(BUILD)/chambeshi_are/synth
+TOP_BUILD ?= $(BUILD)/chambeshi_are
+TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH_DIR)/chambeshi_are.v
 
 include tools/tools.mk
 include flow/chambeshi_are/top.mk
 
 # The platform sets its own list of barred cells, so ours goes on the command
-# line. DFFHQx4 and DFFLQx4 have no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# line. DFFHQx4 and DFFLQx4 have no scan twin. The platform bars every weak
+# (xp) cell; of those, the HB delay cells are allowed, since hold repair at
+# the slice's input ports needs about 60 ps on each of 900 nets.
+WEAK_CELLS := A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+DONT_USE := *x1p*_ASAP7* $(foreach cell,$(WEAK_CELLS),$(cell)*xp*_ASAP7*) SDF* ICG* DFFHQx4* DFFLQx4*
 
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/are_slice/config.mk WORK_HOME=$(SLICE_WORK) \
@@ -66,6 +70,20 @@ place-slice: $(SLICE_NETLIST)
 	cp $(SLICE_RESULTS)/3_5_place_dp.def $(SLICE_PLACED_DEF)
 	$(MAKE) --no-print-directory slice-timing slice-picture check-floorplan
 
+# Clock tree, routing and the final database, each from the stage before
+.PHONY: cts-slice route-slice final-slice
+cts-slice: $(SLICE_NETLIST)
+	$(call slice_flow,cts)
+
+route-slice: $(SLICE_NETLIST)
+	$(call slice_flow,route)
+
+final-slice: $(SLICE_NETLIST)
+	$(call slice_flow,finish)
+	ODB_FILE=$(SLICE_RESULTS)/6_final.odb DEF_FILE=$(SLICE_WORK)/final.def \
+	  $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_final.log 2>&1
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+
 slice-timing:
 	mkdir -p $(SLICE_WORK)/timing
 	ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_WORK)/timing \
@@ -98,9 +116,12 @@ early:
 # Checks of the project's own scripts
 test:
 	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/scan_chains.py --self-test
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
 
 include flow/ci.mk
+include flow/sims.mk
+include flow/flat_timing.mk
 include formal/model.mk

@@ -146,6 +146,6 @@ ci-early: $(CI_PLACED_DEF)
 	$(call ci_timed,signoff-slice-early,signoff run signoff/are_slice.toml --early $(CI_PLACED_DEF) \
 	  --out $(CI_SIGNOFF)/are_slice.early -j 4)
 	$(call ci_timed,top-synthesis,$(MAKE) --no-print-directory synth-top SLICE_RESULTS=$(CI_RESULTS) \
-	  TOP_BUILD=$(CI_DIR)/chambeshi_are TOP_SYNTH_DIR=$(CI_TOP_SYNTH_DIR))
+	  TOP_BUILD=$(CI_DIR)/chambeshi_are TOP_SYNTH_DIR=$(CI_TOP_SYNTH_DIR) SLICE_VIEWS=$(CI_DIR)/chambeshi_are/slice)
 	$(call ci_timed,signoff-top-early,signoff run signoff/chambeshi_are.toml --early $(CI_TOP_SYNTH_DIR)/chambeshi_are.v \
 	  --out $(CI_SIGNOFF)/chambeshi_are.early -j 4)

@@ -44,9 +44,23 @@ export POST_PDN_TCL = $(DESIGN_DIR)/port_regions.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/release_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/release_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# Clock tree
+# Timing is repaired in the hook after the tree, with the port budgets read
+# again from the built tree, as in the slice.
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
+export CTS_ARGS = -max_skew 25
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -5,7 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(SLICE_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typical TT} $corner]
 
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -36,10 +36,21 @@ foreach line [split $sdc_text \n] {
 }
 close $sdc_out
 set ::env(SDC_FREE_TEST_PORTS) 1
+set routed [expr {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
+# Parasitics: extracted from the routed slice where it is routed, else
+# estimated from the placement
 source $platform/setRC.tcl
-if {[llength [[ord::get_db_block] getRows]] > 0} {
+if {$routed} {
+  read_spef $::env(SLICE_SPEF)
+} elseif {[llength [[ord::get_db_block] getRows]] > 0} {
   estimate_parasitics -placement
 }
 

@@ -12,28 +12,33 @@ TOP_THREADS := 6
 
 # Slice views
 # The top reads the slice as an abstract and a timing view a corner, written
-# from the slice's latest layout database.
+# from the slice's latest layout database, with its extracted parasitics once
+# it is routed. Each corner is written in a session of its own.
 SLICE_RESULTS ?= build/flow/are_slice/results/asap7/are_slice/base
-SLICE_DB ?= $(lastword $(wildcard $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/3_place.odb))
+SLICE_DB ?= $(lastword $(wildcard $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.odb))
+SLICE_SPEF ?= $(if $(findstring 6_final,$(SLICE_DB)),$(SLICE_RESULTS)/6_final.spef)
 SLICE_SDC ?= constraints/are_slice.func.sdc
-SLICE_LEF ?= $(TOP_BUILD)/slice/are_slice.lef
-SLICE_SLOW_LIB ?= $(TOP_BUILD)/slice/are_slice_slow.lib
-SLICE_FAST_LIB ?= $(TOP_BUILD)/slice/are_slice_fast.lib
+SLICE_VIEWS ?= build/flow/are_slice
+SLICE_LEF ?= $(SLICE_VIEWS)/are_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/are_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/are_slice_fast.lib
+SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/are_slice_typ.lib
 
 TOP_LAYOUT_RUN = $(LAYOUT) -no_splash -threads $(TOP_THREADS) -exit
 
-$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) &: $(SLICE_DB) flow/chambeshi_are/slice_views.tcl
+$(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) &: $(SLICE_DB) flow/chambeshi_are/slice_views.tcl
 	test -n "$(SLICE_DB)" || { echo "no slice layout database in $(SLICE_RESULTS)"; exit 1; }
-	mkdir -p $(dir $(SLICE_LEF))
-	for corner in slow fast; do \
-	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_CORNER=$$corner \
-	  SLICE_LIB=$(TOP_BUILD)/slice/are_slice_$$corner.lib \
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow fast typical; do \
+	  lib=$(SLICE_VIEWS)/are_slice_$$corner.lib; [ $$corner = typical ] && lib=$(SLICE_TYPICAL_LIB); \
+	  SLICE_DB=$(SLICE_DB) SLICE_SPEF=$(SLICE_SPEF) SLICE_SDC=$(SLICE_SDC) SLICE_LEF=$(SLICE_LEF) \
+	  SLICE_CORNER=$$corner SLICE_LIB=$$lib \
 	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/slice_views.tcl \
-	  > $(TOP_BUILD)/slice/views_$$corner.log 2>&1 || exit 1; \
+	  > $(SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 .PHONY: slice-views-top
-slice-views-top: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+slice-views-top: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB)
 
 # Synthesis
 # The recipe names the synthesis tool, so it stands in tools/.
@@ -74,6 +79,17 @@ place-top: floorplan-top
 	$(call top_flow,place)
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$(TOP_RESULTS)/3_place.def \
 	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
+
+# Clock tree, routing and the final database
+.PHONY: cts-top final-top
+cts-top: place-top
+	$(call top_flow,cts)
+
+final-top: cts-top
+	$(call top_flow,finish)
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_BUILD)/final.def \
+	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
 # Timing at placement, slow corner
 .PHONY: timing-top
