@@ -57,9 +57,11 @@ error bit and stops. Because the sequence changes only on an accepted reply, a
 second answer to a retransmitted round (from the switch's shadow copy) carries
 an old sequence and is dropped.
 
-A reply that is accepted while a retransmission of the same round is still
-waiting to leave does not cancel it. The retransmission leaves, and its answer
-is dropped as a duplicate.
+A retransmission that has not been read into the transmit staging register
+when its round's reply is accepted is cancelled. The reply frees the block slot
+that it would read, and that slot may already hold the next block. A
+retransmission that has already been read leaves, and its answer is dropped as
+a duplicate.
 
 Sizes and rates
 ---------------
@@ -203,6 +205,12 @@ takes the new expected index, frees its head block if the request carried it,
 and chooses its block queue read pointer. This match is fixed at one cycle.
 The unit's next request is then offered, the top grants it, and the slice
 launches it six cycles after the reply header was captured.
+
+A request's header is taken into the transmit staging register, and its block
+read is issued, in the cycle its unit is chosen for an offer. A unit is not
+chosen in the cycle in which a reply header for it is compared, whether or not
+the reply matches. A retransmission that is due when its round's reply matches
+has therefore not been read, and the match cancels it.
 
 Memories and their ports
 ~~~~~~~~~~~~~~~~~~~~~~~~

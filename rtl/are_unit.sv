@@ -89,8 +89,11 @@ module are_unit #(
   assign reply_pop = reply_match & carried;
 
   // Transmit readiness
+  // A reply header in the match stage holds the unit back for that cycle, so a
+  // retransmission that is due is cancelled by the match before it can read
+  // the block slot that the reply frees.
   assign send_block = head_hit;
-  assign send_ready = active & pending & hit_fresh & (count != 2'd0) & (~head_hit | (count >= 2'd2));
+  assign send_ready = active & pending & ~reply_valid & hit_fresh & (count != 2'd0) & (~head_hit | (count >= 2'd2));
   assign resend = sent;
   assign head_entry = entry_0;
   assign after_index = entry_1[23:0];
@@ -233,6 +236,6 @@ module are_unit #(
   end
 
   // Latency bound: with two entries known the unit never waits for the ring
-  assert property (@(posedge clk) clear | ~active | ~pending | (count < 2'd2) | send_ready);
+  assert property (@(posedge clk) clear | ~active | ~pending | reply_valid | (count < 2'd2) | send_ready);
 
 endmodule
