@@ -27,11 +27,10 @@ include tools/tools.mk
 include flow/chambeshi_are/top.mk
 
 # The platform sets its own list of barred cells, so ours goes on the command
-# line. DFFHQx4 and DFFLQx4 have no scan twin. The platform bars every weak
-# (xp) cell; of those, the HB delay cells are allowed, since hold repair at
-# the slice's input ports needs about 60 ps on each of 900 nets.
-WEAK_CELLS := A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
-DONT_USE := *x1p*_ASAP7* $(foreach cell,$(WEAK_CELLS),$(cell)*xp*_ASAP7*) SDF* ICG* DFFHQx4* DFFLQx4*
+# line. DFFHQx4 and DFFLQx4 have no scan twin. The HB delay cells, which
+# this list bars with the other weak (xp) cells, are freed for hold repair
+# alone after the clock tree.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/are_slice/config.mk WORK_HOME=$(SLICE_WORK) \
@@ -80,6 +79,8 @@ route-slice: $(SLICE_NETLIST)
 
 final-slice: $(SLICE_NETLIST)
 	$(call slice_flow,finish)
+	ODB_FILE=$(SLICE_RESULTS)/2_4_floorplan_pdn.odb DEF_FILE=$(SLICE_RESULTS)/2_4_floorplan_pdn.def \
+	  $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_floorplan.log 2>&1
 	ODB_FILE=$(SLICE_RESULTS)/6_final.odb DEF_FILE=$(SLICE_WORK)/final.def \
 	  $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_final.log 2>&1
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
@@ -114,7 +115,7 @@ early:
 	signoff run signoff/chambeshi_are.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/chambeshi_are.early -j 4
 
 # Checks of the project's own scripts
-test:
+test: test-layout-targets test-flat-timing
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/scan_chains.py --self-test
 
@@ -124,4 +125,5 @@ clean-slice:
 include flow/ci.mk
 include flow/sims.mk
 include flow/flat_timing.mk
+include flow/own_checks.mk
 include formal/model.mk
