@@ -81,6 +81,12 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
+# Global routing
+# The stock repair after global routing is replaced by our own, which
+# repairs hold against the routes with the delay cells freed.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

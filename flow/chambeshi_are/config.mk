@@ -62,6 +62,12 @@ export SETUP_SLACK_MARGIN = 0
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
 
+# Global routing
+# The stock repair after global routing is replaced by our own, which
+# repairs hold against the routes with the delay cells freed.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,28 @@
+# Repair on the global routes
+# Hold is repaired here rather than after the clock tree, against the wires
+# that global routing found. Repaired earlier, against placement estimates,
+# the padding on the slice's input ports came on top of long port wires and
+# took their setup slack (are_slice-route-2). Setup goes first with the HB
+# delay cells barred, then hold may use them.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup
+
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $::env(DONT_USE_CELLS)
+
+# New cells are legalized and their nets routed again
+set release [file join $::env(DESIGN_DIR) release_buffers.tcl]
+if {[file exists $release]} {
+  source $release
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
