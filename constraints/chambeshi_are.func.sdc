@@ -10,12 +10,21 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan held off
-# The layout flow sets SDC_FREE_TEST_PORTS to leave scan_en and test_mode
-# free, so that shift paths get hold repair in the same session.
-if {![info exists ::env(SDC_FREE_TEST_PORTS)]} {
+# The layout flow sets SDC_FREE_TEST_PORTS to leave scan_en free, so that
+# shift paths get hold repair in the same session. Only their hold matters
+# there: in this mode they are off, and in shift mode they have 10 ns. So
+# setup into the scan inputs is cut, and so is scan_en itself, because both
+# modes hold it constant and its fanout is no path of theirs. test_mode
+# stays held, since the reset bypass it selects is no path of either mode.
+if {[info exists ::env(SDC_FREE_TEST_PORTS)]} {
+  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  set_false_path -setup -to [get_pins -of_objects [get_cells -hierarchical g_slice*] -filter "name =~ scan_in*"]
+  set_false_path -setup -from [get_ports scan_in*]
+} else {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
