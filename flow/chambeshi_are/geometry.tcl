@@ -51,7 +51,7 @@ set east_stack_count 2
 
 # Bands
 set halo 1.08
-set spine_width 70.0
+set spine_width 140.0
 set strip_width 70.0
 set spine_x0 [ceil_to $slice_width $site_width]
 set spine_x1 [ceil_to [expr {$spine_x0 + $spine_width}] $site_width]
