@@ -1,10 +1,14 @@
 include = "signoff/are_slice.limits.toml"
 design = "designs/are_slice.json"
 
+# The slice's build folder; -D work=FOLDER judges another build
+[vars]
+work = "build/flow/are_slice"
+
 [files]
-synth = "build/flow/are_slice/synth/are_slice.v"
-def = "build/flow/are_slice/final.def"
-gds = "build/flow/are_slice/final.gds"
+synth = "$work/synth/are_slice.v"
+def = "$work/final.def"
+gds = "$work/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,6 +4,9 @@
 # the padding on the slice's input ports came on top of long port wires and
 # took their setup slack (are_slice-route-2). Setup goes first with the HB
 # delay cells barred, then hold may use them.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 repair_design_helper
