@@ -53,6 +53,7 @@
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
+      "+test=faults",
       "+test=core_reset +seed=2",
       "+test=backpressure +seed=3"
     ],

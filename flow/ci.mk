@@ -113,8 +113,8 @@ CI_PLACED_DEF := $(CI_WORK)/3_3_place_gp.def
 CI_TOP_SYNTH_DIR := $(CI_DIR)/chambeshi_are/synth
 
 # Check lists hold commas, which a call would split, so they stand here
-SIGNOFF_SOURCE_CHECKS_SLICE := lock,design
-SIGNOFF_SOURCE_CHECKS_TOP := lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS_SLICE := lock,design,coverage
+SIGNOFF_SOURCE_CHECKS_TOP := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-signoff ci-floorplan ci-early
 

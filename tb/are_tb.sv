@@ -95,6 +95,7 @@ module are_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic [7:0] scan_out;
+  logic test_mode = 1'b0;
 
   // Another slave on the bus, in its data phase, drives hready instead
   logic other_data_phase = 1'b0;
@@ -107,7 +108,7 @@ module are_tb;
     .hclk              (hclk),
     .hresetn           (hresetn),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (8'd0),
     .scan_out          (scan_out),
     .ingest_tdata      (ingest_tdata),
@@ -241,6 +242,15 @@ module are_tb;
   bit command_check = 0;
   bit command_expect_error = 0;
   bit command_allow_abort = 0;
+  bit command_in_reset = 0;
+  // A read whose address phase overlaps the data phase of the command
+  bit follow_valid = 0;
+  bit follow_active = 0;
+  bit follow_done = 0;
+  logic [31:0] follow_address = '0;
+  logic [31:0] follow_expected = '0;
+  logic [31:0] follow_mask = '0;
+  string follow_name = "";
   logic [31:0] command_address = '0;
   logic [31:0] command_wdata = '0;
   logic [31:0] command_expected = '0;
@@ -302,7 +312,7 @@ module are_tb;
   always @(posedge hclk) begin
     case (master_state)
       MASTER_IDLE: begin
-        if (command_valid && !command_done && hresetn) begin
+        if (command_valid && !command_done && (hresetn || command_in_reset)) begin
           ahb_address_taken = 0;
           error_first_cycle = 0;
           master_waits = 0;
@@ -339,7 +349,8 @@ module are_tb;
         end else if (ahb_hready) begin
           ahb_address_taken = 1;
           other_data_phase <= 1'b0;
-          ahb_idle();
+          if (follow_valid) ahb_address(follow_address, 1'b0);
+          else ahb_idle();
           ahb_hwdata <= command_wdata;
           master_state = MASTER_DATA;
         end
@@ -347,6 +358,18 @@ module are_tb;
       MASTER_DATA: begin
         if (!hresetn) begin
           master_finish(1, 0);
+        end else if (ahb_hreadyout && follow_active) begin
+          // Checks of the overlapped read
+          if (ahb_hresp) fail($sformatf("AHB read of %h (%s): ERROR response", follow_address, follow_name));
+          else if (master_waits > CORE_READ_WAITS) begin
+            fail($sformatf("AHB read of %h (%s) took %0d wait states", follow_address, follow_name, master_waits));
+          end else if ((ahb_hrdata & follow_mask) != (follow_expected & follow_mask)) begin
+            fail($sformatf("AHB read of %h (%s) reads %h, expected %h under mask %h", follow_address, follow_name,
+                           ahb_hrdata, follow_expected, follow_mask));
+          end
+          follow_active = 0;
+          follow_done = 1;
+          master_state = MASTER_IDLE;
         end else if (ahb_hreadyout) begin
           result_data = ahb_hrdata;
           if (ahb_hresp && !error_first_cycle) begin
@@ -354,6 +377,14 @@ module are_tb;
                            command_address));
           end
           master_finish(0, ahb_hresp);
+          // The overlapped read's address phase was taken at this edge
+          if (follow_valid) begin
+            follow_valid = 0;
+            follow_active = 1;
+            master_waits = 0;
+            ahb_idle();
+            master_state = MASTER_DATA;
+          end
         end else begin
           error_first_cycle = ahb_hresp;
           master_waits++;
@@ -386,6 +417,22 @@ module are_tb;
     wait (command_done);
     command_valid = 0;
     command_done = 0;
+  endtask
+
+  // A command with a register read pipelined behind it
+  task automatic ahb_command_and_read(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
+                                      input bit expect_error, input string name, input logic [11:0] read_offset,
+                                      input logic [31:0] expected, input logic [31:0] mask,
+                                      input string read_name);
+    follow_address = {20'd0, read_offset};
+    follow_expected = expected;
+    follow_mask = mask;
+    follow_name = read_name;
+    follow_done = 0;
+    follow_valid = 1;
+    ahb_command(write, {20'd0, offset}, wdata, 0, '0, '0, expect_error, name);
+    wait (follow_done);
+    follow_done = 0;
   endtask
 
   task automatic reg_write(input logic [11:0] offset, input logic [31:0] value, input bit expect_error = 0,
@@ -569,7 +616,8 @@ module are_tb;
   task automatic wait_replies_drained();
     longint deadline;
     deadline = cycle + 4000;
-    while (rx_replies_waiting > 0 || rx_busy || inject_enabled > 0 || inject_outside > 0 || inject_disabled > 0) begin
+    while (rx_replies_waiting > 0 || rx_busy || inject_enabled > 0 || inject_outside > 0 || inject_disabled > 0
+           || inject_burst > 0) begin
       @(posedge clk);
       if (cycle > deadline) begin
         fail("replies still queued at the switch");
@@ -900,6 +948,9 @@ module are_tb;
         repeat (800) @(posedge clk);
         inject_disabled = 5;
         inject_outside = 3;
+        // One-beat replies back to back, so that DROPPED carries past 4095
+        repeat (100) @(posedge clk);
+        inject_burst = 4200;
       end
     join
   endtask
@@ -1036,6 +1087,60 @@ module are_tb;
 
     // The next job runs on the configuration that the core reset kept
     run_job(1, 12000, 0);
+
+    // Reads of core-side registers while the core is in reset answer at once
+    fork
+      core_reset_pulse(40);
+      begin
+        repeat (RESET_GRACE + 1) @(posedge clk);
+        reg_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0101, "STATUS in core reset");
+        reg_expect(REG_DROPPED, 32'd0, '1, "DROPPED in core reset");
+        reg_expect(REG_DONE, 32'd0, '1, "DONE in core reset");
+      end
+    join
+    settle_core_reset();
+
+    // Transfers that wait for the core, cut by a core reset in each of their cycles
+    for (int attempt = 0; attempt < 15; attempt++) begin
+      ahb_cut_by_core_reset(attempt % 3, attempt / 3, 2 + 5 * (attempt % 4));
+    end
+  endtask
+
+  // After a core reset with the engine stopped: idle, core_reset set, then cleared
+  task automatic settle_core_reset();
+    engine_quiet = 1;
+    job_active = 0;
+    wait_idle("a core reset");
+    restart_control();
+    reg_expect(REG_STATUS, 32'h0000_0102, 32'h0000_010F, "STATUS after a core reset");
+    reg_write(REG_STATUS, 32'h0000_0100);
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_010F, "STATUS after clearing core_reset");
+  endtask
+
+  // A STATUS read, a CONTROL write of 0 or a DROPPED read, with rst_n falling
+  // the given number of hclk cycles after its address phase. Each must end
+  // with OKAY within the wait bound, and a STATUS read follows back to back.
+  task automatic ahb_cut_by_core_reset(input int kind, input int delay, input int length);
+    ahb_address_taken = 0;
+    fork
+      case (kind)
+        0: ahb_command_and_read(0, REG_STATUS, '0, 0, "STATUS cut by a core reset", REG_STATUS, 32'd0, 32'd1,
+                                "STATUS behind a transfer cut by a core reset");
+        1: ahb_command_and_read(1, REG_CONTROL, 32'd0, 0, "CONTROL cut by a core reset", REG_STATUS, 32'd0, 32'd1,
+                                "STATUS behind a transfer cut by a core reset");
+        default: ahb_command_and_read(0, REG_DROPPED, '0, 0, "DROPPED cut by a core reset", REG_STATUS, 32'd0,
+                                      32'd1, "STATUS behind a transfer cut by a core reset");
+      endcase
+      begin
+        while (!ahb_address_taken) @(posedge hclk);
+        repeat (delay) @(posedge hclk);
+        #((100 + draw(DRAW_RESET, 2000)) * 1ps) rst_n = 1'b0;
+        job_stopping = 1;
+        repeat (length) @(posedge clk);
+        #(370ps) rst_n = 1'b1;
+      end
+    join
+    settle_core_reset();
   endtask
 
   task automatic test_ahb_reset();
@@ -1102,6 +1207,22 @@ module are_tb;
     reg_expect(REG_RETRANSMITS, retransmissions_seen, '1, "RETRANSMITS after hresetn");
     $display("counters kept through hresetn: DROPPED %0d, ZERO_BLOCKS %0d, RETRANSMITS %0d", drops_expected,
              zero_blocks_delivered, retransmissions_seen);
+
+    // A master that leaves reset before the slave drives its address in the
+    // cycle in which hresetn rises, so the first edge with hresetn high takes it
+    @(posedge hclk);
+    #(900ps) hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    #(100ps) command_in_reset = 1;
+    fork
+      ahb_command(0, {20'd0, REG_RETRY_TIMEOUT}, '0, 1, 32'd1024, '1, 0, "RETRY_TIMEOUT at the first edge after hresetn");
+      begin
+        @(posedge hclk);
+        #(400ps) hresetn = 1'b1;
+      end
+    join
+    command_in_reset = 0;
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_010F, "STATUS after hresetn with the engine idle");
   endtask
 
   task automatic test_config();
@@ -1184,10 +1305,28 @@ module are_tb;
     ahb_command(1, {20'd0, REG_WORKER_ID}, 32'h0000_0F0F, 0, '0, '0, 0, "WORKER_ID behind another slave", 0, 1);
     reg_expect(REG_WORKER_ID, 32'h0000_0F0F, '1, "WORKER_ID written behind another slave");
 
+    // Reads whose address phase overlaps the data phase of the transfer before
+    ahb_command_and_read(1, REG_BATCH, 32'd6, 0, "BATCH", REG_BATCH, 32'd6, '1, "BATCH right behind its write");
+    ahb_command_and_read(1, REG_WATERMARK, 32'd1, 1, "WATERMARK below its range", REG_WATERMARK, 32'd5, '1,
+                         "WATERMARK behind an ERROR response");
+    ahb_command_and_read(1, REG_CAPABILITY, 32'd0, 1, "CAPABILITY", REG_CAPABILITY, CAPABILITY_VALUE, '1,
+                         "CAPABILITY behind an ERROR response");
+    ahb_command_and_read(0, REG_STATUS, '0, 0, "STATUS", REG_DROPPED, 32'd0, '1, "DROPPED behind a STATUS read");
+    ahb_command_and_read(1, REG_CONTROL, 32'd0, 0, "CONTROL", REG_UNIT_ENABLE + 12'hC, built_units(3), '1,
+                         "UNIT_ENABLE[3] behind a CONTROL write");
+
     // Deepest and shallowest legal refill settings
     reply_latency_min = 20;
     reply_latency_max = 60;
     run_job(0, 6000);
+    // Rounds slower than a refill, so that a unit still holds its last block
+    // when its final batch of two arrives, and three index words then wait to
+    // be read at once
+    reply_latency_min = 150;
+    reply_latency_max = 200;
+    run_job(0, 8000);
+    reply_latency_min = 20;
+    reply_latency_max = 60;
     run_job(1, 6000);
 
     // Configuration writes while running are refused and change nothing
@@ -1318,6 +1457,18 @@ module are_tb;
     reg_expect(REG_STATUS, 32'h0000_0102, 32'h0000_0103, "STATUS after a core reset while idle");
     restart_control();
 
+    // Both resets again in test_mode, which bypasses the reset synchronizers
+    @(negedge clk) test_mode = 1'b1;
+    ahb_reset_pulse(4);
+    repeat (4) @(posedge hclk);
+    core_reset_pulse(6);
+    repeat (4) @(posedge clk);
+    @(negedge clk) test_mode = 1'b0;
+    wait_idle("both resets in test_mode");
+    check_reset_values();
+    reg_expect(REG_STATUS, 32'h0000_0102, 32'h0000_010F, "STATUS after both resets in test_mode");
+    reg_write(REG_STATUS, 32'h0000_0100);
+
     // Core reset while every unit waits for a late reply
     reply_latency_min = 400;
     reply_latency_max = 420;
@@ -1341,16 +1492,83 @@ module are_tb;
     reply_latency_min = 20;
     reply_latency_max = 40;
     run_job(3, 6000, 0);
+
+    aim_retry_timer();
+  endtask
+
+  // Outcome of the aimed rounds, by the offset of the reply on mac_rx from
+  // RETRY_TIMEOUT after the request on mac_tx. A reply is matched 5 cycles
+  // after mac_rx and the request left the slice 4 cycles before mac_tx, so at
+  // -9 the match meets the time-out, and below it no copy may leave (a
+  // retry_slack of 9 checks that with a cycle to spare). From -7 on the timer
+  // has run out first: the copy left before the reply, was read before the
+  // match and leaves after it, or was cancelled.
+  localparam int AIM_EXPIRED = -7;
+
+  task automatic report_aim(output int unsigned early, output int unsigned late, output int unsigned cancelled);
+    early = 0;
+    late = 0;
+    cancelled = 0;
+    $display("reply offset from the time-out: rounds, copies before the reply, copies after it, cancelled");
+    for (int bin = 0; bin < AIM_BINS; bin++) begin
+      int unsigned none;
+      if (aim_rounds[bin] == 0) continue;
+      none = aim_rounds[bin] - aim_copies_before[bin] - aim_copies_after[bin];
+      if (bin + aim_low < AIM_EXPIRED) none = 0;
+      $display("  %4d %4d %4d %4d %4d", bin + aim_low, aim_rounds[bin], aim_copies_before[bin],
+               aim_copies_after[bin], none);
+      early += aim_copies_before[bin];
+      late += aim_copies_after[bin];
+      cancelled += none;
+    end
+  endtask
+
+  // Replies that meet the retry timer, in both orders
+  task automatic aim_retry_timer();
+    int unsigned early;
+    int unsigned late;
+    int unsigned cancelled;
+    timeout_override = 64;
+    aim_replies = 1;
+    reply_latency_min = 16;
+    reply_latency_max = 24;
+    retry_slack = 9;
+    retry_late_check = 1;
+    retry_late_slack = 24;
+
+    // One unit alone, so that nothing else delays a request. Its next request
+    // is offered in the cycle after the match and leaves within the latency
+    // bound; a copy read before the match was offered at least two cycles
+    // earlier.
+    stale_bound = latency_limit - 2;
+    latency_check = 1;
+    run_job(0, 6000);
+    run_job(1, 6000);
+
+    // Three units a slice, where another unit's offer can hold a copy back
+    stale_bound = -1;
+    latency_check = 0;
+    run_job(3, 8000);
+
+    report_aim(early, late, cancelled);
+    if (early == 0 || late == 0 || cancelled == 0) begin
+      fail($sformatf("aimed replies gave %0d copies before a reply, %0d after one and %0d cancelled, each is needed",
+                     early, late, cancelled));
+    end
   endtask
 
   // Main sequence
 
   initial begin
     string name;
+    string case_name;
     int seed_value;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if ($value$plusargs("seed=%d", seed_value)) draw_seed = seed_value;
-    load_case({"tests/cases/", name, ".hex"});
+    // A run without a case of its own plays another run's jobs
+    case_name = name;
+    if (name == "retransmit_cancel") case_name = "latency";
+    load_case({"tests/cases/", case_name, ".hex"});
     power_on();
     case (name)
       "workload": test_workload();
@@ -1363,6 +1581,7 @@ module are_tb;
       "backpressure": test_backpressure();
       "fill_burst": test_fill_burst();
       "latency": test_latency();
+      "retransmit_cancel": aim_retry_timer();
       default: fail($sformatf("no run named %s", name));
     endcase
     repeat (8) @(posedge clk);

@@ -55,6 +55,7 @@ package are_tb_pkg;
   localparam int DRAW_SWITCH = 1;
   localparam int DRAW_TX_READY = 2;
   localparam int DRAW_WB_READY = 3;
+  localparam int DRAW_RESET = 4;
 
   typedef struct {
     logic [23:0] index;
@@ -199,6 +200,8 @@ package are_tb_pkg;
   int unsigned cfg_watermark = 4;
   int unsigned cfg_timeout = 1024;
   int unsigned cfg_limit = 7;
+  // A run may replace the case's RETRY_TIMEOUT, which changes no round or result
+  int timeout_override = -1;
   logic [15:0] cfg_worker_id = 0;
   logic [15:0] cfg_agg_base = 0;
   int unsigned job_zero_blocks = 0;
@@ -243,6 +246,7 @@ package are_tb_pkg;
     cfg_watermark = case_words[base + 2];
     cfg_timeout = case_words[base + 3];
     cfg_limit = case_words[base + 4];
+    if (timeout_override >= 0) cfg_timeout = timeout_override;
     cfg_worker_id = case_words[base + 5][15:0];
     cfg_agg_base = case_words[base + 6][15:0];
     job_zero_blocks = case_words[base + 7];
@@ -401,6 +405,9 @@ package are_tb_pkg;
   int unsigned round_scale [UNITS];
   int unsigned transmissions [UNITS];
   longint last_tx_cycle [UNITS];
+  longint round_first_cycle [UNITS];
+  bit stale_seen [UNITS];
+  int previous_offset [UNITS];
   int unsigned rounds_done [UNITS];
   logic [31:0] digest_seen [UNITS];
   bit stale_allowed [UNITS];
@@ -473,6 +480,9 @@ package are_tb_pkg;
       round_scale[unit] = 0;
       transmissions[unit] = 0;
       last_tx_cycle[unit] = 0;
+      round_first_cycle[unit] = 0;
+      stale_seen[unit] = 0;
+      previous_offset[unit] = 0;
       rounds_done[unit] = 0;
       digest_seen[unit] = HASH_START;
       stale_allowed[unit] = 0;
@@ -564,6 +574,7 @@ package are_tb_pkg;
   int inject_enabled = 0;
   int inject_disabled = 0;
   int inject_outside = 0;
+  int inject_burst = 0;
   bit reply_once = 0;
   bit retry_late_check = 0;
   int retry_late_slack = 64;
@@ -574,5 +585,19 @@ package are_tb_pkg;
   int latency_limit = 15;
   bit retry_timing_check = 1;
   int retry_slack = 32;
+
+  // Replies aimed at the retry timer: the first answer of a round arrives
+  // RETRY_TIMEOUT plus an offset after the request left mac_tx, and the offset
+  // steps through the window from round to round
+  localparam int AIM_BINS = 48;
+  bit aim_replies = 0;
+  int aim_low = -14;
+  int aim_high = 10;
+  int unsigned aim_count = 0;
+  int unsigned aim_rounds [AIM_BINS] = '{default: 0};
+  int unsigned aim_copies_before [AIM_BINS] = '{default: 0};
+  int unsigned aim_copies_after [AIM_BINS] = '{default: 0};
+  // Most cycles from an accepted reply on mac_rx to a copy of its round on mac_tx, -1 unchecked
+  int stale_bound = -1;
 
 endpackage

@@ -127,7 +127,7 @@ module are_tb_switch
   endfunction
 
   // Replies that the test sequence asks for, which no unit may take
-  function automatic void add_injected(input int drop_kind);
+  function automatic void add_injected(input int drop_kind, input bit empty = 0);
     reply_t reply;
     int unsigned unit;
     unit = 0;
@@ -136,7 +136,7 @@ module are_tb_switch
     reply = make_reply(unit, 0, 0, cycle);
     reply.bogus = 1;
     reply.bogus_kind = drop_kind;
-    reply.kind = 1;
+    reply.kind = !empty;
     reply.data = {32{mix32(32'(cycle))}};
     if (drop_kind == DROP_DISABLED_UNIT) reply.agg = cfg_agg_base + 16'(disabled_unit);
     if (drop_kind == DROP_OUT_OF_RANGE) reply.agg = cfg_agg_base + 16'(UNITS + draw(DRAW_SWITCH, 64));
@@ -167,6 +167,12 @@ module are_tb_switch
     // A switch that ignores a copy whose answer is already on its way
     if (reply_once && attempt > 0 && reply_queued(unit, index, round_sequence)) return;
     due = now + draw_between(DRAW_SWITCH, reply_latency_min, reply_latency_max);
+    if (aim_replies && attempt == 0) begin
+      int offset;
+      offset = aim_low + int'((aim_count * 7) % (aim_high - aim_low + 1));
+      due = last_tx_cycle[unit] + longint'((cfg_timeout == 0) ? 1 : cfg_timeout) + longint'(offset);
+      aim_count++;
+    end
     reply = make_reply(unit, index, round_sequence, due);
     action = fault_action(unit, index, attempt, reply.gnext);
     case (action)
@@ -260,6 +266,7 @@ module are_tb_switch
         round_next[unit] = expected_next;
         round_scale[unit] = expected_scale;
         transmissions[unit] = 1;
+        round_first_cycle[unit] = first_cycle;
         digest_seen[unit] = fold_step(fold_step(fold_step(digest_seen[unit], 32'(index)),
                                                 {7'd0, kind, next}), {16'd0, scale, seq});
         if (accept_seen[unit]) begin
@@ -267,11 +274,13 @@ module are_tb_switch
           latency = int'(first_cycle - last_accept_cycle[unit]);
           latency_samples++;
           if (latency > latency_worst) latency_worst = latency;
-          if (latency_check && latency > latency_limit) begin
+          // A copy of the last round that left first delays this request
+          if (latency_check && !stale_seen[unit] && latency > latency_limit) begin
             fail($sformatf("unit %0d: reply on mac_rx in cycle %0d, next request on mac_tx %0d cycles later, the bound is %0d",
                            unit, last_accept_cycle[unit], latency, latency_limit));
           end
         end
+        stale_seen[unit] = 0;
       end else begin
         transmissions[unit]++;
         retransmissions_seen++;
@@ -294,6 +303,8 @@ module are_tb_switch
       // short RETRY_TIMEOUT there can be several between the slice and the port.
       retransmissions_seen++;
       stale_retransmissions++;
+      stale_seen[unit] = 1;
+      if (aim_replies) aim_copies_after[previous_offset[unit]]++;
       note_retry_gap(first_cycle - previous_tx_cycle[unit]);
       previous_transmissions[unit]++;
       if (previous_transmissions[unit] > 1 + cfg_limit) begin
@@ -306,6 +317,16 @@ module are_tb_switch
                        describe(kind, index, next, scale, seq),
                        describe(previous_kind[unit], index, 24'(previous_next[unit]),
                                 8'(previous_scale[unit]), seq)));
+      end else if (data != (previous_kind[unit] ? block_data(0, unit, previous_index[unit]) : '0)) begin
+        // The slot was freed by the reply, and may already hold the next block
+        fail($sformatf("unit %0d retransmission of round %h after its reply carries the wrong block data (checksum %h, expected %h)",
+                       unit, index, block_checksum(data),
+                       block_checksum(previous_kind[unit] ? block_data(0, unit, previous_index[unit]) : '0)));
+      end
+      // A copy that leaves later than a new request could was read after the reply was accepted
+      if (stale_bound >= 0 && first_cycle - previous_accept_cycle[unit] > stale_bound) begin
+        fail($sformatf("unit %0d: copy of round %h on mac_tx %0d cycles after its reply, so it was read after the reply was accepted",
+                       unit, index, first_cycle - previous_accept_cycle[unit]));
       end
       if (retry_timing_check && tx_stall_cycle < previous_tx_cycle[unit]
           && previous_accept_cycle[unit] - previous_tx_cycle[unit] + retry_slack < cfg_timeout) begin
@@ -343,6 +364,15 @@ module are_tb_switch
       drops_expected++;
       drops_by_kind[unit_done[unit] ? DROP_FINISHED : DROP_REPEAT]++;
       return;
+    end
+    if (aim_replies) begin
+      int offset;
+      offset = int'(cycle - round_first_cycle[unit]) - ((cfg_timeout == 0) ? 1 : int'(cfg_timeout)) - aim_low;
+      if (offset < 0) offset = 0;
+      if (offset >= AIM_BINS) offset = AIM_BINS - 1;
+      previous_offset[unit] = offset;
+      aim_rounds[offset]++;
+      if (transmissions[unit] > 1) aim_copies_before[offset]++;
     end
     stale_allowed[unit] = 1;
     previous_index[unit] = unit_expected[unit];
@@ -465,6 +495,9 @@ module are_tb_switch
     end else if (inject_disabled > 0) begin
       if (disabled_unit != NO_UNIT) add_injected(DROP_DISABLED_UNIT);
       inject_disabled--;
+    end else if (inject_burst > 0) begin
+      if (disabled_unit != NO_UNIT) add_injected(DROP_DISABLED_UNIT, 1);
+      inject_burst--;
     end
     if (rx_presenting && mac_rx_tready) begin
       if (rx_resume_epoch != core_reset_epoch) begin
