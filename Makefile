@@ -114,6 +114,41 @@ early:
 	signoff run signoff/are_slice.toml --early $(SLICE_PLACED_DEF) --out $(BUILD)/signoff/are_slice.early -j 4
 	signoff run signoff/chambeshi_are.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/chambeshi_are.early -j 4
 
+# Whole build and sign-off, outside CI
+# Every level from its RTL to GDS, the slice's views for the top, sign-off of
+# the slice and then of the top (whose levels check reads the slice's run),
+# and the project's own checks on the results. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_JOBS := 6
+OWN_CHECKS := check-targets-slice check-targets-top flat-timing xprop scan-shift-slice scan-shift-top
+
+.PHONY: signoff layouts signoff-slice signoff-top own-checks
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+layouts:
+	$(MAKE) --no-print-directory final-slice
+	$(MAKE) --no-print-directory slice-views-top
+	$(MAKE) --no-print-directory final-top
+	python3 scripts/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/chambeshi_are.bumps.toml
+
+signoff-slice:
+	signoff run signoff/are_slice.toml --out $(SIGNOFF_DIR)/are_slice -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/chambeshi_are.toml --out $(SIGNOFF_DIR)/chambeshi_are -j $(SIGNOFF_JOBS)
+
+# The simulations read the netlists that sign-off wrote
+own-checks: SIM_SLICE_NETLIST = $(SIGNOFF_DIR)/are_slice/layout/final.v
+own-checks: SIM_TOP_NETLIST = $(SIGNOFF_DIR)/chambeshi_are/layout/final.v
+own-checks: $(OWN_CHECKS)
+
 # Checks of the project's own scripts
 test: test-layout-targets test-flat-timing
 	python3 scripts/check_floorplan.py --self-test

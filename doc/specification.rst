@@ -290,9 +290,10 @@ competes. The testbench checks that figure.
 Floorplan
 ---------
 
-The outline is an L. The bounding box is 684.5 by 626.7 um, and the
-north-east quarter above y = 313.5 um and east of x = 342.3 um is notched out
-for the NIC's PCIe controller and DMA engine. The sizes follow from the slice.
+The outline is an L. The bounding box is 754.5 by 626.7 um, and the
+north-east quarter above y = 313.5 um and east of x = 412.2 um is notched out
+for the NIC's PCIe controller and DMA engine. The sizes follow from the slice
+and from the spine's width.
 
 Slice. The slice's outline is set from its synthesized netlist at 52%
 utilization (standard cells, taps and SRAMs over the core), with every flop
@@ -303,8 +304,11 @@ touch the spine with it and the eight slices must fit the die's height. Its
 2,379 signal ports take about 23 pins per um on M4 and M6. The four block
 queue SRAMs stand in a row along the south edge, the index FIFO and the two
 receive buffer SRAMs follow to the east, and every SRAM's pin edge faces the
-logic. The registers behind the data ports are kept in a band 21.6 um deep
-along the port edge.
+logic. The registers behind the data ports are placed with the rest of the
+logic. A band 21.6 um deep along the port edge held them in the trial
+layouts, but the registers then stood in a wall at its inner edge, where the
+port wires and the four 512-bit buses met, and global routing overflowed
+there (are_slice-route-1).
 
 .. list-table:: Top-level regions
    :header-rows: 1
@@ -316,16 +320,16 @@ along the port edge.
      - x 0 to 272.2, six slices 104.64 apart (channels of 2.04)
      - slices 0 to 5, R0, port edge east
    * - spine
-     - x 272.2 to 342.3, full height
-     - the top's logic and the four buses, clock trunk
+     - x 272.2 to 412.2, full height
+     - the top's logic and the four buses
    * - east stack
-     - x 342.3 to 614.5, y 0.4 to 207.6
+     - x 412.2 to 684.5, y 0.4 to 207.6
      - slices 6 and 7, MY, port edge west
    * - band
-     - x 342.3 to 684.5, y 207.6 to 313.5
+     - x 412.2 to 754.5, y 207.6 to 313.5
      - write-back merge and receive steering
    * - east strip
-     - x 614.5 to 684.5, y 0 to 207.6
+     - x 684.5 to 754.5, y 0 to 207.6
      - ``mac_rx`` input registers, which the ECO's new pin site reaches
 
 Pins. Ingest stands on the notch's west face and write-back on its south face.
@@ -333,7 +337,13 @@ Pins. Ingest stands on the notch's west face and write-back on its south face.
 south edge's west half that a wire can reach past the west stack. ``mac_rx``
 enters on the east edge beside the east stack, AHB-Lite, resets and test pins on
 the north edge over the spine, and ``clk`` at the notch's inner corner
-(342.2, 314.5), the middle of the spine.
+(412.2, 314.4), the middle of the spine.
+
+Spine width. The spine was 70 um wide in the trial layouts. Global routing of
+the first routed top then found 17,988 nets that had to cross the edge of the
+spine's middle (x 271 to 343, y 131 to 416) against 10,647 tracks, and 14.5%
+of the die over capacity. At 140 um the same netlist left 4.0% over capacity
+(chambeshi_are-route-1 and -2). The wider spine costs 70 um of die width.
 
 Layers. A slice routes to M6 and has its VDD and VSS pins on M6. The top routes
 signals to M7, over the slices too, and carries power on M8 (horizontal, 1.6 um
@@ -348,10 +358,18 @@ Clocking
 --------
 
 The core clock enters at the notch's inner corner, which is the middle of the
-spine, so the top and bottom slices are equally far from it. A trunk runs down
-the spine with a tap at each slice's ``clk`` pin, in the middle of its port
-edge. The top's registers are balanced against the slice's insertion delay,
-and the skew across the hierarchy must stay within 100 ps in flat timing.
+spine, so the top and bottom slices are equally far from it. The plan is a
+trunk down the spine with a tap at each slice's ``clk`` pin, in the middle of
+its port edge. The first routed top has the tree builder's tree instead: each
+slice's ``clk`` pin is a sink whose insertion delay comes from the slice's
+timing view (about 350 ps at SS), and the top's registers are balanced
+against it. The skew across the hierarchy must stay within 100 ps in flat
+timing.
+
+Inside the slice, each SRAM's clock pin sits behind a buffer of its own, placed
+at the pin before the tree is built. The buffer's input is a sink of the
+register tree like any flop, so the SRAMs are clocked one buffer after the
+registers instead of on a separate macro tree.
 
 Paths across the slice boundary are short, because the top's boundary
 registers stand a few um from the slice's port registers. At the fast corner
@@ -368,8 +386,12 @@ Each slice has 8 chains. The RTL already joins ``scan_in[k]`` to slice 0,
 each slice's ``scan_out[k]`` to the next slice, and the last slice to
 ``scan_out[k]``. Chain k of the top runs through the top's own flops and then
 through chain k of every slice in spine order (slices 0 to 5 down the
-west stack, then 6 and 7). A lockup latch stands at every change of clock
-domain in a chain, and the ``shift`` constraints time ``hclk`` and ``clk`` as
-one tester clock, so the hop is checked. No chain ends on a synchronizer's
-first stage. The kit's scan flop has only an inverted output and no
+west stack, then 6 and 7). The top's flops are stitched after the first
+global placement: each chain takes its share of the ``hclk`` flops, then a
+lockup latch (DLLx1, open while ``hclk`` is low), then its share of the
+``clk`` flops, which are every eighth flop of a snake over the die that ends
+beside slice 0. The ``shift`` constraints time ``hclk`` and ``clk`` as one
+tester clock, so the hop is checked. A synchronizer's second stage follows
+its first stage in the chain, so that the first stage feeds nothing else and
+no chain ends on it. The kit's scan flop has only an inverted output and no
 asynchronous reset, so the reset synchronizers' flops stay out of the chains.

@@ -1,4 +1,4 @@
-include = "signoff/chambeshi_are.limits.toml"
+include = ["signoff/chambeshi_are.limits.toml", "signoff/chambeshi_are.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -41,8 +41,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# Lockup latches between the hclk and clk parts of each scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while hclk is low, where a chain passes from hclk to clk flops"
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 reason = "outside resets, asserted asynchronously and released through are_reset_sync"
+
+# Register handshake between the AHB-Lite slave (hclk) and the core (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_toggle", "u_control.acknowledge", "u_control.engine_idle"]
+reason = "request and acknowledge toggles of the register handshake, and the engine's idle status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.command_word", "u_ahb_slave.command_control", "u_ahb_slave.command_enable", "u_ahb_slave.config_*"]
+reason = "held in hclk registers from the request toggle until its acknowledge returns; the core captures them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.hold_word"]
+reason = "held in the core from the acknowledge toggle until the next request; the slave returns it as read data only after the synchronized acknowledge"

@@ -68,6 +68,12 @@ export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 
+# Detailed routing
+# Global routing leaves about 4% of the die over capacity along the spine's
+# edges (chambeshi_are-route-2), so detailed routing is bounded to 20 passes,
+# and what it leaves is counted by sign-off's routing and drc checks.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -94,6 +94,66 @@ foreach clock {hclk clk} {
   }
 }
 
+# Synchronizers
+# A synchronizer's first stage may feed nothing but its second stage, so the
+# second stage follows it in the chain, whatever the snake says. A flop is a
+# first stage here when its QN reaches the D of another scan flop of the
+# same clock, directly or through one buffer or inverter, and nothing else.
+proc data_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      foreach load [data_loads $output] {
+        lappend loads $load
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc second_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [data_loads $net]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {[[$load getMTerm] getName] ne "D" || ![string match SDFH* [[[$load getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$load getInst]
+}
+
+foreach clock {hclk clk} {
+  set pairs {}
+  foreach inst $ordered($clock) {
+    set second [second_stage $inst]
+    if {$second ne "" && [lsearch -exact $ordered($clock) $second] >= 0 \
+        && [string match *sync* [$inst getName]]} {
+      dict set pairs $inst $second
+    }
+  }
+  set seconds [dict values $pairs]
+  set kept {}
+  foreach inst $ordered($clock) {
+    if {$inst in $seconds} continue
+    lappend kept $inst
+  }
+  set ordered($clock) $kept
+  set synchronizers($clock) $pairs
+  puts "Scan chains: [dict size $pairs] $clock synchronizers kept stage by stage"
+}
+
 # Slices in chain order
 for {set slice 0} {$slice < 8} {incr slice} {
   set slices($slice) [$block findInst "g_slice\[$slice\].u_slice"]
@@ -114,6 +174,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     for {set i $chain} {$i < [llength $ordered($clock)]} {incr i $chain_count} {
       lappend flops [lindex $ordered($clock) $i]
     }
+    set stitched {}
+    foreach inst $flops {
+      lappend stitched $inst
+      if {[dict exists $synchronizers($clock) $inst]} {
+        lappend stitched [dict get $synchronizers($clock) $inst]
+      }
+    }
+    set flops $stitched
     foreach inst $flops {
       [$inst findITerm SI] connect $previous
       set previous [output_net $inst QN]

@@ -4,16 +4,16 @@
 # the padding on the slice's input ports came on top of long port wires and
 # took their setup slack (are_slice-route-2). Setup goes first with the HB
 # delay cells barred, then hold may use them.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup
 
+# Global routes read setup 60 to 130 ps worse than sign-off's extraction
+# (are_slice-route-3), so hold repair may take setup slack that they show as
+# gone; otherwise it leaves the input ports' padding short.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -hold -max_buffer_percent 40 -allow_setup_violations
 set_dont_use $::env(DONT_USE_CELLS)
 
 # New cells are legalized and their nets routed again
