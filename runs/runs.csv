@@ -31,3 +31,12 @@ chambeshi_are-place-18,placed,-423.0,-61079.7,19.8,,,243381
 chambeshi_are-place-19,placed,-329.9,-8251.3,20.6,,,241057
 chambeshi_are-place-20,placed,-471.2,-46981.4,20.3,,,243859
 chambeshi_are-place-21,placed,-286.8,-15367.9,20.4,,,242582
+are_slice-route-1,global route (stopped in detailed route),,,,6.5%,164904,
+are_slice-route-2,routed (sign-off),6.0,0.0,-3.9,2.1%,0,15485
+are_slice-route-3,routed (sign-off slack),0.9,0.0,1.8,,0,
+are_slice-route-4,routed (sign-off slack),48.9,0.0,-45.0,,0,
+are_slice-route-5,routed (sign-off slack),65.5,0.0,-51.0,,0,
+are_slice-route-6,routed (sign-off slack),-7.0,,2.2,,0,
+are_slice-route-6-eco,threshold ECO (sign-off slack),8.5,0.0,2.2,,0,
+chambeshi_are-route-1,global route (failed),,,,14.5%,,
+chambeshi_are-route-2,detailed route (stopped),-1055.7,-3044791.0,-67.9,4.0%,25611,
