@@ -85,6 +85,33 @@ final-slice: $(SLICE_NETLIST)
 	  $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_final.log 2>&1
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
 
+# ECO on the routed slice
+# Sign-off's slack check on the routed slice gives the parasitics that the
+# threshold swaps of flow/common/eco_vt_swap.tcl work from. That check is
+# expected to fail on the last few paths here, so its verdict is not read;
+# its extraction must be there. The swapped database replaces 6_final, and
+# its DEF and GDS are written again.
+SLICE_PRE_ECO := build/signoff/are_slice.pre_eco
+ECO_SETUP_MARGIN := 10
+
+.PHONY: eco-slice
+eco-slice:
+	signoff run signoff/are_slice.toml -D work=$(SLICE_WORK) --only slack --out $(SLICE_PRE_ECO) -j 4 \
+	  > $(SLICE_WORK)/pre_eco_slack.log 2>&1; \
+	  tail -3 $(SLICE_WORK)/pre_eco_slack.log
+	test -f $(SLICE_PRE_ECO)/parasitics/SS.spef && test -f $(SLICE_PRE_ECO)/parasitics/FF.spef
+	test -f $(SLICE_RESULTS)/6_final.pre_eco.odb || cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.pre_eco.odb
+	ECO_DB=$(SLICE_RESULTS)/6_final.pre_eco.odb ECO_DB_OUT=$(SLICE_RESULTS)/6_final.odb \
+	  ECO_SDC=constraints/are_slice.func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SPEF_SS=$(SLICE_PRE_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(SLICE_PRE_ECO)/parasitics/FF.spef \
+	  $(LAYOUT_RUN) flow/common/eco_vt_swap.tcl > $(SLICE_WORK)/eco.log 2>&1 || { tail -20 $(SLICE_WORK)/eco.log; exit 1; }
+	grep '^ECO: [0-9]* cells swapped' $(SLICE_WORK)/eco.log
+	ODB_FILE=$(SLICE_RESULTS)/6_final.odb DEF_FILE=$(SLICE_RESULTS)/6_final.def \
+	  $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_eco.log 2>&1
+	$(SLICE_FLOW) do-gds > $(SLICE_WORK)/logs/gds_eco.log 2>&1
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+
 slice-timing:
 	mkdir -p $(SLICE_WORK)/timing
 	ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_WORK)/timing \
@@ -134,6 +161,7 @@ signoff:
 
 layouts:
 	$(MAKE) --no-print-directory final-slice
+	$(MAKE) --no-print-directory eco-slice
 	$(MAKE) --no-print-directory slice-views-top
 	$(MAKE) --no-print-directory final-top
 	python3 scripts/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/chambeshi_are.bumps.toml

@@ -12,10 +12,11 @@ export SDC_FREE_TEST_PORTS = 1
 # Libraries
 # As in the slice, LVT comes first, so flops, clock buffers, taps and fill
 # are LVT. Each slice is a hard macro, read from its abstract and from one
-# timing view a corner.
+# timing view a corner, and merged into the top's GDS from its own.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
@@ -70,9 +71,9 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 
 # Detailed routing
 # Global routing leaves about 4% of the die over capacity along the spine's
-# edges (chambeshi_are-route-2), so detailed routing is bounded to 20 passes,
+# edges (chambeshi_are-route-2), so detailed routing is bounded to 4 passes,
 # and what it leaves is counted by sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -55,7 +55,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   $(LAYOUT_FLOW_VARS) $(LAYOUT_HOOKS) NUM_CORES=$(TOP_THREADS) \
   $(if $(DONT_USE),DONT_USE_CELLS="$(DONT_USE)") \
   TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/$(TOP_SDC) \
-  SLICE_LEF=$(CURDIR)/$(SLICE_LEF) \
+  SLICE_LEF=$(CURDIR)/$(SLICE_LEF) SLICE_GDS=$(CURDIR)/$(SLICE_VIEWS)/final.gds \
   SLICE_SLOW_LIB=$(CURDIR)/$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(CURDIR)/$(SLICE_FAST_LIB)
 
 # The stock flow would copy the netlist again, and so redo every stage, on
