@@ -55,7 +55,9 @@
       "+test=workload",
       "+test=faults",
       "+test=core_reset +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=fill_burst",
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },

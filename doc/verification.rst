@@ -69,13 +69,58 @@ Runs
      - one unit alone: a reply's first beat on ``mac_rx`` to the unit's next
        request on ``mac_tx`` within 15 cycles; core resets with the clock gates
        idle; both resets in ``test_mode``; replies aimed at the retry timer
-       (below)
+       (below); empty requests of a unit alone while fills for its slice
+       arrive (below)
 
-All twelve runs take 9.3 s one after another in the simulator, built as
-sign-off builds the bench but without coverage (120,037 cycles, on the files as
-they are here), against about 6.5 s before the cases added for coverage.
-Sign-off allows at most twelve runs in a design's bench, so new cases join the
-run whose subject they share.
+All twelve runs take 10.6 s one after another in sign-off's bench check
+(124,632 cycles, on the files as they are here), against 9.3 s and 120,037
+cycles before the empty requests were added to ``latency``. Sign-off allows at
+most twelve runs in a design's bench, so new cases join the run whose subject
+they share. The slice's own list (designs/are_slice.json) takes six of them:
+``workload``, ``faults``, ``core_reset`` with seed 2, ``backpressure`` with
+seed 3, ``fill_burst`` and ``latency``, 5.7 s together.
+
+Power-on reset
+--------------
+
+Every run starts with ``rst_n`` and ``hresetn`` high, drops both at 100 ps,
+before the first clock edge, and keeps them low for 12 ``clk`` edges. The
+reset synchronizers clear asynchronously, and the simulator clears them only
+on a falling edge, so a reset that is low from time 0 would reach them only
+through the synchronous path at the first clock edge. The registered core
+reset, the spine copy and the slices' resets follow over the next three edges,
+and from a random start they hold any value until then. The assertions are
+therefore off until the 12 edges have passed, and on again before either reset
+is released. The ports are judged only from
+the tenth edge of reset, as before.
+
+Sign-off's gate-level check simulates the slice's netlists inside this
+testbench from all ones and from three random starts. While the resets
+started low, every run failed from the third random start, at the second
+clock edge, on the one-sender assertion of the ``mac_tx`` merge
+(``are_tb.dut.u_tx_merge.one_sender``): ``core_reset`` still held its random
+value 0 and the slices were not yet in reset. Starting the resets high fixed
+that without changing any check after reset.
+
+.. list-table:: Sign-off's gate-level check of the slice (``signoff run --only gatesim``)
+   :header-rows: 1
+
+   * - testbench
+     - runs
+     - synthesized netlist
+     - final netlist
+   * - resets low from time 0
+     - 4
+     - 0 of 4 (each fails from the third random start)
+     - 0 of 4 (each fails from the third random start)
+   * - resets falling at 100 ps
+     - 4
+     - 4 of 4
+     - 4 of 4
+   * - resets falling at 100 ps
+     - 6
+     - 6 of 6
+     - 6 of 6
 
 ``+test=retransmit_cancel`` runs only the aimed replies of ``latency``, on the
 same case file. It is meant for work on the retransmission rule and is not in
@@ -148,6 +193,23 @@ same run on the RTL of commit 77a89de, before a unit was held back in its
 compare cycle, passed with the same table: no aimed round put a pick into a
 compare cycle.
 
+Empty requests during fills
+---------------------------
+
+A fill beat for a slice holds back a block request, which needs two free
+cycles at the block queue, but an empty request reads no block and must leave
+within the 15-cycle bound whatever the fills do. At the end of ``latency``,
+units 16 and 64 of the sparse case (about half their blocks zero on every
+worker, one unit in each half of the stack) run alone in turn, with replies
+after 24 cycles. The DMA model holds each nonzero block of the unit until the
+cycle in which the unit's reply is due on ``mac_rx``. The fill and the reply
+then reach the slice within a cycle of each other, so the fill beats cover the
+cycle in which the next request is chosen. A block is never held while the
+unit has fewer than two blocks queued, or for more than 64 cycles. Only empty
+requests are timed in this part, and the run fails if none of them was chosen
+while a fill arrived. On the files as they are here, 10 of the 22 empty
+requests met a fill and the worst took 15 cycles.
+
 Coverage
 --------
 
@@ -179,7 +241,8 @@ in the top's bench, with the runs listed in designs/are_slice.json.
 
 "Before" is the RTL and testbench of commit 77a89de. "Now" is the files as
 they are here, with ``faults`` added to the slice's runs for its retry
-exhaustion. There are no exclusions.
+exhaustion. ``fill_burst`` and ``latency`` joined the slice's runs later for
+its mutants (below) and can only add to its figures. There are no exclusions.
 
 One branch stays unreached: the AHB slave's wait in its request state for the
 acknowledge of an earlier request (rtl/are_ahb_slave.sv, the implicit else of
@@ -209,6 +272,91 @@ that a unit still holds its last block when its final batch arrives. The
 mutant fails that run, and so did the same fault put by hand into five other
 units of the job in turn (units 84, 90, 95, 3 and 53).
 
+The slice's draw
+~~~~~~~~~~~~~~~~
+
+The slice's mutant check draws its own 30 and 20 from the slice's RTL and
+runs them through the top's testbench with the slice's list of runs, where
+every slice of the engine carries the mutant. With the four runs of that list
+before, it caught 23 of 30, with 2 proved equivalent, and all 20 in control
+logic. ``fill_burst`` and ``latency`` were added to the list, and the empty
+requests above to ``latency``.
+
+.. list-table:: Slice's draw (``signoff run signoff/are_slice.toml --only mutants``)
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+     - survivors
+   * - four runs, resets low from time 0
+     - 23 of 30 (2 equivalent)
+     - 20 of 20
+     - 2, 12, 14, 16, 19, 23, 25
+   * - six runs, empty requests during fills
+     - 26 of 30 (2 equivalent)
+     - 20 of 20
+     - 14, 19, 23, 25
+
+The three that are now caught:
+
+- Mutant 2, bit 2 of unit 8's write pointer inverted where it steps past a
+  final block and its marker. The pointer can fall back behind the marker, so
+  the marker is never read and the unit never finishes. ``fill_burst`` and
+  ``sparse`` already failed it, and ``fill_burst`` is now in the slice's list.
+- Mutant 16, bit 5 of unit 1's retry timer held at 0. The unit retransmits
+  before ``RETRY_TIMEOUT``, which the aimed replies of ``latency`` (time-out 64)
+  reject.
+- Mutant 12, unit 4's empty requests waiting for the block queue port as a
+  block request does. It changes only timing, and no run had timed an empty
+  request while fills arrived. The empty requests of ``latency`` fail it with
+  a request 17 cycles after its reply.
+
+The four that survive:
+
+- Mutant 25 (rtl/are_unit.sv, ``slot <= picked_slot``, loaded whenever
+  ``slot_held`` is low instead of only at a pick) is equivalent. ``slot`` is
+  read only through ``reply_slot`` in a cycle with a matching reply, which
+  needs ``sent``. ``sent`` rises only after a pick has set ``slot_held``, and
+  the two fall together at the match or the clear. While ``slot_held`` is high
+  neither version loads ``slot``, and in the cycle in which it rises both load
+  the same ``picked_slot``. The proof did not close within its limit.
+- Mutant 23 (rtl/are_unit.sv, the wrap compare of ``word_write_second`` in
+  unit 8 taking bit 4 of ``word_write_next`` inverted) cannot be seen from the
+  engine's ports. ``word_write_second`` is used only for the fill that writes a
+  final block and its marker. The mutant changes the new write pointer only
+  when ``word_write_next`` is 4 (to 0 instead of 5) or 20 (to 21 instead of 0).
+  Either lies beyond the marker in ring order, so the marker is read as
+  before. The unit may then read a few stale words behind the marker into its
+  entries, but a unit whose head is the marker sends only empty requests with
+  next index all ones, and uses no entry after the head. The scheduler polls no
+  unit after its final block, and every stop clears the pointers. The slice's
+  ports could show it only with a fill after a final block, which the top never
+  sends.
+- Mutant 14 (rtl/are_slice_arbiter.sv, the prefetch arbiter's ``upper[1]``
+  true only at pointer 0 instead of 0 or 1) changes the order of index reads.
+  Right after unit 0 has read, unit 1 waits behind any higher unit, and behind
+  unit 0 while no higher unit asks, which a unit does for at most three
+  entries. With one unit the arbiter has nothing to order. It moves only the
+  cycle in which unit 1 learns an entry, and unit 1 knows its head and the
+  entry after it long before its reply in every run. The specification bounds
+  a request's latency only for a unit alone, so no check in the testbench sees
+  it.
+- Mutant 19 (rtl/are_unit.sv, bit 1 of unit 4's ``inflight`` inverted in its
+  update) adds 2 to the count of reads in flight in every other cycle. It
+  holds back a second read in a row for one cycle, so it slows the prefetch of
+  that unit. It never lets a fourth read into the three entries. The count
+  reads low (0 instead of 2) only in a cycle with two reads in flight, and
+  such a cycle falls in the wrong phase only when the two reads started with
+  no entry held, so a third read is due anyway. The ``workload`` run ends 8
+  cycles earlier with it (14,346 against 14,354), and no check bounds that.
+
+Mutant 0 (the prefetch arbiter's ``upper[5]`` compared with the pointer's bit
+0 held at 1) is equivalent, because 5 >= p and 5 >= (p | 1) agree for every
+pointer value p. The check proved it within 5 s in three of the four runs that we have, but in
+one run on a loaded machine the proof stopped at its limit, the mutant counted
+as a survivor and the draw fell to 25 of 30, below the bar of 26.
+
 Known gaps
 ----------
 
@@ -223,5 +371,12 @@ Known gaps
   unit is not chosen there is checked only by the absence of late copies.
 - ``test_mode`` is checked only for the two resets with the engine idle;
   a job does not run in it, because the clock gates are then forced open.
-- Gate-level simulation and the four-state simulation after reset have not
-  been run yet.
+- Gate-level simulation has been run only for the slice's netlists, because
+  the top's final netlist does not exist yet. The four-state simulation after
+  reset has not been run yet.
+- The slice's mutant check passes at exactly its bar, 26 of 30, and only when
+  the proof of mutant 0 closes in time. Mutants 14 and 19 change only when a
+  unit learns its next index entries, which no check bounds when several
+  units share a slice.
+- ``latency`` with seed 2 fails its own stimulus check, because no aimed copy
+  was cancelled. The run is listed with seed 1 only.

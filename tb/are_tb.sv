@@ -17,8 +17,8 @@ module are_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   int clk_high_ps = 444;
   int clk_low_ps = 445;
 
@@ -817,10 +817,17 @@ module are_tb;
 
   // Resets
 
+  // Both resets fall just after time 0 so that the synchronizers' asynchronous
+  // clear sees an edge, which the simulator needs. From a random start the
+  // registered core reset and the slices' resets hold any value until the
+  // first edges have passed it on, so the assertions stay off meanwhile.
   task automatic power_on();
+    $assertoff;
+    #(100ps);
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (12) @(posedge clk);
+    $asserton;
     #(310ps) hresetn = 1'b1;
     repeat (6) @(posedge clk);
     #(270ps) rst_n = 1'b1;
@@ -1494,6 +1501,40 @@ module are_tb;
     run_job(3, 6000, 0);
 
     aim_retry_timer();
+    empty_requests_during_fills();
+  endtask
+
+  // An empty request reads no block, so fill beats for its slice, which hold
+  // back a block request, must not delay it. Units 16 and 64 of the sparse
+  // case, whose streams are about half zero on every worker, run alone in
+  // turn, one in each half of the stack, and the DMA model times their blocks
+  // so that a fill meets the choice of each next request.
+  task automatic empty_requests_during_fills();
+    int lone_units [2] = '{16, 64};
+    load_case("tests/cases/sparse.hex");
+    timeout_override = -1;
+    aim_replies = 0;
+    reply_latency_min = 24;
+    reply_latency_max = 24;
+    fill_meets_reply = 1;
+    kept_reply_due = -1;
+    fill_met_due = -1;
+    empty_requests_met = 0;
+    latency_check = 1;
+    latency_empty_only = 1;
+    latency_worst = 0;
+    latency_samples = 0;
+    foreach (lone_units[entry]) begin
+      only_unit = lone_units[entry];
+      run_job(0, 6000);
+    end
+    $display("units alone: %0d empty requests, %0d chosen while a fill arrived, worst reply to request %0d cycles",
+             latency_samples, empty_requests_met, latency_worst);
+    if (empty_requests_met == 0) fail("no empty request was chosen while a fill arrived");
+    only_unit = NO_UNIT;
+    fill_meets_reply = 0;
+    latency_check = 0;
+    latency_empty_only = 0;
   endtask
 
   // Outcome of the aimed rounds, by the offset of the reply on mac_rx from

@@ -120,6 +120,25 @@ module are_tb_dma
     sending = 1;
   endtask
 
+  // A nonzero block of the kept unit waits for the cycle in which the unit's
+  // reply is due on mac_rx. Both reach the slice within a cycle of each
+  // other, so the block's fill beats cover the cycle in which the unit's next
+  // request is chosen. The block never waits while the unit holds fewer than
+  // two blocks, which could starve it, nor for more than 64 cycles.
+  int reply_wait = 0;
+
+  function automatic bit wait_for_reply();
+    if (!fill_meets_reply || beat != 0 || batch_unit != only_unit) return 0;
+    if (!nonzero_map[0][batch_unit][stream_position[batch_unit]]) return 0;
+    if (delivered_nonzero[batch_unit] - freed[batch_unit] < 2 || reply_wait >= 64) return 0;
+    if (kept_reply_due == cycle) begin
+      fill_met_due = cycle;
+      return 0;
+    end
+    reply_wait++;
+    return 1;
+  endfunction
+
   task automatic present_beat();
     int unsigned index;
     logic first;
@@ -180,9 +199,10 @@ module are_tb_dma
     if (!presenting) begin
       if (!sending) start_batch();
       if (sending && !(dma_hold_mid_block && beat == 1 && (block == '0 || !dma_hold_zero_only))
-          && draw(DRAW_DMA, 100) >= dma_gap_percent) begin
+          && !wait_for_reply() && draw(DRAW_DMA, 100) >= dma_gap_percent) begin
         present_beat();
         presenting = 1;
+        reply_wait = 0;
       end
     end
     ingest_tvalid <= presenting;

@@ -210,6 +210,8 @@ package are_tb_pkg;
   int unsigned order_base = 0;
   int unsigned order_count = 0;
   int disabled_unit = NO_UNIT;
+  // A run may keep one unit of each job it loads and leave the others disabled
+  int only_unit = NO_UNIT;
 
   bit unit_enabled [UNITS] = '{default: 0};
   int unsigned unit_length [UNITS] = '{default: 0};
@@ -316,7 +318,27 @@ package are_tb_pkg;
       if (!unit_enabled[unit] && disabled_unit == NO_UNIT) disabled_unit = unit;
       build_tables(unit);
     end
+    if (only_unit != NO_UNIT) keep_one_unit(only_unit);
   endtask
+
+  // Each unit's stream and the model's rounds and results for it depend on
+  // that unit alone, so they stay valid for the unit kept
+  function automatic void keep_one_unit(input int kept);
+    if (kept < 0 || kept >= UNITS || !unit_enabled[kept]) begin
+      fail($sformatf("job %0d has no unit %0d to keep", job_number, kept));
+      $finish;
+    end
+    job_zero_blocks = 0;
+    for (int index = 0; index < int'(unit_length[kept]); index++) begin
+      if (!nonzero_map[0][kept][index]) job_zero_blocks++;
+    end
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit != kept) unit_enabled[unit] = 0;
+    end
+    for (int word = 0; word < ENABLE_WORDS; word++) job_enable_words[word] = 0;
+    job_enable_words[kept / 32][kept % 32] = 1;
+    disabled_unit = (kept == 0) ? 1 : 0;
+  endfunction
 
   // Next-index tables of one unit, from the nonzero map
   function automatic void build_tables(input int unit);
@@ -389,7 +411,7 @@ package are_tb_pkg;
   bit job_active = 0;      // a job was started and runs
   bit job_stopping = 0;    // a stop or a reset was issued; replies are held
   bit engine_quiet = 1;    // the engine reads idle: no port may move
-  bit core_reset_low = 1;  // rst_n is low, as it is from time 0
+  bit core_reset_low = 1;  // rst_n is low, or the power-on reset is still to come
   int core_reset_epoch = 0;
   longint ingest_resume_cycle = -1;  // first ingest and mac_rx beats taken after the last core reset
   longint rx_resume_cycle = -1;
@@ -554,6 +576,11 @@ package are_tb_pkg;
   bit dma_busy = 0;
   bit order_check = 0;
   bit refill_check = 1;
+  // Fills of the kept unit timed to meet its replies, and the empty requests chosen during one
+  bit fill_meets_reply = 0;
+  longint kept_reply_due = -1;
+  longint fill_met_due = -1;
+  int unsigned empty_requests_met = 0;
 
   // Switch
   int reply_latency_min = 20;
@@ -583,6 +610,8 @@ package are_tb_pkg;
   bit duplicate_final = 0;
   bit latency_check = 0;
   int latency_limit = 15;
+  // Only empty requests are timed, while fills may delay a block request
+  bit latency_empty_only = 0;
   bit retry_timing_check = 1;
   int retry_slack = 32;
 

@@ -183,6 +183,7 @@ module are_tb_switch
       default: ;
     endcase
     replies.push_back(reply);
+    if (unit == only_unit) kept_reply_due = reply.due;
     if (action == ACTION_DUPLICATE) begin
       reply.due = reply.due + draw_between(DRAW_SWITCH, 1, 60);
       replies.push_back(reply);
@@ -269,10 +270,11 @@ module are_tb_switch
         round_first_cycle[unit] = first_cycle;
         digest_seen[unit] = fold_step(fold_step(fold_step(digest_seen[unit], 32'(index)),
                                                 {7'd0, kind, next}), {16'd0, scale, seq});
-        if (accept_seen[unit]) begin
+        if (accept_seen[unit] && !(kind && latency_empty_only)) begin
           int latency;
           latency = int'(first_cycle - last_accept_cycle[unit]);
           latency_samples++;
+          if (fill_meets_reply && !kind && fill_met_due == kept_reply_due) empty_requests_met++;
           if (latency > latency_worst) latency_worst = latency;
           // A copy of the last round that left first delays this request
           if (latency_check && !stale_seen[unit] && latency > latency_limit) begin
