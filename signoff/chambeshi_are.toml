@@ -1,6 +1,9 @@
 include = ["signoff/chambeshi_are.limits.toml", "signoff/chambeshi_are.bumps.toml"]
 design = "design.json"
 
+# The top holds about 100,000 cells of its own besides the eight slices
+patience = 3
+
 [files]
 synth = "build/flow/chambeshi_are/synth/chambeshi_are.v"
 def = "build/flow/chambeshi_are/final.def"

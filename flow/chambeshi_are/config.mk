@@ -71,9 +71,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 
 # Detailed routing
 # Global routing leaves about 4% of the die over capacity along the spine's
-# edges (chambeshi_are-route-2), so detailed routing is bounded to 4 passes,
-# and what it leaves is counted by sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 4
+# edges (chambeshi_are-route-2), so detailed routing is bounded to three
+# passes, and what it leaves is counted by sign-off's routing and drc checks.
+export DETAILED_ROUTE_END_ITERATION = 2
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_keep.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
