@@ -73,3 +73,35 @@ the 400 MHz fabric clock, asynchronous to ``clk``. In scan shift both run at
      - 1.1 ns
 
 Every data port of the engine has a register next to its pin.
+
+Hand-off views
+--------------
+
+``make layouts`` builds both levels to GDS, and the slice's views for the
+top. The slice's views are written from its routed database with its
+extracted parasitics, each corner in a session of its own, from the slice's
+functional constraints without their input drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file under build/flow/
+   * - slice abstract (LEF)
+     - are_slice/are_slice.lef
+   * - slice timing, SS, FF and TT (Liberty)
+     - are_slice/are_slice_slow.lib, _fast.lib, _typ.lib
+   * - slice layout, DEF and GDS
+     - are_slice/final.def, are_slice/final.gds
+   * - slice netlist
+     - are_slice/results/asap7/are_slice/base/6_final.v
+   * - slice parasitics (SPEF)
+     - are_slice/results/asap7/are_slice/base/6_final.spef
+   * - top layout, DEF and GDS, with the slices merged
+     - chambeshi_are/final.def, chambeshi_are/final.gds
+   * - constraints
+     - constraints/ (one SDC a level and mode)
+
+Sign-off extracts its own netlists and parasitics of both levels into
+build/signoff/NAME/layout/final.v and parasitics/CORNER.spef, which the flat
+timing check reads.
