@@ -12,7 +12,9 @@ FLAT_TIMING_SRAM_LIBS := $(foreach sram,$(FLAT_TIMING_SRAMS),--macro-lib $(FLOW_
 # Limits of the specification's clocking section: 100 ps of skew across the
 # hierarchy, and 25 ps between the spine's boundary registers and a slice's
 # port registers
-FLAT_TIMING := python3 scripts/check_flat_timing.py --threads $(FLAT_TIMING_THREADS) \
+# One session at a time: each holds about 7.5 GB with the whole design and
+# its parasitics, beside a sign-off run of the top.
+FLAT_TIMING := python3 scripts/check_flat_timing.py --threads $(FLAT_TIMING_THREADS) --jobs 1 \
   --skew-limit 100 --boundary-limit 25
 
 .PHONY: flat-timing test-flat-timing

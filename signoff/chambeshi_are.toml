@@ -40,15 +40,21 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
 stage = "layout"
-reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+reason = "the chains are stitched after placement, through the top's flops ahead of slice 0; the RTL joins scan_in straight to slice 0 and ties scan_out low"
 
 # Lockup latches between the hclk and clk parts of each scan chain
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while hclk is low, where a chain passes from hclk to clk flops"
+
+# AHB-Lite inputs that the slave does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "the register file decodes a 4 KB window of word addresses (ahb_haddr[11:2]) and takes every transfer as a single word; HTRANS[0] (SEQ against NONSEQ), HSIZE, HBURST and HPROT do not change a register access"
 
 # Asynchronous resets
 [[crossing]]
