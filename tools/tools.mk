@@ -26,3 +26,13 @@ LAYOUT_RUN := $(LAYOUT) -no_splash -threads $(THREADS) -exit
 
 # Failing paths by register, from the layout tool's own report
 SLICE_PATHS_REPORT = $(LAYOUT_RUN) tools/failing_paths.tcl
+
+# Clock tree options of the layout tool (CTS_ARGS replaces the stock ones).
+# The skew is bounded at 25 ps at both levels rather than spent on timing;
+# the slice's leaf clusters are small (20 sinks, 20 um), so that its port
+# registers keep their place against the mean arrival at both corners.
+SLICE_LAYOUT_VARS := CTS_ARGS="-max_skew 25 -sink_clustering_max_diameter 20 -sink_clustering_size 20"
+TOP_LAYOUT_VARS := CTS_ARGS="-max_skew 25"
+
+# Settings of the ECO session on the routed slice
+ECO_TOOL_SETTINGS := tools/eco_settings.tcl
