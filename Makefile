@@ -35,7 +35,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/are_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   SLICE_NETLIST=$(SLICE_NETLIST) DONT_USE_CELLS="$(DONT_USE)" \
-  $(LAYOUT_FLOW_VARS) $(LAYOUT_HOOKS)
+  $(LAYOUT_FLOW_VARS) $(SLICE_LAYOUT_VARS) $(LAYOUT_HOOKS)
 
 # Stages written as DEF beside their databases
 SLICE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -102,7 +102,7 @@ eco-slice:
 	test -f $(SLICE_PRE_ECO)/parasitics/SS.spef && test -f $(SLICE_PRE_ECO)/parasitics/FF.spef
 	test -f $(SLICE_RESULTS)/6_final.pre_eco.odb || cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.pre_eco.odb
 	ECO_DB=$(SLICE_RESULTS)/6_final.pre_eco.odb ECO_DB_OUT=$(SLICE_RESULTS)/6_final.odb \
-	  ECO_SDC=constraints/are_slice.func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SDC=constraints/are_slice.func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
 	  ECO_SPEF_SS=$(SLICE_PRE_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(SLICE_PRE_ECO)/parasitics/FF.spef \
 	  $(LAYOUT_RUN) flow/common/eco_vt_swap.tcl > $(SLICE_WORK)/eco.log 2>&1 || { tail -20 $(SLICE_WORK)/eco.log; exit 1; }
 	grep '^ECO: [0-9]* cells swapped' $(SLICE_WORK)/eco.log

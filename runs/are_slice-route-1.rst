@@ -21,10 +21,8 @@ hold at FF::
 Hold repair then put 5,689 to 8,584 buffers on the input ports, in chains,
 and global routing overflowed along the west edge of the 21.6 um port band,
 where the registers stood in a wall and both the port wires and the four
-512-bit buses met them::
-
-    [INFO GRT-9011] Tightest area (248.5, 29.6) (250.8, 31.9) um: 210% of what
-    detailed routing can fill; 6.5% of the die is above 100%.
+512-bit buses met them. The router put 6.5% of the die over capacity, up to
+210% in the gcells at x = 248.5 to 250.8 um.
 
 All the overflow was on the horizontal layers (M2 17,945, M4 17,993 and M6
 16,387 tracks). A detailed route through that congestion had 164,904

@@ -5,11 +5,8 @@ are_slice-route-4 took the constraints that cut setup into the scan inputs
 and ``scan_en`` in the flow (commit 66bed4b), and read the constraints again
 before the repair on global routes. are_slice-route-5 was the same without
 that second reading. Both came out alike: on the global routes, setup read
--13 and -12 ps, hold -73 and -68 ps, and hold repair stopped early::
-
-    [INFO RSZ-9480] Cells that make way do not mend hold here: most ends
-    lack the setup slack (-allow_setup_violations lets hold take it).
-    [WARNING RSZ-0066] Unable to repair all hold violations.
+-13 and -12 ps, hold -73 and -68 ps, and hold repair stopped early: the
+layout tool reported that most ends lacked the setup slack for more padding.
 
 Sign-off's slack check then found the input ports short of hold, with setup
 to spare:

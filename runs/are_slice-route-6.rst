@@ -17,7 +17,7 @@ buffer or delay cell on a path within 10 ps of a miss at a faster
 threshold, keeping a swap only where setup improves and hold still meets at
 both corners. Cells of one size have one layout at every threshold, so no
 wire moved and only the DEF and GDS were written again. The tool's own
-margins were switched off for this session (``set_signoff_aim -off``); with
+margins were switched off for this session (tools/eco_settings.tcl); with
 them it read 626 endpoints as failing where sign-off found five.
 
 .. list-table::

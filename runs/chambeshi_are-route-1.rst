@@ -13,13 +13,10 @@ bypass as data, though neither mode does. The flow now holds ``test_mode`` at
 0, and cuts setup into the scan inputs, whose functional paths sign-off
 times at 10 ns in shift mode or not at all.
 
-Global routing then failed, all layers short along the spine::
-
-    [WARNING GRT-1285] 17988 nets must cross the edge of the area from
-    (271.3, 130.5) to (342.6, 416.1) um, but at these settings the router
-    counts 10647 tracks across it, so the route can't finish.
-    [INFO GRT-9011] Tightest area (342.0, 205.2) (344.3, 207.5) um: 2491% of
-    what detailed routing can fill; 14.5% of the die is above 100%.
+Global routing then failed, all layers short along the spine. 17,988 nets
+had to cross the edge of the spine's middle, from (271.3, 130.5) to
+(342.6, 416.1) um, against 10,647 tracks; 14.5% of the die was over
+capacity, up to 2,491% at (342.0, 205.2) um.
 
 The spine's middle carries the ports of five slices (slices 2 to 5 on its
 west side, 6 and 7 on its east side) and the four 512-bit buses along it.

@@ -12,10 +12,8 @@ timer put the top's registers 117 ps apart. The worst setup path (-261 ps)
 ran from ``scan_in`` into a scan input, a functional path that sign-off does
 not time; setup into the scan inputs is now cut in the flow.
 
-Global routing passed, with 4.0% of the die over capacity::
-
-    [INFO GRT-9011] Tightest area (272.5, 418.4) (274.7, 420.7) um: 139% of
-    what detailed routing can fill; 4.0% of the die is above 100%.
+Global routing passed, with 4.0% of the die over capacity, up to 139% at
+(272.5, 418.4) um, on the spine's west edge beside slice 1.
 
 Repair on the global routes then read -1,055.7 ps of setup and added 34,568
 hold buffers. The worst paths run from the slices' transmit and write-back

@@ -10,15 +10,43 @@ it writes its database, so those 51 minutes left nothing. A hook
 
 Detailed routing went from 124,573 violations to 39,016 in three passes.
 Most are shorts and end-of-line spacing on M3 to M5 in the spine along the
-west stack's port edges, where the router found more nets than tracks::
+west stack's port edges, where the router found more nets than tracks (the
+worst gcell, 145 nets over, at (283.6, 469.4) um):
 
-    Short          M2 1344  M3 3604  M4 1615  M5 3690  M6 1571  M7 2236
-    eolKeepOut     M2 1674  M3 3006  M4 2739  M5 3198  M6  874  M7  420
-    Open           M1    5  M2   16  M3    7  M4    7  M5    5  M6 2  M7 1
-      145 at ( 283.64 469.43 ) - ( 285.12 470.95 ): more nets than tracks
+.. list-table::
+   :header-rows: 1
 
-The flow's own extraction in its final report refused the layout
-(``[ERROR RCX-0577] 8651 faults of the layout``), so the flow wrote the final
+   * - violations
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - shorts
+     - 1,344
+     - 3,604
+     - 1,615
+     - 3,690
+     - 1,571
+     - 2,236
+   * - end-of-line spacing
+     - 1,674
+     - 3,006
+     - 2,739
+     - 3,198
+     - 874
+     - 420
+   * - opens
+     - 16
+     - 7
+     - 7
+     - 5
+     - 2
+     - 1
+
+The flow's own extraction in its final report refused the layout for its
+8,651 faults (shorts between nets), so the flow wrote the final
 database, DEF and netlist without parasitics, and the GDS (467 MB with the
 eight slices merged) was written by the next step. Sign-off extracts the
 layout itself.

@@ -69,12 +69,12 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 # again from the built tree. The SDC's path goes under a name of our own,
 # since the flow drops SDC_FILE by then. The port registers sit behind clock
 # gates as well as on the free tree, and their budgets count from the mean
-# arrival, so the skew is bounded at 25 ps rather than spent on timing.
-# Leaf clusters stay small, so that leaf wires are short and the port
-# registers keep their place against the mean arrival at both corners.
-# Repair already aims at the sign-off reading, so hold takes no margin.
+# arrival, so the skew is bounded at 25 ps rather than spent on timing, and
+# leaf clusters stay small, so that the port registers keep their place
+# against the mean arrival at both corners (the tree's options are in
+# tools/tools.mk). Repair already aims at the sign-off reading, so hold takes
+# no margin.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
-export CTS_ARGS = -max_skew 25 -sink_clustering_max_diameter 20 -sink_clustering_size 20
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)

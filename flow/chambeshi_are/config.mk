@@ -53,7 +53,6 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 # Timing is repaired in the hook after the tree, with the port budgets read
 # again from the built tree, as in the slice.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
-export CTS_ARGS = -max_skew 25
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)

@@ -27,7 +27,7 @@ foreach {corner process} {slow SS fast FF} {
 read_db $::env(ECO_DB)
 
 # Sign-off's reading, without the layout tool's own margins
-set_signoff_aim -off
+source $::env(ECO_TOOL_SETTINGS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
