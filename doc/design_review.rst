@@ -6,7 +6,11 @@ and who had only the requirements and the plan. Each finding below came with a
 failing case. The plan and this specification carry every fix. The right-hand
 column names the testbench run (``+test=NAME`` of tb/are_tb.sv), model check
 (formal/) or layout run that covers it. A second set of cases (S1 to S6) was
-found later by reading the plan; each is handled the same way.
+found later by reading the plan; each is handled the same way. The changes of
+the first full pass (a wider spine, no port band, SRAM clock buffers, the
+tree builder's top clock, hold repair on global routes, the top's scan order)
+were reviewed the same way, and gave T1 to T8. Most of them are open and
+stand in signoff/pending; their fixes are the next pass's work.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +137,72 @@ found later by reading the plan; each is handled the same way.
      - major
      - a shared free list of 32 result slots, one reserved before each request
      - ``backpressure`` and ``latency``
+   * - T1
+     - the boundary path at FF (60 ps of data, 23 ps of hold) loses 17 to 20 ps
+       more to 5% derate on the clock branches that the two registers do not
+       share (the slice's own 168 to 197 ps), so it misses hold by 8 to 11 ps
+       with the 25 ps skew budget met
+     - major
+     - open: the budget is to be restated with derate and common-path credit,
+       and the branches split at the leaves (a tap at each slice's port edge
+       that clocks both sides), or each boundary bit given a designed delay
+       cell counted in setup
+     - chambeshi_are-route-2 (34,568 hold buffers); flat timing
+   * - T2
+     - the tree builder's top clock put the top's registers 117 ps apart and up
+       to 106 ps from the slices' registers, against 100 ps and 25 ps
+     - major
+     - open: the planned trunk with one tap a slice, and a skew report before
+       global routing; signoff/pending ``top_clock_trunk``
+     - chambeshi_are-route-2; flat timing
+   * - T3
+     - a register at each slice's port edge ahead of the merges, as
+       chambeshi_are-route-2 first proposed, makes slice to ``mac_tx`` five
+       cycles against the bound of four; the failing merge paths are short
+       (26 um at -867.7 ps), so their delay is hold padding, not wire
+     - major
+     - the record is corrected: skew first (T1, T2), and the one-cycle merge
+       kept within the latency bounds
+     - chambeshi_are-route-2
+   * - T4
+     - 2,379 slice ports on 102.6 um are 23.2 pins a um on M4 and M6, 85% of
+       those layers' routing tracks after the global router's reserve, however
+       wide the spine; the worst overflow and most detailed-routing faults lie
+       along the west stack's port edges
+     - major
+     - open: fewer pins a slice (narrower fill and write-back buses, with the
+       port schedule of R1 done again), M4 and M6 kept for port wires near the
+       edge, and a pin-per-track count in the floorplan's derivation
+     - chambeshi_are-route-3
+   * - T5
+     - a port register 54 ps early at SS and 29 ps late at FF against the mean
+       (are_slice-route-1): one corner's balance does not hold at the other
+     - minor
+     - small leaf clusters in the slice; skew to be reported at both corners
+       at the boundary
+     - are_slice-route-1, flat timing
+   * - T6
+     - hold repair on global routes gave hold of -45 to -51 ps in two runs and
+       passed only after a threshold ECO in a third; the top used the timing
+       view of an older slice layout
+     - minor
+     - hold may take setup on global routes, an ECO reads sign-off's own
+       extraction, and the slice's views are written again from the layout
+       after its ECO before the top's sign-off
+     - are_slice-route-4 to -6, are_slice-signoff-1
+   * - T7
+     - with port registers placed freely, the wire inside the slice from a
+       port to its register runs from 0 to 270 um, so the boundary derivation
+       for registers "a few um" apart covers the nearest only
+     - minor
+     - open: the port budget is to be derived for the shortest and the longest
+       wire in the slice
+     - are_slice-route-6 (its last setup misses were such ports)
+   * - T8
+     - a synchronizer's two stages are snake neighbours, so every eighth flop
+       puts them in different chains and the first stage drives a second load
+     - minor
+     - the stitch takes the second stage off the snake and puts it right
+       behind its first stage (commit 85990e9); the layout of
+       chambeshi_are-route-3 predates it and fails crossings on one pair
+     - sign-off crossings on the next top layout

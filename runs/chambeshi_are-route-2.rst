@@ -28,9 +28,12 @@ outputs to the merge registers in the spine, up to 260 um away::
 Each merge register (are_top_merge) takes the OR of three slices' outputs
 (slices 0 to 2) or five (slices 3 to 7) straight from their pins in one
 cycle, so a slice at the end of a group reaches its merge register across
-up to 260 um of spine. The RTL needs a register at each slice's port edge
-ahead of the merge, within the four cycles that the specification allows
-from a slice's port to ``mac_tx``.
+up to 260 um of spine. But slack does not follow distance here: a 26 um path
+misses by 867.7 ps, and a 260 um wire on M7 is about 60 ps. Most of these
+delays are hold padding, which the boundary's clock skew called for (design
+review T1 to T3). A register at each slice's port edge ahead of the merges
+would break the four-cycle bound from a slice's port to ``mac_tx``, so the
+next pass mends the skew first.
 
 Detailed routing went from 124,573 violations after its first pass to 25,611
 after the fourth of 20, about five minutes a pass, and was stopped to bound
