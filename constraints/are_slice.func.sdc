@@ -9,15 +9,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan held off
 # The layout flow sets SDC_FREE_TEST_PORTS to leave scan_en free, so that
-# shift paths get hold repair in the same session. Only their hold matters
-# there: in this mode they are off, and in shift mode they have 10 ns. So
-# setup into the scan inputs is cut, and so is scan_en itself, because both
-# modes hold it constant and its fanout is no path of theirs. test_mode
-# stays held, since the reset bypass it selects is no path of either mode.
+# shift paths get hold repair in the same session. scan_en itself is then
+# cut, because both modes hold it constant and its fanout is no path of
+# theirs. Paths into the scan inputs stay timed at this mode's period, as
+# sign-off times them (chambeshi_are-signoff-1). test_mode stays held, since
+# the reset bypass it selects is no path of either mode.
 if {[info exists ::env(SDC_FREE_TEST_PORTS)]} {
   set_false_path -from [get_ports scan_en]
-  set_false_path -setup -to [get_pins -hierarchical */SI]
-  set_false_path -setup -from [get_ports scan_in*]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
