@@ -7,94 +7,138 @@ It takes gradient blocks from the DMA engine, drops the all-zero ones, and runs
 eight identical hardened slices (`are_slice`, 12 units and 7 SRAMs each) under
 an L-shaped top (`chambeshi_are`).
 
-![placed top level, run chambeshi_are-place-14](runs/chambeshi_are_placed.png)
+![routed top level with the eight slices, run chambeshi_are-route-3](runs/chambeshi_are_routed.png)
 
-The design is **not signed off**. This is the trial netlist: the whole design
-at full size, synthesized and placed at both levels. Clock trees, routing,
-GDS and the full sign-off come in the next pass.
+The design is **not signed off**. This is the first full pass: both levels
+are routed to GDS and have had a whole sign-off run. The slice passes every
+check of its run but @SLICE_FAILS@. The top's first routed layout misses
+setup by 189.9 ps and hold by 370.8 ps (shift mode) at sign-off and leaves
+39,016 routing violations; its open items are listed below and in
+signoff/pending.
+
+## RTL freeze
+
+The RTL is frozen at commit e358a69. From here on an RTL change needs a
+reason from a report, a review or a failing test. The review of this pass
+(doc/design_review.rst, T1 to T8) gives the candidates: fewer port pins a
+slice (T4), and the merge structure if the boundary's clock skew, mended
+first, still leaves it short (T3).
+
+The slice's measured area at the freeze, from its routed layout
+(are_slice-route-6 with its ECO), for the outline to join the limits:
+
+| part | count | area (um2) |
+|---|---|---|
+| standard cells (fill and decaps aside) | 43,026 | 6,125.2 |
+| tap cells | 2,382 | 69.5 |
+| SRAMs (4 fakeram_256x128, 1 fakeram7_256x32, 2 fakeram7_64x256) | 7 | 9,081.2 |
+| total | | 15,275.9 |
+
+The outline is 272.214 by 102.600 um (core 270.054 by 100.440 um). It is
+set at 52% utilization of the synthesized netlist, taps and SRAMs (14,076.3
+um2, 51.90% at the floorplan), and the routed slice fills 56.32% of its core.
 
 ## Targets and results
 
-Figures come from the RTL and scripts of commit 0fa28f4, unchanged since; each
-names the run that made it.
-Timing at placement is the slow corner with 5% derates and 27 ps of setup
-uncertainty under ideal clocks.
+Figures name the run that made them. The slice's layout is what commit
+5062d94's scripts build (are_slice-route-6 and its ECO). The top's layout of
+this pass was built stage by stage while its scripts changed; the records
+chambeshi_are-route-1 to -3 say which stage ran with which settings, and
+`make signoff` from this commit, which rebuilds it with all of them, has not
+been run yet. Sign-off
+figures are at SS, 0.63 V, 100 C (setup) and at SS and FF (hold), with 5%
+derates, 27 ps of setup and 8 ps of hold uncertainty. Paths that touch the
+SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | measured | run |
+| target | specification | slice | top |
 |---|---|---|---|
-| core clock, slice | 888.8 ps at SS, 0.63 V, 100 C | placed WNS +33.5 ps, TNS 0 | runs/are_slice-place-7.rst |
-| core clock, top | 888.8 ps | placed WNS -329.9 ps, TNS -8,251 ps | runs/chambeshi_are-place-14.rst |
-| sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests | testbench `+test=workload` (sign-off bench check) |
-| latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles | testbench `+test=latency` |
-| slice size | about 26,000 cells (at most 52,000) | 29,442 cells at N = 12 | runs/sizing.rst |
-| top size, own cells | about 19,000 (at most 38,000) | 64,143 synthesized, 44,239 without buffers and inverters | runs/chambeshi_are-place-14.rst |
-| slice utilization | 52% | 51.9% at the floorplan, 54.0% placed | runs/are_slice-place-7.rst |
-| top channels | at most 10 um | 2.04 um between stacked slices | runs/chambeshi_are-place-5.rst |
-| SLVT share | at most 25% of cells | 9.4% (slice) | runs/are_slice-place-7.rst |
-| routing layers | slice M6, top M7, power M8 and M9 | set in the flow; not routed yet | |
-| hold at SS and FF, skew, IR drop, DRC, LVS | see doc/specification.rst | not run yet | |
+| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-1) | -189.9 ps at SS, 469 endpoints (chambeshi_are-signoff-1); -1,055.7 ps on the global routes |
+| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-1) | -37.5 ps at FF, functional; -370.8 ps in shift mode (chambeshi_are-signoff-1) |
+| core skew across the hierarchy | 100 ps | | 141.3 ps at SS (flat timing of both levels) |
+| boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS (flat timing) |
+| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 28.3% of 157,255 cells (chambeshi_are-route-3), missed |
+| slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
+| top channels | at most 10 um | | 2.04 um at most (chambeshi_are-route-3) |
+| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 39,016 detailed-routing violations left (chambeshi_are-route-3) |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-2) | @TOP_IR@ |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-1) | @TOP_DRC@ |
+| sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
+| latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
+| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 157,255 after repair |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
+| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (`--only mutants` on this commit's bench); 23 of 30 in are_slice-signoff-1 | 30 of 30, 20 of 20 |
 
 ## What is closed and what is open
 
-Closed in this pass: the specification, interface and review table (doc/),
-the reference model and testbench (12 runs, all passing), mutants in CI, the
-RTL of both levels, constraints for both modes, the slice placed with timing
-met under ideal clocks, the top floorplan with the slices abutting the spine,
-and CI.
+Closed in this pass: scan chains stitched by location at both levels (8 a
+slice, and 8 at the top through the top's flops, a lockup latch and chain k of
+every slice), the slice's clock tree with its SRAMs on the register tree,
+routing and GDS of both levels, the slice's views for the top (LEF, Liberty at
+SS, FF and TT from one session each, GDS), a threshold ECO stage on the routed
+slice, the project's own checks (flat timing and skew, SLVT, utilization,
+channel widths, a four-state reset simulation and a scan shift simulation,
+each seen to fail on its bad input), coverage in CI, and `make signoff`.
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- The top's placed timing (WNS -329.9 ps) is short of the aim of -44 ps. The
-  worst paths are local logic that placement spreads over the sparse spine and
-  band (runs/chambeshi_are-place-14.rst).
-- The sustained rate (2.001 cycles a block) is above the 2.0 goal. The idle
-  cycles on `mac_tx` come from fill bursts that hold a slice's block queue
-  port and from the slice's one outstanding offer, whose loop takes four
-  cycles; a trial with two offers a slice removed them after start-up.
-- The slice's global routing estimate overflows at the west edge of its port
-  band (5.8% of the die above capacity, runs/are_slice-place-7.rst).
-- Synthesis gives 29,442 cells a slice at the smallest accepted size, 13% over
-  the planned 26,000. The top's own logic is 64,143 cells, 44,239 of them
-  other than buffers and inverters, against the planned 19,000 and the ceiling
-  of 38,000: most of it is 512-bit registers at the ports, on the spine, at
-  each slice and in the output queues (runs/sizing.rst,
-  runs/chambeshi_are-place-14.rst).
-- The Murphi model of the slice pipeline (formal/) is checked in three partial
-  runs, each within five minutes, never as a whole; formal/README.rst says what
-  each leaves out. Its counterexample on a retransmission that would re-read a
-  freed slot asks for the specification's retransmission rule to be restated
-  and a testbench case; both are open.
-- Not run yet: clock trees, routing, GDS, hold, skew, IR drop, DRC, LVS,
-  coverage, gate-level simulation, the scan shift simulation and the whole
-  sign-off at either level.
+- The top misses timing at sign-off (chambeshi_are-signoff-1): setup
+  -189.9 ps on the functional paths into the first scan flop of each chain,
+  which the flow had left untimed; hold -37.5 ps in the functional mode and
+  -370.8 ps in shift mode, where the hclk tree reaches its registers about
+  420 ps before the clk tree. The layout tool's global routes read -1,055.7 ps
+  on the paths from the slices into the merges, mostly hold padding (34,568
+  buffers) that the clock skew at the slice boundary called for: the tree
+  builder's tree puts the top's registers up to 106.8 ps from the slices'
+  (flat timing; design review T1 to T3). The top's SLVT share is 28.3%.
+- The top's detailed routing was bounded to three passes and leaves 39,016
+  violations, mostly shorts and end-of-line spacing on M3 to M5 along the west
+  stack's port edges. The slice's 2,379 ports take 85% of the M4 and M6 tracks
+  at its edge, however wide the spine (chambeshi_are-route-3, review T4).
+- The top's clock is the tree builder's, balanced against the slices' own
+  insertion delay, not the planned trunk with a tap at each slice.
+- The top's own logic is 64,089 cells against the ceiling of 57,000 (1.5
+  times the planned 38,000).
+- The sustained rate is 2.001 cycles a block against the 2.0 goal.
+- The Murphi model of the slice pipeline runs in three partial runs, never
+  whole; of the 17 rules that formal/README.rst lists for the specification,
+  the specification states the first (a retransmission is cancelled while its
+  reply is matched) and the twelfth.
+- Flat timing and skew across the hierarchy: see below.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
-tests, the project's own checks with their bad inputs, `signoff run --only
-lock,design,bench,mutants`, the slice through global placement with its
-constraint, macro and supply checks, the equivalence proof of that netlist,
-the floorplan check, and `signoff run --early` on both levels.
+tests, the project's own checks with their bad inputs (`make test`),
+`signoff run --only lock,design,bench,mutants,coverage` on the top and
+`lock,design,coverage` on the slice, the slice through global placement with
+its constraint, macro and supply checks, the equivalence proof of that
+netlist, the floorplan check, and `signoff run --early` on both levels.
 
-Other targets: `make place-slice`, `make place-top`, `make model` (the Murphi
-models of formal/, outside CI).
+`make signoff` rebuilds both levels from a clean checkout to GDS (the slice
+with its ECO), writes the slice's views, runs the whole sign-off of the slice
+and then of the top, and the project's own checks on the netlists and
+parasitics that sign-off wrote. It runs outside CI, for about seven hours.
+Other targets: `make final-slice`, `make eco-slice`, `make final-top`,
+`make flat-timing`, `make xprop`, `make scan-shift-slice`, `make model`.
 
 Tools needed: the `signoff` command (the project's sign-off), the team's
-synthesis, layout, simulation and equivalence tools (versions and the step each
-runs in tools/README.rst), OpenROAD-flow-scripts with its ASAP7 platform,
-OpenROAD, Verilator, Python 3 with pytest, and rumur for `make model`.
+synthesis, layout, simulation and equivalence tools (versions and the step
+each runs in tools/README.rst), OpenROAD-flow-scripts with its ASAP7
+platform, OpenROAD and OpenSTA, KLayout, Verilator, Python 3 with pytest, and
+rumur for `make model`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | testbench, SRAM and clock-gate simulation models |
+| tb/ | testbenches (engine, reset from X, scan shift), SRAM and clock-gate models |
 | model/ | Python reference model and the generator of tests/cases/ |
 | formal/ | Murphi models of the round protocol and the slice pipeline (three partial runs) |
 | constraints/ | SDC of each level and mode |
-| flow/ | floorplan, grid, placement and CI scripts of each level |
+| flow/ | floorplan, grid, placement, clock tree, routing, ECO and check scripts of each level |
+| scripts/ | the project's own checks and generators |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configurations and the locked limits |
-| doc/ | specification, interface, integration notes, design review |
-| runs/ | run table (runs.csv), run records and layout pictures |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| doc/ | specification, interface, integration notes, design review, verification |
+| runs/ | run table (runs.csv), run records, sign-off excerpts and layout pictures |
