@@ -357,6 +357,36 @@ pointer value p. The check proved it within 5 s in three of the four runs that w
 one run on a loaded machine the proof stopped at its limit, the mutant counted
 as a survivor and the draw fell to 25 of 30, below the bar of 26.
 
+Checks of our own
+-----------------
+
+These cover what sign-off does not; each fails on its bad input in
+tests/cases (``make xprop-bad``, ``make scan-shift-bad``, ``make test``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - last result
+   * - reset from X (``make xprop``)
+     - the simulator starts the engine's RTL with every register unknown,
+       applies both resets and checks for some hundreds of cycles that no
+       control output is X or Z; the slice alone likewise
+     - pass: 533 ``clk`` and 190 ``hclk`` cycles, reads of ``CAPABILITY`` and
+       ``STATUS``; slice 399 cycles
+   * - scan shift (``make scan-shift-slice``, ``scan-shift-top``)
+     - traces every chain in the final netlists (SI to QN, lockup latches,
+       buffers) and shifts a pattern through all eight at once
+     - pass on sign-off's netlists of are_slice-signoff-1 (8 chains of 1,095
+       or 1,096 flops) and chambeshi_are-signoff-1 (8 chains of 12,524 to
+       12,532 stages, one lockup latch each)
+   * - flat timing and skew (``make flat-timing``)
+     - both levels' final netlists and parasitics in OpenSTA, each slice's
+       with ``-path``, at SS and FF in both modes
+     - func SS: setup -228.5 ps, hold -10.2 ps, core skew 141.3 ps, boundary
+       skew up to 106.8 ps (signoff/pending)
+
 Known gaps
 ----------
 
@@ -371,9 +401,8 @@ Known gaps
   unit is not chosen there is checked only by the absence of late copies.
 - ``test_mode`` is checked only for the two resets with the engine idle;
   a job does not run in it, because the clock gates are then forced open.
-- Gate-level simulation has been run only for the slice's netlists, because
-  the top's final netlist does not exist yet. The four-state simulation after
-  reset has not been run yet.
+- Gate-level simulation of the top ran in chambeshi_are-signoff-1 (24 of 24
+  runs pass on its synthesized and final netlists).
 - The slice's mutant check passes at exactly its bar, 26 of 30, and only when
   the proof of mutant 0 closes in time. Mutants 14 and 19 change only when a
   unit learns its next index entries, which no check bounds when several
