@@ -19,6 +19,7 @@ if {[info exists ::env(SDC_FREE_TEST_PORTS)]} {
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
+# Test mode is off in functional operation
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation
