@@ -40,3 +40,7 @@ are_slice-route-6,routed (sign-off slack),-7.0,,2.2,,0,
 are_slice-route-6-eco,threshold ECO (sign-off slack),8.5,0.0,2.2,,0,
 chambeshi_are-route-1,global route (failed),,,,14.5%,,
 chambeshi_are-route-2,detailed route (stopped),-1055.7,-3044791.0,-67.9,4.0%,25611,
+are_slice-signoff-1,whole sign-off (failed mutants),8.5,0.0,2.2,,0,15276
+are_slice-signoff-2,whole sign-off (failed exceptions),8.5,0.0,2.2,,0,15276
+chambeshi_are-route-3,routed (3 passes),,,,,39016,
+chambeshi_are-signoff-1,whole sign-off (unfinished),-189.9,-23080,-370.8,,39016,

@@ -10,11 +10,14 @@ an L-shaped top (`chambeshi_are`).
 ![routed top level with the eight slices, run chambeshi_are-route-3](runs/chambeshi_are_routed.png)
 
 The design is **not signed off**. This is the first full pass: both levels
-are routed to GDS and have had a whole sign-off run. The slice passes every
-check of its run but @SLICE_FAILS@. The top's first routed layout misses
-setup by 189.9 ps and hold by 370.8 ps (shift mode) at sign-off and leaves
-39,016 routing violations; its open items are listed below and in
-signoff/pending.
+are routed to GDS. The slice has had two whole sign-off runs; the second
+(are_slice-signoff-2) passes every check but one, where the reason of one
+exception stood a line too far from it. That is mended, but no whole run has
+been made since. The top's first whole run (chambeshi_are-signoff-1) had
+reported all but its routing, LVS, DRC, IR drop, timing audit, levels and
+record checks when this pass landed: it misses setup by 189.9 ps and hold
+by 370.8 ps (shift mode), and detailed routing left 39,016 violations. Its
+open items are listed below and in signoff/pending.
 
 ## RTL freeze
 
@@ -52,21 +55,21 @@ SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-1) | -189.9 ps at SS, 469 endpoints (chambeshi_are-signoff-1); -1,055.7 ps on the global routes |
-| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-1) | -37.5 ps at FF, functional; -370.8 ps in shift mode (chambeshi_are-signoff-1) |
+| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-2) | -189.9 ps at SS, 469 endpoints (chambeshi_are-signoff-1); -1,055.7 ps on the global routes |
+| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-2) | -37.5 ps at FF, functional; -370.8 ps in shift mode (chambeshi_are-signoff-1) |
 | core skew across the hierarchy | 100 ps | | 141.3 ps at SS (flat timing of both levels) |
 | boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS (flat timing) |
 | SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 28.3% of 157,255 cells (chambeshi_are-route-3), missed |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
 | top channels | at most 10 um | | 2.04 um at most (chambeshi_are-route-3) |
 | routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 39,016 detailed-routing violations left (chambeshi_are-route-3) |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-2) | @TOP_IR@ |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-1) | @TOP_DRC@ |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-2) | not finished when this pass landed |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-2) | not finished when this pass landed |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
 | size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 157,255 after repair |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
-| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (`--only mutants` on this commit's bench); 23 of 30 in are_slice-signoff-1 | 30 of 30, 20 of 20 |
+| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-2) | 30 of 30, 20 of 20 |
 
 ## What is closed and what is open
 
