@@ -39,6 +39,8 @@ parasitics are unrouted or open by sign-off's reading, which fits the opens
 that detailed routing left; the 37 slew faults were not traced in this pass.
 
 The structure, rtl and equiv faults are listed in signoff/chambeshi_are.toml
-now (unread AHB-Lite inputs, the slices' rewired scan inputs) and were not
+now (unread AHB-Lite inputs, the slices' rewired scan inputs). With the
+unread inputs listed, ``signoff run --only structure`` on the same layout
+passed every item (build/signoff/top_structure); rtl and equiv were not
 judged again in this pass. The crossings fault is the layout's, stitched
 before the fix of commit 85990e9.
