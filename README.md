@@ -44,13 +44,13 @@ um2, 51.90% at the floorplan), and the routed slice fills 56.32% of its core.
 ## Targets and results
 
 Figures name the run that made them. The slice's layout is what commit
-5062d94's scripts build (are_slice-route-6 and its ECO). The top's layout of
-this pass was built stage by stage while its scripts changed; the records
-chambeshi_are-route-1 to -3 say which stage ran with which settings, and
-`make signoff` from this commit, which rebuilds it with all of them, has not
-been run yet. Sign-off
-figures are at SS, 0.63 V, 100 C (setup) and at SS and FF (hold), with 5%
-derates, 27 ps of setup and 8 ps of hold uncertainty. Paths that touch the
+5062d94's scripts build (are_slice-route-6 and its ECO); later commits time
+the scan inputs in the flow again, so a rebuild from this commit differs.
+The top's layout of this pass was built stage by stage while its scripts
+changed; the records chambeshi_are-route-1 to -3 say which stage ran with
+which settings. `make signoff` from this commit, which rebuilds both, has not
+been run yet. Sign-off figures are at SS, 0.63 V, 100 C (setup) and at SS
+and FF (hold), with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. Paths that touch the
 SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | slice | top |
