@@ -385,7 +385,8 @@ tests/cases (``make xprop-bad``, ``make scan-shift-bad``, ``make test``).
      - both levels' final netlists and parasitics in OpenSTA, each slice's
        with ``-path``, at SS and FF in both modes
      - func SS: setup -228.5 ps, hold -10.2 ps, core skew 141.3 ps, boundary
-       skew up to 106.8 ps (signoff/pending)
+       skew up to 106.8 ps; shift: hold -370.8 ps at SS, -272.3 ps at FF; the
+       func FF session did not run (signoff/pending)
 
 Known gaps
 ----------

@@ -40,7 +40,7 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, through the top's flops ahead of slice 0; the RTL joins scan_in straight to slice 0 and ties scan_out low"
 
