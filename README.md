@@ -106,7 +106,14 @@ Open, each with its figure in signoff/pending:
   whole; of the 17 rules that formal/README.rst lists for the specification,
   the specification states the first (a retransmission is cancelled while its
   reply is matched) and the twelfth.
-- Flat timing and skew across the hierarchy: see below.
+- Flat timing of both levels (sign-off's netlists and parasitics): setup
+  -228.5 ps and hold -10.2 ps in the functional mode at SS, hold -370.8 ps in
+  shift mode; core skew 141.3 ps against 100 ps and boundary skew up to
+  106.8 ps against 25 ps. Its functional FF session did not run.
+- The top's rtl and equiv checks see slice 0's scan inputs driven by the
+  top's part of each chain, which the RTL does not have; the next layout puts
+  the top's flops after slice 7 instead. A synchronizer pair split by the
+  chain fails crossings on this layout; the stitch is mended.
 
 ## Building and testing
 
