@@ -38,9 +38,12 @@ misses hold when both run from the tester clock. The five nets without
 parasitics are unrouted or open by sign-off's reading, which fits the opens
 that detailed routing left; the 37 slew faults were not traced in this pass.
 
-The structure, rtl and equiv faults are listed in signoff/chambeshi_are.toml
-now (unread AHB-Lite inputs, the slices' rewired scan inputs). With the
-unread inputs listed, ``signoff run --only structure`` on the same layout
-passed every item (build/signoff/top_structure); rtl and equiv were not
-judged again in this pass. The crossings fault is the layout's, stitched
+The unread AHB-Lite inputs are listed in signoff/chambeshi_are.toml now, and
+``signoff run --only structure`` on the same layout then passed every item
+(build/signoff/top_structure). The slices' rewired scan inputs can't be
+listed so: ``--only rtl,equiv`` with ``g_slice*/scan_in*`` among the
+inserted ports stopped at once, since that entry takes the top's ports only
+(``matches no port of the final netlist``). The next layout puts the top's
+flops after slice 7, ahead of ``scan_out``, so that slice 0's scan inputs
+stay as the RTL joins them. The crossings fault is the layout's, stitched
 before the fix of commit 85990e9.
