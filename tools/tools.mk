@@ -32,7 +32,18 @@ SLICE_PATHS_REPORT = $(LAYOUT_RUN) tools/failing_paths.tcl
 # the slice's leaf clusters are small (20 sinks, 20 um), so that its port
 # registers keep their place against the mean arrival at both corners.
 SLICE_LAYOUT_VARS := CTS_ARGS="-max_skew 25 -sink_clustering_max_diameter 20 -sink_clustering_size 20"
-TOP_LAYOUT_VARS := CTS_ARGS="-max_skew 25"
+# The top's tree is built of the slice tree's RVT buffers, so that the two
+# scale alike from SS to FF at the slice boundary, on the nets that
+# flow/chambeshi_are/clock_trunk.tcl lists, and without the sinks' insertion
+# delay, which clock_balance.tcl sets with delay lines after the tree.
+TOP_CLOCK_BUFFERS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+  BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
+  BUFx24_ASAP7_75t_R
+TOP_LAYOUT_VARS := CTS_ARGS="-max_skew 25 -no_insertion_delay -buf_list {$(TOP_CLOCK_BUFFERS)}"
+
+# The top's own settings of the layout tool
+TOP_LAYOUT_HOOKS := PRE_MACRO_PLACE_TCL=tools/top_layout_settings.tcl
 
 # Settings of the ECO session on the routed slice
 ECO_TOOL_SETTINGS := tools/eco_settings.tcl
