@@ -358,13 +358,25 @@ Clocking
 --------
 
 The core clock enters at the notch's inner corner, which is the middle of the
-spine, so the top and bottom slices are equally far from it. The plan is a
-trunk down the spine with a tap at each slice's ``clk`` pin, in the middle of
-its port edge. The first routed top has the tree builder's tree instead: each
-slice's ``clk`` pin is a sink whose insertion delay comes from the slice's
-timing view (about 350 ps at SS), and the top's registers are balanced
-against it. The skew across the hierarchy must stay within 100 ps in flat
-timing.
+spine, so the top and bottom slices are equally far from it. A trunk runs
+from there to a tap buffer beside each slice's ``clk`` pin, in the middle of
+its port edge, and the tap drives that pin directly. The top's registers hang
+from roots of their own: each clock gate, and one buffer for the ungated
+registers of each 80 um square. A root within 40 um of a slice's tap is fed
+by that tap, so that a slice's boundary registers share its clock up to the
+tap. Any other root gets a tap of its own on the trunk. The tree builder
+buffers and balances the trunk over all taps, and builds each root's tree.
+
+Each root then gets a delay line of RVT buffers ahead of it, so that its
+registers see the clock when the slice's registers on the same tap do: the
+tap's arrival plus the slice's insertion delay, the mean of the shortest and
+longest clock tree path in the slice's timing view (357 ps at SS, 193 ps at
+FF). The top's tree is built of the same RVT buffers as the slice's, so that
+both scale alike from SS to FF, and each line is set to share what is left
+between the two corners. The ``hclk`` tree gets a line at its root, so that
+in shift mode, where the tester drives both clocks, its registers meet the
+``clk`` registers. The skew across the hierarchy must stay within 100 ps in
+flat timing.
 
 Inside the slice, each SRAM's clock pin sits behind a buffer of its own, placed
 at the pin before the tree is built. The buffer's input is a sink of the
@@ -384,14 +396,17 @@ Scan
 
 Each slice has 8 chains. The RTL already joins ``scan_in[k]`` to slice 0,
 each slice's ``scan_out[k]`` to the next slice, and the last slice to
-``scan_out[k]``. Chain k of the top runs through the top's own flops and then
-through chain k of every slice in spine order (slices 0 to 5 down the
-west stack, then 6 and 7). The top's flops are stitched after the first
-global placement: each chain takes its share of the ``hclk`` flops, then a
-lockup latch (DLLx1, open while ``hclk`` is low), then its share of the
-``clk`` flops, which are every eighth flop of a snake over the die that ends
-beside slice 0. The ``shift`` constraints time ``hclk`` and ``clk`` as one
-tester clock, so the hop is checked. A synchronizer's second stage follows
+``scan_out[k]``. Chain k of the top runs through chain k of every slice in
+spine order (slices 0 to 5 down the west stack, then 6 and 7) and then
+through the top's own flops to ``scan_out[k]``. The top's flops come last, so
+that every slice input stays wired as in the RTL and the layout rewires only
+the ``scan_out`` ports, which sign-off's comparison with the RTL leaves out.
+They are stitched after the first global placement: each chain takes its
+share of the ``clk`` flops, which are every eighth flop of a snake over the
+die from beside slice 7 up to the north edge, then a lockup latch (DLLx1,
+open while ``clk`` is low), then its share of the ``hclk`` flops. The
+``shift`` constraints time ``hclk`` and ``clk`` as one tester clock, so the
+hop is checked. A synchronizer's second stage follows
 its first stage in the chain, so that the first stage feeds nothing else and
 no chain ends on it. The kit's scan flop has only an inverted output and no
 asynchronous reset, so the reset synchronizers' flops stay out of the chains.

@@ -42,13 +42,13 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, through the top's flops ahead of slice 0; the RTL joins scan_in straight to slice 0 and ties scan_out low"
+reason = "the chains are stitched after placement, through the top's flops after slice 7, so the layout drives scan_out from the top's last scan flop where the RTL takes it from slice 7"
 
 # Lockup latches between the hclk and clk parts of each scan chain
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, open while hclk is low, where a chain passes from hclk to clk flops"
+reason = "lockup latches of the scan chains, open while clk is low, where a chain passes from clk to hclk flops"
 
 # AHB-Lite inputs that the slave does not use
 [[allow]]

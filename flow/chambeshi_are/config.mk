@@ -56,7 +56,8 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0
+# Flat timing reads hold inside a block a few ps worse than the block alone
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Final report

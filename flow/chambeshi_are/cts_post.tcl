@@ -1,3 +1,6 @@
+# Top registers against the slices, on the built tree
+source [file join $::env(DESIGN_DIR) clock_balance.tcl]
+
 # Repair after the clock tree
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean arrival, and setup is repaired here. Hold waits

@@ -1,5 +1,6 @@
 # Clock tree settings
-# As in the slice, the tree is routed on M5 and above. The slices' clock
-# pins are sinks whose insertion delay comes from their timing views, so the
-# top's registers are balanced against the slices' own trees.
+# As in the slice, the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
+
+# Trunk and taps
+source [file join $::env(DESIGN_DIR) clock_trunk.tcl]

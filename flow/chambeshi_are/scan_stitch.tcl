@@ -1,17 +1,17 @@
 # Scan chains of the top by location
-# Chain k runs from scan_in[k] through a share of the top's own scan flops
-# and then through chain k of every slice, in the order of the slices'
-# RTL wiring (slice 0 to 7), to scan_out[k]. The top's flops are split by
-# clock: each chain takes its hclk flops first, then a lockup latch on hclk,
-# then its clk flops. The latch is open while hclk is low, so the clk flop
-# behind it sees the hclk flop's data half an hclk cycle late and can't miss
-# hold across the two trees.
+# Chain k enters at scan_in[k] through chain k of every slice, in the order
+# of the slices' RTL wiring (slice 0 to 7), and then runs through a share of
+# the top's own scan flops to scan_out[k]. The top's flops come last so that
+# every slice input stays wired as in the RTL, and only scan_out is rewired.
+# They are split by clock: the clk flops first, then a lockup latch on clk,
+# then the hclk flops. The latch is open while clk is low, so the hclk flop
+# behind it sees the clk flop's data half a cycle late and can't miss hold
+# across the two trees.
 # Within a clock the flops follow a snake over the die in bands of 20 rows,
-# from the north edge, where the AHB-Lite logic stands, down to the south
-# band, which ends at its west end, beside slice 0. Chain k takes every
-# eighth flop of the snake from the k-th on, so that every chain ends beside
-# slice 0's scan inputs and its flops stay near each other. Each SI takes
-# the previous flop's QN.
+# from the south band, where slice 7 ends its chains, up to the north edge,
+# where the AHB-Lite logic and the scan_out pins stand. Chain k takes every
+# eighth flop of the snake from the k-th on, so that its flops stay near
+# each other. Each SI takes the previous flop's QN.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
   dict lappend by_clock $root $inst
 }
 foreach clock {hclk clk} {
-  set ordered($clock) [snake_order [dict get $by_clock $clock] $core $band_height]
+  set ordered($clock) [lreverse [snake_order [dict get $by_clock $clock] $core $band_height]]
   if {[llength $ordered($clock)] < $chain_count} {
     error "scan_stitch.tcl: [llength $ordered($clock)] $clock scan flops for $chain_count chains"
   }
@@ -154,22 +154,38 @@ foreach clock {hclk clk} {
   puts "Scan chains: [dict size $pairs] $clock synchronizers kept stage by stage"
 }
 
-# Slices in chain order
-for {set slice 0} {$slice < 8} {incr slice} {
-  set slices($slice) [$block findInst "g_slice\[$slice\].u_slice"]
-  if {$slices($slice) eq "NULL"} {
-    error "scan_stitch.tcl: no slice instance g_slice\[$slice\].u_slice"
-  }
+# Slice 7 in chain order
+set last_slice [$block findInst "g_slice\[7\].u_slice"]
+if {$last_slice eq "NULL"} {
+  error "scan_stitch.tcl: no slice instance g_slice\[7\].u_slice"
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set slice_input [$slices(0) findITerm "scan_in\[$chain\]"]
-  set previous [$slice_input getNet]
-  if {$previous eq "NULL"} {
-    error "scan_stitch.tcl: scan_in\[$chain\] of slice 0 is not connected"
+  set slice_output [$last_slice findITerm "scan_out\[$chain\]"]
+  set previous [$slice_output getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$previous eq "NULL" || $port eq "NULL"} {
+    error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 or of the top is not connected"
   }
-  $slice_input disconnect
+
+  # The port keeps its buffer, if placement has given it one
+  set port_net [$port getNet]
+  set port_load ""
+  if {$port_net eq $previous} {
+    $port disconnect
+  } else {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_load [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$port_load eq "" || [$port_load getNet] ne $previous} {
+      error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 does not drive the port scan_out\[$chain\]"
+    }
+    $port_load disconnect
+  }
+
   set counts {}
-  foreach clock {hclk clk} {
+  foreach clock {clk hclk} {
     set flops {}
     for {set i $chain} {$i < [llength $ordered($clock)]} {incr i $chain_count} {
       lappend flops [lindex $ordered($clock) $i]
@@ -188,7 +204,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend counts [llength $flops]
 
-    if {$clock eq "hclk"} {
+    if {$clock eq "clk"} {
       set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
       [$lockup findITerm CLK] connect [[[lindex $flops end] findITerm CLK] getNet]
       [$lockup findITerm D] connect $previous
@@ -198,8 +214,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $lockup setPlacementStatus PLACED
     }
   }
-  $slice_input connect $previous
-  puts "Scan chain $chain: [lindex $counts 0] hclk flops, a lockup latch, [lindex $counts 1] clk flops, then the slices"
+  if {$port_load eq ""} {
+    $port connect $previous
+  } else {
+    $port_load connect $previous
+  }
+  puts "Scan chain $chain: the slices, then [lindex $counts 0] clk flops, a lockup latch and [lindex $counts 1] hclk flops"
 }
 
 source [file join $::env(DESIGN_DIR) release_buffers.tcl]
