@@ -9,7 +9,7 @@ column names the testbench run (``+test=NAME`` of tb/are_tb.sv), model check
 found later by reading the plan; each is handled the same way. The changes of
 the first full pass (a wider spine, no port band, SRAM clock buffers, the
 tree builder's top clock, hold repair on global routes, the top's scan order)
-were reviewed the same way, and gave T1 to T8. Most of them are open and
+were reviewed the same way, and gave T1 to T10. Most of them are open and
 stand in signoff/pending; their fixes are the next pass's work.
 
 .. list-table::
@@ -206,3 +206,25 @@ stand in signoff/pending; their fixes are the next pass's work.
        behind its first stage (commit 85990e9); the layout of
        chambeshi_are-route-3 predates it and fails crossings on one pair
      - sign-off crossings on the next top layout
+   * - T9
+     - chains that enter through the top's flops drive slice 0's scan inputs
+       from a top flop, which sign-off's comparison with the RTL reports as 8
+       changed slice inputs (chambeshi_are-signoff-1), and an entry for
+       inserted ports takes top-level ports only
+     - minor
+     - the chains run through the slices first and end on the top's flops,
+       with the lockup latch on ``clk`` between the top's ``clk`` and
+       ``hclk`` flops; only ``scan_out`` is rewired. This reverses the plan's
+       order within a chain, which changes no test
+     - scan shift simulation and sign-off rtl and equiv on the next top
+       layout
+   * - T10
+     - with the top's tree about 850 ps deep at SS, the clock path that two
+       consecutive scan flops do not share costs them hold margin at 5%
+       derate: after the tree, 7,619 of 10,260 hold misses at FF were scan
+       inputs, and repair added about 34,000 hold buffers
+     - major
+     - the stitch visits one clock branch after another (each clock gate's
+       flops, then each square of ungated flops), so that consecutive flops
+       share their clock down to the leaves
+     - the next top layout's hold repair

@@ -64,6 +64,10 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
 
 # Global routing
+# The slices' port edges hold more pins than tracks (design review T4), so
+# global routing ends with about 4% of the die over capacity there, and goes
+# on to repair and detailed routing with it rather than stopping.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The stock repair after global routing is replaced by our own, which
 # repairs hold against the routes with the delay cells freed.
 export SKIP_INCREMENTAL_REPAIR = 1

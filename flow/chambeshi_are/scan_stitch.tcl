@@ -87,8 +87,36 @@ foreach inst [$block getInsts] {
   }
   dict lappend by_clock $root $inst
 }
+# Flops by clock branch
+# Consecutive flops of a chain should share their clock down to the leaves,
+# since the clock path that they do not share costs hold margin at 5% derate.
+# So the snake visits one branch after another: the flops behind each clock
+# gate, and the ungated flops of each 80 um square, as clock_trunk.tcl
+# groups them. Branches follow the snake by their first flop.
+proc branch_order {insts core band_height dbu} {
+  set snake [lreverse [snake_order $insts $core $band_height]]
+  set bin_size [expr {80 * $dbu}]
+  set branches [dict create]
+  foreach inst $snake {
+    set net [[$inst findITerm CLK] getNet]
+    if {[llength [$net getBTerms]]} {
+      lassign [$inst getLocation] x y
+      set key "square_[expr {$x / $bin_size}]_[expr {$y / $bin_size}]"
+    } else {
+      set key [$net getName]
+    }
+    dict lappend branches $key $inst
+  }
+  set ordered {}
+  dict for {key members} $branches {
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
 foreach clock {hclk clk} {
-  set ordered($clock) [lreverse [snake_order [dict get $by_clock $clock] $core $band_height]]
+  set ordered($clock) [branch_order [dict get $by_clock $clock] $core $band_height $dbu]
+  puts "Scan chains: [llength $ordered($clock)] $clock flops"
   if {[llength $ordered($clock)] < $chain_count} {
     error "scan_stitch.tcl: [llength $ordered($clock)] $clock scan flops for $chain_count chains"
   }
