@@ -45,3 +45,4 @@ are_slice-signoff-2,whole sign-off (failed exceptions),8.5,0.0,2.2,,0,15276
 chambeshi_are-route-3,routed (3 passes),,,,,39016,
 chambeshi_are-signoff-1,whole sign-off (unfinished),-189.9,-23080,-370.8,,39016,
 are_slice-signoff-3,whole sign-off (PASS),8.5,0.0,2.2,,0,15276
+chambeshi_are-route-4,global route (stopped in detailed route),,,-309.4,3.9%,,

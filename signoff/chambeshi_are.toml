@@ -4,10 +4,14 @@ design = "design.json"
 # The top holds about 100,000 cells of its own besides the eight slices
 patience = 3
 
+# The top's build folder; -D work=FOLDER judges another build
+[vars]
+work = "build/flow/chambeshi_are"
+
 [files]
-synth = "build/flow/chambeshi_are/synth/chambeshi_are.v"
-def = "build/flow/chambeshi_are/final.def"
-gds = "build/flow/chambeshi_are/final.gds"
+synth = "$work/synth/chambeshi_are.v"
+def = "$work/final.def"
+gds = "$work/final.gds"
 
 [[mode]]
 name = "func"
