@@ -8,7 +8,7 @@ each slice (flow/chambeshi_are/clock_trunk.tcl), every register root gets a
 delay line to the slices' insertion delay (clock_balance.tcl), and timing
 aims at sign-off's table-based reading. Built in build/flow/top4.
 
-The clock took seven runs of the tree stage, about two minutes each. What
+The clock took eight runs of the tree stage, about two minutes each. What
 each showed and what the next one changed:
 
 .. list-table::
@@ -30,7 +30,8 @@ each showed and what the next one changed:
        root across the spine; gates move to the centre of their registers,
        and ungated registers go into 80 um squares
    * - 6
-     - as 5, taps drive every root
+     - gates at their registers' centre, ungated registers in 80 um
+       squares, every root on a slice tap
      - +570 ps / +538 ps
      - a tap drove an unbuffered wire 300 um to the east strip; roots over
        100 um from a slice tap get a tap of their own on the trunk
