@@ -86,7 +86,7 @@ proc set_line {name pins length} {
   while {[llength $::line_buffers($name)] < $length} {
     set index [llength $::line_buffers($name)]
     set buffer [odb::dbInst_create $block $line_master ${name}_line_$index]
-    set net [odb::dbNet_create $block ${name}_line_$index]
+    set net [odb::dbNet_create $block ${name}_line_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
@@ -122,13 +122,13 @@ set roots {}
 # A tap of its own, away from the slices, is held to the slices' insertion
 # delay from its output.
 set tap_indices {0 1 2 3 4 5 6 7}
-for {set extra 0} {[$block findNet clk_tap_x$extra] ne "NULL"} {incr extra} {
+for {set extra 0} {[$block findNet clk_tap_x${extra}_net] ne "NULL"} {incr extra} {
   lappend tap_indices x$extra
 }
 foreach index $tap_indices {
-  set tap_net [$block findNet clk_tap_$index]
+  set tap_net [$block findNet clk_tap_${index}_net]
   if {$tap_net eq "NULL"} {
-    error "clock_balance.tcl: no tap net clk_tap_$index"
+    error "clock_balance.tcl: no tap net clk_tap_${index}_net"
   }
   if {[string is integer $index]} {
     set tap_pin "g_slice\[$index\].u_slice/clk"

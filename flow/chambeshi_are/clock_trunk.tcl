@@ -47,7 +47,7 @@ foreach inst [lsort -dictionary $slice_names] {
   }
   regexp {g_slice\\?\[(\d+)\\?\]} $inst -> index
   set tap [odb::dbInst_create $block $tap_master clk_tap_$index]
-  set tap_net [odb::dbNet_create $block clk_tap_$index]
+  set tap_net [odb::dbNet_create $block clk_tap_${index}_net]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $trunk_net
   [$tap findITerm Y] connect $tap_net
@@ -106,7 +106,7 @@ proc root_tap {x y} {
   set name clk_tap_x$far_count
   incr far_count
   set tap [odb::dbInst_create $block $tap_master $name]
-  set tap_net [odb::dbNet_create $block $name]
+  set tap_net [odb::dbNet_create $block ${name}_net]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $trunk_net
   [$tap findITerm Y] connect $tap_net
@@ -165,7 +165,7 @@ set tree_nets [list [$trunk_net getName]]
 dict for {bin members} $bins {
   lassign [centre $members] x y
   set root [odb::dbInst_create $block $root_master clk_local_$bin]
-  set local_net [odb::dbNet_create $block clk_local_$bin]
+  set local_net [odb::dbNet_create $block clk_local_${bin}_net]
   $local_net setSigType CLOCK
   [$root findITerm A] connect [root_tap $x $y]
   [$root findITerm Y] connect $local_net
