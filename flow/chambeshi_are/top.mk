@@ -108,3 +108,8 @@ timing-top:
 runs/chambeshi_are_placed.png: flow/chambeshi_are/picture.tcl $(TOP_RESULTS)/3_place.def
 	TOP_DEF=$(TOP_RESULTS)/3_place.def SLICE_LEF=$(SLICE_LEF) PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/chambeshi_are/picture.tcl
+
+# Picture of the routed top
+runs/chambeshi_are_routed.png: flow/chambeshi_are/picture.tcl $(TOP_BUILD)/final.def
+	TOP_DEF=$(TOP_BUILD)/final.def SLICE_LEF=$(SLICE_LEF) PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/chambeshi_are/picture.tcl
