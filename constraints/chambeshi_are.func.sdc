@@ -80,11 +80,12 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# Scan and test ports, 45% of the core clock
+# Scan and test ports, 45% of their clock
+# Each chain ends on the top's hclk flops, so scan_out is timed on hclk.
 set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$fabric -max 1125 [get_ports scan_out*]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 
 # Resets
 # rst_n and hresetn are asserted asynchronously and released through the

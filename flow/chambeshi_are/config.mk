@@ -75,9 +75,11 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 
 # Detailed routing
 # Global routing leaves about 4% of the die over capacity along the spine's
-# edges (chambeshi_are-route-2), so detailed routing is bounded to three
+# edges (chambeshi_are-route-2), so detailed routing is bounded to six
 # passes, and what it leaves is counted by sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Six passes left 91,250 violations where three left 136,400
+# (chambeshi_are-route-5), at about eight minutes a pass.
+export DETAILED_ROUTE_END_ITERATION = 5
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_keep.tcl
 
 # Routing layers
