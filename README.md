@@ -7,25 +7,26 @@ It takes gradient blocks from the DMA engine, drops the all-zero ones, and runs
 eight identical hardened slices (`are_slice`, 12 units and 7 SRAMs each) under
 an L-shaped top (`chambeshi_are`).
 
-![routed top level with the eight slices, run chambeshi_are-route-3](runs/chambeshi_are_routed.png)
+![routed top level with the eight slices, run chambeshi_are-route-5](runs/chambeshi_are_routed.png)
 
-The design is **not signed off**. This is the first full pass: both levels
-are routed to GDS. The slice has had two whole sign-off runs; the second
-(are_slice-signoff-2) passes every check but one, where the reason of one
-exception stood a line too far from it. That is mended, but no whole run has
-been made since. The top's first whole run (chambeshi_are-signoff-1) had
-reported all but its routing, LVS, DRC, IR drop, timing audit, levels and
-record checks when this pass landed: it misses setup by 189.9 ps and hold
-by 370.8 ps (shift mode), and detailed routing left 39,016 violations. Its
-open items are listed below and in signoff/pending.
+The slice is **signed off**: its third whole sign-off run (are_slice-signoff-3)
+gives SIGNOFF PASS on its routed layout. The top is **not signed off**. Its
+layout now has the planned clock trunk with a tap at each slice, and scan
+chains that run through the slices and end on the top's flops
+(chambeshi_are-route-5), but detailed routing leaves 91,250 violations where
+the merges gather three and five slices' buses beside the slices' port pins,
+and sign-off cannot time that layout: its extraction writes a net that
+routing left open with no connections, and the timer refuses the file. The
+figures below say which layout and run each comes from, and the open items
+stand in signoff/pending.
 
 ## RTL freeze
 
 The RTL is frozen at commit e358a69. From here on an RTL change needs a
 reason from a report, a review or a failing test. The review of this pass
-(doc/design_review.rst, T1 to T8) gives the candidates: fewer port pins a
-slice (T4), and the merge structure if the boundary's clock skew, mended
-first, still leaves it short (T3).
+(doc/design_review.rst, T1 to T10) gives the candidates: fewer port pins a
+slice (T4), and a merge structure that does not gather several slices' buses
+at one place (T3), which the top's detailed routing now points at.
 
 The slice's measured area at the freeze, from its routed layout
 (are_slice-route-6 with its ECO), for the outline to join the limits:
@@ -46,74 +47,80 @@ um2, 51.90% at the floorplan), and the routed slice fills 56.32% of its core.
 Figures name the run that made them. The slice's layout is what commit
 5062d94's scripts build (are_slice-route-6 and its ECO); later commits time
 the scan inputs in the flow again, so a rebuild from this commit differs.
-The top's layout of this pass was built stage by stage while its scripts
-changed; the records chambeshi_are-route-1 to -3 say which stage ran with
-which settings. `make signoff` from this commit, which rebuilds both, has not
-been run yet. Sign-off figures are at SS, 0.63 V, 100 C (setup) and at SS
-and FF (hold), with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. Paths that touch the
-SRAMs rest on their typical-only views and are estimates.
+The top has two routed layouts: chambeshi_are-route-3, built stage by stage
+in the first pass with the tree builder's clock, which has a whole sign-off
+run (chambeshi_are-signoff-2), and chambeshi_are-route-5, built by commit
+408015f's scripts with six passes of detailed routing, as config.mk now
+sets them (commit eadc5d5, which also moves scan_out's budget onto hclk), and
+judged by sign-off's structure, crossings, rtl and equiv checks only. Sign-off figures are at SS,
+0.63 V, 100 C (setup) and at SS and FF (hold), with 5% derates, 27 ps of
+setup and 8 ps of hold uncertainty. Paths that touch the SRAMs rest on their
+typical-only views and are estimates. Figures of the layout tool are its own
+estimates on placement or global routes, not sign-off's.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-2) | -189.9 ps at SS, 469 endpoints (chambeshi_are-signoff-1); -1,055.7 ps on the global routes |
-| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-2) | -37.5 ps at FF, functional; -370.8 ps in shift mode (chambeshi_are-signoff-1) |
-| core skew across the hierarchy | 100 ps | | 141.3 ps at SS (flat timing of both levels) |
-| boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS (flat timing) |
-| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 28.3% of 157,255 cells (chambeshi_are-route-3), missed |
+| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -189.9 ps at SS, 469 endpoints (route-3, chambeshi_are-signoff-2); route-5 -97.2 ps on the global routes (layout tool), not timed by sign-off |
+| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | -37.5 ps at FF functional, -370.8 ps in shift mode (route-3, chambeshi_are-signoff-2); route-5 +2.4 ps on the global routes after 3,911 hold buffers (layout tool) |
+| core skew across the hierarchy | 100 ps | | 141.3 ps at SS (route-3, flat timing); route-5 not measured flat (see below) |
+| boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS (route-3, flat timing); route-5 every register root within 20 ps of its slice's registers at SS and FF but one gate's (+27.9 ps at SS), by the layout tool after the tree |
+| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 11.0% of 121,919 cells (route-5); 28.3% on route-3 |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
-| top channels | at most 10 um | | 2.04 um at most (chambeshi_are-route-3) |
-| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 39,016 detailed-routing violations left (chambeshi_are-route-3) |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-2) | not finished when this pass landed |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-2) | not finished when this pass landed |
+| top channels | at most 10 um | | 2.04 um at most (route-5) |
+| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 91,250 detailed-routing violations and 18 opens left (route-5), 39,016 on route-3 |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | not reported when this pass landed |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | not reported when this pass landed |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
-| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 157,255 after repair |
+| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 121,919 after repair (route-5) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
-| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-2) | 30 of 30, 20 of 20 |
+| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-3) | 30 of 30, 20 of 20 |
 
 ## What is closed and what is open
 
-Closed in this pass: scan chains stitched by location at both levels (8 a
-slice, and 8 at the top through the top's flops, a lockup latch and chain k of
-every slice), the slice's clock tree with its SRAMs on the register tree,
-routing and GDS of both levels, the slice's views for the top (LEF, Liberty at
-SS, FF and TT from one session each, GDS), a threshold ECO stage on the routed
-slice, the project's own checks (flat timing and skew, SLVT, utilization,
-channel widths, a four-state reset simulation and a scan shift simulation,
-each seen to fail on its bad input), coverage in CI, and `make signoff`.
+Closed: the slice, signed off (are_slice-signoff-3); scan chains stitched by
+location at both levels, 8 a slice and 8 at the top through chain k of every
+slice and then the top's flops, each clock branch in turn, with a lockup
+latch between the top's clk and hclk flops (the scan shift simulation passes
+on route-5, 8 chains of 12,598 stages); the slice's clock tree with its
+SRAMs on the register tree; the top's clock trunk with a tap at each slice
+and delay lines that put the top's registers at the slices' insertion delay
+(flow/chambeshi_are/clock_trunk.tcl and clock_balance.tcl); the hclk tree
+balanced to the clk tree for shift mode; routing and GDS of both levels; the
+slice's views for the top (LEF, Liberty at SS, FF and TT from one session
+each, GDS); a threshold ECO stage on the routed slice; sign-off's structure,
+crossings, rtl and equiv checks on route-5; the project's own checks (flat
+timing and skew, SLVT, utilization, channel widths, a four-state reset
+simulation and a scan shift simulation, each seen to fail on its bad input);
+coverage in CI; and `make signoff`.
 
 Open, each with its figure in signoff/pending:
 
-- The top misses timing at sign-off (chambeshi_are-signoff-1): setup
-  -189.9 ps on the functional paths into the first scan flop of each chain,
-  which the flow had left untimed; hold -37.5 ps in the functional mode and
-  -370.8 ps in shift mode, where the hclk tree reaches its registers about
-  420 ps before the clk tree. The layout tool's global routes read -1,055.7 ps
-  on the paths from the slices into the merges, mostly hold padding (34,568
-  buffers) that the clock skew at the slice boundary called for: the tree
-  builder's tree puts the top's registers up to 106.8 ps from the slices'
-  (flat timing; design review T1 to T3). The top's SLVT share is 28.3%.
-- The top's detailed routing was bounded to three passes and leaves 39,016
-  violations, mostly shorts and end-of-line spacing on M3 to M5 along the west
-  stack's port edges. The slice's 2,379 ports take 85% of the M4 and M6 tracks
-  at its edge, however wide the spine (chambeshi_are-route-3, review T4).
-- The top's clock is the tree builder's, balanced against the slices' own
-  insertion delay, not the planned trunk with a tap at each slice.
-- The top's own logic is 64,089 cells against the ceiling of 57,000 (1.5
-  times the planned 38,000).
+- The top's detailed routing leaves 91,250 violations and 18 opens on
+  route-5, most of them beside slice 1's port edge, where the north merge
+  registers take the transmit and write-back outputs of slices 0 to 2, and at
+  the foot of the spine, where the south merges take slices 3 to 7. The
+  slice's 2,379 ports already fill 85% of the M4 and M6 tracks at its edge
+  (design review T3, T4). Fewer port pins a slice, and merges that do not
+  gather the buses at one place, are the next RTL changes.
+- Sign-off cannot time route-5: its extraction writes an open net with no
+  connections, and the timer stops on it. Its timing, electrical and clock
+  checks, and flat timing, wait for a layout without opens. On route-3 the
+  top misses setup by 189.9 ps and hold by 370.8 ps in shift mode
+  (chambeshi_are-signoff-2).
+- The top's whole sign-off run of this pass (chambeshi_are-signoff-2, on
+  route-3) had not finished when the pass landed: its DRC check runs 958
+  windows at about 2.5 minutes each, about ten hours at six jobs.
+- The top's own logic is 64,089 cells against the ceiling of 57,000. Each of
+  its 30,088 registers is a scan flop with only an inverted output held to
+  its own polarity, so 18,608 cells are output inverters.
+- Setup on route-5's global routes misses by 97.2 ps on clock gate enables,
+  since the gates now stand at the centre of their registers.
 - The sustained rate is 2.001 cycles a block against the 2.0 goal.
 - The Murphi model of the slice pipeline runs in three partial runs, never
   whole; of the 17 rules that formal/README.rst lists for the specification,
   the specification states the first (a retransmission is cancelled while its
   reply is matched) and the twelfth.
-- Flat timing of both levels (sign-off's netlists and parasitics): setup
-  -228.5 ps and hold -10.2 ps in the functional mode at SS, hold -370.8 ps in
-  shift mode; core skew 141.3 ps against 100 ps and boundary skew up to
-  106.8 ps against 25 ps. Its functional FF session did not run.
-- The top's rtl and equiv checks see slice 0's scan inputs driven by the
-  top's part of each chain, which the RTL does not have; the next layout puts
-  the top's flops after slice 7 instead. A synchronizer pair split by the
-  chain fails crossings on this layout; the stitch is mended.
 
 ## Building and testing
 
@@ -127,7 +134,8 @@ netlist, the floorplan check, and `signoff run --early` on both levels.
 `make signoff` rebuilds both levels from a clean checkout to GDS (the slice
 with its ECO), writes the slice's views, runs the whole sign-off of the slice
 and then of the top, and the project's own checks on the netlists and
-parasitics that sign-off wrote. It runs outside CI, for about seven hours.
+parasitics that sign-off wrote. It runs outside CI, for more than twelve
+hours, most of them in the top's DRC check.
 Other targets: `make final-slice`, `make eco-slice`, `make final-top`,
 `make flat-timing`, `make xprop`, `make scan-shift-slice`, `make model`.
 
