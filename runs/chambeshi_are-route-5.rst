@@ -71,7 +71,26 @@ of three passes from the same design ended at 136,400, so the violations
 fall with more passes but do not clear: the merges gather three and five
 slices' 560-bit buses at one place each (design review T3, T4).
 
-Sign-off could not time the first run of this design (build/flow/top4): its
-extraction wrote a net that detailed routing left open with no connections,
-and the timer stopped reading the file. Figures from this layout's sign-off
-run are in chambeshi_are-signoff-2.
+Sign-off's structure, crossings, rtl and equiv checks were run on this
+layout (``--only``, build/signoff/top5 and top5_xing). rtl and equiv now
+compare every slice pin and prove every register, crossings passes once
+scan_out is timed on hclk (commit eadc5d5), and structure passes. Its
+parasitics, slack, electrical and clocks checks stopped: the extraction
+wrote a net that detailed routing left open, with wires that touch neither
+of its pins (``_036570_``, slice 2's ``tx_data[476]``), as a net without
+connections, and the timer refused the file. The first run of this design
+(build/flow/top4) stopped the same way. The scan shift simulation passes on
+this layout's netlist: 8 chains, 12,598 shift cycles.
+
+A script that takes the open nets' wires off and routes them again
+(global routing for those nets, then two passes of detailed routing over the
+whole design) left 2 open nets of the 18 after two rounds, and about as many
+violations as before (92,868); it is not part of the flow.
+
+The flow was then run again from synthesis in the same folder with the
+scan_out budget of commit eadc5d5 (chambeshi_are-route-6). Its tree stage
+put every register root within 16.4 ps of its slice at SS and 12.8 ps at FF,
+and hclk 8.8 ps from clk at SS and 9.9 ps at FF. Repair on the global routes
+added 14,387 hold buffers and read setup at -185.3 ps. Detailed routing was
+at 29,364 violations after 91 passes when this pass landed, still falling by
+about a hundred a pass, and was stopped there, so route-6 has no database.

@@ -1,0 +1,40 @@
+chambeshi_are-signoff-2: second whole sign-off of the first routed top
+=====================================================================
+
+``signoff run signoff/chambeshi_are.toml --record`` at ``-j 6`` on the layout
+of chambeshi_are-route-3 (the tree builder's clock, chains through the top's
+flops ahead of slice 0), once the slice's whole run had given SIGNOFF PASS
+(are_slice-signoff-3), so that the ``levels`` check can find it. It started
+at 19:51 with the repository at commit 9087a08 and ran beside the layouts of
+chambeshi_are-route-4 to -6; later commits changed the func SDC's scan_out
+budget, which the audits that ran after them read.
+
+Checks that had finished when this pass landed::
+
+    PASS  lock, design, structure, bench, placement, coverage, gatesim,
+          mutants, corners, grid, power, exceptions, constrained, clocks,
+          sdc, macros
+    OPEN  size         64089 cells (at most 57000), buffers and ties aside
+    OPEN  crossings    u_ahb_slave.u_idle_sync.first_stage feeds scan_lockup_4
+    OPEN  rtl, equiv   8 of 9488 macro inputs differ: g_slice[0].u_slice/scan_in[0..7]
+    OPEN  electrical   slew/func/SS: 37 pins over; worst _095920_/B1 0.5783 ns
+    OPEN  parasitics   5 of 167967 loaded nets have no or partial parasitics
+    OPEN  slack        33 of 45 items passed
+      setup/func/SS: -0.18985 ns, scan_in[7] to u_ahb_slave.ahb_hrdata[8]$_DFFE_PP_/SI
+      hold/func/FF: -0.037502 ns, u_ingest.g_spine[1].group_data[406] to u_wb_merge.north_beat[278]/SI
+      hold/shift/SS: -0.37081 ns, u_ahb_slave.request_toggle to u_control.u_request_sync.first_stage/D
+
+The figures repeat chambeshi_are-signoff-1 exactly, as the layout is the
+same. What is new: ``structure`` passes with the unread AHB-Lite inputs
+listed, and the timing audits (``clocks``, ``exceptions``, ``constrained``,
+``sdc``) pass, with ``clocks`` at 16 of 16 items on this layout.
+
+The DRC check cuts the 467 MB GDS into 958 windows and runs them about four
+at a time, each in about 2.5 minutes; 178 had finished after two and a half
+hours, so the check would have needed about ten hours. Routing, IR drop, LVS
+and ``levels`` had not reported either. A whole run of the top therefore
+needs its own session with more jobs, or a layout whose routing leaves far
+fewer violations for the DRC windows to report.
+
+The crossings, rtl and equiv faults are those of this layout's chain order
+and stitch; chambeshi_are-route-5 passes all three (chambeshi_are-route-5).

@@ -62,12 +62,12 @@ estimates on placement or global routes, not sign-off's.
 |---|---|---|---|
 | core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -189.9 ps at SS, 469 endpoints (route-3, chambeshi_are-signoff-2); route-5 -97.2 ps on the global routes (layout tool), not timed by sign-off |
 | hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | -37.5 ps at FF functional, -370.8 ps in shift mode (route-3, chambeshi_are-signoff-2); route-5 +2.4 ps on the global routes after 3,911 hold buffers (layout tool) |
-| core skew across the hierarchy | 100 ps | | 141.3 ps at SS (route-3, flat timing); route-5 not measured flat (see below) |
-| boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS (route-3, flat timing); route-5 every register root within 20 ps of its slice's registers at SS and FF but one gate's (+27.9 ps at SS), by the layout tool after the tree |
+| core skew across the hierarchy | 100 ps | | 141.3 ps at SS, 74.8 ps at FF (route-3, flat timing); route-5 not measured flat (see below) |
+| boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS, 51.4 ps at FF (route-3, flat timing); route-5 every register root within 20 ps of its slice's registers at SS and FF but one gate's (+27.9 ps at SS), by the layout tool after the tree |
 | SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 11.0% of 121,919 cells (route-5); 28.3% on route-3 |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
 | top channels | at most 10 um | | 2.04 um at most (route-5) |
-| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 91,250 detailed-routing violations and 18 opens left (route-5), 39,016 on route-3 |
+| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 91,250 detailed-routing violations and 18 opens left (route-5), 39,016 on route-3; a rebuild (route-6) was at 29,364 after 91 passes and still falling when stopped |
 | static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | not reported when this pass landed |
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | not reported when this pass landed |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
