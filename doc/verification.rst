@@ -379,14 +379,18 @@ tests/cases (``make xprop-bad``, ``make scan-shift-bad``, ``make test``).
      - traces every chain in the final netlists (SI to QN, lockup latches,
        buffers) and shifts a pattern through all eight at once
      - pass on sign-off's netlists of are_slice-signoff-1 (8 chains of 1,095
-       or 1,096 flops) and chambeshi_are-signoff-1 (8 chains of 12,524 to
-       12,532 stages, one lockup latch each)
+       or 1,096 flops), chambeshi_are-signoff-1 (8 chains of 12,524 to
+       12,532 stages, one lockup latch each) and chambeshi_are-route-5
+       (12,598 shift cycles, the chains through the slices first)
    * - flat timing and skew (``make flat-timing``)
      - both levels' final netlists and parasitics in OpenSTA, each slice's
        with ``-path``, at SS and FF in both modes
-     - func SS: setup -228.5 ps, hold -10.2 ps, core skew 141.3 ps, boundary
-       skew up to 106.8 ps; shift: hold -370.8 ps at SS, -272.3 ps at FF; the
-       func FF session did not run (signoff/pending)
+     - on chambeshi_are-route-3: func SS setup -228.5 ps, hold -10.2 ps,
+       core skew 141.3 ps, boundary skew up to 106.8 ps; func FF hold
+       -37.5 ps, core skew 74.8 ps, boundary skew up to 51.4 ps; shift hold
+       -370.8 ps at SS, -272.3 ps at FF (chambeshi_are-signoff-1's
+       parasitics). Not run on route-5, which sign-off could not extract
+       into a readable SPEF (signoff/pending)
 
 Known gaps
 ----------
