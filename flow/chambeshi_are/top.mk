@@ -113,3 +113,9 @@ runs/chambeshi_are_placed.png: flow/chambeshi_are/picture.tcl $(TOP_RESULTS)/3_p
 runs/chambeshi_are_routed.png: flow/chambeshi_are/picture.tcl $(TOP_BUILD)/final.def
 	TOP_DEF=$(TOP_BUILD)/final.def SLICE_LEF=$(SLICE_LEF) PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/chambeshi_are/picture.tcl
+
+# The open nets of the routed top taken through the router again, on
+# 5_2_route.odb (tried on chambeshi_are-route-5; final-top does not run it)
+.PHONY: reroute-top
+reroute-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chambeshi_are/reroute_opens.tcl
