@@ -19,20 +19,25 @@ Checks that had finished when this pass landed::
     OPEN  rtl, equiv   8 of 9488 macro inputs differ: g_slice[0].u_slice/scan_in[0..7]
     OPEN  electrical   slew/func/SS: 37 pins over; worst _095920_/B1 0.5783 ns
     OPEN  parasitics   5 of 167967 loaded nets have no or partial parasitics
+    FAIL  ir           drop/VDD: 3.8784 % (at most 2), 27.1 mV at g_slice[0].u_slice (136.107, 576.348)
+                       drop/VSS: 3.8851 % (at most 2), 27.2 mV at g_slice[7].u_slice (548.343, 52.764)
     OPEN  slack        33 of 45 items passed
       setup/func/SS: -0.18985 ns, scan_in[7] to u_ahb_slave.ahb_hrdata[8]$_DFFE_PP_/SI
       hold/func/FF: -0.037502 ns, u_ingest.g_spine[1].group_data[406] to u_wb_merge.north_beat[278]/SI
       hold/shift/SS: -0.37081 ns, u_ahb_slave.request_toggle to u_control.u_request_sync.first_stage/D
 
 The figures repeat chambeshi_are-signoff-1 exactly, as the layout is the
-same. What is new: ``structure`` passes with the unread AHB-Lite inputs
-listed, and the timing audits (``clocks``, ``exceptions``, ``constrained``,
+same. What is new: the top's static IR drop, 3.88% and 3.89% against its
+share of 2%, with the supply at 690 bump points 50 um apart on M9 and the
+worst inside slices 0 and 7, in the north-west and south-east of the die
+(not analysed in this pass); ``structure`` passes with the unread AHB-Lite inputs
+listed; and the timing audits (``clocks``, ``exceptions``, ``constrained``,
 ``sdc``) pass, with ``clocks`` at 16 of 16 items on this layout.
 
 The DRC check cuts the 467 MB GDS into 958 windows and runs them about four
 at a time, each in about 2.5 minutes; 178 had finished after two and a half
-hours, so the check would have needed about ten hours. Routing, IR drop, LVS
-and ``levels`` had not reported either. A whole run of the top therefore
+hours, so the check would have needed about ten hours. Routing, LVS and
+``levels`` had not reported either. A whole run of the top therefore
 needs its own session with more jobs, or a layout whose routing leaves far
 fewer violations for the DRC windows to report.
 

@@ -68,7 +68,7 @@ estimates on placement or global routes, not sign-off's.
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
 | top channels | at most 10 um | | 2.04 um at most (route-5) |
 | routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 91,250 detailed-routing violations and 18 opens left (route-5), 39,016 on route-3; a rebuild (route-6) was at 29,364 after 91 passes and still falling when stopped |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | not reported when this pass landed |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | 3.88% on VDD, 3.89% on VSS, worst inside slices 0 and 7 (route-3, chambeshi_are-signoff-2), missed |
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | not reported when this pass landed |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
@@ -111,6 +111,8 @@ Open, each with its figure in signoff/pending:
 - The top's whole sign-off run of this pass (chambeshi_are-signoff-2, on
   route-3) had not finished when the pass landed: its DRC check runs 958
   windows at about 2.5 minutes each, about ten hours at six jobs.
+- The top's grid drops 3.88% and 3.89% against its 2% (route-3), worst inside
+  slices 0 and 7, in the north-west and south-east of the die.
 - The top's own logic is 64,089 cells against the ceiling of 57,000. Each of
   its 30,088 registers is a scan flop with only an inverted output held to
   its own polarity, so 18,608 cells are output inverters.
