@@ -88,9 +88,12 @@ whole design) left 2 open nets of the 18 after two rounds, and about as many
 violations as before (92,868); it is not part of the flow.
 
 The flow was then run again from synthesis in the same folder with the
-scan_out budget of commit eadc5d5 (chambeshi_are-route-6). Its tree stage
-put every register root within 16.4 ps of its slice at SS and 12.8 ps at FF,
-and hclk 8.8 ps from clk at SS and 9.9 ps at FF. Repair on the global routes
-added 14,387 hold buffers and read setup at -185.3 ps. Detailed routing was
-at 29,364 violations after 91 passes when this pass landed, still falling by
-about a hundred a pass, and was stopped there, so route-6 has no database.
+scripts of commit eadc5d5, which add the scan_out budget on hclk and bound
+detailed routing to six passes in config.mk (chambeshi_are-route-6). Its tree
+stage put every register root within 16.4 ps of its slice at SS and 12.8 ps
+at FF, and hclk 8.8 ps from clk at SS and 9.9 ps at FF. Repair on the global
+routes added 14,387 hold buffers and read setup at -185.3 ps (4.5% of the die
+over capacity). Detailed routing ran 224,467, 84,302, 60,988, 45,922, 43,197
+and 26,516 violations over its passes, the last one long, and ended with
+32,526 and 8 open nets, 19,794 of them beside slice 1's port edge again. The
+top has 127,414 cells (SLVT 8.5%). Its sign-off is chambeshi_are-signoff-3.

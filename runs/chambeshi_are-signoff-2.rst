@@ -9,7 +9,7 @@ at 19:51 with the repository at commit 9087a08 and ran beside the layouts of
 chambeshi_are-route-4 to -6; later commits changed the func SDC's scan_out
 budget, which the audits that ran after them read.
 
-Checks that had finished when this pass landed::
+Checks that had finished when the run stopped::
 
     PASS  lock, design, structure, bench, placement, coverage, gatesim,
           mutants, corners, grid, power, exceptions, constrained, clocks,
@@ -34,12 +34,15 @@ worst inside slices 0 and 7, in the north-west and south-east of the die
 listed; and the timing audits (``clocks``, ``exceptions``, ``constrained``,
 ``sdc``) pass, with ``clocks`` at 16 of 16 items on this layout.
 
-The DRC check cuts the 467 MB GDS into 958 windows and runs them about four
-at a time, each in about 2.5 minutes; 178 had finished after two and a half
-hours, so the check would have needed about ten hours. Routing, LVS and
-``levels`` had not reported either. A whole run of the top therefore
-needs its own session with more jobs, or a layout whose routing leaves far
-fewer violations for the DRC windows to report.
+The run did not finish. About two and a half hours in, with its DRC check
+at 248 of 958 windows, the kernel's out-of-memory killer stopped the
+sign-off process itself at 35.6 GB resident, while flat timing (about 9 GB)
+and the detailed routing of chambeshi_are-route-6 ran beside it. Routing,
+LVS and ``levels`` had not reported. The DRC windows ran about four at a
+time at about 2.5 minutes each, so that check alone would have needed about
+ten hours. A whole run of the top needs the machine to itself, with more
+jobs, or a layout whose routing leaves far fewer violations for the DRC
+windows to report.
 
 The crossings, rtl and equiv faults are those of this layout's chain order
 and stitch; chambeshi_are-route-5 passes all three (chambeshi_are-route-5).

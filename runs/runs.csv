@@ -47,5 +47,5 @@ chambeshi_are-signoff-1,whole sign-off (unfinished),-189.9,-23080,-370.8,,39016,
 are_slice-signoff-3,whole sign-off (PASS),8.5,0.0,2.2,,0,15276
 chambeshi_are-route-4,global route (stopped in detailed route),,,-309.4,3.9%,,
 chambeshi_are-route-5,routed (6 passes),-97.2,-1579.8,2.35,4.5%,91250,
-chambeshi_are-route-6,detailed route (stopped at 29364 after 91 passes),-185.3,-17963.9,6.25,,29364,
-chambeshi_are-signoff-2,whole sign-off (unfinished, DRC),-189.9,-23080,-370.8,,39016,
+chambeshi_are-signoff-2,whole sign-off (stopped out of memory),-189.9,-23080,-370.8,,39016,
+chambeshi_are-route-6,routed (6 passes),-185.3,-17963.9,6.25,4.5%,32526,

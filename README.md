@@ -109,8 +109,9 @@ Open, each with its figure in signoff/pending:
   top misses setup by 189.9 ps and hold by 370.8 ps in shift mode
   (chambeshi_are-signoff-2).
 - The top's whole sign-off run of this pass (chambeshi_are-signoff-2, on
-  route-3) had not finished when the pass landed: its DRC check runs 958
-  windows at about 2.5 minutes each, about ten hours at six jobs.
+  route-3) did not finish: the out-of-memory killer stopped it at 35.6 GB,
+  with flat timing and a layout beside it, when its DRC check had done 248
+  of 958 windows at about 2.5 minutes each (about ten hours at six jobs).
 - The top's grid drops 3.88% and 3.89% against its 2% (route-3), worst inside
   slices 0 and 7, in the north-west and south-east of the die.
 - The top's own logic is 64,089 cells against the ceiling of 57,000. Each of
