@@ -49,3 +49,4 @@ chambeshi_are-route-4,global route (stopped in detailed route),,,-309.4,3.9%,,
 chambeshi_are-route-5,routed (6 passes),-97.2,-1579.8,2.35,4.5%,91250,
 chambeshi_are-signoff-2,whole sign-off (stopped out of memory),-189.9,-23080,-370.8,,39016,
 chambeshi_are-route-6,routed (6 passes),-185.3,-17963.9,6.25,4.5%,32526,
+chambeshi_are-signoff-3,sign-off timing of route-6 (--only),-168.3,-4543,-19.8,,32526,

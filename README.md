@@ -13,12 +13,13 @@ The slice is **signed off**: its third whole sign-off run (are_slice-signoff-3)
 gives SIGNOFF PASS on its routed layout. The top is **not signed off**. Its
 layout now has the planned clock trunk with a tap at each slice, and scan
 chains that run through the slices and end on the top's flops
-(chambeshi_are-route-5), but detailed routing leaves 91,250 violations where
-the merges gather three and five slices' buses beside the slices' port pins,
-and sign-off cannot time that layout: its extraction writes a net that
-routing left open with no connections, and the timer refuses the file. The
-figures below say which layout and run each comes from, and the open items
-stand in signoff/pending.
+(chambeshi_are-route-5 and -6). Sign-off's timing of the latest layout
+(chambeshi_are-signoff-3) misses setup by 168.3 ps on 116 endpoints and hold
+by at most 19.8 ps, where the first routed top missed hold by 370.8 ps, but
+detailed routing still leaves 32,526 violations where the merges gather
+three and five slices' buses beside the slices' port pins, and no whole
+sign-off run of the top has finished. The figures below say which layout
+and run each comes from, and the open items stand in signoff/pending.
 
 ## RTL freeze
 
@@ -47,12 +48,15 @@ um2, 51.90% at the floorplan), and the routed slice fills 56.32% of its core.
 Figures name the run that made them. The slice's layout is what commit
 5062d94's scripts build (are_slice-route-6 and its ECO); later commits time
 the scan inputs in the flow again, so a rebuild from this commit differs.
-The top has two routed layouts: chambeshi_are-route-3, built stage by stage
-in the first pass with the tree builder's clock, which has a whole sign-off
-run (chambeshi_are-signoff-2), and chambeshi_are-route-5, built by commit
-408015f's scripts with six passes of detailed routing, as config.mk now
-sets them (commit eadc5d5, which also moves scan_out's budget onto hclk), and
-judged by sign-off's structure, crossings, rtl and equiv checks only. Sign-off figures are at SS,
+The top has three routed layouts: chambeshi_are-route-3, built stage by stage
+in the first pass with the tree builder's clock, whose whole sign-off run
+(chambeshi_are-signoff-2) stopped out of memory before its DRC, routing, LVS
+and levels checks; chambeshi_are-route-5, built by commit 408015f's scripts
+with six passes of detailed routing, judged by sign-off's structure,
+crossings, rtl and equiv checks; and chambeshi_are-route-6, which commit
+eadc5d5's scripts build from synthesis (scan_out's budget on hclk, six
+passes in config.mk), judged by sign-off's parasitics, slack and electrical
+checks (chambeshi_are-signoff-3). Sign-off figures are at SS,
 0.63 V, 100 C (setup) and at SS and FF (hold), with 5% derates, 27 ps of
 setup and 8 ps of hold uncertainty. Paths that touch the SRAMs rest on their
 typical-only views and are estimates. Figures of the layout tool are its own
@@ -60,19 +64,19 @@ estimates on placement or global routes, not sign-off's.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -189.9 ps at SS, 469 endpoints (route-3, chambeshi_are-signoff-2); route-5 -97.2 ps on the global routes (layout tool), not timed by sign-off |
-| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | -37.5 ps at FF functional, -370.8 ps in shift mode (route-3, chambeshi_are-signoff-2); route-5 +2.4 ps on the global routes after 3,911 hold buffers (layout tool) |
+| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -168.3 ps at SS, 116 endpoints (route-6, chambeshi_are-signoff-3); -189.9 ps, 469 endpoints on route-3 |
+| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | -12.2 ps at FF functional, -19.8 ps in shift mode (route-6, chambeshi_are-signoff-3); -37.5 ps and -370.8 ps on route-3 |
 | core skew across the hierarchy | 100 ps | | 141.3 ps at SS, 74.8 ps at FF (route-3, flat timing); route-5 not measured flat (see below) |
 | boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS, 51.4 ps at FF (route-3, flat timing); route-5 every register root within 20 ps of its slice's registers at SS and FF but one gate's (+27.9 ps at SS), by the layout tool after the tree |
-| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 11.0% of 121,919 cells (route-5); 28.3% on route-3 |
+| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 8.5% of 127,414 cells (route-6), 11.0% on route-5, 28.3% on route-3 |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
-| top channels | at most 10 um | | 2.04 um at most (route-5) |
-| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 91,250 detailed-routing violations and 18 opens left (route-5), 39,016 on route-3; a rebuild (route-6) was at 29,364 after 91 passes and still falling when stopped |
+| top channels | at most 10 um | | 2.04 um at most (route-5 and -6) |
+| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 32,526 detailed-routing violations and 8 opens left (route-6), 91,250 on route-5, 39,016 on route-3 |
 | static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | 3.88% on VDD, 3.89% on VSS, worst inside slices 0 and 7 (route-3, chambeshi_are-signoff-2), missed |
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | not reported when this pass landed |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
-| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 121,919 after repair (route-5) |
+| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 127,414 after repair (route-6) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
 | mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-3) | 30 of 30, 20 of 20 |
 
@@ -96,18 +100,23 @@ coverage in CI; and `make signoff`.
 
 Open, each with its figure in signoff/pending:
 
-- The top's detailed routing leaves 91,250 violations and 18 opens on
-  route-5, most of them beside slice 1's port edge, where the north merge
-  registers take the transmit and write-back outputs of slices 0 to 2, and at
-  the foot of the spine, where the south merges take slices 3 to 7. The
-  slice's 2,379 ports already fill 85% of the M4 and M6 tracks at its edge
-  (design review T3, T4). Fewer port pins a slice, and merges that do not
-  gather the buses at one place, are the next RTL changes.
-- Sign-off cannot time route-5: its extraction writes an open net with no
-  connections, and the timer stops on it. Its timing, electrical and clock
-  checks, and flat timing, wait for a layout without opens. On route-3 the
-  top misses setup by 189.9 ps and hold by 370.8 ps in shift mode
-  (chambeshi_are-signoff-2).
+- The top's detailed routing leaves 32,526 violations and 8 opens on
+  route-6 (91,250 on route-5), most of them beside slice 1's port edge, where
+  the north merge registers take the transmit and write-back outputs of
+  slices 0 to 2, and at the foot of the spine, where the south merges take
+  slices 3 to 7. The slice's 2,379 ports already fill 85% of the M4 and M6
+  tracks at its edge (design review T3, T4). Fewer port pins a slice, and
+  merges that do not gather the buses at one place, are the next RTL
+  changes.
+- The top misses setup by 168.3 ps at SS on 116 endpoints (a carry chain
+  into the receive steering's first stage, padded with hold delay cells,
+  and two input ports), hold by 12.2 ps at FF on 10 ingest port bits, and
+  hold by 19.8 ps in shift mode on the crossings between the hclk and clk
+  trees, which the flow does not time in that mode (route-6,
+  chambeshi_are-signoff-3). 45 pins exceed the slew limit beside the merges.
+  Its clocks check and flat timing across both levels had not reported on
+  the trunk layouts when this pass landed; on route-3, flat timing gives
+  core skew 141.3 ps at SS and boundary skew 106.8 ps.
 - The top's whole sign-off run of this pass (chambeshi_are-signoff-2, on
   route-3) did not finish: the out-of-memory killer stopped it at 35.6 GB,
   with flat timing and a layout beside it, when its DRC check had done 248
@@ -117,8 +126,6 @@ Open, each with its figure in signoff/pending:
 - The top's own logic is 64,089 cells against the ceiling of 57,000. Each of
   its 30,088 registers is a scan flop with only an inverted output held to
   its own polarity, so 18,608 cells are output inverters.
-- Setup on route-5's global routes misses by 97.2 ps on clock gate enables,
-  since the gates now stand at the centre of their registers.
 - The sustained rate is 2.001 cycles a block against the 2.0 goal.
 - The Murphi model of the slice pipeline runs in three partial runs, never
   whole; of the 17 rules that formal/README.rst lists for the specification,
