@@ -51,7 +51,7 @@ the scan inputs in the flow again, so a rebuild from this commit differs.
 The top has three routed layouts: chambeshi_are-route-3, built stage by stage
 in the first pass with the tree builder's clock, whose whole sign-off run
 (chambeshi_are-signoff-2) stopped out of memory before its DRC, routing, LVS
-and levels checks; chambeshi_are-route-5, built by commit 408015f's scripts
+and levels checks reported; chambeshi_are-route-5, built by commit 408015f's scripts
 with six passes of detailed routing, judged by sign-off's structure,
 crossings, rtl and equiv checks; and chambeshi_are-route-6, which commit
 eadc5d5's scripts build from synthesis (scan_out's budget on hclk, six
