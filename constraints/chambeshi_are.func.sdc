@@ -24,6 +24,18 @@ if {[info exists ::env(SDC_FREE_TEST_PORTS)]} {
 # Test mode is off in functional operation
 set_case_analysis 0 [get_ports test_mode]
 
+# Layout margins
+# The layout flow also sets SDC_LAYOUT_MARGINS, and sign-off does not. The
+# flow then holds two kinds of path to more than sign-off asks, since it
+# sees neither where sign-off found them missed (chambeshi_are-signoff-3):
+# inputs on the core clock may arrive 20 ps before the clock's mean arrival
+# (ingest_tdata missed hold by 12.2 ps at FF, where the flow's reading had
+# met it), and the crossings between clk and hclk keep 25 ps over the
+# capturing clock's arrival, which is the hold check of shift mode, where
+# one tester clock drives both trees (they missed it by up to 19.8 ps at FF).
+set layout_margins [info exists ::env(SDC_LAYOUT_MARGINS)]
+set core_in_min [expr {$layout_margins ? -20 : 0}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -47,20 +59,20 @@ set fabric [at_mean_arrival hclk]
 set ingest_in [get_ports {ingest_tdata* ingest_tvalid ingest_tlast ingest_tuser* ingest_req_ready}]
 set ingest_out [get_ports {ingest_tready ingest_req_valid ingest_req_unit* ingest_req_blocks*}]
 set_input_delay {*}$core -max 400 $ingest_in
-set_input_delay {*}$core -min 0 $ingest_in
+set_input_delay {*}$core -min $core_in_min $ingest_in
 set_output_delay {*}$core -max 400 $ingest_out
 set_output_delay {*}$core -min 0 $ingest_out
 
 # DMA write-back
 set_input_delay {*}$core -max 400 [get_ports writeback_tready]
-set_input_delay {*}$core -min 0 [get_ports writeback_tready]
+set_input_delay {*}$core -min $core_in_min [get_ports writeback_tready]
 set writeback_out [get_ports {writeback_tdata* writeback_tvalid writeback_tlast writeback_tuser*}]
 set_output_delay {*}$core -max 400 $writeback_out
 set_output_delay {*}$core -min 0 $writeback_out
 
 # MAC TX
 set_input_delay {*}$core -max 355 [get_ports mac_tx_tready]
-set_input_delay {*}$core -min 0 [get_ports mac_tx_tready]
+set_input_delay {*}$core -min $core_in_min [get_ports mac_tx_tready]
 set mac_tx_out [get_ports {mac_tx_tdata* mac_tx_tvalid mac_tx_tlast mac_tx_tuser*}]
 set_output_delay {*}$core -max 355 $mac_tx_out
 set_output_delay {*}$core -min 0 $mac_tx_out
@@ -68,7 +80,7 @@ set_output_delay {*}$core -min 0 $mac_tx_out
 # MAC RX
 set mac_rx_in [get_ports {mac_rx_tdata* mac_rx_tvalid mac_rx_tlast mac_rx_tuser*}]
 set_input_delay {*}$core -max 355 $mac_rx_in
-set_input_delay {*}$core -min 0 $mac_rx_in
+set_input_delay {*}$core -min $core_in_min $mac_rx_in
 set_output_delay {*}$core -max 355 [get_ports mac_rx_tready]
 set_output_delay {*}$core -min 0 [get_ports mac_rx_tready]
 
@@ -99,8 +111,14 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # Every crossing goes through are_sync or is a held word whose load follows
 # a synchronized handshake. Its delay is bounded to one core clock period,
 # so that a held word settles before the handshake can sample it; hold
-# between the unrelated clocks is not checked.
+# between the unrelated clocks is not checked in this mode. The layout keeps
+# the shift mode's hold on them with its margin (see Layout margins).
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+if {$layout_margins} {
+  set_min_delay 25 -from [get_clocks clk] -to [get_clocks hclk]
+  set_min_delay 25 -from [get_clocks hclk] -to [get_clocks clk]
+} else {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+}

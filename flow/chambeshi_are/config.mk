@@ -8,6 +8,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 export SDC_FREE_TEST_PORTS = 1
+export SDC_LAYOUT_MARGINS = 1
 
 # Libraries
 # As in the slice, LVT comes first, so flops, clock buffers, taps and fill

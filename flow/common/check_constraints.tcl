@@ -30,8 +30,10 @@ proc warnings_in {text} {
   return $found
 }
 
-# The flow leaves the test ports free while it places, and sign-off does not
+# The flow leaves the test ports free while it places, and keeps its own
+# margins, and sign-off does neither
 unset -nocomplain ::env(SDC_FREE_TEST_PORTS)
+unset -nocomplain ::env(SDC_LAYOUT_MARGINS)
 
 # SDC
 utl::teeStringBegin
