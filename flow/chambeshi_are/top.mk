@@ -97,6 +97,35 @@ final-top: cts-top
 	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
+# ECO on the routed top
+# As on the slice (eco-slice in the Makefile): sign-off's extraction of the
+# routed top, from a run with its slack check into TOP_PRE_ECO, drives the
+# threshold swaps of flow/common/eco_vt_swap.tcl. At the top any
+# combinational cell on a failing path may be swapped, with the slices'
+# views read beside the cells. The swapped database replaces 6_final, and
+# its DEF and GDS are written again.
+TOP_PRE_ECO ?= build/signoff/$(notdir $(TOP_BUILD))_pre_eco
+TOP_ECO_SETUP_MARGIN := 10
+
+.PHONY: eco-top
+eco-top:
+	test -f $(TOP_PRE_ECO)/parasitics/SS.spef || \
+	  signoff run signoff/chambeshi_are.toml -D work=$(TOP_BUILD) --only slack --out $(TOP_PRE_ECO) -j 4 \
+	  > $(TOP_BUILD)/pre_eco_slack.log 2>&1; true
+	test -f $(TOP_PRE_ECO)/parasitics/SS.spef && test -f $(TOP_PRE_ECO)/parasitics/FF.spef
+	test -f $(TOP_RESULTS)/6_final.pre_eco.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_eco.odb
+	ECO_DB=$(TOP_RESULTS)/6_final.pre_eco.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb \
+	  ECO_SDC=$(TOP_SDC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
+	  ECO_SPEF_SS=$(TOP_PRE_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(TOP_PRE_ECO)/parasitics/FF.spef \
+	  ECO_SWAP_LOGIC=1 ECO_SLOW_LIBS=$(SLICE_SLOW_LIB) ECO_FAST_LIBS=$(SLICE_FAST_LIB) \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_vt_swap.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+	grep '^ECO: [0-9]* cells swapped' $(TOP_BUILD)/eco.log
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_RESULTS)/6_final.def \
+	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
+	$(TOP_FLOW) do-gds > $(TOP_BUILD)/gds_eco.log 2>&1
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
 # Timing at placement, slow corner
 .PHONY: timing-top
 timing-top:
