@@ -164,6 +164,7 @@ layouts:
 	$(MAKE) --no-print-directory eco-slice
 	$(MAKE) --no-print-directory slice-views-top
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 	python3 scripts/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/chambeshi_are.bumps.toml
 
 signoff-slice:

@@ -90,6 +90,7 @@ cts-top: place-top
 # extraction after the final database is written. Each of these two steps
 # may fail only so, and the GDS is then merged from the final database.
 final-top: cts-top
+	rm -f $(TOP_RESULTS)/6_final.pre_eco.odb
 	$(call top_flow,route) || test -f $(TOP_RESULTS)/5_2_route.odb
 	$(call top_flow,finish) || test -f $(TOP_RESULTS)/6_final.odb
 	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_FLOW) do-gds
@@ -103,15 +104,18 @@ final-top: cts-top
 # threshold swaps of flow/common/eco_vt_swap.tcl. At the top any
 # combinational cell on a failing path may be swapped, with the slices'
 # views read beside the cells. The swapped database replaces 6_final, and
-# its DEF and GDS are written again.
+# its DEF and GDS are written again. TOP_PRE_ECO_REUSE=1 takes the
+# extraction already in TOP_PRE_ECO, from a sign-off run of the same routed
+# database, instead of running the slack check again.
 TOP_PRE_ECO ?= build/signoff/$(notdir $(TOP_BUILD))_pre_eco
+TOP_PRE_ECO_REUSE ?= 0
 TOP_ECO_SETUP_MARGIN := 10
 
 .PHONY: eco-top
 eco-top:
-	test -f $(TOP_PRE_ECO)/parasitics/SS.spef || \
+	if [ "$(TOP_PRE_ECO_REUSE)" != 1 ] || [ ! -f $(TOP_PRE_ECO)/parasitics/SS.spef ]; then \
 	  signoff run signoff/chambeshi_are.toml -D work=$(TOP_BUILD) --only slack --out $(TOP_PRE_ECO) -j 4 \
-	  > $(TOP_BUILD)/pre_eco_slack.log 2>&1; true
+	    > $(TOP_BUILD)/pre_eco_slack.log 2>&1; tail -3 $(TOP_BUILD)/pre_eco_slack.log; fi
 	test -f $(TOP_PRE_ECO)/parasitics/SS.spef && test -f $(TOP_PRE_ECO)/parasitics/FF.spef
 	test -f $(TOP_RESULTS)/6_final.pre_eco.odb || cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_eco.odb
 	ECO_DB=$(TOP_RESULTS)/6_final.pre_eco.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb \
