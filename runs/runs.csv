@@ -50,3 +50,10 @@ chambeshi_are-route-5,routed (6 passes),-97.2,-1579.8,2.35,4.5%,91250,
 chambeshi_are-signoff-2,whole sign-off (stopped out of memory),-189.9,-23080,-370.8,,39016,
 chambeshi_are-route-6,routed (6 passes),-185.3,-17963.9,6.25,4.5%,32526,
 chambeshi_are-signoff-3,sign-off timing of route-6 (--only),-168.3,-4543,-19.8,,32526,
+chambeshi_are-flat-2,flat timing of route-6,-168.3,-6932.2,-19.8,,32526,
+chambeshi_are-signoff-4,whole sign-off of route-6 (stopped out of memory),-168.3,-4543,-19.8,,32526,
+chambeshi_are-route-7,routed (5 rounds),-184.6,-25529.3,-4.2,,25740,
+chambeshi_are-signoff-5,sign-off timing and IR of route-7 (--only),-193.1,-14270,3.7,,25740,
+chambeshi_are-signoff-6,sign-off timing of route-7 after its ECO (--only),-114.3,-2344,3.7,,25740,
+chambeshi_are-signoff-7,lvs routing and levels of route-7 after its ECO (--only),,,,,27826,
+chambeshi_are-ir-1,grid trial on route-7's placement (--only ir),,,,,,
