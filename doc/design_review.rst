@@ -9,8 +9,9 @@ column names the testbench run (``+test=NAME`` of tb/are_tb.sv), model check
 found later by reading the plan; each is handled the same way. The changes of
 the first full pass (a wider spine, no port band, SRAM clock buffers, the
 tree builder's top clock, hold repair on global routes, the top's scan order)
-were reviewed the same way, and gave T1 to T10. Most of them are open and
-stand in signoff/pending; their fixes are the next pass's work.
+were reviewed the same way, and gave T1 to T10; the sign-off runs of the
+trunk layouts gave T11 to T13. Most of them are open and stand in
+signoff/pending; their fixes are the next pass's work.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,38 @@ stand in signoff/pending; their fixes are the next pass's work.
        flops, then each square of ungated flops), so that consecutive flops
        share their clock down to the leaves
      - the next top layout's hold repair
+   * - T11
+     - the top's grid had one 1.6 um M9 strap a rail every 50 um, under
+       its bumps, so each bump's current ran up to 25 um along one strap
+       at sign-off's 0.4 ohm a square; the drop reached 3.88% and 3.89%
+       against the top's 2%, worst over slices 0 and 7 in the die's corners
+     - major
+     - M9 straps of each rail every 10 um and M8 straps 2 um wide (the
+       widest the rules allow), with the bumps where they were
+       (flow/chambeshi_are/grid.tcl): 3.46% and 3.28% on route-7. Open:
+       the rest lies in the slices' M6 pins between the top's M7 straps
+       and where each slice's current is fed; M7 every 5.4 um over the
+       slices read 1.92% and 1.77% on route-7's placement, but its straps at
+       the slices' port edges blocked detailed routing (chambeshi_are-ir-1)
+     - chambeshi_are-signoff-2 (route-3); ir of chambeshi_are-signoff-5
+       (route-7); chambeshi_are-ir-1
+   * - T12
+     - the flow times one mode at its own reading: the crossings between
+       clk and hclk, which the functional SDC leaves without hold, missed
+       shift mode's hold by up to 19.8 ps at FF, and ingest_tdata missed
+       hold by 12.2 ps at FF where the flow had read it met
+     - minor
+     - in the layout only, the core-clock inputs may arrive 20 ps early and
+       the crossings keep 25 ps over the capturing clock
+       (``SDC_LAYOUT_MARGINS`` in constraints/chambeshi_are.func.sdc)
+     - slack of chambeshi_are-signoff-3 (route-6) and -5 (route-7)
+   * - T13
+     - hold repair on the global routes may break setup (it reads setup
+       60 to 130 ps worse there than sign-off does), and at the top it put
+       0.22 ns of RVT delay cells on the worst setup path, which had 65 ps
+       of hold slack at FF once extracted
+     - minor
+     - a threshold ECO on the routed top from sign-off's extraction
+       (``make eco-top``): any combinational cell on a failing path may
+       take a faster threshold if no endpoint's hold gets worse
+     - chambeshi_are-signoff-6 (route-7 after its ECO)

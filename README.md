@@ -7,19 +7,21 @@ It takes gradient blocks from the DMA engine, drops the all-zero ones, and runs
 eight identical hardened slices (`are_slice`, 12 units and 7 SRAMs each) under
 an L-shaped top (`chambeshi_are`).
 
-![routed top level with the eight slices, run chambeshi_are-route-5](runs/chambeshi_are_routed.png)
+![routed top level with the eight slices, run chambeshi_are-route-7](runs/chambeshi_are_routed.png)
 
 The slice is **signed off**: its third whole sign-off run (are_slice-signoff-3)
 gives SIGNOFF PASS on its routed layout. The top is **not signed off**. Its
-layout now has the planned clock trunk with a tap at each slice, and scan
-chains that run through the slices and end on the top's flops
-(chambeshi_are-route-5 and -6). Sign-off's timing of the latest layout
-(chambeshi_are-signoff-3) misses setup by 168.3 ps on 116 endpoints and hold
-by at most 19.8 ps, where the first routed top missed hold by 370.8 ps, but
-detailed routing still leaves 32,526 violations where the merges gather
-three and five slices' buses beside the slices' port pins, and no whole
-sign-off run of the top has finished. The figures below say which layout
-and run each comes from, and the open items stand in signoff/pending.
+latest layout (chambeshi_are-route-7 and its threshold ECO) has the planned
+clock trunk with a tap at each slice, scan chains through the slices and the
+top's flops, and a mesh of M8 and M9 under the bumps. Sign-off finds hold
+met in both modes at every corner, setup missed by 114.3 ps on 59 endpoints,
+the static drop at 3.46% against 2%, and 792 shorts and 6 opens in LVS,
+which are the detailed router's 25,740 violations where the merges gather
+three and five slices' buses beside the slices' port pins. No whole sign-off
+run of the top has finished: the third (chambeshi_are-signoff-4) was stopped
+by the out-of-memory killer at 34 GB, as the second was, with its DRC check
+at 557 of 958 windows. The figures below say which layout and run each comes
+from, and the open items stand in signoff/pending.
 
 ## RTL freeze
 
@@ -48,15 +50,20 @@ um2, 51.90% at the floorplan), and the routed slice fills 56.32% of its core.
 Figures name the run that made them. The slice's layout is what commit
 5062d94's scripts build (are_slice-route-6 and its ECO); later commits time
 the scan inputs in the flow again, so a rebuild from this commit differs.
-The top has three routed layouts: chambeshi_are-route-3, built stage by stage
+The top's routed layouts: chambeshi_are-route-3, built stage by stage
 in the first pass with the tree builder's clock, whose whole sign-off run
 (chambeshi_are-signoff-2) stopped out of memory before its DRC, routing, LVS
 and levels checks reported; chambeshi_are-route-5, built by commit 408015f's scripts
 with six passes of detailed routing, judged by sign-off's structure,
-crossings, rtl and equiv checks; and chambeshi_are-route-6, which commit
-eadc5d5's scripts build from synthesis (scan_out's budget on hclk, six
-passes in config.mk), judged by sign-off's parasitics, slack and electrical
-checks (chambeshi_are-signoff-3). Sign-off figures are at SS,
+crossings, rtl and equiv checks; chambeshi_are-route-6, which commit
+eadc5d5's scripts build from synthesis, judged by sign-off's timing checks
+(chambeshi_are-signoff-3), by flat timing (chambeshi_are-flat-2) and by a
+third whole run that stopped out of memory after 26 of its checks had reported
+(chambeshi_are-signoff-4); and chambeshi_are-route-7, which commit a53aad6's
+scripts build from synthesis (layout margins for hold, the M8/M9 mesh),
+judged before (chambeshi_are-signoff-5) and after its threshold ECO
+(`make eco-top`, commit c2c9853; chambeshi_are-signoff-6 and -7). `make
+final-top` and `make eco-top` from this commit build route-7 and its ECO. Sign-off figures are at SS,
 0.63 V, 100 C (setup) and at SS and FF (hold), with 5% derates, 27 ps of
 setup and 8 ps of hold uncertainty. Paths that touch the SRAMs rest on their
 typical-only views and are estimates. Figures of the layout tool are its own
@@ -64,19 +71,19 @@ estimates on placement or global routes, not sign-off's.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -168.3 ps at SS, 116 endpoints (route-6, chambeshi_are-signoff-3); -189.9 ps, 469 endpoints on route-3 |
-| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | -12.2 ps at FF functional, -19.8 ps in shift mode (route-6, chambeshi_are-signoff-3); -37.5 ps and -370.8 ps on route-3 |
-| core skew across the hierarchy | 100 ps | | 141.3 ps at SS, 74.8 ps at FF (route-3, flat timing); route-5 not measured flat (see below) |
-| boundary skew, spine to slice port registers | 25 ps | | 106.8 ps at SS, 51.4 ps at FF (route-3, flat timing); route-5 every register root within 20 ps of its slice's registers at SS and FF but one gate's (+27.9 ps at SS), by the layout tool after the tree |
-| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 8.5% of 127,414 cells (route-6), 11.0% on route-5, 28.3% on route-3 |
+| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -114.3 ps at SS, 59 endpoints (route-7 after its ECO, chambeshi_are-signoff-6); -193.1 ps before the ECO (chambeshi_are-signoff-5); -168.3 ps on route-6 |
+| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | met in both modes at SS, TT and FF: worst +3.7 ps in shift mode at FF, +6.1 ps functional at FF (route-7 after its ECO, chambeshi_are-signoff-6); -19.8 ps on route-6 |
+| core skew across the hierarchy | 100 ps | | 64.1 ps at SS, 63.4 ps at FF (route-6, chambeshi_are-flat-2), met; 141.3 ps at SS on route-3 |
+| boundary skew, spine to slice port registers | 25 ps | | 49.2 ps at SS, 55.3 ps at FF (route-6, chambeshi_are-flat-2), missed; 106.8 ps at SS on route-3 |
+| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 8.6% of 127,662 cells (route-7 before and after its ECO), 8.5% on route-6, 28.3% on route-3 |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
-| top channels | at most 10 um | | 2.04 um at most (route-5 and -6) |
-| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 32,526 detailed-routing violations and 8 opens left (route-6), 91,250 on route-5, 39,016 on route-3 |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | 3.88% on VDD, 3.89% on VSS, worst inside slices 0 and 7 (route-3, chambeshi_are-signoff-2), missed |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | not reported when this pass landed |
+| top channels | at most 10 um | | 2.04 um at most (route-5 to -7) |
+| routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 25,740 detailed-routing violations and 6 open nets left (route-7), 32,526 on route-6 |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | 3.46% on VDD, 3.28% on VSS, worst at slices 0 and 7 (route-7, chambeshi_are-signoff-5), missed; 3.88% and 3.89% on route-3; M7 every 5.4 um over the slices read 1.92% and 1.77% on route-7's placement, not yet laid out (chambeshi_are-ir-1) |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: not reported, the whole runs stopped out of memory at 248 and 557 of 958 windows |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
-| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 127,414 after repair (route-6) |
+| size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 127,662 after repair (route-7) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
 | mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-3) | 30 of 30, 20 of 20 |
 
@@ -86,43 +93,56 @@ Closed: the slice, signed off (are_slice-signoff-3); scan chains stitched by
 location at both levels, 8 a slice and 8 at the top through chain k of every
 slice and then the top's flops, each clock branch in turn, with a lockup
 latch between the top's clk and hclk flops (the scan shift simulation passes
-on route-5, 8 chains of 12,598 stages); the slice's clock tree with its
-SRAMs on the register tree; the top's clock trunk with a tap at each slice
-and delay lines that put the top's registers at the slices' insertion delay
-(flow/chambeshi_are/clock_trunk.tcl and clock_balance.tcl); the hclk tree
-balanced to the clk tree for shift mode; routing and GDS of both levels; the
-slice's views for the top (LEF, Liberty at SS, FF and TT from one session
-each, GDS); a threshold ECO stage on the routed slice; sign-off's structure,
-crossings, rtl and equiv checks on route-5; the project's own checks (flat
-timing and skew, SLVT, utilization, channel widths, a four-state reset
+on route-7 after its ECO, 8 chains of 12,598 stages); the slice's clock tree
+with its SRAMs on the register tree; the top's clock trunk with a tap at
+each slice and delay lines that put the top's registers at the slices'
+insertion delay (flow/chambeshi_are/clock_trunk.tcl and clock_balance.tcl),
+which holds the core skew across the hierarchy to 64.1 ps (flat timing of
+route-6); the hclk tree balanced to the clk tree for shift mode; the top's
+hold in both modes at every corner, with the layout's own margins
+(``SDC_LAYOUT_MARGINS``, design review T12); routing and GDS of both levels;
+the slice's views for the top (LEF, Liberty at SS, FF and TT from one session
+each, GDS); threshold ECO stages on the routed slice and the routed top;
+sign-off's structure, crossings, rtl, equiv, clocks, power and timing audits
+on the trunk layout (chambeshi_are-signoff-4), and its levels check on route-7
+after its ECO (chambeshi_are-signoff-7); the project's own checks
+(flat timing and skew, SLVT, utilization, channel widths, a four-state reset
 simulation and a scan shift simulation, each seen to fail on its bad input);
 coverage in CI; and `make signoff`.
 
 Open, each with its figure in signoff/pending:
 
-- The top's detailed routing leaves 32,526 violations and 8 opens on
-  route-6 (91,250 on route-5), most of them beside slice 1's port edge, where
-  the north merge registers take the transmit and write-back outputs of
-  slices 0 to 2, and at the foot of the spine, where the south merges take
-  slices 3 to 7. The slice's 2,379 ports already fill 85% of the M4 and M6
-  tracks at its edge (design review T3, T4). Fewer port pins a slice, and
-  merges that do not gather the buses at one place, are the next RTL
-  changes.
-- The top misses setup by 168.3 ps at SS on 116 endpoints (a carry chain
-  into the receive steering's first stage, padded with hold delay cells,
-  and two input ports), hold by 12.2 ps at FF on 10 ingest port bits, and
-  hold by 19.8 ps in shift mode on the crossings between the hclk and clk
-  trees, which the flow does not time in that mode (route-6,
-  chambeshi_are-signoff-3). 45 pins exceed the slew limit beside the merges.
-  Its clocks check and flat timing across both levels had not reported on
-  the trunk layouts when this pass landed; on route-3, flat timing gives
-  core skew 141.3 ps at SS and boundary skew 106.8 ps.
-- The top's whole sign-off run of this pass (chambeshi_are-signoff-2, on
-  route-3) did not finish: the out-of-memory killer stopped it at 35.6 GB,
-  with flat timing and a layout beside it, when its DRC check had done 248
-  of 958 windows at about 2.5 minutes each (about ten hours at six jobs).
-- The top's grid drops 3.88% and 3.89% against its 2% (route-3), worst inside
-  slices 0 and 7, in the north-west and south-east of the die.
+- The top's detailed routing leaves 25,740 violations and 6 open nets on
+  route-7 (32,526 on route-6), which LVS reads as 792 shorts and 6 opens.
+  10,062 of them lie in the 25 um square beside slice 1's port edge, where
+  the north merge takes the transmit and write-back outputs of slices 0 to
+  2, and most of the rest at the foot of the spine, where the south merges
+  take slices 3 to 7. The square holds only about 11% of its area in cells;
+  what overflows is the vertical wiring of the slices' buses on M3 and M5.
+  The slice's 2,379 ports already fill 85% of the M4 and M6 tracks at its
+  edge (design review T3, T4). Fewer port pins a slice, and merges that do
+  not gather the buses at one place, are the next RTL changes.
+- The top misses setup by 114.3 ps at SS on 59 endpoints after its
+  threshold ECO (route-7, chambeshi_are-signoff-6); the worst is the
+  mac_tx_tready input, whose port budget is taken from a register clocked
+  93 ps after the capturing one once derated. 18 pins exceed the slew limit.
+- No whole sign-off run of the top has finished. chambeshi_are-signoff-4
+  (route-6) was stopped by the out-of-memory killer at 34 GB after 2 hours
+  18 minutes, with DRC at 557 of 958 windows, while two `--only` runs held
+  17 GB beside it; chambeshi_are-signoff-2 stopped the same way. A whole run
+  needs the machine to itself, about 40 GB and four hours at ten jobs. DRC
+  has therefore never reported on the top; levels, routing and lvs were run
+  with `--only` on route-7 after its ECO (chambeshi_are-signoff-7), where
+  levels passes.
+- The top's grid drops 3.46% on VDD and 3.28% on VSS against its 2%
+  (route-7, chambeshi_are-signoff-5), down from 3.88% with the M8/M9 mesh
+  (design review T11). Every standard cell lies within about 2 mV; the worst
+  nodes are the slices', about half of it in the few um of their M6 pins
+  between the top's M7 straps and the points where the analysis feeds each
+  slice's current. M7 straps every 5.4 um over the slices, both rails reaching each slice's edges and centre, read 1.92% on VDD and 1.77% on VSS on route-7's placement, under the 2%; but a layout with that M7 density (route-8) began detailed routing with three times route-7's violations, since the straps stand at the slices' port edges (chambeshi_are-ir-1). The next layout keeps the port edges at route-7's pitch.
+- Boundary skew is 49.2 ps at SS and 55.3 ps at FF against 25 ps (flat
+  timing of route-6): the top's registers sit at the mean of the slice's
+  clock paths, its port registers at their late end (design review T1).
 - The top's own logic is 64,089 cells against the ceiling of 57,000. Each of
   its 30,088 registers is a scan flop with only an inverted output held to
   its own polarity, so 18,608 cells are output inverters.
@@ -146,7 +166,7 @@ with its ECO), writes the slice's views, runs the whole sign-off of the slice
 and then of the top, and the project's own checks on the netlists and
 parasitics that sign-off wrote. It runs outside CI, for more than twelve
 hours, most of them in the top's DRC check.
-Other targets: `make final-slice`, `make eco-slice`, `make final-top`,
+Other targets: `make final-slice`, `make eco-slice`, `make final-top`, `make eco-top`,
 `make flat-timing`, `make xprop`, `make scan-shift-slice`, `make model`.
 
 Tools needed: the `signoff` command (the project's sign-off), the team's
