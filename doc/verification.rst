@@ -72,9 +72,11 @@ Runs
        (below); empty requests of a unit alone while fills for its slice
        arrive (below)
 
-All twelve runs take 10.6 s one after another in sign-off's bench check
-(124,632 cycles, on the files as they are here), against 9.3 s and 120,037
-cycles before the empty requests were added to ``latency``. Sign-off allows at
+All twelve runs take 10.4 s one after another in sign-off's bench check
+(127,090 cycles, on the files as they are here, ``signoff run --only bench``),
+against 10.6 s and 124,632 cycles before the second aimed 24-unit job was
+added to ``latency``, and 9.3 s and 120,037 cycles before the empty requests
+were. Sign-off allows at
 most twelve runs in a design's bench, so new cases join the run whose subject
 they share. The slice's own list (designs/are_slice.json) takes six of them:
 ``workload``, ``faults``, ``core_reset`` with seed 2, ``backpressure`` with
@@ -137,7 +139,10 @@ runs out first and the match cancels the copy before it is read. The
 ``latency`` run sets ``RETRY_TIMEOUT`` to 64 and sends the first reply of each
 round 64 cycles plus an offset after the request left ``mac_tx``. The offset
 steps by 7 through -14 to +10 from round to round, over one unit alone (units
-37 and 95 in turn) and then 24 units, three a slice.
+37 and 95 in turn) and then 24 units, three a slice; the 24 units then run the
+job again with every offset in -7 to -3, the cycles just after the time-out,
+where another unit's offer may hold a due copy back until its reply is
+matched.
 
 A reply is matched 5 cycles after ``mac_rx`` (4 cycles to the slice's input
 register and the compare cycle), and the request left the slice 4 cycles
@@ -174,21 +179,25 @@ checks that:
      - 4
      - (boundary)
    * - -7 to +4
-     - 78
+     - 130
      - 0
-     - 76
-     - 2
+     - 124
+     - 6
    * - +5 to +29
-     - 186
-     - 164
-     - 22
+     - 374
+     - 339
+     - 35
      - 0
 
 Offsets above +10 come from the 24-unit part, where replies queue on
 ``mac_rx``. The cancelled copies come from there too, because another unit's
 offer can hold a due copy back until its reply is matched. With one unit alone
 no copy was cancelled, because a due copy was read as soon as the timer ran
-out. The
+out. Before the second 24-unit job was added, seed 2 gave no cancelled copy
+and failed the run's own check that each outcome occurs; with it, seeds 1 to
+12 of ``+test=latency`` each pass, with 2 to 8 cancelled copies (each seed run
+once in the simulator on the files as they are here, outside the sign-off
+list, which holds seed 1). The
 same run on the RTL of commit 77a89de, before a unit was held back in its
 compare cycle, passed with the same table: no aimed round put a pick into a
 compare cycle.
@@ -412,5 +421,3 @@ Known gaps
   the proof of mutant 0 closes in time. Mutants 14 and 19 change only when a
   unit learns its next index entries, which no check bounds when several
   units share a slice.
-- ``latency`` with seed 2 fails its own stimulus check, because no aimed copy
-  was cancelled. The run is listed with seed 1 only.

@@ -1555,8 +1555,8 @@ module are_tb;
       int unsigned none;
       if (aim_rounds[bin] == 0) continue;
       none = aim_rounds[bin] - aim_copies_before[bin] - aim_copies_after[bin];
-      if (bin + aim_low < AIM_EXPIRED) none = 0;
-      $display("  %4d %4d %4d %4d %4d", bin + aim_low, aim_rounds[bin], aim_copies_before[bin],
+      if (bin + AIM_BASE < AIM_EXPIRED) none = 0;
+      $display("  %4d %4d %4d %4d %4d", bin + AIM_BASE, aim_rounds[bin], aim_copies_before[bin],
                aim_copies_after[bin], none);
       early += aim_copies_before[bin];
       late += aim_copies_after[bin];
@@ -1590,6 +1590,14 @@ module are_tb;
     stale_bound = -1;
     latency_check = 0;
     run_job(3, 8000);
+
+    // The same units with every reply in the few cycles after the time-out,
+    // where a copy that another unit's offer holds back meets the match
+    aim_low = AIM_EXPIRED;
+    aim_high = -3;
+    run_job(3, 8000);
+    aim_low = AIM_BASE;
+    aim_high = 10;
 
     report_aim(early, late, cancelled);
     if (early == 0 || late == 0 || cancelled == 0) begin

@@ -617,10 +617,12 @@ package are_tb_pkg;
 
   // Replies aimed at the retry timer: the first answer of a round arrives
   // RETRY_TIMEOUT plus an offset after the request left mac_tx, and the offset
-  // steps through the window from round to round
+  // steps through the window [aim_low, aim_high] from round to round.
+  // Outcomes are counted in bins from AIM_BASE on.
   localparam int AIM_BINS = 48;
+  localparam int AIM_BASE = -14;
   bit aim_replies = 0;
-  int aim_low = -14;
+  int aim_low = AIM_BASE;
   int aim_high = 10;
   int unsigned aim_count = 0;
   int unsigned aim_rounds [AIM_BINS] = '{default: 0};

@@ -369,7 +369,7 @@ module are_tb_switch
     end
     if (aim_replies) begin
       int offset;
-      offset = int'(cycle - round_first_cycle[unit]) - ((cfg_timeout == 0) ? 1 : int'(cfg_timeout)) - aim_low;
+      offset = int'(cycle - round_first_cycle[unit]) - ((cfg_timeout == 0) ? 1 : int'(cfg_timeout)) - AIM_BASE;
       if (offset < 0) offset = 0;
       if (offset >= AIM_BINS) offset = AIM_BINS - 1;
       previous_offset[unit] = offset;
