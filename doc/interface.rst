@@ -199,6 +199,14 @@ the header in ``mac_rx_tuser`` on every beat. Beats of one reply may have idle
 cycles between them. ``mac_rx_tready`` is high except in core reset, so the
 MAC can never be stalled.
 
+The engine checks a reply only against its unit's outstanding request and
+relies on the switch for the rest. The switch must add a worker's request into
+a round at most once, answer a request of its last closed round from its shadow
+copy and drop older ones, answer with kind sum every round in which a block was
+sent, and return a global next index larger than the round's index. A unit
+frees its block on an accepted reply of either kind, and takes the global next
+index as its next round's index.
+
 .. list-table::
    :header-rows: 1
 
@@ -412,7 +420,9 @@ its round, its queued blocks and its results, and the credits are restored.
 Ingest beats and replies that arrive while the engine is stopped are accepted
 and discarded. ``STATUS.idle`` reads 1 once this is done. The host must start
 the next job only after the DMA engine has delivered or dropped every batch of
-the last one, and after aborting the job on the switch.
+the last one, after aborting the job on the switch, and after every reply of
+the last job has left the network. Every unit starts again at index 0 with
+sequence 0, so an old reply could otherwise be accepted.
 
 A unit that has finished its stream, or has stopped at its retry limit, stays
 in that state until the engine is stopped. ``STATUS.done`` is 1 once every
@@ -582,11 +592,14 @@ Every output of the slice comes from a register, and every input goes first
 into a register, except ``scan_in``, ``scan_out``, ``clk`` and ``rst``.
 
 Offer and grant. A slice has at most one offered request and one offered
-result outstanding. It makes a new offer only after the grant for the last one
-has arrived. If ``tx_grant`` is high in cycle t, the request's beats are on
-``tx_*`` in cycles t + 2 and, for a two-beat request, t + 3. The same holds for
-``wb_grant`` and ``wb_*``. The top grants an offer made in cycle t in cycle
-t + 2 at the earliest, and the slice has the request staged by then. Every
+result outstanding. It makes a new offer only once it has registered the grant
+for the last one, so the next offer comes two cycles after that grant at the
+earliest. The slice stages one request and one result at a time, and a late
+grant would otherwise find them overwritten. If ``tx_grant`` is high in
+cycle t, the request's beats are on ``tx_*`` in cycles t + 2 and, for a
+two-beat request, t + 3. The same holds for ``wb_grant`` and ``wb_*``. The top
+grants an offer made in cycle t in cycle t + 2 at the earliest, and the slice
+has the request staged by then. Every
 grant is honoured. The top grants only as many packets as it has room for
 behind ``mac_tx`` and ``writeback``.
 
@@ -596,4 +609,5 @@ the unit's index FIFO. A block with ``fill_final`` also gets a marker word (the
 all-ones index) after it. A ``fill_marker`` beat writes only a marker word; the top drives
 ``fill_first`` and ``fill_final`` low with it.
 The top sends a fill only for a unit that has room, so the slice never refuses
-one. Beats of two blocks never interleave.
+one. The two beats of a block come in consecutive cycles, so beats of two
+blocks never interleave.

@@ -32,6 +32,9 @@ A round is one request and its reply:
 3. A reply is accepted only when its aggregator id, index and sequence equal
    those of the unit's outstanding request. Anything else is dropped and counted
    on its first beat, before it takes a result slot or changes any state.
+   Between an accepted reply and the first beat of its next request, and once
+   it is done or stopped, a unit has no request outstanding and accepts no
+   reply.
 4. On an accepted reply the unit sets E to the reply's global next index and
    increments S. If the request carried the head block, that block is freed
    and H moves to the next entry. A reply of kind sum is written back to the
@@ -51,11 +54,15 @@ Each worker writes back blocks 0, 2 and 5.
 
 Retransmission. A unit starts its timer when a request's first beat leaves the
 slice. If no accepted reply arrives within ``RETRY_TIMEOUT`` cycles it sends
-the same request again, with the same sequence, re-reading the block from its
-queue slot. After ``RETRY_LIMIT`` retransmissions without a reply it sets its
-error bit and stops. Because the sequence changes only on an accepted reply, a
-second answer to a retransmitted round (from the switch's shadow copy) carries
-an old sequence and is dropped.
+the same request again, with its header unchanged (sequence included),
+re-reading the block from the same queue slot. The timer starts again when
+the retransmission's first beat leaves. If it runs out after the
+``RETRY_LIMIT``-th retransmission, the unit sets its error bit and stops. An
+accepted reply stops the timer and clears the retry count. A reply matched in
+the cycle in which the timer runs out wins, and the time-out has no effect.
+Because the sequence changes only on an accepted reply, a second answer to a
+retransmitted round (from the switch's shadow copy) carries an old sequence
+and is dropped.
 
 A retransmission that has not been read into the transmit staging register
 when its round's reply is accepted is cancelled. The reply frees the block slot
@@ -130,7 +137,9 @@ until the next job.
 ``BATCH`` must be at most B - 1 and ``WATERMARK`` at least 2. A unit needs two
 entries to send its head block (the head and the index after it), so with a
 batch of B, or a watermark of 1, a unit holding one block could wait forever for
-a batch that never fits.
+a batch that never fits. For the same reason a unit needs at least two block
+slots, because the entry after its head is another block unless it is the
+marker. The accepted range of N gives B from 6 to 10.
 
 Zero-detect scan and distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,18 +221,43 @@ chosen in the cycle in which a reply header for it is compared, whether or not
 the reply matches. A retransmission that is due when its round's reply matches
 has therefore not been read, and the match cancels it.
 
+A retransmission chosen in the cycle before its reply is compared has been
+read, so it leaves. Its second row is read in the cycle after the match, when
+the block slot has already been freed, and still finds the old block. The slot
+can be refilled only after ``pop_valid`` has returned its credit to the top and
+a new batch has come through the DMA engine, the scan and the fill bus, which
+takes many more cycles.
+
 Memories and their ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each memory has one port. At the block queue and the index FIFO, fill writes
-never wait. A transmit read of a block takes two free cycles, and the slice
-issues it only when ``fill_early`` shows that both are free. At the receive
-buffer, reply writes never wait and write-back reads use the free cycles. A
-result slot is reserved from a shared free list of 32 before each new request,
-and returns to the list when its result has been read for write-back, or at
-once for an empty reply. At N = 12 this leaves 20 slots for results waiting
-on write-back, and at N = 20 still 12, where a fixed share would give each unit
-only one slot.
+never wait. A transmit read of a block takes the port in two consecutive
+cycles, row 0 in the cycle of the offer and row 1 in the next, and the slice
+chooses a unit with a block only when ``fill_early`` shows that no fill beat
+takes either cycle. A row is in the transmit staging register two cycles after
+its read. For an offer in cycle t both rows are therefore staged by t + 3, and
+the beats of the earliest grant (t + 2) leave in t + 4 and t + 5. A slice
+stages one request at a time, so two transmit reads never overlap. A block's
+index word is written into the index FIFO with the block's first beat, but the
+unit's write pointer passes it only with the second beat, so the word reaches
+the unit only after both rows are in the block queue.
+
+At the receive buffer, reply writes never wait and write-back reads use the
+free cycles. A result slot is reserved from a shared free list of 32 when a
+unit is chosen for a new request. A retransmission uses the slot of its round
+and reserves none. A reply beat is written only after its header has
+matched, into the slot that the match selected, and the second beat goes to
+the slot recorded with the first. Once its reply is accepted a unit holds no
+slot. An empty reply returns the slot to the list at once, and a sum keeps it
+until the result's second row has been read for write-back. At N = 12 this
+leaves 20 slots for results waiting on write-back, and at N = 20 still 12,
+where a fixed share would give each unit only one slot.
+
+Write-back takes the results of a slice in one queue, in the order in which
+their second rows are written, so the results of each unit leave in round
+order. It reads a result's two rows in consecutive cycles, and starts only when
+no reply write can take the port in either of them.
 
 Clocks, resets and modes
 ------------------------
