@@ -40,7 +40,8 @@ signoff/pending; their fixes are the next pass's work.
      - receive writes win the port, so write-back runs at 2.2 cycles a block
        and transmit follows
      - major
-     - a whole result is staged before the offer; grants issued ahead
+     - a result's two reads start only where no reply write can meet them,
+       so both rows are staged by the earliest grant; grants issued ahead
      - ``workload`` (``cycles_per_block``)
    * - R4
      - index, scale and final flag are 33 bits in a 32-bit word

@@ -558,7 +558,7 @@ all eight copies are the same.
    * - ``wb_offer``
      - out
      - 1
-     - one-cycle pulse: a whole result is staged
+     - one-cycle pulse: both rows of a result are staged by the earliest grant
    * - ``wb_grant``
      - in
      - 1

@@ -171,9 +171,11 @@ cycles after the slice launched it. Each slice's aggregator id base,
 ``AGG_BASE`` + s * N, is a static register, so only the local unit is added on
 the way. A slice offers only a
 request that it is sure to have staged by the earliest grant, and honours every
-grant at once. Write-back works the same way, but a slice stages the whole
-result before it offers, because receive writes have priority at the receive
-buffer and would otherwise delay a granted read.
+grant at once. Write-back works the same way. Reply writes have priority at the
+receive buffer, so a slice starts a result's two row reads only in a cycle when
+no reply beat is in its input register or its write stage. A later reply
+reaches the buffer after both reads, and the offer goes out with the first of
+them.
 
 Receive steering
 ~~~~~~~~~~~~~~~~
