@@ -148,9 +148,12 @@ Open, each with its figure in signoff/pending:
   its own polarity, so 18,608 cells are output inverters.
 - The sustained rate is 2.001 cycles a block against the 2.0 goal.
 - The Murphi model of the slice pipeline runs in three partial runs, never
-  whole; of the 17 rules that formal/README.rst lists for the specification,
-  the specification states the first (a retransmission is cancelled while its
-  reply is matched) and the twelfth.
+  whole. Of the 17 rules that formal/README.rst lists for the specification,
+  the specification and the interface now state all but the model's write
+  cycles in rules 9 and 15, which count one register less than the design, and
+  the last clause of rule 17 (a result offered only once both rows are staged),
+  which the design does not follow: it offers with the first row read, and the
+  earliest grant still finds both rows staged.
 
 ## Building and testing
 
