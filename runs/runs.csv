@@ -57,3 +57,4 @@ chambeshi_are-signoff-5,sign-off timing and IR of route-7 (--only),-193.1,-14270
 chambeshi_are-signoff-6,sign-off timing of route-7 after its ECO (--only),-114.3,-2344,3.7,,25740,
 chambeshi_are-signoff-7,lvs routing and levels of route-7 after its ECO (--only),,,,,27826,
 chambeshi_are-ir-1,grid trial on route-7's placement (--only ir),,,,,,
+chambeshi_are-flat-3,flat timing of route-7 after its ECO,-173.8,-4962.8,3.8,,25740,
