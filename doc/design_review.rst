@@ -265,3 +265,14 @@ signoff/pending; their fixes are the next pass's work.
        (``make eco-top``): any combinational cell on a failing path may
        take a faster threshold if no endpoint's hold gets worse
      - chambeshi_are-signoff-6 (route-7 after its ECO)
+   * - T14
+     - the clock reaches every register about 900 ps after ``clk`` at SS
+       (about 500 ps of trunk to each slice's pin and 400 ps inside it),
+       so the 5% derates take about 90 ps from each path that starts or ends
+       at a port: flat, 19 of the 20 worst setup paths start at a port,
+       ``scan_in[7]`` into slice 0 at -173.8 ps
+     - major
+     - open: a shallower trunk (stronger buffers and an upper-metal rule on
+       the spine), with the delay lines of the top's registers shortened to
+       match
+     - chambeshi_are-flat-3 (route-7 after its ECO); sign-off slack
