@@ -58,3 +58,4 @@ chambeshi_are-signoff-6,sign-off timing of route-7 after its ECO (--only),-114.3
 chambeshi_are-signoff-7,lvs routing and levels of route-7 after its ECO (--only),,,,,27826,
 chambeshi_are-ir-1,grid trial on route-7's placement (--only ir),,,,,,
 chambeshi_are-flat-3,flat timing of route-7 after its ECO,-173.8,-4962.8,3.8,,25740,
+chambeshi_are-signoff-8,whole sign-off of route-7 after its ECO (ended; drc routing levels goals not read),-114.3,-2344,3.7,,,

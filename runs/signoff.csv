@@ -12,3 +12,17 @@ are_slice,setup_slack_ns,0.008542
 are_slice,synth_cells,29450
 are_slice,timed_endpoints,39698
 are_slice,wire_length_um,662528
+chambeshi_are,bench_cycles_per_block,2.001
+chambeshi_are,cell_area_um2,18915.1
+chambeshi_are,core_area_um2,301290
+chambeshi_are,die_area_um2,472815
+chambeshi_are,excepted_endpoints,440
+chambeshi_are,exceptions,10
+chambeshi_are,hold_slack_ns,0.003747
+chambeshi_are,max_delays_ns,0.888
+chambeshi_are,period_ns,0.8888
+chambeshi_are,power_mw,540.679
+chambeshi_are,setup_slack_ns,-0.114315
+chambeshi_are,synth_cells,64181
+chambeshi_are,timed_endpoints,141841
+chambeshi_are,wire_length_um,4.53447e+06
