@@ -17,10 +17,11 @@ top's flops, and a mesh of M8 and M9 under the bumps. Sign-off finds hold
 met in both modes at every corner, setup missed by 114.3 ps on 59 endpoints,
 the static drop at 3.46% against 2%, and 792 shorts and 6 opens in LVS,
 which are the detailed router's 25,740 violations where the merges gather
-three and five slices' buses beside the slices' port pins. No whole sign-off
-run of the top has finished: the third (chambeshi_are-signoff-4) was stopped
-by the out-of-memory killer at 34 GB, as the second was, with its DRC check
-at 557 of 958 windows. The figures below say which layout and run each comes
+three and five slices' buses beside the slices' port pins. The fourth whole
+sign-off run of the top (chambeshi_are-signoff-8) is the first to reach its
+end, but the machine was replaced before its DRC verdict was read: DRC has
+never reported on the top, and stands open in signoff/pending with the
+marker classes read while it ran. The figures below say which layout and run each comes
 from, and the open items stand in signoff/pending.
 
 ## RTL freeze
@@ -73,14 +74,14 @@ estimates on placement or global routes, not sign-off's.
 |---|---|---|---|
 | core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -114.3 ps at SS, 59 endpoints (route-7 after its ECO, chambeshi_are-signoff-6); -193.1 ps before the ECO (chambeshi_are-signoff-5); -168.3 ps on route-6 |
 | hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | met in both modes at SS, TT and FF: worst +3.7 ps in shift mode at FF, +6.1 ps functional at FF (route-7 after its ECO, chambeshi_are-signoff-6); -19.8 ps on route-6 |
-| core skew across the hierarchy | 100 ps | | 64.1 ps at SS, 63.4 ps at FF (route-6, chambeshi_are-flat-2), met; 141.3 ps at SS on route-3 |
-| boundary skew, spine to slice port registers | 25 ps | | 49.2 ps at SS, 55.3 ps at FF (route-6, chambeshi_are-flat-2), missed; 106.8 ps at SS on route-3 |
+| core skew across the hierarchy | 100 ps | | 73.0 ps at SS, 61.1 ps at FF (route-7 after its ECO, chambeshi_are-flat-3), met; 64.1 ps and 63.4 ps on route-6 (chambeshi_are-flat-2); 141.3 ps at SS on route-3 |
+| boundary skew, spine to slice port registers | 25 ps | | 47.8 ps at SS, 39.8 ps at FF (route-7 after its ECO, chambeshi_are-flat-3), missed; 49.2 ps and 55.3 ps on route-6 (chambeshi_are-flat-2); 106.8 ps at SS on route-3 |
 | SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 8.6% of 127,662 cells (route-7 before and after its ECO), 8.5% on route-6, 28.3% on route-3 |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
 | top channels | at most 10 um | | 2.04 um at most (route-5 to -7) |
 | routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 25,740 detailed-routing violations and 6 open nets left (route-7), 32,526 on route-6 |
 | static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | 3.46% on VDD, 3.28% on VSS, worst at slices 0 and 7 (route-7, chambeshi_are-signoff-5), missed; 3.88% and 3.89% on route-3; M7 every 5.4 um over the slices read 1.92% and 1.77% on route-7's placement, not yet laid out (chambeshi_are-ir-1) |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: not reported, the whole runs stopped out of memory at 248 and 557 of 958 windows |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: never reported; the whole runs on route-3 and route-6 stopped out of memory at 248 and 557 of 958 windows, and the verdict of the one on route-7 after its ECO (chambeshi_are-signoff-8) was lost with the machine; 183 of its windows read held about 486,000 markers, most in the slice's stock classes, with the router's spacing classes and M6.W.2 beside them |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
 | size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 127,662 after repair (route-7) |
@@ -97,8 +98,8 @@ on route-7 after its ECO, 8 chains of 12,598 stages); the slice's clock tree
 with its SRAMs on the register tree; the top's clock trunk with a tap at
 each slice and delay lines that put the top's registers at the slices'
 insertion delay (flow/chambeshi_are/clock_trunk.tcl and clock_balance.tcl),
-which holds the core skew across the hierarchy to 64.1 ps (flat timing of
-route-6); the hclk tree balanced to the clk tree for shift mode; the top's
+which holds the core skew across the hierarchy to 73.0 ps (flat timing of
+route-7 after its ECO, chambeshi_are-flat-3); the hclk tree balanced to the clk tree for shift mode; the top's
 hold in both modes at every corner, with the layout's own margins
 (``SDC_LAYOUT_MARGINS``, design review T12); routing and GDS of both levels;
 the slice's views for the top (LEF, Liberty at SS, FF and TT from one session
@@ -126,22 +127,26 @@ Open, each with its figure in signoff/pending:
   threshold ECO (route-7, chambeshi_are-signoff-6); the worst is the
   mac_tx_tready input, whose port budget is taken from a register clocked
   93 ps after the capturing one once derated. 18 pins exceed the slew limit.
-- No whole sign-off run of the top has finished. chambeshi_are-signoff-4
-  (route-6) was stopped by the out-of-memory killer at 34 GB after 2 hours
-  18 minutes, with DRC at 557 of 958 windows, while two `--only` runs held
-  17 GB beside it; chambeshi_are-signoff-2 stopped the same way. A whole run
-  needs the machine to itself, about 40 GB and four hours at ten jobs. DRC
-  has therefore never reported on the top; levels, routing and lvs were run
-  with `--only` on route-7 after its ECO (chambeshi_are-signoff-7), where
-  levels passes.
+- DRC has never reported on the top. chambeshi_are-signoff-2 and -4 were
+  stopped by the out-of-memory killer (at 34 GB, with DRC at 248 and 557 of
+  958 windows); chambeshi_are-signoff-8, on route-7 after its ECO with the
+  machine to itself, reached its end and wrote its figures into
+  runs/signoff.csv, but the machine was replaced before its drc, routing,
+  levels and goals verdicts were read. What was read of it: every other
+  check as in chambeshi_are-signoff-6 and -7, with gatesim, mutants, corners
+  and grid passing, and the marker files of 183 DRC windows (about 486,000
+  markers; the router's spacing classes and M6.W.2 at the M7 strap pitch
+  beside the slice's stock classes). levels, routing and lvs were run with
+  `--only` on route-7 after its ECO (chambeshi_are-signoff-7), where levels
+  passes.
 - The top's grid drops 3.46% on VDD and 3.28% on VSS against its 2%
   (route-7, chambeshi_are-signoff-5), down from 3.88% with the M8/M9 mesh
   (design review T11). Every standard cell lies within about 2 mV; the worst
   nodes are the slices', about half of it in the few um of their M6 pins
   between the top's M7 straps and the points where the analysis feeds each
   slice's current. M7 straps every 5.4 um over the slices, both rails reaching each slice's edges and centre, read 1.92% on VDD and 1.77% on VSS on route-7's placement, under the 2%; but a layout with that M7 density (route-8) began detailed routing with three times route-7's violations, since the straps stand at the slices' port edges (chambeshi_are-ir-1). The next layout keeps the port edges at route-7's pitch.
-- Boundary skew is 49.2 ps at SS and 55.3 ps at FF against 25 ps (flat
-  timing of route-6): the top's registers sit at the mean of the slice's
+- Boundary skew is 47.8 ps at SS and 39.8 ps at FF against 25 ps (flat
+  timing of route-7 after its ECO, chambeshi_are-flat-3): the top's registers sit at the mean of the slice's
   clock paths, its port registers at their late end (design review T1).
 - The top's own logic is 64,089 cells against the ceiling of 57,000. Each of
   its 30,088 registers is a scan flop with only an inverted output held to
