@@ -59,3 +59,6 @@ chambeshi_are-signoff-7,lvs routing and levels of route-7 after its ECO (--only)
 chambeshi_are-ir-1,grid trial on route-7's placement (--only ir),,,,,,
 chambeshi_are-flat-3,flat timing of route-7 after its ECO,-173.8,-4962.8,3.8,,25740,
 chambeshi_are-signoff-8,whole sign-off of route-7 after its ECO (ended; drc routing levels goals not read),-114.3,-2344,3.7,,,
+are_slice-route-7,routed on the new machine (sign-off slack),-1.7,,3.3,,0,
+are_slice-route-7-eco,threshold ECO (25 cells),15.1,0.0,3.3,,0,
+are_slice-signoff-4,whole sign-off (PASS),15.1,0.0,3.3,,0,
