@@ -9,8 +9,10 @@ an L-shaped top (`chambeshi_are`).
 
 ![routed top level with the eight slices, run chambeshi_are-route-7](runs/chambeshi_are_routed.png)
 
-The slice is **signed off**: its third whole sign-off run (are_slice-signoff-3)
-gives SIGNOFF PASS on its routed layout. The top is **not signed off**. Its
+The slice is **signed off**: its fourth whole sign-off run
+(are_slice-signoff-4) gives SIGNOFF PASS on the layout that `make layouts`
+rebuilt from the committed files on a new machine (are_slice-route-7), as
+the third (are_slice-signoff-3) did on are_slice-route-6. The top is **not signed off**. Its
 latest layout (chambeshi_are-route-7 and its threshold ECO) has the planned
 clock trunk with a tap at each slice, scan chains through the slices and the
 top's flops, and a mesh of M8 and M9 under the bumps. Sign-off finds hold
@@ -49,8 +51,9 @@ um2, 51.90% at the floorplan), and the routed slice fills 56.32% of its core.
 ## Targets and results
 
 Figures name the run that made them. The slice's layout is what commit
-5062d94's scripts build (are_slice-route-6 and its ECO); later commits time
-the scan inputs in the flow again, so a rebuild from this commit differs.
+b9f5b41's scripts build (are_slice-route-7 and its ECO, rebuilt on a new
+machine); the freeze's area figures above come from are_slice-route-6, which
+commit 5062d94's scripts built.
 The top's routed layouts: chambeshi_are-route-3, built stage by stage
 in the first pass with the tree builder's clock, whose whole sign-off run
 (chambeshi_are-signoff-2) stopped out of memory before its DRC, routing, LVS
@@ -72,25 +75,26 @@ estimates on placement or global routes, not sign-off's.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +8.5 ps (are_slice-signoff-3) | -114.3 ps at SS, 59 endpoints (route-7 after its ECO, chambeshi_are-signoff-6); -193.1 ps before the ECO (chambeshi_are-signoff-5); -168.3 ps on route-6 |
-| hold at SS and FF | slack 0 or more | +2.2 ps at FF, +5.7 ps at SS (are_slice-signoff-3) | met in both modes at SS, TT and FF: worst +3.7 ps in shift mode at FF, +6.1 ps functional at FF (route-7 after its ECO, chambeshi_are-signoff-6); -19.8 ps on route-6 |
+| core clock 1.125 GHz, setup | slack 0 or more | +15.1 ps (are_slice-signoff-4); +8.5 ps on route-6 (are_slice-signoff-3) | -114.3 ps at SS, 59 endpoints (route-7 after its ECO, chambeshi_are-signoff-6); -193.1 ps before the ECO (chambeshi_are-signoff-5); -168.3 ps on route-6 |
+| hold at SS and FF | slack 0 or more | +3.3 ps at FF, +22.4 ps at SS (are_slice-signoff-4); +2.2 ps and +5.7 ps on route-6 | met in both modes at SS, TT and FF: worst +3.7 ps in shift mode at FF, +6.1 ps functional at FF (route-7 after its ECO, chambeshi_are-signoff-6); -19.8 ps on route-6 |
 | core skew across the hierarchy | 100 ps | | 73.0 ps at SS, 61.1 ps at FF (route-7 after its ECO, chambeshi_are-flat-3), met; 64.1 ps and 63.4 ps on route-6 (chambeshi_are-flat-2); 141.3 ps at SS on route-3 |
 | boundary skew, spine to slice port registers | 25 ps | | 47.8 ps at SS, 39.8 ps at FF (route-7 after its ECO, chambeshi_are-flat-3), missed; 49.2 ps and 55.3 ps on route-6 (chambeshi_are-flat-2); 106.8 ps at SS on route-3 |
-| SLVT share | at most 25% of cells | 13.0% (are_slice-route-6) | 8.6% of 127,662 cells (route-7 before and after its ECO), 8.5% on route-6, 28.3% on route-3 |
+| SLVT share | at most 25% of cells | 16.5% (are_slice-route-7); 13.0% on route-6 | 8.6% of 127,662 cells (route-7 before and after its ECO), 8.5% on route-6, 28.3% on route-3 |
 | slice utilization | 52% | 51.90% at the floorplan, 56.32% routed | |
 | top channels | at most 10 um | | 2.04 um at most (route-5 to -7) |
 | routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 25,740 detailed-routing violations and 6 open nets left (route-7), 32,526 on route-6 |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-3) | 3.46% on VDD, 3.28% on VSS, worst at slices 0 and 7 (route-7, chambeshi_are-signoff-5), missed; 3.88% and 3.89% on route-3; M7 every 5.4 um over the slices read 1.92% and 1.77% on route-7's placement, not yet laid out (chambeshi_are-ir-1) |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-3) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: never reported; the whole runs on route-3 and route-6 stopped out of memory at 248 and 557 of 958 windows, and the verdict of the one on route-7 after its ECO (chambeshi_are-signoff-8) was lost with the machine; 183 of its windows read held about 486,000 markers, most in the slice's stock classes, with the router's spacing classes and M6.W.2 beside them |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-4) | 3.46% on VDD, 3.28% on VSS, worst at slices 0 and 7 (route-7, chambeshi_are-signoff-5), missed; 3.88% and 3.89% on route-3; M7 every 5.4 um over the slices read 1.92% and 1.77% on route-7's placement, not yet laid out (chambeshi_are-ir-1) |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-4) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: never reported; the whole runs on route-3 and route-6 stopped out of memory at 248 and 557 of 958 windows, and the verdict of the one on route-7 after its ECO (chambeshi_are-signoff-8) was lost with the machine; 183 of its windows read held about 486,000 markers, most in the slice's stock classes, with the router's spacing classes and M6.W.2 beside them |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
 | size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 127,662 after repair (route-7) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.75% |
-| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-3) | 30 of 30, 20 of 20 |
+| mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (are_slice-signoff-4) | 30 of 30, 20 of 20 |
 
 ## What is closed and what is open
 
-Closed: the slice, signed off (are_slice-signoff-3); scan chains stitched by
+Closed: the slice, signed off (are_slice-signoff-3, and again on its
+rebuilt layout, are_slice-signoff-4); scan chains stitched by
 location at both levels, 8 a slice and 8 at the top through chain k of every
 slice and then the top's flops, each clock branch in turn, with a lockup
 latch between the top's clk and hclk flops (the scan shift simulation passes
