@@ -20,10 +20,14 @@ met in both modes at every corner, setup missed by 114.3 ps on 59 endpoints,
 the static drop at 3.46% against 2%, and 792 shorts and 6 opens in LVS,
 which are the detailed router's 25,740 violations where the merges gather
 three and five slices' buses beside the slices' port pins. The fourth whole
-sign-off run of the top (chambeshi_are-signoff-8) is the first to reach its
-end, but the machine was replaced before its DRC verdict was read: DRC has
-never reported on the top, and stands open in signoff/pending with the
-marker classes read while it ran. The figures below say which layout and run each comes
+sign-off run of the top (chambeshi_are-signoff-8) reached its end, but the
+machine was replaced before its DRC verdict was read. `make layouts` then
+rebuilt both levels from the committed files on the new machine
+(are_slice-route-7, chambeshi_are-route-9): the slice passes its whole
+sign-off again (are_slice-signoff-4), and the rebuilt top gives the first
+DRC verdict of the top, FAIL with 7,661 markers in 12 rules that stock
+blocks do not break (chambeshi_are-signoff-9), and setup -67.4 ps with hold
+missed by up to 9.3 ps on a few input ports (chambeshi_are-signoff-10). The figures below say which layout and run each comes
 from, and the open items stand in signoff/pending.
 
 ## RTL freeze
@@ -66,8 +70,12 @@ third whole run that stopped out of memory after 26 of its checks had reported
 (chambeshi_are-signoff-4); and chambeshi_are-route-7, which commit a53aad6's
 scripts build from synthesis (layout margins for hold, the M8/M9 mesh),
 judged before (chambeshi_are-signoff-5) and after its threshold ECO
-(`make eco-top`, commit c2c9853; chambeshi_are-signoff-6 and -7). `make
-final-top` and `make eco-top` from this commit build route-7 and its ECO. Sign-off figures are at SS,
+(`make eco-top`, commit c2c9853; chambeshi_are-signoff-6 and -7); and
+chambeshi_are-route-9, which `make layouts` at commit b9f5b41 (the scripts
+of route-7) built on a new machine with layout tool 0.25.0, judged by DRC
+(chambeshi_are-signoff-9) and by the timing, electrical, parasitics and IR
+checks (chambeshi_are-signoff-10). `make final-top` and `make eco-top` from
+this commit build route-9 and its ECO on that machine. Sign-off figures are at SS,
 0.63 V, 100 C (setup) and at SS and FF (hold), with 5% derates, 27 ps of
 setup and 8 ps of hold uncertainty. Paths that touch the SRAMs rest on their
 typical-only views and are estimates. Figures of the layout tool are its own
@@ -75,8 +83,8 @@ estimates on placement or global routes, not sign-off's.
 
 | target | specification | slice | top |
 |---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +15.1 ps (are_slice-signoff-4); +8.5 ps on route-6 (are_slice-signoff-3) | -114.3 ps at SS, 59 endpoints (route-7 after its ECO, chambeshi_are-signoff-6); -193.1 ps before the ECO (chambeshi_are-signoff-5); -168.3 ps on route-6 |
-| hold at SS and FF | slack 0 or more | +3.3 ps at FF, +22.4 ps at SS (are_slice-signoff-4); +2.2 ps and +5.7 ps on route-6 | met in both modes at SS, TT and FF: worst +3.7 ps in shift mode at FF, +6.1 ps functional at FF (route-7 after its ECO, chambeshi_are-signoff-6); -19.8 ps on route-6 |
+| core clock 1.125 GHz, setup | slack 0 or more | +15.1 ps (are_slice-signoff-4); +8.5 ps on route-6 (are_slice-signoff-3) | -67.4 ps at SS, 52 endpoints (route-9 after its ECO, chambeshi_are-signoff-10); -114.3 ps at SS, 59 endpoints (route-7 after its ECO, chambeshi_are-signoff-6); -193.1 ps before the ECO (chambeshi_are-signoff-5); -168.3 ps on route-6 |
+| hold at SS and FF | slack 0 or more | +3.3 ps at FF, +22.4 ps at SS (are_slice-signoff-4); +2.2 ps and +5.7 ps on route-6 | missed on route-9 after its ECO: -9.3 ps at SS on 3 endpoints, -6.5 ps at FF on 8, input ports into their first registers (chambeshi_are-signoff-10); met in both modes at SS, TT and FF: worst +3.7 ps in shift mode at FF, +6.1 ps functional at FF (route-7 after its ECO, chambeshi_are-signoff-6); -19.8 ps on route-6 |
 | core skew across the hierarchy | 100 ps | | 73.0 ps at SS, 61.1 ps at FF (route-7 after its ECO, chambeshi_are-flat-3), met; 64.1 ps and 63.4 ps on route-6 (chambeshi_are-flat-2); 141.3 ps at SS on route-3 |
 | boundary skew, spine to slice port registers | 25 ps | | 47.8 ps at SS, 39.8 ps at FF (route-7 after its ECO, chambeshi_are-flat-3), missed; 49.2 ps and 55.3 ps on route-6 (chambeshi_are-flat-2); 106.8 ps at SS on route-3 |
 | SLVT share | at most 25% of cells | 16.5% (are_slice-route-7); 13.0% on route-6 | 8.6% of 127,662 cells (route-7 before and after its ECO), 8.5% on route-6, 28.3% on route-3 |
@@ -84,7 +92,7 @@ estimates on placement or global routes, not sign-off's.
 | top channels | at most 10 um | | 2.04 um at most (route-5 to -7) |
 | routing layers | slice M6, top M7, power M8 and M9 | M2 to M6 | M2 to M7; 25,740 detailed-routing violations and 6 open nets left (route-7), 32,526 on route-6 |
 | static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-4) | 3.46% on VDD, 3.28% on VSS, worst at slices 0 and 7 (route-7, chambeshi_are-signoff-5), missed; 3.88% and 3.89% on route-3; M7 every 5.4 um over the slices read 1.92% and 1.77% on route-7's placement, not yet laid out (chambeshi_are-ir-1) |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-4) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: never reported; the whole runs on route-3 and route-6 stopped out of memory at 248 and 557 of 958 windows, and the verdict of the one on route-7 after its ECO (chambeshi_are-signoff-8) was lost with the machine; 183 of its windows read held about 486,000 markers, most in the slice's stock classes, with the router's spacing classes and M6.W.2 beside them |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-4) | LVS: 792 shorts and 6 opens; routing: 27,826 markers of the router's own check (route-7 after its ECO, chambeshi_are-signoff-7); DRC: FAIL on route-9 after its ECO, 7,661 markers in 12 rules that stock blocks do not break (M6.W.2 2,587 at the M7 strap pitch, M5.S.2 1,508, M4.S.2 1,270, V7.M7.EN.1 804, V4 to V6 spacing) and 773,285 in 18 stock rules (chambeshi_are-signoff-9); before it, the whole runs on route-3 and route-6 stopped out of memory at 248 and 557 of 958 windows, and the verdict of the one on route-7 after its ECO (chambeshi_are-signoff-8) was lost with the machine; 183 of its windows read held about 486,000 markers, most in the slice's stock classes, with the router's spacing classes and M6.W.2 beside them |
 | sustained rate | 2.0 cycles a block at most | 2.001 over 4,976 block requests (testbench `+test=workload`) | |
 | latency, reply on `mac_rx` to next request on `mac_tx` | 15 cycles (4 + 6 + 4 + 1) | 15 cycles (testbench `+test=latency`) | |
 | size | slice about 26,000 cells, top about 19,000 | 29,450 synthesized | 64,089 synthesized, buffers and ties aside (at most 57,000), missed; 127,662 after repair (route-7) |
@@ -127,22 +135,26 @@ Open, each with its figure in signoff/pending:
   The slice's 2,379 ports already fill 85% of the M4 and M6 tracks at its
   edge (design review T3, T4). Fewer port pins a slice, and merges that do
   not gather the buses at one place, are the next RTL changes.
-- The top misses setup by 114.3 ps at SS on 59 endpoints after its
-  threshold ECO (route-7, chambeshi_are-signoff-6); the worst is the
+- The top misses setup by 67.4 ps at SS on 52 endpoints after its
+  threshold ECO on route-9 (chambeshi_are-signoff-10), 114.3 ps on 59 on
+  route-7 (chambeshi_are-signoff-6); the worst is the
   mac_tx_tready input, whose port budget is taken from a register clocked
-  93 ps after the capturing one once derated. 18 pins exceed the slew limit.
-- DRC has never reported on the top. chambeshi_are-signoff-2 and -4 were
-  stopped by the out-of-memory killer (at 34 GB, with DRC at 248 and 557 of
-  958 windows); chambeshi_are-signoff-8, on route-7 after its ECO with the
-  machine to itself, reached its end and wrote its figures into
-  runs/signoff.csv, but the machine was replaced before its drc, routing,
-  levels and goals verdicts were read. What was read of it: every other
-  check as in chambeshi_are-signoff-6 and -7, with gatesim, mutants, corners
-  and grid passing, and the marker files of 183 DRC windows (about 486,000
-  markers; the router's spacing classes and M6.W.2 at the M7 strap pitch
-  beside the slice's stock classes). levels, routing and lvs were run with
-  `--only` on route-7 after its ECO (chambeshi_are-signoff-7), where levels
-  passes.
+  93 ps after the capturing one once derated. 26 pins exceed the slew limit
+  on route-9 (18 on route-7).
+- DRC fails on the top: 7,661 markers in 12 rules that stock blocks do not
+  break, on route-9 after its ECO (chambeshi_are-signoff-9, 958 of 4,788
+  windows). The metal and cut spacing classes lie at the router's
+  violations beside the slices' port edges; M6.W.2 (2,587, M6 taller than
+  640 nm at the 5.4 um pitch of the M7 straps over the slices), V6 spacing
+  and V7.M7.EN.1 lie in the grid's via stacks, whose cut pitch and
+  enclosure the next layout sets. The earlier whole runs never gave a DRC
+  verdict: chambeshi_are-signoff-2 and -4 stopped out of memory, and
+  chambeshi_are-signoff-8 (route-7 after its ECO) reached its end but its
+  verdict was lost with the machine.
+- The rebuilt top (route-9) misses hold by up to 9.3 ps at SS and 6.5 ps at
+  FF on 11 endpoints, input ports straight into their first registers
+  (writeback_tready, ingest_tdata), which route-7 met; a hold ECO stage on
+  the routed database is the next step (chambeshi_are-signoff-10).
 - The top's grid drops 3.46% on VDD and 3.28% on VSS against its 2%
   (route-7, chambeshi_are-signoff-5), down from 3.88% with the M8/M9 mesh
   (design review T11). Every standard cell lies within about 2 mV; the worst
