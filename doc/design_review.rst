@@ -276,3 +276,20 @@ signoff/pending; their fixes are the next pass's work.
        the spine), with the delay lines of the top's registers shortened to
        match
      - chambeshi_are-flat-3 (route-7 after its ECO); sign-off slack
+   * - T15
+     - the top's grid draws M6 taller than 640 nm at the 5.4 um pitch of
+       its M7 straps over the slices (M6.W.2, 2,587 markers), and its via
+       stacks break V6 spacing and V7 enclosure by M7 (390 and 804)
+     - major
+     - open: a cut pitch and enclosure of the grid's own for the M6 to M7
+       and M7 to M8 connections over the slices
+     - chambeshi_are-signoff-9 (route-9 after its ECO, DRC)
+   * - T16
+     - the rebuilt top misses hold by up to 9.3 ps at SS and 6.5 ps at FF
+       on 11 input ports straight into their first registers
+       (``writeback_tready``, ``ingest_tdata``), which route-7 met: the
+       threshold ECO protects hold only on the paths it swaps
+     - minor
+     - open: a hold ECO stage on the routed database (a delay cell at each
+       failing register's input)
+     - chambeshi_are-signoff-10 (route-9 after its ECO)
