@@ -130,6 +130,29 @@ eco-top:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
+# Slew ECO on the routed top
+# After the threshold ECO, the loads over the slew limit on wires that
+# detailed routing made longer than their global routes are mended by
+# flow/common/eco_electrical.tcl on eco-top's extraction. Its input is kept
+# as 6_final.pre_electrical.odb, and a checksum tells a second run that
+# 6_final is its own output. The hold ECO runs after it and writes the DEF
+# and GDS.
+TOP_ELECTRICAL_ROUTE_ITERATIONS := 3
+
+.PHONY: electrical-top
+electrical-top:
+	test -f $(TOP_PRE_ECO)/parasitics/SS.spef && test -f $(TOP_PRE_ECO)/parasitics/FF.spef
+	sha1sum --status -c $(TOP_RESULTS)/6_final.electrical.sha1 2>/dev/null || \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_electrical.odb
+	ECO_DB=$(TOP_RESULTS)/6_final.pre_electrical.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb \
+	  ECO_SDC=$(TOP_SDC) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
+	  ECO_ROUTE_ITERATIONS=$(TOP_ELECTRICAL_ROUTE_ITERATIONS) \
+	  ECO_SPEF_SS=$(TOP_PRE_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(TOP_PRE_ECO)/parasitics/FF.spef \
+	  ECO_SLOW_LIBS=$(SLICE_SLOW_LIB) ECO_FAST_LIBS=$(SLICE_FAST_LIB) \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_electrical.tcl > $(TOP_BUILD)/electrical.log 2>&1 || { tail -20 $(TOP_BUILD)/electrical.log; exit 1; }
+	grep '^Electrical ECO: ' $(TOP_BUILD)/electrical.log | tail -3
+	sha1sum $(TOP_RESULTS)/6_final.odb > $(TOP_RESULTS)/6_final.electrical.sha1
+
 # Hold ECO on the routed top
 # After the threshold ECO, the hold misses left at SS and FF are mended with
 # delay cells by flow/common/eco_hold.tcl, timed on the extraction that
