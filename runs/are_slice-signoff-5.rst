@@ -42,6 +42,7 @@ the old reading order).
      - 26 of 30
      - 26 of 30 (survivors 14, 19, 23 and 25)
 
-Setup is 4.5 ps less than before, because the swaps are kept only up to the
-ECO's margin and the new reading order finds fewer endpoints within it. The
-run also gives the top's IR check the slices' power (56.4 mW each).
+Setup after the ECO (+10.6 ps) is 4.5 ps under the slack check's +15.1 ps
+before it, so the 15 swaps cost setup somewhere; the paths were not
+compared. The run also gives the top's IR check the slices' power (56.4 mW
+each).
