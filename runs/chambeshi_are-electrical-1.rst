@@ -50,3 +50,16 @@ Not run: sign-off on the trial's database, so its slew, setup and DRC are
 not known. On a base that routes clean, the ECO's rerouting touches only its
 own nets; on route-10's it adds about 9,500 violations, which is one more
 reason for the spine revision (doc/merge_plan.rst).
+
+Route-11
+--------
+
+``make electrical-top hold-top`` then ran on route-11 after its threshold
+ECO (commit 5c0a660, the order that ``make layouts`` then had). The session
+found 24 pins over the limit; the repair buffered 96 nets and resized 67
+cells, and the router's violations rose from 19,556 after the hold stage of
+the first order to 24,656, and to 25,263 after the hold stage that followed.
+Sign-off (chambeshi_are-signoff-13) then read 35 pins over the limit at SS,
+worst 0.537 ns at ``_104882_/A3``: the rerouting lengthened other wires
+more than the repair mended. ``make layouts`` no longer runs the stage; it
+stays as ``make electrical-top`` for a base that routes clean.

@@ -136,7 +136,8 @@ eco-top:
 # flow/common/eco_electrical.tcl on eco-top's extraction. Its input is kept
 # as 6_final.pre_electrical.odb, and a checksum tells a second run that
 # 6_final is its own output. The hold ECO runs after it and writes the DEF
-# and GDS.
+# and GDS. layouts-top leaves it out: on route-11 its rerouting raised the
+# slew misses from 24 to 35 pins (chambeshi_are-electrical-1).
 TOP_ELECTRICAL_ROUTE_ITERATIONS := 3
 
 .PHONY: electrical-top
