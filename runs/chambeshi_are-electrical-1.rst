@@ -57,8 +57,9 @@ Route-11
 ``make electrical-top hold-top`` then ran on route-11 after its threshold
 ECO (commit 5c0a660, the order that ``make layouts`` then had). The session
 found 24 pins over the limit; the repair buffered 96 nets and resized 67
-cells, and the router's violations rose from 19,556 after the hold stage of
-the first order to 24,656, and to 25,263 after the hold stage that followed.
+cells. The router's violations, 18,183 after detailed routing and 19,556
+with the hold stage alone, rose to 24,656 after the repair and 25,263 after
+the hold stage that followed it.
 Sign-off (chambeshi_are-signoff-13) then read 35 pins over the limit at SS,
 worst 0.537 ns at ``_104882_/A3``: the rerouting lengthened other wires
 more than the repair mended. ``make layouts`` no longer runs the stage; it
