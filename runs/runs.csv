@@ -74,3 +74,4 @@ chambeshi_are_eco-1,ECO revision (597 pins moved; 611 cells added and 3529 resiz
 chambeshi_are-ir-2,grid trial placed and spliced into the routed top (--only ir; 1.09% and 1.13% against 3.46% and 3.28% with the old grid),,,,,,240697
 chambeshi_are-electrical-1,slew ECO tried by hand on route-10 after its hold stage (115 buffers and 81 resized; not signed off),,,,,29552,
 are_slice-signoff-5,whole sign-off of the slice after its ECO was rebuilt (15 swaps; SIGNOFF PASS),10.6,,3.3,,0,27929
+chambeshi_are-flat-4,flat timing of route-11 (boundary 54.3 ps SS and 59.4 ps FF; core skew 83.7 ps),-80.9,-2409.9,1.0,,,
