@@ -61,19 +61,12 @@ set receive [get_ports {rx_*}]
 set_input_delay {*}$outside -max $boundary $receive
 set_input_delay {*}$outside -min 0 $receive
 
-# Transmit
-set_input_delay {*}$outside -max $boundary [get_ports tx_grant]
-set_input_delay {*}$outside -min 0 [get_ports tx_grant]
-set transmit [get_ports {tx_offer* tx_valid tx_first tx_last tx_kind tx_unit* tx_index* tx_next* tx_scale* tx_seq* tx_data*}]
-set_output_delay {*}$outside -max $boundary $transmit
-set_output_delay {*}$outside -min 0 $transmit
-
-# Write-back
-set_input_delay {*}$outside -max $boundary [get_ports wb_grant]
-set_input_delay {*}$outside -min 0 [get_ports wb_grant]
-set write_back [get_ports {wb_offer wb_valid wb_first wb_last wb_unit* wb_index* wb_scale* wb_data*}]
-set_output_delay {*}$outside -max $boundary $write_back
-set_output_delay {*}$outside -min 0 $write_back
+# Output port and its handshakes
+set_input_delay {*}$outside -max $boundary [get_ports {tx_grant wb_grant}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_grant wb_grant}]
+set output [get_ports {tx_offer tx_offer_single wb_offer out_*}]
+set_output_delay {*}$outside -max $boundary $output
+set_output_delay {*}$outside -min 0 $output
 
 # Pop and status
 set status [get_ports {pop_* status_*}]
