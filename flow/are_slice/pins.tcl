@@ -1,22 +1,25 @@
 # Slice pins on the east edge, which faces the spine
-# Buses stand in this order from south to north, each with its bits in
-# ascending order, and clk sits at the middle of the edge. Fill and receive
-# take the south half, transmit and write-back the north half, so that the
-# wires into the block queue (fill) and out of it (transmit) leave the port
-# registers in different halves of the edge. Pins are spread
-# evenly over the free M4 and M6 tracks of each half of the edge; M6 tracks
-# under the power straps stay free.
-set south_buses {
-  scan_in scan_out scan_en test_mode rst
-  cfg_run cfg_unit_enable cfg_retry_timeout cfg_retry_limit
-  fill_early fill_valid fill_first fill_marker fill_final fill_unit fill_index fill_scale fill_data
-  rx_valid rx_first rx_last rx_kind rx_unit rx_index rx_gnext rx_scale rx_seq rx_data
-}
-set north_buses {
-  tx_offer tx_offer_single tx_grant tx_valid tx_first tx_last tx_kind tx_unit tx_index tx_next tx_scale tx_seq tx_data
-  wb_offer wb_grant wb_valid wb_first wb_last wb_unit wb_index wb_scale wb_data
-  pop_valid pop_unit
-  status_done status_error status_idle status_drop status_retry
+# Each group of buses takes its own stretch of the edge, given in um from the
+# edge's south end, with the buses in the listed order and their bits
+# ascending. clk sits at the middle of the edge, inside the receive stretch.
+# Pins are spread evenly over the free M4 and M6 tracks of their stretch; M6
+# tracks under the power straps stay free.
+set groups {
+  {0 33.5 {
+    tx_offer tx_offer_single tx_grant wb_offer wb_grant
+    out_valid out_writeback out_first out_last out_kind out_unit out_index out_next out_scale out_seq out_data
+  }}
+  {33.5 66 {
+    rx_valid rx_first rx_last rx_kind rx_unit rx_index rx_gnext rx_scale rx_seq rx_data
+  }}
+  {66 96.5 {
+    fill_early fill_valid fill_first fill_marker fill_final fill_unit fill_index fill_scale fill_data
+  }}
+  {96.5 101.5 {
+    pop_valid pop_unit status_done status_error status_idle status_drop status_retry
+    cfg_run cfg_unit_enable cfg_retry_timeout cfg_retry_limit
+    scan_in scan_out scan_en test_mode rst
+  }}
 }
 
 set block [ord::get_db_block]
@@ -48,10 +51,12 @@ proc ordered_pins {buses bits} {
   return $names
 }
 
-set south [ordered_pins $south_buses $bits]
-set north [ordered_pins $north_buses $bits]
+set listed {}
+foreach group $groups {
+  lappend listed {*}[lindex $group 2]
+}
 foreach bus [dict keys $bits] {
-  if {$bus ni $south_buses && $bus ni $north_buses && $bus ne "clk"} {
+  if {$bus ni $listed && $bus ne "clk"} {
     error "pins.tcl: port $bus has no place on the edge"
   }
 }
@@ -102,11 +107,10 @@ foreach slot $slots {
   lappend nearest [list [expr {abs([lindex $slot 0] - $middle)}] {*}$slot]
 }
 lassign [lindex [lsort -real -index 0 $nearest] 0] -> clock_y clock_layer
-set south_slots {}
-set north_slots {}
-foreach slot $slots {
-  if {[lindex $slot 0] < $clock_y - 0.05} { lappend south_slots $slot }
-  if {[lindex $slot 0] > $clock_y + 0.05} { lappend north_slots $slot }
+set edge_y [expr {double([$die yMin]) / $dbu}]
+lassign [lindex $groups 1] low high
+if {$clock_y < $edge_y + $low || $clock_y >= $edge_y + $high} {
+  error "pins.tcl: clk at y = $clock_y lies outside the receive stretch"
 }
 
 # Spread over the free slots
@@ -123,8 +127,22 @@ proc spread {names slots} {
   return $placed
 }
 
+set placements [list [list clk $clock_y $clock_layer]]
+foreach group $groups {
+  lassign $group low high buses
+  set low [expr {$edge_y + $low}]
+  set high [expr {$edge_y + $high}]
+  set group_slots {}
+  foreach slot $slots {
+    set y [lindex $slot 0]
+    if {$y >= $low && $y < $high && abs($y - $clock_y) > 0.05} {
+      lappend group_slots $slot
+    }
+  }
+  lappend placements {*}[spread [ordered_pins $buses $bits] $group_slots]
+}
+
 set edge_x [expr {double([$die xMax]) / $dbu}]
-set placements [concat [list [list clk $clock_y $clock_layer]] [spread $south $south_slots] [spread $north $north_slots]]
 foreach placement $placements {
   lassign $placement name y layer
   place_pin -pin_name $name -layer $layer -location [list $edge_x $y] -force_to_die_boundary
