@@ -1,11 +1,11 @@
 // Ingest, zero-detect scan and fill distribution
-// Beat 0 of a block waits in the second stage until beat 1 is in the input
-// register, where both are ORed. A nonzero block then leaves as two fill
-// beats on the fill bus; an all-zero one is dropped, and leaves a marker beat
-// if it was its unit's final block. The bus has three more stages after the
-// decision, the last one a copy at each slice, so fill_early can come
-// straight from the decision and lead fill_valid by exactly two cycles at
-// the slice.
+// Beat 0 of a block waits in s2 until beat 1 is in the input register, where
+// both are ORed. A nonzero block then leaves as two fill beats through f0 and
+// fn, which drives slices 0 to 2, and fs behind it drives slices 3 to 7. An
+// all-zero block is dropped, and leaves a marker beat if it was its unit's
+// final block. fill_early marks every beat for a slice two cycles before it
+// would land there, so the marks are taken before the decision and some of
+// them are left without a beat.
 module are_top_ingest #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -40,6 +40,9 @@ module are_top_ingest #(
 );
 
   localparam int UNITS = 8 * UNITS_PER_SLICE;
+
+  // Bits of a fill beat, from the first flag down to the data
+  localparam int BEAT_WIDTH = 1 + 1 + 1 + 5 + 24 + 8 + 512;
 
   function automatic logic [2:0] slice_of(input logic [7:0] unit);
     slice_of = '0;
@@ -98,13 +101,15 @@ module are_top_ingest #(
   end
 
   // Second stage
+  // The beat's data, index and scale are held inverted, so that each stage
+  // of the bus takes its input from the previous one with no inverter.
   logic         held_clock;
   logic         s2_pending;
-  logic [511:0] s2_data;
+  logic [511:0] s2_data_n;
   logic [2:0]   s2_slice;
   logic [4:0]   s2_local;
-  logic [23:0]  s2_index;
-  logic [7:0]   s2_scale;
+  logic [23:0]  s2_index_n;
+  logic [7:0]   s2_scale_n;
   logic         s2_final;
   logic         s2_nonzero;
   logic         s2_outstanding;
@@ -117,11 +122,11 @@ module are_top_ingest #(
   );
 
   always_ff @(posedge held_clock) begin
-    s2_data <= in_data;
+    s2_data_n <= ~in_data;
     s2_slice <= in_slice;
     s2_local <= 5'(in_unit - 8'(in_slice) * 8'(UNITS_PER_SLICE));
-    s2_index <= in_index;
-    s2_scale <= in_scale;
+    s2_index_n <= ~in_index;
+    s2_scale_n <= ~in_scale;
     s2_final <= in_final;
     s2_nonzero <= in_nonzero;
     s2_outstanding <= in_outstanding;
@@ -171,17 +176,42 @@ module are_top_ingest #(
     event_unit <= in_unit;
   end
 
-  // Fill bus, stage 0
-  logic         f0_clock;
-  logic         f0_valid;
-  logic [2:0]   f0_slice;
-  logic         f0_first;
-  logic         f0_marker;
-  logic         f0_final;
-  logic [4:0]   f0_local;
-  logic [23:0]  f0_index;
-  logic [7:0]   f0_scale;
-  logic [511:0] f0_data;
+  // Early marks
+  // A beat lands on slices 0 to 2 two edges after it leaves s2, and on
+  // slices 3 to 7 one edge later. Every beat in the input register is
+  // marked, and so is every cycle in which a beat 0 waits in s2 with no beat
+  // behind it, because its beat 1 may be captured at the next edge and
+  // launch it. A block that the scan drops, or a beat 1 that is late, leaves
+  // its mark with no beat.
+  logic       waiting;
+  logic [2:0] mark_slice;
+  logic       mark;
+  logic [7:0] s2_early;
+  logic [7:3] f0_early;
+
+  assign waiting = !in_valid && s2_pending;
+  assign mark_slice = in_valid ? in_slice : s2_slice;
+  assign mark = run && (in_valid || waiting);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      s2_early <= '0;
+      f0_early <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        s2_early[s] <= mark && mark_slice == 3'(s);
+      end
+      f0_early <= s2_early[7:3];
+    end
+  end
+
+  assign fill_early = {f0_early, s2_early[2:0]};
+
+  // Fill bus, f0, beside the ingest strip
+  logic                  f0_clock;
+  logic                  f0_valid;
+  logic [2:0]            f0_slice;
+  logic [BEAT_WIDTH-1:0] f0_beat;
 
   are_clock_gate u_f0_gate (
     .clk       (clk),
@@ -193,141 +223,85 @@ module are_top_ingest #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       f0_valid <= 1'b0;
-      fill_early <= '0;
     end else begin
       f0_valid <= launch;
-      for (int s = 0; s < 8; s++) begin
-        fill_early[s] <= launch && s2_slice == 3'(s);
-      end
     end
   end
 
   always_ff @(posedge f0_clock) begin
     f0_slice <= s2_slice;
-    f0_first <= file;
-    f0_marker <= marker;
-    f0_final <= s2_final && !marker;
-    f0_local <= s2_local;
-    f0_index <= s2_index;
-    f0_scale <= s2_scale;
-    f0_data <= s2_data;
+    f0_beat <= {file, marker, s2_final && !marker, s2_local, ~s2_index_n, ~s2_scale_n, ~s2_data_n};
   end
 
-  // Fill bus, stage 1, on the spine
-  // One copy serves slices 0 to 2 and another slices 3 to 7, so each sits
-  // between the ingest strip and its own slices.
-  logic         f1_valid [2];
-  logic [2:0]   f1_slice [2];
-  logic         f1_first [2];
-  logic         f1_marker [2];
-  logic         f1_final [2];
-  logic [4:0]   f1_local [2];
-  logic [23:0]  f1_index [2];
-  logic [7:0]   f1_scale [2];
-  logic [511:0] f1_data [2];
+  // Fill bus, fn, on the spine beside slices 0 to 2
+  // fn and fs hold the beat inverted, and their outputs drive the slice pins
+  // true. fs is loaded from fn through an inverter on every bit, which is
+  // also the first repeater of that hop.
+  logic                  fn_clock;
+  logic [7:0]            fn_valid;
+  logic [BEAT_WIDTH-1:0] fn_beat_n;
 
-  for (genvar g = 0; g < 2; g++) begin : g_spine
-    logic         to_group;
-    logic         group_clock;
-    logic         group_valid;
-    logic [2:0]   group_slice;
-    logic         group_first;
-    logic         group_marker;
-    logic         group_final;
-    logic [4:0]   group_local;
-    logic [23:0]  group_index;
-    logic [7:0]   group_scale;
-    logic [511:0] group_data;
+  are_clock_gate u_fn_gate (
+    .clk       (clk),
+    .enable    (f0_valid),
+    .force_on  (core_reset || test_mode),
+    .gated_clk (fn_clock)
+  );
 
-    assign to_group = f0_valid && (f0_slice < 3'd3) == (g == 0);
-
-    are_clock_gate u_f1_gate (
-      .clk       (clk),
-      .enable    (to_group),
-      .force_on  (core_reset || test_mode),
-      .gated_clk (group_clock)
-    );
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        group_valid <= 1'b0;
-      end else begin
-        group_valid <= to_group;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fn_valid <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        fn_valid[s] <= f0_valid && f0_slice == 3'(s);
       end
     end
-
-    always_ff @(posedge group_clock) begin
-      group_slice <= f0_slice;
-      group_first <= f0_first;
-      group_marker <= f0_marker;
-      group_final <= f0_final;
-      group_local <= f0_local;
-      group_index <= f0_index;
-      group_scale <= f0_scale;
-      group_data <= f0_data;
-    end
-
-    assign f1_valid[g] = group_valid;
-    assign f1_slice[g] = group_slice;
-    assign f1_first[g] = group_first;
-    assign f1_marker[g] = group_marker;
-    assign f1_final[g] = group_final;
-    assign f1_local[g] = group_local;
-    assign f1_index[g] = group_index;
-    assign f1_scale[g] = group_scale;
-    assign f1_data[g] = group_data;
   end
 
-  // Fill bus, stage 2, one copy at each slice
+  always_ff @(posedge fn_clock) begin
+    fn_beat_n <= ~f0_beat;
+  end
+
+  // Fill bus, fs, on the spine between slices 3 and 7
+  logic                  fs_clock;
+  logic [7:3]            fs_valid;
+  logic [BEAT_WIDTH-1:0] fs_beat_n;
+
+  are_clock_gate u_fs_gate (
+    .clk       (clk),
+    .enable    (fn_valid[7:3] != '0),
+    .force_on  (core_reset || test_mode),
+    .gated_clk (fs_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fs_valid <= '0;
+    end else begin
+      fs_valid <= fn_valid[7:3];
+    end
+  end
+
+  always_ff @(posedge fs_clock) begin
+    fs_beat_n <= fn_beat_n;
+  end
+
+  // Slice ports
+  assign fill_valid = {fs_valid, fn_valid[2:0]};
+
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    localparam int G = s < 3 ? 0 : 1;
+    logic [BEAT_WIDTH-1:0] beat;
 
-    logic         to_slice;
-    logic         f2_clock;
-    logic         f2_first;
-    logic         f2_marker;
-    logic         f2_final;
-    logic [4:0]   f2_local;
-    logic [23:0]  f2_index;
-    logic [7:0]   f2_scale;
-    logic [511:0] f2_data;
-
-    assign to_slice = f1_valid[G] && f1_slice[G] == 3'(s);
-
-    are_clock_gate u_f2_gate (
-      .clk       (clk),
-      .enable    (to_slice),
-      .force_on  (core_reset || test_mode),
-      .gated_clk (f2_clock)
-    );
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        fill_valid[s] <= 1'b0;
-      end else begin
-        fill_valid[s] <= to_slice;
-      end
-    end
-
-    always_ff @(posedge f2_clock) begin
-      f2_first <= f1_first[G];
-      f2_marker <= f1_marker[G];
-      f2_final <= f1_final[G];
-      f2_local <= f1_local[G];
-      f2_index <= f1_index[G];
-      f2_scale <= f1_scale[G];
-      f2_data <= f1_data[G];
-    end
-
-    assign fill_first[s] = f2_first;
-    assign fill_marker[s] = f2_marker;
-    assign fill_final[s] = f2_final;
-    assign fill_unit[s] = f2_local;
-    assign fill_index[s] = f2_index;
-    assign fill_scale[s] = f2_scale;
-    assign fill_data[s] = f2_data;
+    assign beat = s < 3 ? ~fn_beat_n : ~fs_beat_n;
+    assign {fill_first[s], fill_marker[s], fill_final[s], fill_unit[s], fill_index[s], fill_scale[s], fill_data[s]} = beat;
   end
 
-  assign busy = second_pending || f0_valid || f1_valid[0] || f1_valid[1] || fill_valid != '0;
+  assign busy = second_pending || f0_valid || fn_valid != '0 || fs_valid != '0;
+
+  // Every fill beat was marked two cycles ahead
+  for (genvar s = 0; s < 8; s++) begin : g_early_check
+    early_mark : assert property (@(posedge clk) disable iff (core_reset)
+      fill_valid[s] |-> $past(fill_early[s], 2));
+  end
 
 endmodule

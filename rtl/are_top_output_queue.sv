@@ -1,25 +1,27 @@
 // Output queue and port register of an outgoing stream
-// Beats from the slices are written into a small ring, move on into a head
-// register and leave through the port register, which stands at the pins.
-// Beats cannot be refused, so the arbiter grants only while the ring, the
-// head, the skid and the port register have room for every beat it has
-// granted. The port ready acts only on the port register, the skid flag
-// and the sent beat. When the port stalls, the head's beat goes into the
-// skid register instead, so the head and the ring move on registered state
-// alone.
+// Beats from the chain are written into a small ring, and the ring's head
+// goes straight into the port register, which stands at the pins. Beats
+// cannot be refused, so the arbiter grants only while the ring, the skid and
+// the port register have room for every beat it has granted. The head leaves
+// the ring whenever the skid is free, which registered state alone tells, and
+// goes into the skid too when the port stalls, so the port ready acts only on
+// the port register, the skid flag and the sent beat.
 module are_top_output_queue #(
   parameter int WIDTH = 512,
-  parameter int DEPTH = 5
+  parameter int OUT_WIDTH = 512,
+  parameter int DEPTH = 8
 ) (
-  input  logic             clk,
-  input  logic             core_reset,
-  input  logic             test_mode,
-  input  logic             write_valid,
-  input  logic [WIDTH-1:0] write_data,
-  output logic             out_valid,
-  output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready,
-  output logic             beat_sent
+  input  logic                 clk,
+  input  logic                 core_reset,
+  input  logic                 test_mode,
+  input  logic                 write_valid,
+  input  logic [WIDTH-1:0]     write_data,
+  output logic [WIDTH-1:0]     head,
+  input  logic [OUT_WIDTH-1:0] head_value,
+  output logic                 out_valid,
+  output logic [OUT_WIDTH-1:0] out_data,
+  input  logic                 out_ready,
+  output logic                 beat_sent
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -28,24 +30,20 @@ module are_top_output_queue #(
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [DEPTH-1:0]            read_select;
   logic [COUNT_BITS-1:0]       count;
-  logic                        head_take;
+  logic                        filled;
   logic                        pop;
-  logic                        head_valid;
-  logic                        head_clock;
-  logic [WIDTH-1:0]            head_data;
   logic                        skid_valid;
   logic                        skid_clock;
-  logic [WIDTH-1:0]            skid_data;
+  logic [OUT_WIDTH-1:0]        skid_data;
   logic                        staged;
   logic                        advance;
   logic                        out_clock;
+  logic [OUT_WIDTH-1:0]        out_data_n;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [WIDTH-1:0]            ring_head;
 
-  // The head moves on whenever the skid is free, which registers alone tell
-  assign head_take = !head_valid || !skid_valid;
-  assign pop = head_take && count != '0;
-  assign staged = skid_valid || head_valid;
+  assign filled = count != '0;
+  assign pop = filled && !skid_valid;
+  assign staged = skid_valid || filled;
   assign advance = !out_valid || out_ready;
   assign beat_sent = out_valid && out_ready;
 
@@ -87,32 +85,12 @@ module are_top_output_queue #(
   // The read side keeps a one-hot select, so the ring's head is an AND-OR
   // of the entries with no decode in front.
   always_comb begin
-    ring_head = '0;
+    head = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_select[i]) begin
-        ring_head = ring_head | entry[i];
+        head = head | entry[i];
       end
     end
-  end
-
-  // Head register
-  are_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (pop),
-    .force_on  (core_reset || test_mode),
-    .gated_clk (head_clock)
-  );
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      head_valid <= 1'b0;
-    end else if (head_take) begin
-      head_valid <= count != '0;
-    end
-  end
-
-  always_ff @(posedge head_clock) begin
-    head_data <= ring_head;
   end
 
   // Skid register
@@ -120,7 +98,7 @@ module are_top_output_queue #(
   // if the port register could not take the head in the same cycle.
   are_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (head_valid && !skid_valid),
+    .enable    (pop),
     .force_on  (core_reset || test_mode),
     .gated_clk (skid_clock)
   );
@@ -134,10 +112,11 @@ module are_top_output_queue #(
   end
 
   always_ff @(posedge skid_clock) begin
-    skid_data <= head_data;
+    skid_data <= head_value;
   end
 
   // Port register
+  // It holds the beat inverted and drives the pins true.
   are_clock_gate u_out_gate (
     .clk       (clk),
     .enable    (staged && advance),
@@ -154,8 +133,10 @@ module are_top_output_queue #(
   end
 
   always_ff @(posedge out_clock) begin
-    out_data <= skid_valid ? skid_data : head_data;
+    out_data_n <= ~(skid_valid ? skid_data : head_value);
   end
+
+  assign out_data = ~out_data_n;
 
   // Every beat written must have been granted room
   overflow : assert property (@(posedge clk) disable iff (core_reset) !(write_valid && count == COUNT_BITS'(DEPTH) && !pop));

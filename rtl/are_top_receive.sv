@@ -1,11 +1,12 @@
 // Receive steering
 // A reply's aggregator id less AGG_BASE names its unit. The first beat
 // decides whether the reply goes on toward its slice, and later beats follow
-// that decision. The unit's enable is looked up only in the copy at each
-// slice, for every beat, which keeps the stages across the die short. A
-// reply for a unit that is not built or not enabled is counted as dropped
-// while running; one that arrives while stopped is not. The slice captures a
-// beat four cycles after the input register.
+// that decision. r2 on the spine drives slices 2 to 7 and r3n, which drives
+// slices 0 and 1, so a beat reaches the input register of slices 2 to 7
+// three cycles after r0 and of slices 0 and 1 four cycles after. Every slice
+// gets the replies of all its units, since a slice drops and counts a reply
+// for a disabled unit itself. A reply outside the engine is counted as
+// dropped here while running; one that arrives while stopped is not.
 module are_top_receive #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -14,7 +15,6 @@ module are_top_receive #(
   input  logic                         test_mode,
   input  logic                         run,
   input  logic [15:0]                  cfg_agg_base,
-  input  logic [8*UNITS_PER_SLICE-1:0] cfg_unit_enable,
 
   input  logic [511:0]                 mac_rx_tdata,
   input  logic                         mac_rx_tvalid,
@@ -32,12 +32,14 @@ module are_top_receive #(
   output logic [7:0][7:0]              rx_scale,
   output logic [7:0][7:0]              rx_seq,
   output logic [7:0][511:0]            rx_data,
-  output logic [1:0]                   drop_event,
+  output logic                         drop_event,
   output logic                         busy
 );
 
   localparam int UNITS = 8 * UNITS_PER_SLICE;
-  localparam int LOCAL_BITS = $clog2(UNITS_PER_SLICE);
+
+  // Bits of a reply beat at a slice, from the first flag down to the data
+  localparam int BEAT_WIDTH = 1 + 1 + 1 + 5 + 24 + 24 + 8 + 8 + 512;
 
   function automatic logic [2:0] slice_of(input logic [7:0] unit);
     slice_of = '0;
@@ -90,7 +92,7 @@ module are_top_receive #(
   assign r0_low = {1'b0, r0_user[9:2]} - {1'b0, local_base[7:0]};
   assign r0_high_match = r0_low[8] ? r0_user[17:10] == local_base_high_next : r0_user[17:10] == local_base[15:8];
 
-  // Unit stage
+  // Unit stage, in the band
   logic         r1_clock;
   logic         r1_valid;
   logic         r1_first;
@@ -138,8 +140,6 @@ module are_top_receive #(
   // engine stops, so no beat reaches a slice after it has seen the stop.
   logic       forward;
   logic       route_open;
-  logic       range_drop;
-  logic [7:0] enable_drop;
   logic [2:0] r1_slice;
 
   assign r1_slice = slice_of(r1_unit);
@@ -148,157 +148,81 @@ module are_top_receive #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       route_open <= 1'b0;
-      range_drop <= 1'b0;
+      drop_event <= 1'b0;
     end else begin
       if (r1_valid && r1_first) begin
         route_open <= run && r1_in_range && !r1_last;
       end else if (r1_valid && r1_last) begin
         route_open <= 1'b0;
       end
-      range_drop <= r1_valid && r1_first && run && !r1_in_range;
+      drop_event <= r1_valid && r1_first && run && !r1_in_range;
     end
   end
 
-  assign drop_event = {enable_drop != '0, range_drop};
+  // r2, on the spine level with slice 3
+  // r2 and r3n hold the beat inverted, and their outputs drive the slice
+  // pins true. r3n is loaded from r2 through an inverter on every bit,
+  // which is also the first repeater of that hop.
+  logic                  r2_clock;
+  logic [7:0]            r2_valid;
+  logic [BEAT_WIDTH-1:0] r2_beat_n;
 
-  // Steered stage, on the spine
-  // One copy serves slices 0 to 2 and another slices 3 to 7, so each sits
-  // between the input register and its own slices.
-  logic         r2_valid [2];
-  logic [2:0]   r2_slice [2];
-  logic         r2_first [2];
-  logic         r2_last [2];
-  logic         r2_kind [2];
-  logic [4:0]   r2_unit [2];
-  logic [23:0]  r2_index [2];
-  logic [23:0]  r2_gnext [2];
-  logic [7:0]   r2_scale [2];
-  logic [7:0]   r2_seq [2];
-  logic [511:0] r2_data [2];
+  are_clock_gate u_r2_gate (
+    .clk       (clk),
+    .enable    (forward),
+    .force_on  (core_reset || test_mode),
+    .gated_clk (r2_clock)
+  );
 
-  for (genvar g = 0; g < 2; g++) begin : g_spine
-    logic         to_group;
-    logic         group_clock;
-    logic         group_valid;
-    logic [2:0]   group_slice;
-    logic         group_first;
-    logic         group_last;
-    logic         group_kind;
-    logic [4:0]   group_unit;
-    logic [23:0]  group_index;
-    logic [23:0]  group_gnext;
-    logic [7:0]   group_scale;
-    logic [7:0]   group_seq;
-    logic [511:0] group_data;
-
-    assign to_group = forward && (r1_slice < 3'd3) == (g == 0);
-
-    are_clock_gate u_r2_gate (
-      .clk       (clk),
-      .enable    (to_group),
-      .force_on  (core_reset || test_mode),
-      .gated_clk (group_clock)
-    );
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        group_valid <= 1'b0;
-      end else begin
-        group_valid <= to_group;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      r2_valid <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        r2_valid[s] <= forward && r1_slice == 3'(s);
       end
     end
-
-    always_ff @(posedge group_clock) begin
-      group_slice <= r1_slice;
-      group_first <= r1_first;
-      group_last <= r1_last;
-      group_kind <= r1_kind;
-      group_unit <= 5'(r1_unit - 8'(r1_slice) * 8'(UNITS_PER_SLICE));
-      group_index <= r1_index;
-      group_gnext <= r1_gnext;
-      group_scale <= r1_scale;
-      group_seq <= r1_seq;
-      group_data <= r1_data;
-    end
-
-    assign r2_valid[g] = group_valid;
-    assign r2_slice[g] = group_slice;
-    assign r2_first[g] = group_first;
-    assign r2_last[g] = group_last;
-    assign r2_kind[g] = group_kind;
-    assign r2_unit[g] = group_unit;
-    assign r2_index[g] = group_index;
-    assign r2_gnext[g] = group_gnext;
-    assign r2_scale[g] = group_scale;
-    assign r2_seq[g] = group_seq;
-    assign r2_data[g] = group_data;
   end
 
-  // Slice stage, one copy at each slice
+  always_ff @(posedge r2_clock) begin
+    r2_beat_n <= ~{r1_first, r1_last, r1_kind, 5'(r1_unit - 8'(r1_slice) * 8'(UNITS_PER_SLICE)),
+                   r1_index, r1_gnext, r1_scale, r1_seq, r1_data};
+  end
+
+  // r3n, on the spine level with slices 0 and 1
+  logic                  r3n_clock;
+  logic [1:0]            r3n_valid;
+  logic [BEAT_WIDTH-1:0] r3n_beat_n;
+
+  are_clock_gate u_r3n_gate (
+    .clk       (clk),
+    .enable    (r2_valid[1:0] != '0),
+    .force_on  (core_reset || test_mode),
+    .gated_clk (r3n_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      r3n_valid <= '0;
+    end else begin
+      r3n_valid <= r2_valid[1:0];
+    end
+  end
+
+  always_ff @(posedge r3n_clock) begin
+    r3n_beat_n <= r2_beat_n;
+  end
+
+  // Slice ports
+  assign rx_valid = {r2_valid[7:2], r3n_valid};
+
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    localparam int G = s < 3 ? 0 : 1;
+    logic [BEAT_WIDTH-1:0] beat;
 
-    logic [UNITS_PER_SLICE-1:0] slice_enable;
-    logic         enabled;
-    logic         to_slice;
-    logic         r3_clock;
-    logic         r3_first;
-    logic         r3_last;
-    logic         r3_kind;
-    logic [4:0]   r3_unit;
-    logic [23:0]  r3_index;
-    logic [23:0]  r3_gnext;
-    logic [7:0]   r3_scale;
-    logic [7:0]   r3_seq;
-    logic [511:0] r3_data;
-
-    // A reply for a disabled unit is dropped here, on its first beat counted
-    always_ff @(posedge clk) begin
-      slice_enable <= cfg_unit_enable[s*UNITS_PER_SLICE +: UNITS_PER_SLICE];
-    end
-
-    assign enabled = slice_enable[LOCAL_BITS'(r2_unit[G])];
-    assign to_slice = r2_valid[G] && r2_slice[G] == 3'(s) && enabled;
-    assign enable_drop[s] = r2_valid[G] && r2_slice[G] == 3'(s) && r2_first[G] && !enabled;
-
-    are_clock_gate u_r3_gate (
-      .clk       (clk),
-      .enable    (to_slice),
-      .force_on  (core_reset || test_mode),
-      .gated_clk (r3_clock)
-    );
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        rx_valid[s] <= 1'b0;
-      end else begin
-        rx_valid[s] <= to_slice;
-      end
-    end
-
-    always_ff @(posedge r3_clock) begin
-      r3_first <= r2_first[G];
-      r3_last <= r2_last[G];
-      r3_kind <= r2_kind[G];
-      r3_unit <= r2_unit[G];
-      r3_index <= r2_index[G];
-      r3_gnext <= r2_gnext[G];
-      r3_scale <= r2_scale[G];
-      r3_seq <= r2_seq[G];
-      r3_data <= r2_data[G];
-    end
-
-    assign rx_first[s] = r3_first;
-    assign rx_last[s] = r3_last;
-    assign rx_kind[s] = r3_kind;
-    assign rx_unit[s] = r3_unit;
-    assign rx_index[s] = r3_index;
-    assign rx_gnext[s] = r3_gnext;
-    assign rx_scale[s] = r3_scale;
-    assign rx_seq[s] = r3_seq;
-    assign rx_data[s] = r3_data;
+    assign beat = s < 2 ? ~r3n_beat_n : ~r2_beat_n;
+    assign {rx_first[s], rx_last[s], rx_kind[s], rx_unit[s], rx_index[s], rx_gnext[s], rx_scale[s], rx_seq[s], rx_data[s]} = beat;
   end
 
-  assign busy = r2_valid[0] || r2_valid[1] || rx_valid != '0;
+  assign busy = r2_valid != '0 || r3n_valid != '0;
 
 endmodule

@@ -13,7 +13,7 @@ module are_top_status #(
   input  logic [7:0]                       slice_idle,
   input  logic [7:0]                       slice_drop,
   input  logic [7:0]                       slice_retry,
-  input  logic [1:0]                       top_drop,
+  input  logic                             top_drop,
   input  logic                             zero_event,
 
   output logic [8*UNITS_PER_SLICE-1:0]     done_bits,
@@ -29,7 +29,7 @@ module are_top_status #(
   logic [7:0] idle_q;
   logic [7:0] drop_q;
   logic [7:0] retry_q;
-  logic [1:0] top_drop_q;
+  logic       top_drop_q;
   logic       zero_q;
   logic [3:0] drop_count;
   logic [3:0] retry_count;
@@ -61,13 +61,13 @@ module are_top_status #(
   end
 
   // Event pulses
-  // Up to ten drops can come in one cycle, eight from the slices and two
+  // Up to nine drops can come in one cycle, eight from the slices and one
   // from the steering, so they are counted first and added a cycle later.
   always_ff @(posedge clk) begin
     if (core_reset || start_now) begin
       drop_q <= '0;
       retry_q <= '0;
-      top_drop_q <= '0;
+      top_drop_q <= 1'b0;
       zero_q <= 1'b0;
       drop_count <= '0;
       retry_count <= '0;
@@ -76,7 +76,7 @@ module are_top_status #(
       retry_q <= slice_retry;
       top_drop_q <= top_drop;
       zero_q <= zero_event;
-      drop_count <= ones(drop_q) + 4'(top_drop_q[0]) + 4'(top_drop_q[1]);
+      drop_count <= ones(drop_q) + 4'(top_drop_q);
       retry_count <= ones(retry_q);
     end
   end

@@ -1,9 +1,11 @@
 // Chambeshi-ARE engine top
 // The top refills the unit queues from the DMA engine, drops all-zero blocks
-// and spreads the rest over eight slices, steers replies to them, and merges
+// and spreads the rest over eight slices, steers replies to them, and gathers
 // their requests onto mac_tx and their results onto the write-back stream.
-// Every bus along the spine is registered at the port, on the spine and at
-// each slice, so no single-cycle path crosses more than part of the die.
+// Each slice sends both streams through one output port, and the top's
+// grants decide which slice sends what in every cycle. Every bus along the
+// spine is registered at the port and on the spine, so no single-cycle path
+// crosses more than part of the die.
 module chambeshi_are #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -64,15 +66,19 @@ module chambeshi_are #(
   localparam int N = UNITS_PER_SLICE;
   localparam int UNITS = 8 * N;
 
-  // Beats held behind each outgoing port, the head, skid and port registers
+  // Beats held behind each outgoing port, the skid and port registers
   // included. A transmit grant's room comes back nine cycles later at the
-  // earliest, a write-back grant's eight, and two-beat packets need two free
-  // slots, so ten and nine keep a port busy every cycle.
+  // earliest, a write-back grant's seven, and two-beat packets need two free
+  // slots, so ten and eight keep a port busy every cycle.
   localparam int TX_SLOTS = 10;
-  localparam int WB_SLOTS = 9;
+  localparam int WB_SLOTS = 8;
 
-  localparam int TX_WIDTH = 1 + 1 + 1 + 16 + 24 + 24 + 8 + 8 + 512;
-  localparam int WB_WIDTH = 1 + 8 + 24 + 8 + 512;
+  // Beats in the chains and rings carry the slice and its local unit, and at
+  // the port the aggregator id or the engine's unit number
+  localparam int TX_WIDTH = 1 + 1 + 1 + 3 + 5 + 24 + 24 + 8 + 8 + 512;
+  localparam int WB_WIDTH = 1 + 3 + 5 + 24 + 8 + 512;
+  localparam int TX_OUT_WIDTH = 1 + 1 + 1 + 16 + 24 + 24 + 8 + 8 + 512;
+  localparam int WB_OUT_WIDTH = 1 + 8 + 24 + 8 + 512;
 
   // Resets
   logic core_reset;
@@ -230,29 +236,20 @@ module chambeshi_are #(
   logic [7:0]        tx_offer;
   logic [7:0]        tx_offer_single;
   logic [7:0]        tx_grant;
-  logic [7:0]        tx_valid;
-  logic [7:0]        tx_first;
-  logic [7:0]        tx_last;
-  logic [7:0]        tx_kind;
-  logic [7:0][4:0]   tx_unit;
-  logic [7:0][23:0]  tx_index;
-  logic [7:0][23:0]  tx_next;
-  logic [7:0][7:0]   tx_scale;
-  logic [7:0][7:0]   tx_seq;
-  logic [7:0][511:0] tx_data;
-
   logic [7:0]        wb_offer;
   logic [7:0]        wb_grant;
-  logic [7:0]        wb_valid;
-  // The first beat of a result is known from the grant
-  // verilator lint_off UNUSEDSIGNAL
-  logic [7:0]        wb_first;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [7:0]        wb_last;
-  logic [7:0][4:0]   wb_unit;
-  logic [7:0][23:0]  wb_index;
-  logic [7:0][7:0]   wb_scale;
-  logic [7:0][511:0] wb_data;
+
+  logic [7:0]        out_valid;
+  logic [7:0]        out_writeback;
+  logic [7:0]        out_first;
+  logic [7:0]        out_last;
+  logic [7:0]        out_kind;
+  logic [7:0][4:0]   out_unit;
+  logic [7:0][23:0]  out_index;
+  logic [7:0][23:0]  out_next;
+  logic [7:0][7:0]   out_scale;
+  logic [7:0][7:0]   out_seq;
+  logic [7:0][511:0] out_data;
 
   logic [7:0]        pop_valid;
   logic [7:0][4:0]   pop_unit;
@@ -265,8 +262,9 @@ module chambeshi_are #(
   logic [7:0][7:0]   slice_scan_out;
 
   // Run reaches the slices four cycles late. A fill beat decided while
-  // running is at the slice port three or four cycles after the decision
-  // (beat 1 follows beat 0), so it always lands before the slice sees a stop.
+  // running is at the slice port two to four cycles after the decision
+  // (slices 3 to 7 a cycle later, beat 1 after beat 0), so it always lands
+  // before the slice sees a stop.
   logic [2:0] run_delayed;
 
   always_ff @(posedge clk) begin
@@ -391,7 +389,7 @@ module chambeshi_are #(
   );
 
   // Receive steering
-  logic [1:0] rx_drop;
+  logic rx_drop;
   logic rx_busy;
 
   are_top_receive #(
@@ -402,7 +400,6 @@ module chambeshi_are #(
     .test_mode       (test_mode),
     .run             (run),
     .cfg_agg_base    (cfg_agg_base),
-    .cfg_unit_enable (cfg_unit_enable),
     .mac_rx_tdata    (mac_rx_tdata),
     .mac_rx_tvalid   (mac_rx_tvalid),
     .mac_rx_tready   (mac_rx_tready),
@@ -422,22 +419,95 @@ module chambeshi_are #(
     .busy            (rx_busy)
   );
 
-  // Transmit arbitration
-  logic tx_busy;
-  logic tx_beat_sent;
-  logic tx_beat_returned;
+  // Arbitration
+  // Both arbiters decide from the offer wires of the cycle and the offers
+  // they hold. Write-back decides after transmit and from its decision.
+  logic       tx_busy;
+  logic       tx_beat_sent;
+  logic       tx_beat_returned;
+  logic [7:0] tx_pass;
+  logic [7:0] tx_pass_two;
+  logic [7:0] tx_decision;
+  logic       tx_decision_two;
+  logic [7:0] tx_granted_two;
+  logic [7:0] tx_holding;
+  logic [7:0] tx_remaining;
+  logic       wb_busy;
+  logic       wb_beat_sent;
+  logic [7:0] wb_pass;
+  logic [7:0] wb_aged;
+  logic       wb_room_two;
+
+  // The tx arbiter's own age and room outputs are not read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] tx_aged;
+  logic       tx_room_two;
+  logic [7:0] wb_pass_two;
+  logic [7:0] wb_decision;
+  logic       wb_decision_two;
+  logic [7:0] wb_granted_two;
+  logic [7:0] wb_holding;
+  logic [7:0] wb_remaining;
+  // verilator lint_on UNUSEDSIGNAL
 
   are_top_arbiter #(
-    .SLOTS (TX_SLOTS)
+    .SLOTS     (TX_SLOTS),
+    .WRITEBACK (1'b0)
   ) u_tx_arbiter (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .run          (run),
-    .offer        (tx_offer),
-    .offer_single (tx_offer_single),
-    .beat_sent    (tx_beat_returned),
-    .grant        (tx_grant),
-    .busy         (tx_busy)
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .offer              (tx_offer),
+    .offer_single       (tx_offer_single),
+    .beat_sent          (tx_beat_returned),
+    .grant              (tx_grant),
+    .pass               (tx_pass),
+    .pass_two           (tx_pass_two),
+    .busy               (tx_busy),
+    .decision           (tx_decision),
+    .decision_two       (tx_decision_two),
+    .granted_two        (tx_granted_two),
+    .holding            (tx_holding),
+    .remaining          (tx_remaining),
+    .aged               (tx_aged),
+    .room_two           (tx_room_two),
+    .other_grant        (wb_grant),
+    .other_decision     ('0),
+    .other_decision_two (1'b0),
+    .other_granted_two  ('0),
+    .other_holding      ('0),
+    .other_remaining    ('0),
+    .other_aged         (wb_aged),
+    .other_room_two     (wb_room_two)
+  );
+
+  are_top_arbiter #(
+    .SLOTS     (WB_SLOTS),
+    .WRITEBACK (1'b1)
+  ) u_wb_arbiter (
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .offer              (wb_offer),
+    .offer_single       ('0),
+    .beat_sent          (wb_beat_sent),
+    .grant              (wb_grant),
+    .pass               (wb_pass),
+    .pass_two           (wb_pass_two),
+    .busy               (wb_busy),
+    .decision           (wb_decision),
+    .decision_two       (wb_decision_two),
+    .granted_two        (wb_granted_two),
+    .holding            (wb_holding),
+    .remaining          (wb_remaining),
+    .aged               (wb_aged),
+    .room_two           (wb_room_two),
+    .other_grant        (tx_grant),
+    .other_decision     (tx_decision),
+    .other_decision_two (tx_decision_two),
+    .other_granted_two  (tx_granted_two),
+    .other_holding      (tx_holding),
+    .other_remaining    (tx_remaining),
+    .other_aged         ('0),
+    .other_room_two     (1'b0)
   );
 
   // The queue sits at the mac_tx pins and the arbiter on the spine, so a
@@ -450,68 +520,92 @@ module chambeshi_are #(
     end
   end
 
-  // Aggregator ids
-  // Each slice's base, AGG_BASE + s * N, is static while the engine runs.
-  // Next to the slice only the local unit is added to its low five bits,
-  // and the carry picks the high bits or the high bits plus one, both
-  // computed ahead.
-  logic [7:0][TX_WIDTH-1:0] tx_beat;
-
-  for (genvar s = 0; s < 8; s++) begin : g_tx_beat
-    logic [15:0] agg_base;
-    logic [10:0] agg_high_next;
-    logic [5:0]  agg_low;
-    logic [15:0] agg_id;
-
-    always_ff @(posedge clk) begin
-      agg_base <= cfg_agg_base + 16'(s * N);
-      agg_high_next <= agg_base[15:5] + 11'd1;
-    end
-
-    assign agg_low = {1'b0, agg_base[4:0]} + {1'b0, tx_unit[s]};
-    assign agg_id = {agg_low[5] ? agg_high_next : agg_base[15:5], agg_low[4:0]};
-    assign tx_beat[s] = {tx_last[s], tx_first[s], tx_kind[s], agg_id, tx_index[s], tx_next[s], tx_scale[s], tx_seq[s], tx_data[s]};
-  end
-
-  // Transmit merge and queue
+  // Transmit and write-back chains
   logic                tx_write_valid;
   logic [TX_WIDTH-1:0] tx_write_data;
-  logic [TX_WIDTH-1:0] tx_out_data;
-  logic [15:0]         tx_worker_id;
+  logic                wb_write_valid;
+  logic [WB_WIDTH-1:0] wb_write_data;
+  // The testbench's port monitor reads the stream selects
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]          tx_select;
+  logic [7:0]          wb_select;
+  // verilator lint_on UNUSEDSIGNAL
 
-  are_top_merge #(
-    .WIDTH (TX_WIDTH),
-    .NORTH (8'b0000_0111)
-  ) u_tx_merge (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .test_mode  (test_mode),
-    .valid      (tx_valid),
-    .beat       (tx_beat),
-    .out_valid  (tx_write_valid),
-    .out_beat   (tx_write_data)
+  are_top_chain #(
+    .TX_WIDTH (TX_WIDTH),
+    .WB_WIDTH (WB_WIDTH)
+  ) u_chain (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .test_mode      (test_mode),
+    .tx_pass        (tx_pass),
+    .tx_pass_two    (tx_pass_two),
+    .wb_pass        (wb_pass),
+    .out_valid      (out_valid),
+    .out_writeback  (out_writeback),
+    .out_first      (out_first),
+    .out_last       (out_last),
+    .out_kind       (out_kind),
+    .out_unit       (out_unit),
+    .out_index      (out_index),
+    .out_next       (out_next),
+    .out_scale      (out_scale),
+    .out_seq        (out_seq),
+    .out_data       (out_data),
+    .tx_write_valid (tx_write_valid),
+    .tx_write_data  (tx_write_data),
+    .wb_write_valid (wb_write_valid),
+    .wb_write_data  (wb_write_data),
+    .tx_select      (tx_select),
+    .wb_select      (wb_select)
   );
 
+  // Transmit queue
+  // The aggregator id is AGG_BASE plus the engine's unit number, made at the
+  // ring's read side, where the path to the port register is short. AGG_BASE
+  // is static while the engine runs, and its high byte plus one is ready for
+  // a carry out of the low byte.
+  logic [TX_WIDTH-1:0]     tx_head;
+  logic [TX_OUT_WIDTH-1:0] tx_head_value;
+  logic [TX_OUT_WIDTH-1:0] tx_out_data;
+  logic [15:0]             tx_agg_base;
+  logic [7:0]              tx_agg_high_next;
+  logic [7:0]              tx_head_unit;
+  logic [8:0]              tx_agg_low;
+  logic [15:0]             tx_agg_id;
+  logic [15:0]             tx_worker_id;
+
+  always_ff @(posedge clk) begin
+    tx_agg_base <= cfg_agg_base;
+    tx_agg_high_next <= cfg_agg_base[15:8] + 8'd1;
+    tx_worker_id <= cfg_worker_id;
+  end
+
+  assign tx_head_unit = 8'(tx_head[TX_WIDTH-4 -: 3]) * 8'(N) + 8'(tx_head[TX_WIDTH-7 -: 5]);
+  assign tx_agg_low = {1'b0, tx_agg_base[7:0]} + {1'b0, tx_head_unit};
+  assign tx_agg_id = {tx_agg_low[8] ? tx_agg_high_next : tx_agg_base[15:8], tx_agg_low[7:0]};
+  assign tx_head_value = {tx_head[TX_WIDTH-2], tx_head[TX_WIDTH-1], tx_head[TX_WIDTH-3], tx_agg_id,
+                          tx_head[TX_WIDTH-12:0]};
+
   are_top_output_queue #(
-    .WIDTH (TX_WIDTH),
-    .DEPTH (TX_SLOTS - 3)
+    .WIDTH     (TX_WIDTH),
+    .OUT_WIDTH (TX_OUT_WIDTH),
+    .DEPTH     (TX_SLOTS - 2)
   ) u_tx_queue (
     .clk         (clk),
     .core_reset  (core_reset),
     .test_mode   (test_mode),
     .write_valid (tx_write_valid),
     .write_data  (tx_write_data),
+    .head        (tx_head),
+    .head_value  (tx_head_value),
     .out_valid   (mac_tx_tvalid),
     .out_data    (tx_out_data),
     .out_ready   (mac_tx_tready),
     .beat_sent   (tx_beat_sent)
   );
 
-  always_ff @(posedge clk) begin
-    tx_worker_id <= cfg_worker_id;
-  end
-
-  assign mac_tx_tlast = tx_out_data[TX_WIDTH-1];
+  assign mac_tx_tlast = tx_out_data[TX_OUT_WIDTH-1];
   assign mac_tx_tdata = tx_out_data[511:0];
   assign mac_tx_tuser = {
     tx_worker_id,
@@ -524,62 +618,34 @@ module chambeshi_are #(
     tx_out_data[593]
   };
 
-  // Write-back arbitration
-  logic wb_busy;
-  logic wb_beat_sent;
+  // Write-back queue
+  logic [WB_WIDTH-1:0]     wb_head;
+  logic [WB_OUT_WIDTH-1:0] wb_head_value;
+  logic [WB_OUT_WIDTH-1:0] wb_out_data;
+  logic [7:0]              wb_head_unit;
 
-  are_top_arbiter #(
-    .SLOTS (WB_SLOTS)
-  ) u_wb_arbiter (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .run          (run),
-    .offer        (wb_offer),
-    .offer_single (8'd0),
-    .beat_sent    (wb_beat_sent),
-    .grant        (wb_grant),
-    .busy         (wb_busy)
-  );
-
-  // Write-back merge and queue
-  logic [7:0][WB_WIDTH-1:0] wb_beat;
-  logic                     wb_write_valid;
-  logic [WB_WIDTH-1:0]      wb_write_data;
-  logic [WB_WIDTH-1:0]      wb_out_data;
-
-  for (genvar s = 0; s < 8; s++) begin : g_wb_beat
-    assign wb_beat[s] = {wb_last[s], 8'(s * N) + 8'(wb_unit[s]), wb_index[s], wb_scale[s], wb_data[s]};
-  end
-
-  are_top_merge #(
-    .WIDTH (WB_WIDTH),
-    .NORTH (8'b0000_0111)
-  ) u_wb_merge (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .test_mode  (test_mode),
-    .valid      (wb_valid),
-    .beat       (wb_beat),
-    .out_valid  (wb_write_valid),
-    .out_beat   (wb_write_data)
-  );
+  assign wb_head_unit = 8'(wb_head[WB_WIDTH-2 -: 3]) * 8'(N) + 8'(wb_head[WB_WIDTH-5 -: 5]);
+  assign wb_head_value = {wb_head[WB_WIDTH-1], wb_head_unit, wb_head[WB_WIDTH-10:0]};
 
   are_top_output_queue #(
-    .WIDTH (WB_WIDTH),
-    .DEPTH (WB_SLOTS - 3)
+    .WIDTH     (WB_WIDTH),
+    .OUT_WIDTH (WB_OUT_WIDTH),
+    .DEPTH     (WB_SLOTS - 2)
   ) u_wb_queue (
     .clk         (clk),
     .core_reset  (core_reset),
     .test_mode   (test_mode),
     .write_valid (wb_write_valid),
     .write_data  (wb_write_data),
+    .head        (wb_head),
+    .head_value  (wb_head_value),
     .out_valid   (writeback_tvalid),
     .out_data    (wb_out_data),
     .out_ready   (writeback_tready),
     .beat_sent   (wb_beat_sent)
   );
 
-  assign writeback_tlast = wb_out_data[WB_WIDTH-1];
+  assign writeback_tlast = wb_out_data[WB_OUT_WIDTH-1];
   assign writeback_tdata = wb_out_data[511:0];
   assign writeback_tuser = {wb_out_data[519:512], wb_out_data[543:520], wb_out_data[551:544]};
 
@@ -648,25 +714,19 @@ module chambeshi_are #(
       .tx_offer          (tx_offer[s]),
       .tx_offer_single   (tx_offer_single[s]),
       .tx_grant          (tx_grant[s]),
-      .tx_valid          (tx_valid[s]),
-      .tx_first          (tx_first[s]),
-      .tx_last           (tx_last[s]),
-      .tx_kind           (tx_kind[s]),
-      .tx_unit           (tx_unit[s]),
-      .tx_index          (tx_index[s]),
-      .tx_next           (tx_next[s]),
-      .tx_scale          (tx_scale[s]),
-      .tx_seq            (tx_seq[s]),
-      .tx_data           (tx_data[s]),
       .wb_offer          (wb_offer[s]),
       .wb_grant          (wb_grant[s]),
-      .wb_valid          (wb_valid[s]),
-      .wb_first          (wb_first[s]),
-      .wb_last           (wb_last[s]),
-      .wb_unit           (wb_unit[s]),
-      .wb_index          (wb_index[s]),
-      .wb_scale          (wb_scale[s]),
-      .wb_data           (wb_data[s]),
+      .out_valid         (out_valid[s]),
+      .out_writeback     (out_writeback[s]),
+      .out_first         (out_first[s]),
+      .out_last          (out_last[s]),
+      .out_kind          (out_kind[s]),
+      .out_unit          (out_unit[s]),
+      .out_index         (out_index[s]),
+      .out_next          (out_next[s]),
+      .out_scale         (out_scale[s]),
+      .out_seq           (out_seq[s]),
+      .out_data          (out_data[s]),
       .pop_valid         (pop_valid[s]),
       .pop_unit          (pop_unit[s]),
       .status_done       (status_done_slice[s]),
