@@ -37,7 +37,7 @@
       "rtl/are_top_status.sv",
       "rtl/are_ahb_slave.sv",
       "rtl/are_top_counter.sv",
-      "rtl/are_top_merge.sv",
+      "rtl/are_top_chain.sv",
       "rtl/chambeshi_are.sv",
       "tb/are_tb_pkg.sv",
       "tb/are_tb_dma.sv",
