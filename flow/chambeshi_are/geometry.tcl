@@ -66,6 +66,12 @@ set die_height [ceil_to [expr {$west_stack_top + $row_height}] $row_height]
 set notch_x0 $spine_x1
 set notch_y0 [ceil_to [expr {$die_height / 2.0}] $row_height]
 
+# Band over the east stack, up to the notch
+set band_x0 $spine_x1
+set band_x1 $die_width
+set band_y0 $east_stack_top
+set band_y1 $notch_y0
+
 # Rows, one row in from the north, south and notch edges
 set core_y0 $row_height
 set core_y1 [round_nm [expr {$die_height - $row_height}]]

@@ -107,10 +107,19 @@ place_edge $block notch_west {
   ingest_req_valid ingest_req_ready ingest_req_unit ingest_req_blocks
 } [expr {$notch_y0 + 4.0 * $margin}] [expr {$die_height - $margin}] $pin_step {M4 M6}
 
-# DMA write-back on the notch's south-facing edge
-place_edge $block notch_south {
-  writeback_tvalid writeback_tready writeback_tlast writeback_tuser writeback_tdata
-} [expr {$notch_x0 + $margin}] [expr {$die_width - $margin}] $pin_step {M5 M7}
+# DMA write-back on the notch's south-facing edge, packed from its inner
+# corner, over the write-back ring at the band's west end
+set writeback_buses {writeback_tvalid writeback_tready writeback_tlast writeback_tuser writeback_tdata}
+set writeback_count 0
+foreach bus $writeback_buses {
+  incr writeback_count [llength [bus_bits $block $bus]]
+}
+set writeback_x0 [expr {$notch_x0 + $margin}]
+set writeback_x1 [expr {$writeback_x0 + ($writeback_count - 1) * $pin_step + 0.001}]
+if {$writeback_x1 > $die_width - $margin} {
+  error "$writeback_count write-back pins do not fit on the notch's south edge"
+}
+place_edge $block notch_south $writeback_buses $writeback_x0 $writeback_x1 $pin_step {M5 M7}
 
 # Every port must have a place above
 set unplaced {}
