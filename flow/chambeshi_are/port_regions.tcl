@@ -3,8 +3,7 @@
 # budget that the specification leaves inside the engine, so each interface's
 # registers are held in a strip 10.8 um deep along its edge. Cells of no
 # group, repair buffers included, are kept out of a region, so the strips
-# stay thin and the band's logic gets no region: wires would have to wind
-# round it.
+# stay thin.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
@@ -57,13 +56,24 @@ proc make_region {block name box} {
 }
 
 # Strips along the pin edges
+# The write-back strip ends with the write-back pins, which start at the
+# notch's inner corner.
 set depth 10.8
+set writeback_x1 $notch_x0
+foreach bterm [$block getBTerms] {
+  if {[string first writeback_ [$bterm getName]] == 0 && [$bterm getFirstPinPlacementStatus] != "NONE"} {
+    set writeback_x1 [expr {max($writeback_x1, [[$bterm getBBox] xMax] / double($dbu) + $halo)}]
+  }
+}
+if {$writeback_x1 == $notch_x0} {
+  error "no write-back pin is placed"
+}
 set strips [dict create \
   ahb_ [list [expr {$spine_x0 + $halo}] [expr {$core_y1 - $depth}] [expr {$spine_x1 - $halo}] $core_y1] \
   mac_tx_ [list [expr {$spine_x0 + $halo}] $core_y0 [expr {$spine_x1 - $halo}] [expr {$core_y0 + $depth}]] \
   mac_rx_ [list [expr {$die_width - $depth}] $core_y0 $die_width $east_stack_top] \
   ingest_ [list [expr {$notch_x0 - $depth}] $notch_y0 $notch_x0 $core_y1] \
-  writeback_ [list $notch_x0 [expr {$core_notch_y0 - $depth}] $die_width $core_notch_y0]]
+  writeback_ [list $notch_x0 [expr {$core_notch_y0 - $depth}] $writeback_x1 $core_notch_y0]]
 
 dict for {prefix box} $strips {
   set group [make_region $block "${prefix}registers" $box]
@@ -78,8 +88,11 @@ dict for {prefix box} $strips {
       incr members
     }
   }
+  if {!$members} {
+    error "no register found behind the ${prefix}* ports"
+  }
   puts [format "Port regions: %d %s* registers in (%.2f %.2f) to (%.2f %.2f)" $members $prefix {*}$box]
 }
 
-# Pipeline registers in small boxes on the spine
+# Pipeline stages and chain gates in boxes on the spine and the band
 source [file join [file dirname [info script]] spine_regions.tcl]
