@@ -31,3 +31,21 @@ test-layout-targets:
 	$(call ci_case,layout_channels,$(LAYOUT_TARGETS) channels --def tests/cases/top_channels_bad.def \
 	  --lef tests/cases/top_slice_outline.lef,"FAIL channels: 1 of 15 wider than 10 um" "widest 20.040 um")
 	$(LAYOUT_TARGETS) channels --def tests/cases/top_channels.def --lef tests/cases/top_slice_outline.lef | tail -1
+
+# Region check after global routing, on a small top with buses down the strip
+# beside slice 1: over 70% it must fail, and at 64% it must pass
+REGION_CHECK_RUN := $(LAYOUT) -no_splash -threads 4 -exit flow/chambeshi_are/region_check.tcl
+
+.PHONY: test-region-check check-regions-top
+test-layout-targets: test-region-check
+
+test-region-check:
+	$(call ci_case,region_check,REGION_CHECK_CASE=tests/cases/region_check_bad.tcl $(REGION_CHECK_RUN),\
+	  "FAIL region check: strip beside slice 1 at 82%" "1 of 24 regions over 70%")
+	REGION_CHECK_CASE="tests/cases/region_check_bad.tcl tests/cases/region_check_fit.tcl" $(REGION_CHECK_RUN) \
+	  > $(CI_CASES)/region_check_fit.log 2>&1 || { tail -5 $(CI_CASES)/region_check_fit.log; exit 1; }
+	grep -E '^strip beside slice 1 |^Region check: every region' $(CI_CASES)/region_check_fit.log
+
+# The same check on the top's global routes, outside the flow
+check-regions-top:
+	REGION_CHECK_DB=$(TOP_RESULTS)/5_1_grt.odb $(REGION_CHECK_RUN)

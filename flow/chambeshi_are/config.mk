@@ -82,6 +82,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 # (chambeshi_are-route-5), at about eight minutes a pass.
 export DETAILED_ROUTE_END_ITERATION = 5
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_keep.tcl
+# Detailed routing starts only when no region of the spine, the band or the
+# east strip carries global routes over 70% of the tracks left to it after
+# power, pin access and the router's reserve.
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/region_check.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
