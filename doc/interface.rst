@@ -414,9 +414,12 @@ stream at index 0 with round sequence 0, every queue is empty, and the refill
 scheduler has the full depth of credits for each unit. ``STATUS.running`` reads 1
 from then on.
 
-A write of 0, a core reset and an AHB reset each stop the engine. A packet that
-has started on ``mac_tx`` or ``writeback`` is finished. Every unit then drops
-its round, its queued blocks and its results, and the credits are restored.
+A write of 0, a core reset and an AHB reset each stop the engine. After a write
+of 0 or an AHB reset, no new request or result is offered, and every request
+and result that a slice had offered still leaves on ``mac_tx`` or
+``writeback``, whole. A core reset cuts them instead (Clocks and resets).
+Every unit then drops its round, its queued blocks and its other results, and
+the credits are restored.
 Ingest beats and replies that arrive while the engine is stopped are accepted
 and discarded. ``STATUS.idle`` reads 1 once this is done. The host must start
 the next job only after the DMA engine has delivered or dropped every batch of
@@ -465,9 +468,13 @@ Collisions and ordering
    * - ``writeback``
      - results of several slices
      - round robin over the slices; each unit's results leave in round order
+   * - a slice's output port
+     - a transmit and a write-back grant
+     - the top's rules T1 and W1 keep their beats apart; T2 and W2 decide
+       which goes first (specification, "Output ports and arbitration")
    * - ``CONTROL`` write
-     - a stop while a packet is on a port
-     - the packet is finished first
+     - a stop while slices hold offers or a packet is on a port
+     - every offered packet is sent whole first
    * - ``STATUS.core_reset``
      - a write of 1 in the same ``hclk`` cycle as a new core reset is seen
      - the bit stays set
@@ -509,7 +516,7 @@ all eight copies are the same.
      - in
      - 1
      - engine running; a rising edge arms every enabled unit, a falling edge
-       stops and empties them
+       stops and empties them once every offer made has been sent
    * - ``cfg_unit_enable``
      - in
      - N
@@ -521,7 +528,9 @@ all eight copies are the same.
    * - ``fill_early``
      - in
      - 1
-     - high in cycle t exactly when ``fill_valid`` is high in cycle t + 2
+     - high in cycle t for every ingest beat of one of the slice's units
+       that would be on ``fill_valid`` in cycle t + 2, while the engine runs;
+       the beat may not come (Fill, below)
    * - ``fill_valid``, ``fill_first``, ``fill_marker``, ``fill_final``
      - in
      - 1 each
@@ -542,35 +551,46 @@ all eight copies are the same.
    * - ``tx_offer``, ``tx_offer_single``
      - out
      - 1, 1
-     - one-cycle pulse: a request is ready to be granted; it is one beat long
+     - one-cycle pulse: a request is staged in time for the earliest grant;
+       it is one beat long
    * - ``tx_grant``
      - in
      - 1
-     - one-cycle pulse answering an offer
-   * - ``tx_valid``, ``tx_first``, ``tx_last``, ``tx_kind``
-     - out
-     - 1 each
-     - request beat
-   * - ``tx_unit``, ``tx_index``, ``tx_next``, ``tx_scale``, ``tx_seq``, ``tx_data``
-     - out
-     - 5, 24, 24, 8, 8, 512
-     - header on every beat, and the beat's data
+     - one-cycle pulse granting the oldest transmit offer not yet granted
    * - ``wb_offer``
      - out
      - 1
-     - one-cycle pulse: both rows of a result are staged by the earliest grant
+     - one-cycle pulse: a result is staged in time for the earliest grant
    * - ``wb_grant``
      - in
      - 1
-     - one-cycle pulse answering an offer
-   * - ``wb_valid``, ``wb_first``, ``wb_last``
+     - one-cycle pulse granting the write-back offer
+   * - ``out_valid``, ``out_writeback``
      - out
-     - 1 each
-     - result beat
-   * - ``wb_unit``, ``wb_index``, ``wb_scale``, ``wb_data``
+     - 1, 1
+     - a beat is on the port; it is a write-back beat (1) or a transmit beat
+       (0)
+   * - ``out_first``, ``out_last``
      - out
-     - 5, 24, 8, 512
-     - header on both beats, and the beat's data
+     - 1, 1
+     - first and last beat of a packet
+   * - ``out_kind``
+     - out
+     - 1
+     - transmit: kind (1 block, 0 empty); write-back: 0
+   * - ``out_unit``, ``out_index``, ``out_scale``
+     - out
+     - 5, 24, 8
+     - unit within the slice, round index or block index, scale; the same on
+       both beats of a packet
+   * - ``out_next``, ``out_seq``
+     - out
+     - 24, 8
+     - transmit: next index and round sequence; write-back: 0
+   * - ``out_data``
+     - out
+     - 512
+     - the beat's data (0 for an empty request)
    * - ``pop_valid``, ``pop_unit``
      - out
      - 1, 5
@@ -582,26 +602,48 @@ all eight copies are the same.
    * - ``status_idle``
      - out
      - 1
-     - every unit stopped and emptied, no packet staged
+     - every unit stopped and emptied, no offer held and no beat still to
+       send
    * - ``status_drop``, ``status_retry``
      - out
      - 1, 1
      - one-cycle pulses: a reply dropped (on its first beat); a retransmission
 
-Every output of the slice comes from a register, and every input goes first
-into a register, except ``scan_in``, ``scan_out``, ``clk`` and ``rst``.
+Requests and results leave through the one output port ``out_*`` (586 bits),
+so the slice has 1,816 signal ports. Every output of the
+slice comes from a register, ``out_*`` straight from the output register's
+flops with no logic before the pin, and every input goes first into a
+register, except ``scan_in``, ``scan_out``, ``clk`` and ``rst``. A field that
+a stream does not use is 0.
 
-Offer and grant. A slice has at most one offered request and one offered
-result outstanding. It makes a new offer only once it has registered the grant
-for the last one, so the next offer comes two cycles after that grant at the
-earliest. The slice stages one request and one result at a time, and a late
-grant would otherwise find them overwritten. If ``tx_grant`` is high in
-cycle t, the request's beats are on ``tx_*`` in cycles t + 2 and, for a
-two-beat request, t + 3. The same holds for ``wb_grant`` and ``wb_*``. The top
-grants an offer made in cycle t in cycle t + 2 at the earliest, and the slice
-has the request staged by then. Every
-grant is honoured. The top grants only as many packets as it has room for
-behind ``mac_tx`` and ``writeback``.
+Offer and grant. A slice holds at most two transmit offers and one write-back
+offer. A transmit offer counts from its ``tx_offer`` pulse until its first
+beat is on the port, and grants are taken in the order of the offers. The top
+grants an offer made in cycle t in cycle t + 1 at the earliest, and the slice
+has the packet staged by then. If ``tx_grant`` or ``wb_grant`` is high in
+cycle g, the packet's first beat is on ``out_*`` in cycle g + 2 and, for a
+two-beat packet, its second in g + 3. Every grant is honoured. The port carries
+one beat a cycle, and the top never grants two packets whose beats would meet
+on it (rules T1 and W1 of the specification). The slice asserts that no grant
+arrives for a port cycle already taken. The top grants only as many packets as
+it has room for behind ``mac_tx`` and ``writeback``.
+
+Stop. When ``cfg_run`` falls the slice makes no new offer, keeps every offer it
+holds, and sends every packet that is granted. The top goes on granting every
+offer it holds. The slice reports ``status_idle`` only once it holds no offer
+and has no beat left to send.
+
+Stream selects. The top keeps, for each slice and stream, a select register
+loaded two cycles after a grant, and shows them as two 8-bit signals of
+``chambeshi_are`` (not ports), ``tx_select`` and ``wb_select``. Bit s is set in
+each cycle in which the top expects slice s's port to carry a transmit or a
+write-back beat, so it must agree with that slice's ``out_valid`` and
+``out_writeback`` in the same cycle.
+
+Replies. The top passes on every reply for one of the slice's units while the
+engine runs, whether that unit is enabled or not. The slice drops a reply that
+does not match its unit's outstanding request, which includes every reply for
+a disabled unit, and pulses ``status_drop`` once on its first beat.
 
 Fill. A block is two fill beats, ``fill_first`` on beat 0. The slice writes its
 beats into the unit's next block slot, and an index word (index and scale) into
@@ -610,4 +652,9 @@ all-ones index) after it. A ``fill_marker`` beat writes only a marker word; the 
 ``fill_first`` and ``fill_final`` low with it.
 The top sends a fill only for a unit that has room, so the slice never refuses
 one. The two beats of a block come in consecutive cycles, so beats of two
-blocks never interleave.
+blocks never interleave. Every fill beat is marked by ``fill_early`` two cycles
+ahead, but a mark may have no beat behind it, because the mark is made before
+the zero-detect scan. An all-zero block that the scan drops leaves two marks
+and no beat, or one marker beat if it was its unit's final block, and a beat
+for a unit with no batch outstanding leaves a mark alone. The slice treats
+every mark as a fill beat when it plans its block queue reads.

@@ -64,7 +64,7 @@ Because the sequence changes only on an accepted reply, a second answer to a
 retransmitted round (from the switch's shadow copy) carries an old sequence
 and is dropped.
 
-A retransmission that has not been read into the transmit staging register
+A retransmission that has not been read into a transmit staging pair
 when its round's reply is accepted is cancelled. The reply frees the block slot
 that it would read, and that slot may already hold the next block. A
 retransmission that has already been read leaves, and its answer is dropped as
@@ -76,11 +76,11 @@ Sizes and rates
 The engine must carry one 128-byte block every two cycles, which is 512 bits a
 cycle on each of the four external streams (ingest, ``mac_tx``, ``mac_rx`` and
 write-back). A reply returns within 128 cycles, and the path from a reply at the
-``mac_rx`` port to the next request at the ``mac_tx`` port adds at most 15
-cycles (4 to the slice, 6 in the slice, 4 back out and the input register). A
-round therefore takes at most about 143 cycles, and one block every two cycles
-needs about 72 rounds in flight. Each unit has one round in flight, so the
-8N = 96 units at the built size N = 12 give 1.3 times that. The accepted range
+``mac_rx`` port to the next request at the ``mac_tx`` port adds at most 14
+cycles (see Latency budgets). A round therefore takes at most about 142
+cycles, and one block every two cycles needs about 71 rounds in flight. Each
+unit has one round in flight, so the 8N = 96 units at the built size N = 12
+give 1.35 times that. The accepted range
 of N (12 to 20) gives 96 to 160 units and keeps the block rate. N was set to 12
 from the first synthesis, as the size nearest the planned 26,000 cells a slice
 (runs/sizing.rst).
@@ -144,41 +144,157 @@ marker. The accepted range of N gives B from 6 to 10.
 Zero-detect scan and distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ingest is never stalled. The scan holds a block's first beat, ORs both beats,
-drops an all-zero block and returns its credit. A dropped block that carries
-the final flag still sends a marker to its unit. Every other block goes to its
-slice as two fill beats. The fill bus is registered once on the spine for
-slices 0 to 2 and once for slices 3 to 7, and again in a register of its own at
-each slice's port edge, so that no register drives the whole die. The slice is
-told of each fill beat two cycles ahead (``fill_early``), so that it can plan
-its block queue reads around the fills.
+Ingest is never stalled. The scan holds a block's first beat in ``s2``, ORs
+both beats, drops an all-zero block and returns its credit. A dropped block
+that carries the final flag still sends a marker to its unit. Every other
+block goes to its slice as two fill beats. The decision launches into ``F0``,
+which feeds ``FN``. ``FN`` drives the fill ports of slices 0 to 2 and,
+through an inverter on every bit, the register ``FS``, which drives slices 3
+to 7, so no register drives the whole die. A fill beat therefore reaches
+slices 3 to 7 a cycle later than slices 0 to 2. There is no fill register at
+a slice's port edge, because ``FN`` and ``FS`` reach every pin they drive
+within one hop (Register stages) and the slice registers its inputs itself.
+
+Each slice is told two cycles ahead of every ingest beat for one of its units
+while the engine runs (``fill_early``), so that it can plan its block queue
+reads around the fills. The mark is made before the zero test, so a beat that
+the scan then drops, or that belongs to a unit with no batch outstanding,
+leaves a mark with no fill beat behind it. Such a mark costs the slice at most
+the read window it kept free. The marks of slices 3 to 7 pass one more 1-bit
+register, as their beats pass ``FS``.
 
 While the engine is stopped every ingest beat is accepted and discarded. After
 a core reset the engine stays stopped until the host starts it again, so the
 rest of a batch that was cut by the reset never reaches a queue.
 
-Transmit arbitration and write-back merge
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Output ports and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slice offers a request with a one-cycle pulse and the top grants it. The top
-grants round robin over the slices at packet boundaries, and issues a grant
-while the previous packet is still on its way, so that packets from different
-slices follow each other on ``mac_tx`` with no idle cycle. It grants only as
-many beats as it has room for behind ``mac_tx``. A beat from a slice is caught
-in a group register (one for slices 0 to 2, one for slices 3 to 7), passes the
-output queue and its head register, and leaves from the port register four
-cycles after the slice launched it. The port's ``tready`` acts only on the
-port register. When the port stalls, the head's beat moves into a skid
-register beside it instead, and the port register takes it from there, so
-the queue and its head move on registered state alone. The room that the top
-grants counts the ring, the head, the skid and the port register.
-Each slice's aggregator id base,
-``AGG_BASE`` + s * N, is a static register, so only the local unit is added on
-the way. A slice offers only a
-request that it is sure to have staged by the earliest grant, and honours every
-grant at once. Write-back works the same way. Reply writes have priority at the
-receive buffer, so a slice starts a result's two row reads only in a cycle when
-no reply beat is in its input register or its write stage. A later reply
+Each slice has one output port, which carries a transmit beat or a
+write-back beat in any cycle. The slice offers a request with a one-cycle
+pulse on ``tx_offer`` (with ``tx_offer_single`` for a one-beat request) and a
+result with one on ``wb_offer``, and the top answers each with a one-cycle
+grant. A slice holds at most two transmit offers and one write-back offer. A
+transmit offer counts from its pulse until its first beat has left, grants
+are honoured in the order of the offers, and the top keeps the one-beat flags
+of each slice's offers in a two-entry queue. A slice offers only a packet
+that it is sure to have staged by the earliest grant, and honours every grant
+at once.
+
+Both arbiters decide at the edge after a slice's offer register, from the
+offers they hold and from the offer wires of that cycle, so an offer in cycle
+t can be granted in cycle t + 1. A grant in cycle g puts the packet's first
+beat on the slice's port in cycle g + 2 and a second beat in g + 3. The
+transmit arbiter grants round robin over the slices at packet boundaries and
+grants the next packet while the last is still on its way, so that packets of
+different slices follow each other on ``mac_tx`` with no idle cycle. After a
+two-beat grant it grants nothing in the next cycle. Write-back grants round
+robin over the slices as well, two beats at a time. Each arbiter grants only
+as many beats as it has room for behind its port.
+
+The transmit arbiter decides first, and these rules keep the two streams
+apart on every slice's port while keeping ``mac_tx`` busy.
+
+.. list-table:: Rules for the shared output port
+   :header-rows: 1
+
+   * - rule
+     - arbiter
+     - does not grant
+     - because
+   * - T1
+     - transmit
+     - a slice that write-back granted one cycle earlier
+     - the beats would meet at the port
+   * - T2
+     - transmit
+     - a slice whose write-back offer has waited 32 cycles, while write-back
+       has room for two beats
+     - write-back must not wait without limit behind a slice that transmit
+       keeps granting
+   * - W1
+     - write-back
+     - the slice that transmit grants in the same cycle, or granted a
+       two-beat packet one cycle earlier
+     - the beats would meet at the port
+   * - W2
+     - write-back
+     - a slice that holds a transmit offer (pending, or on its ``tx_offer``
+       wire in this cycle), unless transmit grants a two-beat packet in this
+       cycle, another slice still holds a transmit offer that transmit may
+       grant in the next cycle, or the slice's write-back offer has waited
+       32 cycles
+     - the grant would stop transmit from granting that slice in the next
+       cycle (T1)
+
+The age in T2 and W2 is that of the slice's write-back offer, counted from
+the cycle its ``wb_offer`` arrives. It is 32 rather than 16 cycles because,
+with all eight slices offering, the write-back round robin alone can keep an
+offer waiting 16 cycles. In a backlog, transmit grants a two-beat packet every
+other cycle and write-back grants in the same cycles, so both streams keep
+their full rate.
+
+A write-back grant can still cost ``mac_tx`` a cycle in two cases, which the
+rate runs count (Sustained rate). Under T2, when the aged slice is the only
+one with a transmit offer, transmit loses two cycles. And when write-back
+grants a slice that holds no transmit offer, and that slice's first offer
+arrives in the next cycle while no other slice holds one, T1 delays its
+grant by a cycle. For example, slice 5 alone has a ready unit, transmit has
+granted slice 2's last two-beat packet at edge 7, and slice 5's offer
+register loads at edge 8. Write-back may grant slice 5 at edge 8, and
+transmit then grants it at edge 10 instead of 9.
+
+An offer is never withdrawn. When ``cfg_run`` falls the slices make no new
+offers, the arbiters go on granting every offer they hold, and every granted
+packet is sent. The engine is stopped and idle once neither arbiter holds an
+offer, all granted room has come back and every slice reports
+``status_idle``. With two offers a slice, a stop that cleared offers could
+leave a grant for an empty staging pair, room that never comes back, or a
+one-beat flag queue out of step with the slice, which would then take a
+two-beat packet for a single beat.
+
+Transmit and write-back chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top joins the slices' output ports in chains of gates that stand in the
+middle of the spine, level with the output pins of their slices, so that a
+slice's port wires run straight across into its gates. A gate takes the beat
+of a slice whose stream select is set. The selects come from the grants, not
+from the slices' pins: a register in the arbiter passes each grant on, and a
+select register for each slice and stream loads two cycles after the grant
+and holds for a second beat. Each gate box keeps its own copies of the
+selects of its slices (about 75 gate inputs a copy), and synthesis keeps the
+copies apart. A slice drives 0 on the fields that its stream does not use, so
+the gates combine clean values.
+
+- Transmit. Slice 0's port wires come down to the gates of slice 1, which
+  take the beat of slice 0 or 1, and the chain goes on to ``A_N``, where
+  slice 2's beat joins. Slices 3, 4 and 6 join in ``A_M``, level with the
+  pins of slices 4 and 6, and slices 5 and 7 in ``A_S`` above the transmit
+  ring. ``A_N``, ``A_M`` and ``A_S`` meet in ``A_Q``, which writes the ring,
+  so every transmit beat passes exactly two top registers before the ring.
+- Write-back. The gates of slice 1 also start the north chain, which ends in
+  ``W_N`` with slice 2's beat. The south chain starts at the gates of slices
+  5 and 7 and ends in ``W_S`` beside ``A_M``, which also takes slices 3, 4 and
+  6. ``W_N`` and ``W_S`` write the write-back ring in the band, so every
+  write-back beat passes one register before the ring.
+
+Each ring is read into its port register, or into the skid register beside
+it, in one cycle. The port's ``tready`` acts only on the port register. When
+the port stalls, the ring's beat moves into the skid register instead, and
+the port register takes it from there, so the ring moves on registered state
+alone. The room that an arbiter grants counts the ring, the skid and the port
+register. A transmit grant's room comes back 9 cycles later, so the transmit
+ring has 8 entries. A write-back grant's comes back 7 cycles later, so the
+write-back ring has 6.
+
+For the testbench the top shows its selects as two 8-bit signals,
+``tx_select`` and ``wb_select`` (doc/interface.rst, "Slice ports").
+
+Each slice's aggregator id base, ``AGG_BASE`` + s * N, is a static register,
+so only the local unit is added on the way. Reply writes have priority at the
+receive buffer, so a slice starts a result's two row reads only in a cycle
+when no reply beat is in its input register or its write stage. A later reply
 reaches the buffer after both reads, and the offer goes out with the first of
 them.
 
@@ -186,12 +302,18 @@ Receive steering
 ~~~~~~~~~~~~~~~~
 
 The unit of a reply is its aggregator id less ``AGG_BASE``, modulo 2^16. A
-reply for a unit outside the engine, for a disabled unit, or arriving while the
-engine is stopped is dropped; the first two cases are counted in ``DROPPED``.
-Other replies go to their slice through a spine register for each half of
-the stack and a register at each slice, four cycles from the input register to
-the slice's own input register. The slice drops and counts a reply that does
-not match. Steering never stalls.
+reply for a unit outside the engine, or arriving while the engine is stopped,
+is dropped, and the first case is counted in ``DROPPED``. Every other reply
+goes to its slice, whether its unit is enabled or not. ``r0`` at the
+``mac_rx`` pins feeds ``r1`` in the band, which finds the unit and checks its
+range. ``r2`` in the spine drives the receive ports of slices 2 to 7 and,
+through an inverter on every bit, ``r3N``, which drives slices 0 and 1. A
+reply therefore reaches the input register of slices 2 to 7 three cycles after
+``r0`` has captured it, and of slices 0 and 1 four cycles after. Each slice has
+a port of its own, so the earlier arrival collides with nothing. The slice
+drops a reply that does not match and counts it on ``status_drop``. That
+includes every reply for a disabled unit, which never has a request
+outstanding. Steering never stalls.
 
 Registers and the clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,11 +344,14 @@ A reply header is captured in the slice's input register. In the next cycle
 it is compared with the unit's outstanding request, and on a match the unit
 takes the new expected index, frees its head block if the request carried it,
 and chooses its block queue read pointer. This match is fixed at one cycle.
-The unit's next request is then offered, the top grants it, and the slice
-launches it six cycles after the reply header was captured.
+The unit is picked in the next cycle and its offer is out two cycles after
+the header was captured. With the earliest grant, the top's first transmit
+register captures the request's first beat six cycles after the header was
+captured (Latency budgets).
 
-A request's header is taken into the transmit staging register, and its block
-read is issued, in the cycle its unit is chosen for an offer. A unit is not
+A request's header is taken into a transmit staging pair, and its block read
+is issued, in the cycle its unit is chosen for an offer. The slice has two
+staging pairs, one for each transmit offer it may hold. A unit is not
 chosen in the cycle in which a reply header for it is compared, whether or not
 the reply matches. A retransmission that is due when its round's reply matches
 has therefore not been read, and the match cancels it.
@@ -245,10 +370,14 @@ Each memory has one port. At the block queue and the index FIFO, fill writes
 never wait. A transmit read of a block takes the port in two consecutive
 cycles, row 0 in the cycle of the offer and row 1 in the next, and the slice
 chooses a unit with a block only when ``fill_early`` shows that no fill beat
-takes either cycle. A row is in the transmit staging register two cycles after
-its read. For an offer in cycle t both rows are therefore staged by t + 3, and
-the beats of the earliest grant (t + 2) leave in t + 4 and t + 5. A slice
-stages one request at a time, so two transmit reads never overlap. A block's
+takes either cycle. A row is in its staging pair two cycles after its read.
+For an offer in cycle t, row 0 is therefore staged in t + 2 and row 1 in
+t + 3, and the beats of the earliest grant (t + 1) are on the port in t + 3
+and t + 4. The next block read is issued only after both rows of the last,
+so two transmit reads never overlap. A second offer stages into the other
+pair. A pair is taken again only by an offer made after the first beat of its
+last request has left, and that offer's rows land after the second beat has
+left too. A block's
 index word is written into the index FIFO with the block's first beat, but the
 unit's write pointer passes it only with the second beat, so the word reaches
 the unit only after both rows are in the block queue.
@@ -304,6 +433,14 @@ half-reset configuration word.
 Latency budgets
 ---------------
 
+Every bound is counted from the edge at which a beat is captured behind one
+port to the edge at which it is captured behind the next. A beat crosses
+``mac_rx`` when ``r0`` captures it, a slice's receive port when the slice's
+input register captures it, a slice's output port when the top's first
+register captures it (``A_N``, ``A_M`` or ``A_S`` for a request), and
+``mac_tx`` when the MAC takes it (``mac_tx_tvalid`` and ``mac_tx_tready``
+high at an edge), one edge after the port register has launched it.
+
 .. list-table::
    :header-rows: 1
 
@@ -311,25 +448,99 @@ Latency budgets
      - bound
      - counted between
    * - ``mac_rx`` port to slice port
-     - 4 cycles
-     - the top's input register capturing the first beat, the slice's input
-       register capturing it
-   * - reply at slice port to next request leaving it
+     - 4 cycles for slices 0 and 1, 3 for slices 2 to 7
+     - ``r0`` capturing a reply's first beat, the slice's input register
+       capturing it
+   * - reply at the slice to its unit's next request
      - 6 cycles
-     - the slice's input register capturing the reply header, the slice's output
-       register launching the request's first beat
+     - the slice's input register capturing the reply's header, the top's
+       first register capturing the next request's first beat
    * - slice port to ``mac_tx`` port
      - 4 cycles
-     - the slice's output register launching, the top's output register
-       launching
+     - the top's first register capturing the beat (then ``A_Q``, the ring
+       and the port register), the MAC taking it
    * - sustained rate
      - 2.0 cycles per block
-     - ``FIGURE cycles_per_block`` of the workload run, block requests on
-       ``mac_tx`` over the steady window
+     - the rate runs below, block requests on ``mac_tx`` over a window of
+       whole packets
 
-At the top ports these add up to 15 cycles from a reply's first beat on
-``mac_rx`` to the unit's next request on ``mac_tx``, when nothing else
-competes. The testbench checks that figure.
+At the top's ports a reply's first beat leads to the unit's next request 14
+cycles later for slices 0 and 1 (4 + 6 + 4) and 13 for slices 2 to 7, when
+nothing else competes. In the slice, the input register captures the header
+at edge c, the match is done at c + 1, the offer register loads at c + 2 with
+the read of row 0, the top's grant register at c + 3, the slice captures the
+grant at c + 4 and its output register launches the first beat at c + 5,
+which the top captures at c + 6. No bound has a cycle to spare for slices 0
+and 1, so a stage added later on this path must replace one. doc/merge_plan.rst
+("Latency and rate") follows one reply of slice 1 edge by edge.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+``mac_tx`` carries at most one two-beat block request every two cycles, so
+the rate cannot be better than 2.0 cycles a block, and a steady stream
+meets it only if ``mac_tx`` is never idle. Every bus carries one beat a
+cycle and every transmit beat passes the same four registers, so grants two
+cycles apart keep ``mac_tx`` busy whichever slices they go to.
+
+The figure comes from three testbench runs. In each, the window opens and
+closes at the first beat of a block request, so that it holds whole
+packets, and the figure is the window's cycles over the block requests whose
+first beat leaves ``mac_tx`` in it, printed to four decimals. It is then 2
+plus the idle ``mac_tx`` cycles over the block requests, and it meets 2.0
+only if ``mac_tx`` is never idle in the window (the stall of
+``workload_stall`` aside). Each idle cycle adds about 0.0002 over a window of
+about 10,000 cycles, which three decimals would hide or show depending on
+the window's length.
+
+.. list-table:: Rate runs
+   :header-rows: 1
+
+   * - run
+     - replies
+     - result
+   * - ``workload``
+     - every reply after exactly 128 cycles
+     - the figure that sign-off reads
+   * - ``workload_spread``
+     - spread evenly over 1 to 128 cycles
+     - the figure with replies out of order
+   * - ``workload_stall``
+     - as ``workload``, with ``mac_tx_tready`` low for 64 cycles in the
+       middle of the window
+     - write-back beats in the window and during the stall
+
+At 128 cycles a round takes about 142, so about 71 of the 96 units are in
+flight and about 25 ready. Each run also prints the lost grant slots of its
+window by cause. A lost grant slot is a cycle in which the transmit arbiter
+has room, is not holding for a packet's second beat, and grants nothing.
+
+.. list-table:: Causes of lost grant slots
+   :header-rows: 1
+
+   * - cause
+     - case
+     - limit
+   * - dry
+     - no slice holds a transmit offer, and no slice with a ready unit has a
+       free staging pair and its block queue free of fill beats
+     - counted
+   * - yielded to write-back
+     - the only slice with a transmit offer is held off by T2, or by T1
+       after a write-back grant made before its first offer arrived
+     - counted
+   * - any other
+     -
+     - 0, the run fails otherwise
+
+A dry or yielded slot in the window makes the figure miss 2.0, and such a
+miss is recorded with its count and cause. Two offers a slice let one slice
+alone keep ``mac_tx`` busy, and a unit read into the second staging pair
+before a fill burst still has its block when the burst ends. They do not
+cover every case. If the only slice with ready units has both offers out and
+its other ready units share the block queue that an 8-beat fill burst holds,
+it cannot read the next block until the burst ends, and ``mac_tx`` loses
+about four cycles. No design with two staging pairs avoids that.
 
 Floorplan
 ---------
@@ -343,9 +554,17 @@ Slice. The slice's outline is set from its synthesized netlist at 52%
 utilization (standard cells, taps and SRAMs over the core), with every flop
 counted at the area of the scan flop that replaces it. At N = 12 that gives a
 core of 270.1 by 100.4 um and a die of 272.2 by 102.6 um
-(are_slice-place-7). The short edge is the port edge, because every slice must
-touch the spine with it and the eight slices must fit the die's height. Its
-2,379 signal ports take about 23 pins per um on M4 and M6. The four block
+(are_slice-place-7) for the slice with separate transmit and write-back
+ports. The short edge is the port edge, because every slice must touch the
+spine with it and the eight slices must fit the die's height. The second
+staging pair (1,024 flops) and the output register (586) add 1,610 flops,
+which at the scan flop's 0.36 um2 and 52% take 1,115 um2. The slice
+therefore grows about 11 um in length while its port edge stays 102.6 um,
+and the die about 22 um in width, and the outline is set again from the
+revised netlist. Its 1,816 signal ports take 17.7 pins per um on M4 and M6.
+From the port edge's south end they run: ``out_*`` and the handshakes (0 to
+33.5 um), ``rx_*`` (to 66) with ``clk`` at 51.3, ``fill_*`` (to 96.5) and
+the rest (to 101.5). The four block
 queue SRAMs stand in a row along the south edge, the index FIFO and the two
 receive buffer SRAMs follow to the east, and every SRAM's pin edge faces the
 logic. The registers behind the data ports are placed with the rest of the
@@ -354,7 +573,7 @@ layouts, but the registers then stood in a wall at its inner edge, where the
 port wires and the four 512-bit buses met, and global routing overflowed
 there (are_slice-route-1).
 
-.. list-table:: Top-level regions
+.. list-table:: Top-level regions (the present die)
    :header-rows: 1
 
    * - region
@@ -365,18 +584,25 @@ there (are_slice-route-1).
      - slices 0 to 5, R0, port edge east
    * - spine
      - x 272.2 to 412.2, full height
-     - the top's logic and the four buses
+     - the chains and their registers, ``F0`` to ``FS``, ``r2`` and ``r3N``,
+       the arbiters and the transmit ring
    * - east stack
      - x 412.2 to 684.5, y 0.4 to 207.6
      - slices 6 and 7, MY, port edge west
    * - band
      - x 412.2 to 754.5, y 207.6 to 313.5
-     - write-back merge and receive steering
+     - the write-back ring and ``r1``
    * - east strip
      - x 684.5 to 754.5, y 0 to 207.6
-     - ``mac_rx`` input registers, which the ECO's new pin site reaches
+     - ``r0``, the ``mac_rx`` input registers, which the ECO's new pin site
+       reaches
 
-Pins. Ingest stands on the notch's west face and write-back on its south face.
+The revised slice moves the spine and everything east of it about 11 um
+east, and the band and the east strip twice that. The floorplan takes the
+slice's length from its LEF.
+
+Pins. Ingest stands on the notch's west face (y 417 to 526) and write-back on
+its south face, from the notch's inner corner (x 413 to 520).
 ``mac_tx`` leaves on the south edge under the spine, which is the part of the
 south edge's west half that a wire can reach past the west stack. ``mac_rx``
 enters on the east edge beside the east stack, AHB-Lite, resets and test pins on
@@ -390,13 +616,242 @@ of the die over capacity. At 140 um the same netlist left 4.0% over capacity
 (chambeshi_are-route-1 and -2). The wider spine costs 70 um of die width.
 
 Layers. A slice routes to M6 and has its VDD and VSS pins on M6. The top routes
-signals to M7, over the slices too, and carries power on M8 (horizontal, 1.6 um
-straps on a 10.8 um pitch) and M9 (vertical, 1.6 um, each rail's straps 50 um
-apart), joined down to each slice's M6 pins by M7 straps.
+signals on M2 to M7, over the slices too. Its grid (flow/chambeshi_are/grid.tcl,
+derived in Power grid) carries power on M9 (north to south, four 1.5 um straps
+every 10 um) and M8 (east to west, four 1.7 um straps every 10.8 um), and
+reaches its own cells through M5 straps every 2.7 um and the M2 and M1 rails.
+M7 straps are drawn over the slices only, a VDD and VSS pair at each slice's
+two edges and its centre and one strap a rail every 10.8 um between them,
+and join the slices' M6 pins to M8. The M7 pairs stand where sign-off feeds a
+slice's current, so their pitch follows the slice's length and must be drawn
+again for the revised slice. Over the spine, the band and the strip, M6 and
+M7 carry no straps and M5 reaches M8 by stacks of at most seven cuts.
 
 Power. The static IR-drop limit of 3% per rail is shared as 1% inside a slice
 and 2% in the top's grid, because the drops add. The supply enters at C4 bumps,
 each rail's bumps 50 um apart on M9, and every SRAM is taken at 3 mW.
+
+Routing supply and demand
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every region of the top carries its buses at 70% of its routing supply at
+most, which leaves the rest to the top's own logic and clock. The supply is
+counted per um of boundary from the layers' pitches, less the tracks that the
+grid's rails, straps and via pads close to long wires, half of M2 and M3 for
+the pin access of the top's cells, and the router's 25% reserve
+(doc/merge_plan.rst, "Routing supply", gives the table by layer). A
+horizontal cut across the spine is crossed on M3, M5 and M7 at 35.0 tracks
+per um, so the 140 um spine offers 4,900 tracks and a 25 um strip beside a
+slice's port edge 875. A vertical boundary is crossed on M2, M4 and M6 at
+25.7 per um. A slice's port pins lie on M4 and M6, and its 102.6 um edge
+leads 2,637 tracks into the spine, fewer than the edge itself holds.
+
+The M6 figure was derived on the grid before chambeshi_are-ir-2, whose M5 to
+M8 stacks drew a 1.93 um M6 pad under every M8 strap and closed 37% of M6 to
+long horizontal wires. The present stacks of at most seven cuts draw pads of
+522 nm, so the M6 supply above is conservative.
+
+.. list-table:: Demand against supply (doc/merge_plan.rst, "Revised top structure", counts each row of the spine)
+   :header-rows: 1
+
+   * - region and boundary
+     - supply
+     - wires that must cross
+     - share
+   * - slice port edge
+     - 2,637
+     - 1,816
+     - 69%
+   * - spine, any horizontal cut
+     - 4,900
+     - at most 2,890 bus wires and about 470 control wires
+     - 69%
+   * - 25 um strip beside a port edge, vertical
+     - 875
+     - about 580
+     - 66%
+   * - band, west boundary
+     - 2,720
+     - 1,694 (``r1`` to ``r2``, ``W_N`` and ``W_S`` to the ring) and 50
+     - 64%
+   * - east strip, top
+     - 2,450
+     - 597 and 10
+     - 25%
+
+Buses may use M3, M5 and M7 of the 25 um strips beside the port edges, which
+the port wires cross on M4 and M6. The control wires are the 116
+configuration bits, up to 264 status and pop bits, 40 handshakes, 24 valid
+and early bits, 8 scan links, and the reset and run copies and stream
+selects. The spine's busiest rows (y 55 to 139) carry 3,360 of the 3,430
+wires that 70% allows. If global routing overflows there, the spine is
+widened by 20 um, which gives every cut 5,600 tracks and those rows 60%. If it
+overflows at a port edge, the 32 static configuration bits are loaded
+serially, which saves 30 pins.
+
+The global router counts 26 to 27 tracks on each 0.57 um gcell edge of the
+spine for wires that cross it horizontally. That is the raw track count of
+M2, M4 and M6 less the reserve, so the router does not see the grid's and the
+pin access's losses, and a route without overflow does not show that a region
+fits. Detailed routing therefore starts only after a check of the global
+routes, which counts the routed wires on each layer of each region of the
+table above against this supply, finds none over 70%. The first layout of the
+revision also reports the router's own capacity per layer in the spine.
+
+Register stages
+~~~~~~~~~~~~~~~
+
+A repaired 512-bit bus costs about 1.9 ps per um at SS on any layer
+(chambeshi_are-place-14 and chambeshi_are-place-20 read 1.7 to 1.9). A hop
+between two top registers has 888.8 ps less 27 ps of uncertainty, 50 ps of
+clock to output, 25 ps of setup and 45 ps of derate, and reaches 390 um. A
+hop between a top register and a slice pin has the top's 600 ps share of the
+slice's boundary budget less the derate and the top register's clock to
+output (into the slice) or setup (out of it), and reaches 265 um into a slice
+and 278 um out of one. Each chain gate costs 25 ps, or 13 um.
+
+.. list-table:: 512-bit register stages of the top
+   :header-rows: 1
+
+   * - stage
+     - bits
+     - place (um)
+     - longest wire in, out (um)
+     - needed for
+   * - ingest input register
+     - 589
+     - ingest strip
+     - 0, 40
+     - the port's own register
+   * - ``s2``
+     - 556
+     - ingest strip
+     - 10, 40
+     - the zero test, which needs both beats
+   * - ``F0``
+     - 556
+     - (380, 470)
+     - 40, 80
+     - the early lead: the mark can be made no sooner than the input
+       register, so three registers must follow it
+   * - ``FN``
+     - 556
+     - (300, 470)
+     - 80, 178 to the pins of slices 0 to 2, 262 to ``FS``
+     - distance and the early lead
+   * - ``FS``
+     - 556
+     - (342, 250)
+     - 262, 254 to the pins of slices 3 to 7
+     - distance (``FN`` to slice 5 is 431)
+   * - ``r0``
+     - 597
+     - east strip
+     - 0, 245
+     - the port's own register
+   * - ``r1``
+     - 589
+     - (650, 250)
+     - 245, 345
+     - the range compare, and distance (``r0`` to the spine is 493)
+   * - ``r2``
+     - 588
+     - (340, 215)
+     - 345, 253 to the pins of slices 2 to 7, 255 to ``r3N``
+     - distance
+   * - ``r3N``
+     - 588
+     - (300, 430)
+     - 255, 187 to the pins of slices 0 and 1
+     - distance (``r2`` to slice 0 is 442)
+   * - ``A_N``, ``W_N``
+     - 596, 554
+     - x 297 to 315, y 362 to 386 and 386 to 410
+     - 238 and 214 from slice 0 through 2 gates; 346 to ``A_Q`` and 353 to
+       the write-back ring through 1
+     - distance (slice 0 to the far end of the transmit ring is 670)
+   * - ``A_M``, ``W_S``
+     - 596, 554
+     - x 320 to 365, y 105 to 139
+     - 231 from slice 3, and from slices 5 and 7 through 2 gates; 106 to
+       ``A_Q``, 345 to the write-back ring
+     - equal transmit latency, and distance for write-back
+   * - ``A_S``
+     - 596
+     - x 320 to 365, y 58 to 72
+     - 164 from slice 5 through 1 gate, 101 to ``A_Q``
+     - equal transmit latency
+   * - ``A_Q``
+     - 596
+     - x 310 to 345, y 88 to 104
+     - 346 from ``A_N``, 179 to the ring
+     - the second transmit stage
+   * - transmit ring (8 entries) and skid
+     - 4,768 and 596
+     - x 300 to 385, y 0 to 45
+     - local
+     - room for every granted beat
+   * - write-back ring (6 entries) and skid
+     - 3,324 and 554
+     - band, x 413 to 480, y 240 to 290
+     - 181 to the port register through 2 gates
+     - room for every granted beat
+   * - transmit and write-back port registers
+     - 596, 554
+     - at the pins
+     - local
+     - the ports' own registers
+
+The tightest hops are slice 0 to ``A_N`` (264 of 278 um with its gates),
+slices 3, 5 and 7 to ``W_S`` (257 of 278), ``FS`` and ``r2`` to slice 7 (254
+and 253 of 265) and ``A_N`` to ``A_Q`` (359 of 390). The offer, grant and
+select wires are single bits, about 60 ps for 260 um, so an offer from the
+farthest slice reaches the arbiter at about (342, 300) in about 80 ps and
+leaves about 450 ps for the transmit decision and the write-back decision
+that follows it. No gate box stands more than 253 um from the arbiter.
+
+The top's flops have only a QN output, so each stage stores the polarity that
+its reader wants. Every slice is the same, so a slice pin always gets the true
+value, and a stage that drives slice pins (``FN``, ``FS``, ``r2``, ``r3N``)
+holds the complement. Where logic stands between two stages, the logic takes
+the inversion, as an AND of complements in place of an OR in ``A_Q`` and at
+the write-back ring's input. From ``FN`` to ``FS`` and from ``r2`` to ``r3N``
+nothing stands between them, so both hold the complement and each bit of
+those hops has an inverter, 1,144 in all, which are the hops' first
+repeaters. The chain gates take true values from the slice pins and do not
+invert. Synthesis holds every register to its own RTL polarity, so the
+equivalence check and the RTL's checks see the same registers.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+.. list-table:: Cells of the top, buffers and ties aside
+   :header-rows: 1
+
+   * - part
+     - last synthesized top (chambeshi_are-route-9)
+     - estimate
+   * - registers
+     - 30,088
+     - 21,800
+   * - inverters
+     - 18,608
+     - at most 3,150 (1,144 on two hops, at most 2,000 at control registers)
+   * - other logic
+     - 15,393
+     - 17,200 (chain gates 6,300, and the arbiters' rules)
+   * - total
+     - 64,089
+     - about 42,000
+
+Against that top, the estimate has no fill register (4,424 bits) and no
+receive register with its unit-enable copy (4,776) at each slice, and no head
+register in either output queue (1,148), and it adds about 2,000: ``A_M`` and ``A_Q``, the
+transmit skid, the stream selects, the write-back ages and the two-entry offer
+queues. The chain takes 5 gates a bit for transmit and 6 for write-back. The
+estimate is 2.2 times the planned 19,000, mostly the 512-bit stages above,
+and within sign-off's limit of 57,000. The first synthesis of the revised top
+reads its cell count against it.
 
 Power grid
 ----------
