@@ -47,8 +47,12 @@ if {$grid eq "NULL"} {
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set die [$block getDieArea]
-lappend grid_x [$die xMax]
-lappend grid_y [$die yMax]
+if {[lindex $grid_x end] < [$die xMax]} {
+  lappend grid_x [$die xMax]
+}
+if {[lindex $grid_y end] < [$die yMax]} {
+  lappend grid_y [$die yMax]
+}
 set column_count [expr {[llength $grid_x] - 1}]
 set row_count [expr {[llength $grid_y] - 1}]
 if {$column_count < 2 || $row_count < 2} {
