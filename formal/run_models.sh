@@ -114,51 +114,77 @@ mutant() {
   report "$(printf '%-4s %-30s %s' "$result" "$1" "$detail")"
 }
 
-# Protocol model
-make_variant round_protocol protocol keep && check protocol stuck
+# Pipeline runs. The whole model is too large for the limit, so each run
+# takes in a part of it.
+transmit='STALE_REPLIES=false WRITE_BACK=false PROGRESS=false TX_CHOICES=2 WB_CHOICES=1'
+progress='STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 TIMEOUT_CHOICES=1 TX_CHOICES=2 WB_CHOICES=1'
+receive='TRANSMIT=false FILL_CHOICES=1 TX_CHOICES=2 WB_CHOICES=2 WB_AGE=2'
+stop="$progress STOP=true PROGRESS=false"
+port='ROUNDS=false STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 PROGRESS=false
+  STOP=true FILL_CHOICES=1 TIMEOUT_CHOICES=1 REPLY_CHOICES=1 SOURCE_CHOICES=6'
 
-# Pipeline model, in three runs that together take in the whole of it
-make_variant slice_pipeline pipeline_transmit keep \
-  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false &&
-  check pipeline_transmit off
-make_variant slice_pipeline pipeline_progress keep \
-  STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 &&
-  check pipeline_progress off
-make_variant slice_pipeline pipeline_receive keep TRANSMIT=false &&
-  check pipeline_receive off
+# MODEL_ONLY, an extended regular expression, picks runs by name
+selected() {
+  [ -z "${MODEL_ONLY:-}" ] || echo "$1" | grep -Eq "$MODEL_ONLY"
+}
+
+run() {
+  selected "$2" || return 0
+  make_variant "$1" "$2" keep ${4:-} && check "$2" "$3"
+}
+
+caught() {
+  selected "$2" || return 0
+  make_variant "$1" "$2" strip ${5:-} && mutant "$2" "$3" "$4"
+}
+
+run round_protocol protocol stuck
+run slice_pipeline pipeline_transmit off "$transmit"
+run slice_pipeline pipeline_progress off "$progress"
+run slice_pipeline pipeline_receive off "$receive"
+run slice_pipeline pipeline_stop off "$stop"
+run slice_pipeline pipeline_port off "$port"
 
 # Mutants: each removes one rule of the design and must be caught
 data='sum misses|sum holds|reply kind wrong|result out of index order|global next index does not advance|block freed before|block added|block request answered'
-make_variant round_protocol protocol_head_first strip EXPECTED_FROM_ZERO=false &&
-  mutant protocol_head_first stuck "block added into the sum of another index"
-make_variant round_protocol protocol_no_index_sequence strip \
-  MATCH_INDEX=false MATCH_SEQUENCE=false &&
-  mutant protocol_no_index_sequence stuck "$data"
-make_variant round_protocol protocol_no_aggregator strip MATCH_AGGREGATOR=false &&
-  mutant protocol_no_aggregator stuck "$data"
-make_variant round_protocol protocol_keep_retransmission strip \
-  CANCEL_UNSTAGED_RETRANSMISSION=false &&
-  mutant protocol_keep_retransmission stuck "retransmission re-reads a freed block slot"
-make_variant round_protocol protocol_one_slot strip QUEUE_SLOTS=1 &&
-  mutant protocol_one_slot stuck "liveness property .* violated|deadlock"
+caught round_protocol protocol_head_first stuck \
+  "block added into the sum of another index" EXPECTED_FROM_ZERO=false
+caught round_protocol protocol_no_index_sequence stuck "$data" \
+  "MATCH_INDEX=false MATCH_SEQUENCE=false"
+caught round_protocol protocol_no_aggregator stuck "$data" MATCH_AGGREGATOR=false
+caught round_protocol protocol_keep_retransmission stuck \
+  "retransmission re-reads a freed block slot" CANCEL_UNSTAGED_RETRANSMISSION=false
+caught round_protocol protocol_one_slot stuck \
+  "liveness property .* violated|deadlock" QUEUE_SLOTS=1
 
-make_variant slice_pipeline pipeline_short_lookahead strip \
-  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false FILL_LOOKAHEAD=1 &&
-  mutant pipeline_short_lookahead off "fill beat lost"
-make_variant slice_pipeline pipeline_two_offers strip \
-  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false OFFERS_BEFORE_GRANT=2 &&
-  mutant pipeline_two_offers off "staging overwritten before launch"
-make_variant slice_pipeline pipeline_keep_retransmission strip \
-  STALE_REPLIES=false WRITE_BACK=false PROGRESS=false \
-  CANCEL_UNOFFERED_RETRANSMISSION=false &&
-  mutant pipeline_keep_retransmission off "retransmission still due after its round was answered"
-make_variant slice_pipeline pipeline_write_before_match strip \
-  TRANSMIT=false WRITE_AFTER_MATCH=false &&
-  mutant pipeline_write_before_match off \
-    "result slot written while it holds an unread result|receive buffer port collision"
-make_variant slice_pipeline pipeline_one_slot strip \
-  STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 SLOTS=1 &&
-  mutant pipeline_one_slot off "liveness property .* violated"
+caught slice_pipeline pipeline_short_lookahead off "fill beat lost" \
+  "$transmit FILL_LOOKAHEAD=1"
+caught slice_pipeline pipeline_three_offers off "staging overwritten before launch" \
+  "$port OFFERS_HELD=3"
+caught slice_pipeline pipeline_keep_retransmission off \
+  "retransmission still due after its round was answered" \
+  "$transmit CANCEL_UNOFFERED_RETRANSMISSION=false"
+caught slice_pipeline pipeline_write_before_match off \
+  "result slot written while it holds an unread result|receive buffer port collision" \
+  "$receive WRITE_AFTER_MATCH=false"
+caught slice_pipeline pipeline_one_slot off "liveness property .* violated" \
+  "$progress SLOTS=1"
+
+caught slice_pipeline pipeline_no_t1 off "two beats granted onto one port cycle|two beats on the output port" \
+  "$port RULE_T1=false"
+caught slice_pipeline pipeline_no_w1 off "two beats granted onto one port cycle|two beats on the output port" \
+  "$port RULE_W1=false"
+caught slice_pipeline pipeline_no_t2 off "write-back offer passed over after its age" \
+  "$port RULE_T2=false"
+caught slice_pipeline pipeline_no_w2 off "transmit slot lost to write-back" \
+  "$port RULE_W2=false"
+caught slice_pipeline pipeline_grants_out_of_order off \
+  "transmit grant out of offer order|stream select disagrees" "$port GRANTS_IN_ORDER=false"
+caught slice_pipeline pipeline_withdraw_at_stop off "grant without an offer" \
+  "$port SLICE_KEEPS_OFFERS=false"
+caught slice_pipeline pipeline_top_clears_at_stop off \
+  'liveness property "a stopped slice sends every offer it holds" violated' \
+  "$port TOP_KEEPS_OFFERS=false"
 
 if [ "$failures" -ne 0 ]; then
   report "model: $failures run(s) failed"

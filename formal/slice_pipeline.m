@@ -1,11 +1,17 @@
--- Slice pipeline, one rule firing per clock edge
+-- Slice pipeline and the top's arbiters at its output port, one rule firing per clock edge
 
 const
   UNITS : 2;
   SLOTS : 2;
   RESULTS : 2;
   RETRY_LIMIT : 1;
+
+  -- Edges the top may keep a transmit offer waiting beyond the earliest
+  -- grant, unless a rule of the shared port holds it back
   GRANT_DELAY : 1;
+
+  -- Age at which a write-back offer goes ahead of transmit (32 in the design)
+  WB_AGE : 32;
 
   -- Parts of the pipeline and its checks that a run takes in. The whole
   -- model at once is too large, so formal/run_models.sh checks it in parts.
@@ -13,20 +19,48 @@ const
   WRITE_BACK : true;
   TRANSMIT : true;
   PROGRESS : true;
+  STOP : false;
+
+  -- With ROUNDS false the units and fills are left out, and the slice offers
+  -- requests and results whenever it may, so that the arbiters see every
+  -- pattern. A block request still stages its rows.
+  ROUNDS : true;
+
+  -- Inputs a run chooses from in each cycle
+  FILL_CHOICES : UNITS + 1;
+  TIMEOUT_CHOICES : UNITS + 1;
+  TX_CHOICES : 3;
+  WB_CHOICES : 3;
+  SOURCE_CHOICES : 1;
 
   -- Design choices that the mutant runs change
   FILL_LOOKAHEAD : 2;
-  OFFERS_BEFORE_GRANT : 1;
+  OFFERS_HELD : 2;
   WRITE_AFTER_MATCH : true;
   CANCEL_UNOFFERED_RETRANSMISSION : true;
+  GRANTS_IN_ORDER : true;
+  RULE_T1 : true;
+  RULE_T2 : true;
+  RULE_W1 : true;
+  RULE_W2 : true;
+  SLICE_KEEPS_OFFERS : true;
+  TOP_KEEPS_OFFERS : true;
+
+  -- An offer counts until its first beat leaves, so one more entry holds a
+  -- packet whose second beat is still to go
+  OFFER_ENTRIES : OFFERS_HELD + 1;
 
 type
   unit_t : 0..UNITS-1;
   slot_t : 0..SLOTS-1;
   result_t : scalarset(RESULTS);
   row_t : 0..1;
+  pair_t : 0..1;
+  entry_t : 0..OFFER_ENTRIES-1;
+  held_t : 0..OFFERS_HELD-1;
   block_state_t : enum { VACANT, FILLING, HELD };
   result_state_t : enum { FREE, RESERVED, WRITING, WAITING, READING };
+  stream_t : enum { IDLE, REQUEST, RESULT };
 
   fill_beat_t : record
     unit : unit_t;
@@ -37,12 +71,14 @@ type
     unit : unit_t;
     slot : slot_t;
     row : row_t;
+    pair : pair_t;
   end;
 
   block_data_t : record
     unit : unit_t;
     slot : slot_t;
     row : row_t;
+    pair : pair_t;
     generation : boolean;
   end;
 
@@ -51,9 +87,10 @@ type
     block : boolean;
     slot : slot_t;
     generation : boolean;
-    age : 0..GRANT_DELAY+1;
+    pair : pair_t;
+    age : 0..GRANT_DELAY;
     granted : boolean;
-    since_grant : 0..3;
+    since_grant : 0..2;
   end;
 
   reply_beat_t : record
@@ -82,10 +119,27 @@ type
   end;
 
   wb_offer_t : record
+    held : boolean;
     result : result_t;
-    age : 0..GRANT_DELAY+1;
     granted : boolean;
-    since_grant : 0..3;
+    since_grant : 0..2;
+  end;
+
+  -- The top's view of this slice. Other slices appear only through the
+  -- choices of each cycle: transmit may grant another slice's two-beat
+  -- packet, and write-back may be told that another slice holds a transmit
+  -- offer. Both arbiters decide from the offers held and the offer wires.
+  top_t : record
+    offers : array [held_t] of boolean;
+    result : boolean;
+    age : 0..WB_AGE;
+    room : boolean;
+    waited : 0..1;
+    tx_two : boolean;
+    tx_this_two : boolean;
+    wb_this : boolean;
+    slot_cost : boolean;
+    select : array [0..2] of stream_t;
   end;
 
   unit_state_t : record
@@ -109,22 +163,26 @@ type
 
   decision_t : record
     offer : unit_t;
+    offer_block : boolean;
     result : result_t;
     wb_read : result_row_t;
     wb_offer : boolean;
     match : boolean;
+    launch_request : boolean;
+    launch_result : boolean;
   end;
 
 var
+  running : boolean;
   units : array [unit_t] of unit_state_t;
 
-  -- Block queue port
+  -- Block queue port and the two transmit staging pairs
   fill_at : array [0..2] of fill_beat_t;
   fill_open : unit_t;
   read_at : array [0..1] of block_read_t;
   read_out : block_data_t;
-  stage : array [row_t] of block_data_t;
-  offers : array [0..1] of offer_t;
+  stage : array [pair_t] of array [row_t] of block_data_t;
+  offers : array [entry_t] of offer_t;
   offer_next : unit_t;
 
   -- Index words on their way to the unit's registers
@@ -141,25 +199,36 @@ var
   wb_stage : array [row_t] of result_t;
   wb_offer : wb_offer_t;
 
+  top : top_t;
+
   -- Decisions taken from the current cycle and applied at the edge. They are
   -- cleared before the rule ends, so they never reach a stored state.
   decided : decision_t;
 
 -- Helpers
 
-function offers_pending() : 0..2;
-var count : 0..2;
+-- An offer counts from its pulse until its first beat leaves. A beat that
+-- leaves at this edge no longer counts for the offer decided at it.
+function offers_counted() : 0..OFFER_ENTRIES;
+var count : 0..OFFER_ENTRIES;
 begin
   count := 0;
-  for i := 0 to 1 do
-    if !isundefined(offers[i].unit) then count := count + 1; end;
+  for i : entry_t do
+    if !isundefined(offers[i].unit) & (!offers[i].granted | offers[i].since_grant = 0) then
+      count := count + 1;
+    end;
   end;
   return count;
 end;
 
 function offered(u : unit_t) : boolean;
 begin
-  return exists i : 0..1 do !isundefined(offers[i].unit) & offers[i].unit = u end;
+  return exists i : entry_t do !isundefined(offers[i].unit) & offers[i].unit = u end;
+end;
+
+function slice_empty() : boolean;
+begin
+  return forall i : entry_t do isundefined(offers[i].unit) end & isundefined(wb_offer.held);
 end;
 
 function reply_open() : boolean;
@@ -214,10 +283,24 @@ end;
 
 function may_offer() : boolean;
 begin
-  if offers_pending() = 0 then return true; end;
-  if offers_pending() = 2 then return false; end;
-  if offers[0].granted & offers[0].since_grant >= 1 then return true; end;
-  return OFFERS_BEFORE_GRANT >= 2;
+  return running & offers_counted() < OFFERS_HELD;
+end;
+
+-- A block request stages into a pair that no held request uses, else into
+-- that of the oldest, whose beats have left by the time the rows land.
+function free_pair() : pair_t;
+begin
+  for p : pair_t do
+    if !exists i : entry_t do
+         !isundefined(offers[i].unit) & offers[i].block & offers[i].pair = p
+       end then
+      return p;
+    end;
+  end;
+  for i : entry_t do
+    if !isundefined(offers[i].unit) & offers[i].block then return offers[i].pair; end;
+  end;
+  return 0;
 end;
 
 function wb_count() : 0..RESULTS;
@@ -275,14 +358,159 @@ begin
   end;
 end;
 
+-- The top's arbiters
+
+function tx_offer_held() : boolean;
+begin
+  return !isundefined(top.offers[0]);
+end;
+
+-- T1 and T2 hold transmit off this slice, and a packet's second beat holds
+-- transmit off every slice.
+function tx_may_grant() : boolean;
+begin
+  if !tx_offer_held() | top.tx_two then return false; end;
+  if RULE_T1 & top.wb_this then return false; end;
+  if RULE_T2 & top.result & top.age >= WB_AGE & top.room then return false; end;
+  return true;
+end;
+
+function tx_must_grant() : boolean;
+begin
+  return tx_may_grant() &
+    exists i : entry_t do
+      !isundefined(offers[i].unit) & !offers[i].granted & offers[i].age = GRANT_DELAY
+    end;
+end;
+
+-- Transmit: 0 grants this slice nothing, 1 grants it, 2 grants another
+-- slice's two-beat packet
+function tx_allowed(tx : 0..TX_CHOICES-1) : boolean;
+begin
+  if tx = 0 then return !tx_must_grant(); end;
+  if tx = 1 then return tx_may_grant(); end;
+  return !top.tx_two & !tx_must_grant();
+end;
+
+function tx_grants_two(tx : 0..TX_CHOICES-1) : boolean;
+begin
+  if tx = 2 then return true; end;
+  if tx = 0 then return false; end;
+  return !top.offers[0];
+end;
+
+-- W1 keeps the beats apart, W2 keeps write-back from costing transmit a slot
+function wb_may_grant(tx : 0..TX_CHOICES-1; another_offer : boolean) : boolean;
+begin
+  if !top.result | !top.room then return false; end;
+  if RULE_W1 & (tx = 1 | top.tx_this_two) then return false; end;
+  if RULE_W2 & tx_offer_held() & tx != 2 & !another_offer & top.age < WB_AGE then
+    return false;
+  end;
+  return true;
+end;
+
+-- Write-back: 0 grants this slice nothing, 1 grants it, 2 grants it because
+-- another slice holds a transmit offer that transmit may grant next
+function wb_allowed(tx : 0..TX_CHOICES-1; wb : 0..WB_CHOICES-1) : boolean;
+begin
+  if wb = 0 then return !(top.result & top.age >= WB_AGE & wb_may_grant(tx, false)); end;
+  if wb = 1 then return wb_may_grant(tx, false); end;
+  return !wb_may_grant(tx, false) & wb_may_grant(tx, true);
+end;
+
+procedure expect(s : stream_t; single : boolean);
+begin
+  assert top.select[1] = IDLE "two beats granted onto one port cycle";
+  top.select[1] := s;
+  if !single then
+    assert top.select[2] = IDLE "two beats granted onto one port cycle";
+    top.select[2] := s;
+  end;
+end;
+
+procedure top_add_offer(single : boolean);
+var placed : boolean;
+begin
+  placed := false;
+  for i : held_t do
+    if !placed & isundefined(top.offers[i]) then
+      top.offers[i] := single;
+      placed := true;
+    end;
+  end;
+  assert placed "more transmit offers than the top holds";
+end;
+
+procedure top_pop_offer();
+begin
+  for i : held_t do
+    if i < OFFERS_HELD-1 then
+      if isundefined(top.offers[i+1]) then
+        undefine top.offers[i];
+      else
+        top.offers[i] := top.offers[i+1];
+      end;
+    end;
+  end;
+  undefine top.offers[OFFERS_HELD-1];
+end;
+
+-- The slice takes a grant for its oldest offer not yet granted
+procedure grant_request();
+var single : boolean;
+    found : boolean;
+    k : entry_t;
+begin
+  single := top.offers[0];
+  top_pop_offer();
+  found := false;
+  for i : entry_t do
+    if !isundefined(offers[i].unit) & !offers[i].granted then
+      if !found | !GRANTS_IN_ORDER then k := i; end;
+      found := true;
+    end;
+  end;
+  assert found "transmit grant without an offer";
+  assert offers[k].block = !single "transmit grant out of offer order";
+  offers[k].granted := true;
+  offers[k].since_grant := 0;
+  expect(REQUEST, single);
+end;
+
+procedure grant_result();
+begin
+  top.result := false;
+  undefine top.age;
+  top.room := false;
+  top.waited := 0;
+  assert !isundefined(wb_offer.held) & !wb_offer.granted "write-back grant without an offer";
+  wb_offer.granted := true;
+  wb_offer.since_grant := 0;
+  expect(RESULT, false);
+end;
+
 -- Decisions for the next cycle, from the current one
 
-procedure decide();
+procedure decide(source : 0..SOURCE_CHOICES-1);
 var u : unit_t;
     chosen : boolean;
     s : result_t;
 begin
   undefine decided;
+  decided.launch_request := false;
+  decided.launch_result := false;
+
+  -- Offers that no unit stands behind
+  if !ROUNDS then
+    if source % 3 != 0 then
+      decided.offer := 0;
+      decided.offer_block := source % 3 = 2;
+    end;
+    decided.wb_offer := source >= 3;
+    return;
+  end;
+
   decided.match := reply_matches();
 
   -- Transmit offer, round robin over ready units
@@ -309,11 +537,11 @@ begin
   end;
 
   -- Write-back read in a cycle without a reply write
-  if isundefined(rx_in.unit) & wb_count() > 0 then
+  if running & isundefined(rx_in.unit) & wb_count() > 0 then
     s := wb_order[0];
     if results[s].state = WAITING then
-      if (isundefined(wb_offer.result) & isundefined(wb_stage[0]) & isundefined(wb_stage[1])) |
-         (!isundefined(wb_offer.result) & wb_offer.granted & wb_offer.since_grant >= 1) then
+      if (isundefined(wb_offer.held) & isundefined(wb_stage[0]) & isundefined(wb_stage[1])) |
+         (!isundefined(wb_offer.held) & wb_offer.granted & wb_offer.since_grant >= 1) then
         decided.wb_read.slot := s;
         decided.wb_read.row := 0;
       end;
@@ -324,57 +552,86 @@ begin
   end;
 
   -- Write-back offer once a whole result is staged
-  decided.wb_offer := isundefined(wb_offer.result) &
+  decided.wb_offer := running & isundefined(wb_offer.held) &
                       !isundefined(wb_stage[0]) & !isundefined(wb_stage[1]);
 end;
 
--- Beats launched at this edge
+-- Beats the output register launches at this edge
 
 procedure launch_requests();
 var beat : row_t;
-    done : boolean;
+    kept : array [entry_t] of offer_t;
+    count : 0..OFFER_ENTRIES;
+    finished : boolean;
 begin
-  done := false;
-  for i := 0 to 1 do
+  undefine kept;
+  count := 0;
+  for i : entry_t do
+    finished := false;
     if !isundefined(offers[i].unit) & offers[i].granted &
-       (offers[i].since_grant = 1 | offers[i].since_grant = 2) then
+       (offers[i].since_grant = 1 | (offers[i].since_grant = 2 & offers[i].block)) then
+      assert !decided.launch_request "two request beats at one edge";
+      decided.launch_request := true;
       beat := offers[i].since_grant - 1;
       if offers[i].block & TRANSMIT then
-        assert !isundefined(stage[beat].unit) & !isundefined(stage[beat].generation) &
-               stage[beat].unit = offers[i].unit & stage[beat].slot = offers[i].slot &
-               stage[beat].row = beat & stage[beat].generation = offers[i].generation
-          "block sent before it is staged";
-        undefine stage[beat];
+        alias b : stage[offers[i].pair][beat] do
+          if ROUNDS then
+            assert !isundefined(b.unit) & !isundefined(b.generation) &
+                   b.unit = offers[i].unit & b.slot = offers[i].slot &
+                   b.row = beat & b.generation = offers[i].generation
+              "block sent before it is staged";
+          else
+            assert !isundefined(b.unit) & b.row = beat "block sent before it is staged";
+          end;
+          undefine b;
+        end;
       end;
       if beat = 0 & units[offers[i].unit].outstanding then
         units[offers[i].unit].launched := true;
         units[offers[i].unit].timer := true;
       end;
-      if beat = 1 | !offers[i].block then
-        assert i = 0 "request beats out of order";
-        done := true;
-      end;
+      finished := beat = 1 | !offers[i].block;
+    end;
+    if !isundefined(offers[i].unit) & !finished then
+      kept[count] := offers[i];
+      count := count + 1;
     end;
   end;
-  if done then
-    offers[0] := offers[1];
-    undefine offers[1];
-  end;
+  offers := kept;
 end;
 
 procedure launch_results();
 var beat : row_t;
 begin
-  if !isundefined(wb_offer.result) & wb_offer.granted &
+  if !isundefined(wb_offer.held) & wb_offer.granted &
      (wb_offer.since_grant = 1 | wb_offer.since_grant = 2) then
     beat := wb_offer.since_grant - 1;
-    assert !isundefined(wb_stage[beat]) & wb_stage[beat] = wb_offer.result
-      "result sent before it is staged";
-    undefine wb_stage[beat];
+    if ROUNDS then
+      assert !isundefined(wb_stage[beat]) & wb_stage[beat] = wb_offer.result
+        "result sent before it is staged";
+      undefine wb_stage[beat];
+    end;
+    assert !decided.launch_request "two beats on the output port";
+    decided.launch_result := true;
     if beat = 1 then
       undefine wb_offer;
     end;
   end;
+end;
+
+-- The top's stream selects must match what the output register launches
+procedure check_port();
+begin
+  if decided.launch_request then
+    assert top.select[0] = REQUEST "stream select disagrees with the output register";
+  elsif decided.launch_result then
+    assert top.select[0] = RESULT "stream select disagrees with the output register";
+  else
+    assert top.select[0] = IDLE "stream select disagrees with the output register";
+  end;
+  top.select[0] := top.select[1];
+  top.select[1] := top.select[2];
+  top.select[2] := IDLE;
 end;
 
 -- Staging registers take the memory outputs of the last cycle
@@ -382,8 +639,8 @@ end;
 procedure capture_stage();
 begin
   if !isundefined(read_out.unit) then
-    assert isundefined(stage[read_out.row].unit) "staging overwritten before launch";
-    stage[read_out.row] := read_out;
+    assert isundefined(stage[read_out.pair][read_out.row].unit) "staging overwritten before launch";
+    stage[read_out.pair][read_out.row] := read_out;
   end;
 end;
 
@@ -427,6 +684,7 @@ begin
       read_out.unit := r.unit;
       read_out.slot := r.slot;
       read_out.row := r.row;
+      read_out.pair := r.pair;
       if !isundefined(units[r.unit].rows[r.slot][r.row]) then
         read_out.generation := units[r.unit].rows[r.slot][r.row];
       end;
@@ -534,44 +792,58 @@ begin
   end;
 end;
 
--- Offer ages and grants
+-- Offers age, and granted packets count towards their beats
 
-procedure advance_offers(grant : boolean);
-var granted_one : boolean;
+procedure advance_offers();
 begin
-  granted_one := false;
-  for i := 0 to 1 do
+  for i : entry_t do
     if !isundefined(offers[i].unit) then
       if offers[i].granted then
-        if offers[i].since_grant < 3 then
+        if offers[i].since_grant < 2 then
           offers[i].since_grant := offers[i].since_grant + 1;
         end;
-      elsif grant & !granted_one & offers[i].age >= 1 then
-        offers[i].granted := true;
-        offers[i].since_grant := 0;
-        granted_one := true;
-      elsif offers[i].age <= GRANT_DELAY then
+      elsif offers[i].age < GRANT_DELAY then
         offers[i].age := offers[i].age + 1;
       end;
     end;
   end;
-  assert !grant | granted_one "grant without an offer";
+  if !isundefined(wb_offer.held) & wb_offer.granted & wb_offer.since_grant < 2 then
+    wb_offer.since_grant := wb_offer.since_grant + 1;
+  end;
 end;
 
-procedure advance_wb_offer(grant : boolean);
+-- The top's decisions at this edge
+
+procedure arbitrate(tx : 0..TX_CHOICES-1; wb : 0..WB_CHOICES-1);
+var held : boolean;
+    aged : boolean;
+    cost : boolean;
+    two : boolean;
 begin
-  if !isundefined(wb_offer.result) then
-    if wb_offer.granted then
-      if wb_offer.since_grant < 3 then
-        wb_offer.since_grant := wb_offer.since_grant + 1;
-      end;
-    elsif grant & wb_offer.age >= 1 then
-      wb_offer.granted := true;
-      wb_offer.since_grant := 0;
-    elsif wb_offer.age <= GRANT_DELAY then
-      wb_offer.age := wb_offer.age + 1;
-    end;
+  -- A write-back grant with none of W2's exceptions stops transmit from
+  -- granting this slice at the next edge
+  assert !(top.slot_cost & tx_offer_held() & !top.tx_two) "transmit slot lost to write-back";
+
+  held := tx_offer_held();
+  aged := top.result & top.age >= WB_AGE & top.room;
+  two := tx_grants_two(tx);
+  cost := wb = 1 & held & tx != 2 & !(top.result & top.age >= WB_AGE);
+
+  if tx = 1 then grant_request(); end;
+  if wb >= 1 then grant_result(); end;
+
+  if aged & wb = 0 then
+    assert top.waited = 0 "write-back offer passed over after its age";
+    top.waited := 1;
   end;
+  if top.result & top.age < WB_AGE then
+    top.age := top.age + 1;
+  end;
+
+  top.tx_two := two;
+  top.tx_this_two := tx = 1 & two;
+  top.wb_this := wb >= 1;
+  top.slot_cost := cost;
 end;
 
 -- Decisions take effect
@@ -579,46 +851,76 @@ end;
 procedure apply_decisions();
 var u : unit_t;
     s : result_t;
-    i : 0..1;
+    i : entry_t;
+    placed : boolean;
+    pair : pair_t;
 begin
   -- Transmit offer and its two block reads
   if !isundefined(decided.offer) then
     u := decided.offer;
-    offer_next := (u + 1) % UNITS;
-    alias q : units[u] do
-      if q.due then
-        q.due := false;
-      else
-        s := decided.result;
-        assert results[s].state = FREE "reserved result slot not free";
-        results[s].state := RESERVED;
-        results[s].unit := u;
-        q.result := s;
-        q.outstanding := true;
-        q.block := q.next_block;
-        undefine q.next_block;
-        q.launched := false;
-        q.timer := false;
-        q.retries := 0;
-      end;
-
-      if offers_pending() = 0 then i := 0; else i := 1; end;
-      offers[i].unit := u;
-      offers[i].block := q.block;
-      offers[i].age := 0;
-      offers[i].granted := false;
-      if q.block & TRANSMIT then
-        offers[i].slot := q.head;
-        offers[i].generation := q.generation[q.head];
-        assert isundefined(read_at[0].unit) "transmit reads overlap";
-        read_at[0].unit := u;
-        read_at[0].slot := q.head;
-        read_at[0].row := 0;
-        read_at[1].unit := u;
-        read_at[1].slot := q.head;
-        read_at[1].row := 1;
+    placed := false;
+    for k : entry_t do
+      if !placed & isundefined(offers[k].unit) then
+        i := k;
+        placed := true;
       end;
     end;
+    assert placed "more transmit offers than the slice holds";
+    if TRANSMIT then
+      pair := free_pair();
+    end;
+    offers[i].unit := u;
+    offers[i].age := 0;
+    offers[i].granted := false;
+
+    if !ROUNDS then
+      offers[i].block := decided.offer_block;
+      if decided.offer_block & TRANSMIT then
+        offers[i].slot := 0;
+        offers[i].pair := pair;
+        assert isundefined(read_at[0].unit) "transmit reads overlap";
+        read_at[0].unit := 0;
+        read_at[0].slot := 0;
+        read_at[0].row := 0;
+        read_at[0].pair := pair;
+        read_at[1] := read_at[0];
+        read_at[1].row := 1;
+      end;
+    else
+      offer_next := (u + 1) % UNITS;
+      alias q : units[u] do
+        if q.due then
+          q.due := false;
+        else
+          s := decided.result;
+          assert results[s].state = FREE "reserved result slot not free";
+          results[s].state := RESERVED;
+          results[s].unit := u;
+          q.result := s;
+          q.outstanding := true;
+          q.block := q.next_block;
+          undefine q.next_block;
+          q.launched := false;
+          q.timer := false;
+          q.retries := 0;
+        end;
+
+        offers[i].block := q.block;
+        if q.block & TRANSMIT then
+          offers[i].slot := q.head;
+          offers[i].generation := q.generation[q.head];
+          offers[i].pair := pair;
+          assert isundefined(read_at[0].unit) "transmit reads overlap";
+          read_at[0].unit := u;
+          read_at[0].slot := q.head;
+          read_at[0].row := 0;
+          read_at[0].pair := offers[i].pair;
+          read_at[1] := read_at[0];
+          read_at[1].row := 1;
+        end;
+      end;
+    end;
+    top_add_offer(!offers[i].block);
   end;
 
   -- Write-back read
@@ -633,9 +935,13 @@ begin
 
   -- Write-back offer
   if decided.wb_offer then
-    wb_offer.result := wb_stage[0];
-    wb_offer.age := 0;
+    wb_offer.held := true;
+    if ROUNDS then
+      wb_offer.result := wb_stage[0];
+    end;
     wb_offer.granted := false;
+    top.result := true;
+    top.age := 0;
   end;
 end;
 
@@ -646,14 +952,14 @@ begin
   for u : unit_t do
     for s : slot_t do
       if units[u].blocks[s] = VACANT &
-         !exists i : 0..1 do
+         !exists i : entry_t do
            !isundefined(offers[i].unit) & offers[i].unit = u & offers[i].block &
            offers[i].slot = s
          end then
         undefine units[u].rows[s];
         undefine units[u].generation[s];
       elsif !isundefined(units[u].generation[s]) & units[u].generation[s] &
-            !exists i : 0..1 do
+            !exists i : entry_t do
               !isundefined(offers[i].unit) & offers[i].unit = u & offers[i].block &
               offers[i].slot = s
             end then
@@ -672,45 +978,11 @@ end;
 
 -- Inputs the top and the network may drive
 
--- The top grants an offer two cycles after it was made at the earliest, and
--- the next packet only once the last one's beats are out of its way. The
--- model lets it wait at most GRANT_DELAY cycles more.
-function tx_grant_allowed() : boolean;
-begin
-  for i := 0 to 1 do
-    if !isundefined(offers[i].unit) & !offers[i].granted then
-      if offers[i].age = 0 then return false; end;
-      if i = 1 & offers[0].granted & offers[0].block & offers[0].since_grant < 1 then
-        return false;
-      end;
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function tx_grant_due() : boolean;
-begin
-  return exists i : 0..1 do
-    !isundefined(offers[i].unit) & !offers[i].granted & offers[i].age = GRANT_DELAY+1
-  end & tx_grant_allowed();
-end;
-
-function wb_grant_allowed() : boolean;
-begin
-  return !isundefined(wb_offer.result) & !wb_offer.granted & wb_offer.age >= 1;
-end;
-
-function wb_grant_due() : boolean;
-begin
-  return wb_grant_allowed() & wb_offer.age = GRANT_DELAY+1;
-end;
-
 -- A block's two fill beats come in consecutive cycles, for a unit with room.
-function fill_allowed(fill : 0..UNITS) : boolean;
+function fill_allowed(fill : 0..FILL_CHOICES-1) : boolean;
 begin
   if fill = 0 then return true; end;
-  if !TRANSMIT then return false; end;
+  if !TRANSMIT | !running then return false; end;
   return isundefined(fill_open) & units[fill-1].credits > 0;
 end;
 
@@ -744,25 +1016,38 @@ function reply_allowed(choice : 0..REPLY_CHOICES-1) : boolean;
 begin
   if choice = 0 then return true; end;
   if choice = 1 then return reply_open(); end;
-  if reply_open() then return false; end;
+  if reply_open() | !running then return false; end;
   if !reply_current(choice) then return STALE_REPLIES; end;
   alias q : units[reply_unit(choice)] do
     return q.outstanding & q.launched & (reply_sum(choice) | !q.block);
   end;
 end;
 
-function timeout_allowed(t : 0..UNITS) : boolean;
+function timeout_allowed(t : 0..TIMEOUT_CHOICES-1) : boolean;
 begin
   if t = 0 then return true; end;
   alias q : units[t-1] do
-    return q.outstanding & q.timer & !q.due & q.retries < RETRY_LIMIT & !offered(t-1);
+    return running & q.outstanding & q.timer & !q.due & q.retries < RETRY_LIMIT & !offered(t-1);
   end;
+end;
+
+-- Without units: 0 nothing, 1 an empty request, 2 a block request, and 3 to
+-- 5 the same with a result
+function source_allowed(source : 0..SOURCE_CHOICES-1) : boolean;
+begin
+  if source = 0 then return true; end;
+  if ROUNDS | !running then return false; end;
+  if source % 3 != 0 & !may_offer() then return false; end;
+  if source % 3 = 2 & !read_window_free() then return false; end;
+  if source >= 3 & !isundefined(wb_offer.held) then return false; end;
+  return true;
 end;
 
 -- Start: empty queues, every unit about to send its first request
 
 ruleset first_block_0 : boolean; first_block_1 : boolean do
 startstate "armed"
+  running := true;
   undefine units;
   for u : unit_t do
     units[u].outstanding := false;
@@ -786,8 +1071,8 @@ startstate "armed"
       units[u].credits := 0;
     end;
   end;
-  units[0].next_block := first_block_0;
-  units[1].next_block := first_block_1;
+  units[0].next_block := first_block_0 & ROUNDS;
+  units[1].next_block := first_block_1 & ROUNDS;
 
   undefine fill_at;
   undefine fill_open;
@@ -809,29 +1094,44 @@ startstate "armed"
   undefine wb_out;
   undefine wb_stage;
   undefine wb_offer;
+
+  undefine top;
+  top.result := false;
+  top.room := true;
+  top.waited := 0;
+  top.tx_two := false;
+  top.tx_this_two := false;
+  top.wb_this := false;
+  top.slot_cost := false;
+  for k := 0 to 2 do
+    top.select[k] := IDLE;
+  end;
+
   undefine decided;
 end;
 end;
 
 -- One clock edge
 
-ruleset fill : 0..UNITS; reply : 0..REPLY_CHOICES-1;
-        tx_grant : boolean; wb_grant : boolean; timeout : 0..UNITS do
+ruleset fill : 0..FILL_CHOICES-1; reply : 0..REPLY_CHOICES-1;
+        tx : 0..TX_CHOICES-1; wb : 0..WB_CHOICES-1;
+        timeout : 0..TIMEOUT_CHOICES-1; source : 0..SOURCE_CHOICES-1 do
 rule "clock"
-  (tx_grant -> tx_grant_allowed()) & (tx_grant_due() -> tx_grant) &
-  (wb_grant -> wb_grant_allowed()) & (wb_grant_due() -> wb_grant) &
+  tx_allowed(tx) & wb_allowed(tx, wb) &
   timeout_allowed(timeout) &
   fill_allowed(fill) &
-  reply_allowed(reply)
+  reply_allowed(reply) &
+  source_allowed(source)
 ==>
 begin
   -- Decisions from the current cycle
-  decide();
+  decide(source);
   for u : unit_t do units[u].accepted := false; end;
 
-  -- Outputs loaded at this edge
+  -- Output register loaded at this edge
   launch_requests();
   launch_results();
+  check_port();
 
   -- Memories sample the ports of the cycle that ends here
   capture_stage();
@@ -856,8 +1156,8 @@ begin
   take_reply();
 
   -- Offers age and the top grants
-  advance_offers(tx_grant);
-  advance_wb_offer(wb_grant);
+  advance_offers();
+  arbitrate(tx, wb);
 
   -- Schedules move on a cycle
   read_at[0] := read_at[1];
@@ -902,10 +1202,51 @@ begin
 end;
 end;
 
+-- Room behind write-back comes back as the ring drains, at any time
+rule "write-back room returns"
+  WB_CHOICES > 1 & !top.room
+==>
+begin
+  top.room := true;
+end;
+
+-- The engine stops between two edges. The slice makes no new offer after
+-- it, and the top goes on granting every offer it holds.
+rule "cfg_run falls"
+  STOP & running
+==>
+var kept : array [entry_t] of offer_t;
+    count : 0..OFFER_ENTRIES;
+begin
+  running := false;
+  if !SLICE_KEEPS_OFFERS then
+    undefine kept;
+    count := 0;
+    for i : entry_t do
+      if !isundefined(offers[i].unit) & offers[i].granted then
+        kept[count] := offers[i];
+        count := count + 1;
+      end;
+    end;
+    offers := kept;
+    if !isundefined(wb_offer.held) & !wb_offer.granted then
+      undefine wb_offer;
+    end;
+  end;
+  if !TOP_KEEPS_OFFERS then
+    undefine top.offers;
+    top.result := false;
+    undefine top.age;
+    top.waited := 0;
+  end;
+end;
+
 -- Checks
 
 liveness "unit 0 keeps completing rounds" !PROGRESS | units[0].accepted;
 liveness "unit 1 keeps completing rounds" !PROGRESS | units[1].accepted;
+liveness "a stopped slice sends every offer it holds"
+  running | slice_empty() & !tx_offer_held() & !top.result;
 
 -- A cover whose part of the pipeline a run leaves out holds there trivially.
 
@@ -913,7 +1254,7 @@ cover "both result slots wait for write-back"
   !WRITE_BACK | forall s : result_t do results[s].state = WAITING | results[s].state = READING end;
 
 cover "a fill is announced behind a planned read"
-  !TRANSMIT | !isundefined(read_at[1].unit) & !isundefined(fill_at[2].unit);
+  !TRANSMIT | !ROUNDS | !isundefined(read_at[1].unit) & !isundefined(fill_at[2].unit);
 
 cover "reply matched while its retransmission is offered"
   RETRY_LIMIT = 0 | reply_matches() & offered(rx_in.unit) & units[rx_in.unit].retries > 0;
@@ -926,3 +1267,19 @@ cover "stale reply while a result of its unit waits"
   exists s : result_t do
     results[s].state = WAITING & results[s].unit = rx_in.unit
   end;
+
+cover "both staging pairs in use"
+  !TRANSMIT | forall p : pair_t do exists r : row_t do !isundefined(stage[p][r].unit) end end;
+
+cover "both streams granted onto the port two edges apart"
+  WB_CHOICES = 1 |
+  exists k : 0..2 do top.select[k] = REQUEST end & exists k : 0..2 do top.select[k] = RESULT end;
+
+cover "write-back granted beside another slice's two-beat packet"
+  WB_CHOICES = 1 | TX_CHOICES < 3 | top.wb_this & top.tx_two & !top.tx_this_two;
+
+cover "a write-back offer reaches its age while transmit offers are held"
+  WB_CHOICES = 1 | top.result & top.age >= WB_AGE & tx_offer_held();
+
+cover "cfg_run falls while two offers are held"
+  !STOP | !running & offers_counted() = 2;
