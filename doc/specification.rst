@@ -230,9 +230,12 @@ apart on every slice's port while keeping ``mac_tx`` busy.
 The age in T2 and W2 is that of the slice's write-back offer, counted from
 the cycle its ``wb_offer`` arrives. It is 32 rather than 16 cycles because,
 with all eight slices offering, the write-back round robin alone can keep an
-offer waiting 16 cycles. In a backlog, transmit grants a two-beat packet every
-other cycle and write-back grants in the same cycles, so both streams keep
-their full rate.
+offer waiting 16 cycles. An offer that has reached its age goes ahead of the
+write-back round robin, so it is granted at the first edge that W1 allows, at
+most one edge after T2 has first held transmit off, and transmit loses no
+more than the two cycles counted below. In a backlog, transmit grants a
+two-beat packet every other cycle and write-back grants in the same cycles, so
+both streams keep their full rate.
 
 A write-back grant can still cost ``mac_tx`` a cycle in two cases, which the
 rate runs count (Sustained rate). Under T2, when the aged slice is the only

@@ -82,6 +82,115 @@ they share. The slice's own list (designs/are_slice.json) takes six of them:
 ``workload``, ``faults``, ``core_reset`` with seed 2, ``backpressure`` with
 seed 3, ``fill_burst`` and ``latency``, 5.7 s together.
 
+Shared output port, latency and rate
+------------------------------------
+
+The slice's one output port, its two transmit offers, the rules T1, T2, W1
+and W2, the stop that withdraws no offer, the early marks of every ingest beat
+and the latencies counted from capture to capture (doc/specification.rst,
+"Output ports and arbitration" and "Latency budgets") need the monitors and
+runs below. None of them has run on the files of this commit, because the RTL
+they check is not yet in it. The runs table above describes the bench before
+them, and ``latency`` there still expects 15 cycles.
+
+.. list-table:: Monitors, in every run
+   :header-rows: 1
+
+   * - monitor
+     - checks
+   * - output port, at every slice
+     - at most one beat a cycle on ``out_*``; ``tx_select[s]`` and
+       ``wb_select[s]`` of the top agree with ``out_valid`` and
+       ``out_writeback`` of slice s in every cycle; each grant's beats come
+       two and three cycles after it, in the order of the offers
+   * - latency, at every slice port
+     - 4 cycles from ``r0`` to the input register of slices 0 and 1, 3 for
+       slices 2 to 7; 6 cycles from the input register capturing a reply's
+       header to the top's first register capturing the next request's first
+       beat, whenever that request was granted at the earliest edge; 4 cycles
+       from there to the MAC taking the beat
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run (``+test=``)
+     - what it covers
+   * - ``latency``
+     - as above, with the bound at the ports now 14 cycles for slices 0 and 1
+       and 13 for slices 2 to 7
+   * - ``shared_port``
+     - the arbitration cases of the merge plan's review table: a transmit
+       offer on its wire when write-back decides (A4), a lone transmitting
+       slice whose write-back offer reaches its 32-cycle age (B1, T2), a
+       transmit backlog with write-back granted beside two-beat grants (B2,
+       W2), and grants that T1 and W1 must hold apart
+   * - ``stop_with_offers``
+     - a stop while slices hold two transmit offers and a write-back offer
+       and granted room is out: every offered packet leaves whole, no grant
+       meets an empty staging pair, all room comes back and the engine
+       reports idle
+   * - ``fill_burst``
+     - as before, with early marks of dropped blocks, which have no beat
+       behind them
+   * - ``sparse``
+     - as before, with each reply for a disabled unit counted once in
+       ``DROPPED``, now by its slice
+   * - ``workload``, ``workload_spread``, ``workload_stall``
+     - the rate runs of the specification ("Sustained rate"): replies after
+       exactly 128 cycles, spread over 1 to 128, and 128 with a 64-cycle
+       stall of ``mac_tx_tready``; each prints the figure to four decimals
+       over whole packets and the lost grant slots by cause, and fails on a
+       slot of no listed cause
+
+Sign-off allows at most twelve runs in a design's bench, and design.json
+lists twelve, so ``shared_port``, ``stop_with_offers``, ``workload_spread``
+and ``workload_stall`` can join the list only in place of runs or seeded
+repeats that are there now.
+
+The slice pipeline model (formal/README.rst) checks the same port rules
+against one slice cycle by cycle. It now holds two staged transmit offers, one
+output register for both streams and the top's two arbiters, and ``cfg_run``
+may fall between any two edges. These properties are new, and each has a
+mutant that removes the rule behind it.
+
+.. list-table:: Model checks of the shared port (formal/run_models.sh, run on the files of this commit)
+   :header-rows: 1
+
+   * - property
+     - runs that check it
+     - mutant, caught
+   * - no two beats meet on a slice's port
+     - ``pipeline_receive``, ``pipeline_port``
+     - ``pipeline_no_t1``, ``pipeline_no_w1``
+   * - the stream selects agree with the output register
+     - all five pipeline runs
+     - (the two above)
+   * - grants in the order of the offers
+     - all five pipeline runs
+     - ``pipeline_grants_out_of_order``
+   * - at most two transmit offers, each staged in its own pair
+     - ``pipeline_transmit``, ``pipeline_port``
+     - ``pipeline_three_offers``
+   * - every granted packet sent after a stop
+     - ``pipeline_stop``, ``pipeline_port``
+     - ``pipeline_withdraw_at_stop``, ``pipeline_top_clears_at_stop``
+   * - write-back waits no longer than its age
+     - ``pipeline_receive`` (age 2), ``pipeline_port`` (age 32)
+     - ``pipeline_no_t2``
+   * - a write-back grant costs transmit a slot only for a listed cause
+     - ``pipeline_receive``, ``pipeline_port``
+     - ``pipeline_no_w2``
+   * - no lost or duplicated result, progress
+     - ``pipeline_receive``, ``pipeline_progress``
+     - ``pipeline_write_before_match``, ``pipeline_one_slot``
+
+All six model runs passed within the five-minute limit (the longest,
+``pipeline_transmit``, in 131 s on two threads), and all 17 mutants were
+caught, in one run of the script on a loaded machine that took 12 minutes.
+Its figures are in formal/README.rst ("Results"). The model does not check
+the 32-cycle age with units behind the offers, the room counts of the rings,
+or the lost grant slots' causes beyond the write-back rules.
+
 Power-on reset
 --------------
 
