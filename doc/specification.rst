@@ -234,8 +234,8 @@ offer waiting 16 cycles. An offer that has reached its age goes ahead of the
 write-back round robin, so it is granted at the first edge that W1 allows, at
 most one edge after T2 has first held transmit off, and transmit loses no
 more than the two cycles counted below. In a backlog, transmit grants a
-two-beat packet every other cycle and write-back grants in the same cycles, so
-both streams keep their full rate.
+two-beat packet every other cycle and write-back grants other slices in the
+same cycles, so both streams keep their full rate.
 
 A write-back grant can still cost ``mac_tx`` a cycle in two cases, which the
 rate runs count (Sustained rate). Under T2, when the aged slice is the only
@@ -287,9 +287,10 @@ it, in one cycle. The port's ``tready`` acts only on the port register. When
 the port stalls, the ring's beat moves into the skid register instead, and
 the port register takes it from there, so the ring moves on registered state
 alone. The room that an arbiter grants counts the ring, the skid and the port
-register. A transmit grant's room comes back 9 cycles later, so the transmit
-ring has 8 entries. A write-back grant's comes back 7 cycles later, so the
-write-back ring has 6.
+register. A transmit grant's room comes back 9 cycles later, so a beat every
+cycle needs 10 slots, which are the 8 entries of the transmit ring, the skid
+and the port register. A write-back grant's room comes back 7 cycles later,
+and its 8 slots are a ring of 6, the skid and the port register.
 
 For the testbench the top shows its selects as two 8-bit signals,
 ``tx_select`` and ``wb_select`` (doc/interface.rst, "Slice ports").
@@ -380,10 +381,10 @@ and t + 4. The next block read is issued only after both rows of the last,
 so two transmit reads never overlap. A second offer stages into the other
 pair. A pair is taken again only by an offer made after the first beat of its
 last request has left, and that offer's rows land after the second beat has
-left too. A block's
-index word is written into the index FIFO with the block's first beat, but the
-unit's write pointer passes it only with the second beat, so the word reaches
-the unit only after both rows are in the block queue.
+left too. A block's index word is written into the index FIFO with the
+block's first beat, but the unit's write pointer passes it only with the
+second beat, so the word reaches the unit only after both rows are in the
+block queue.
 
 At the receive buffer, reply writes never wait and write-back reads use the
 free cycles. A result slot is reserved from a shared free list of 32 when a
