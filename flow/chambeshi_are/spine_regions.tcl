@@ -318,13 +318,16 @@ foreach box {gates_0_1 a_n w_n a_m_w_s gates_5_7} {
 
 # Stream selects
 # Each copy goes to the box that holds most of the gates it drives, through
-# buffers and inverters.
+# buffers and inverters. Where synthesis folds a slice's gates into the next
+# group's (one AOI222 for slices 0 to 2, say), its selects follow them.
 set selects_by_box [dict create]
+set selects_found 0
 set selects_left 0
 foreach inst [$block getInsts] {
   if {![is_register $inst] || [$inst getGroup] != "NULL" || ![regexp {(^|\.)(tx|wb)_select_} [plain_name $inst]]} {
     continue
   }
+  incr selects_found
   set votes [dict create]
   set pending {}
   foreach output [$inst getITerms] {
@@ -363,10 +366,8 @@ foreach inst [$block getInsts] {
   [$block findGroup $best] addInst $inst
   dict incr selects_by_box [string range $best 6 end]
 }
-foreach box {gates_0_1 a_n w_n a_m_w_s gates_5_7} {
-  if {![dict exists $selects_by_box $box]} {
-    error "no stream select drives the gates of the $box box"
-  }
+if {![dict size $selects_by_box]} {
+  error "no register named tx_select_* or wb_select_* drives a chain gate ($selects_found found)"
 }
 
 dict for {stage entry} $stage_groups {
@@ -384,6 +385,7 @@ dict for {stage entry} $stage_groups {
     error "the $stage box is [format %.0f [expr {$used * 100}]]% full"
   }
 }
+puts "Spine regions: stream selects by box: $selects_by_box"
 puts "Spine regions: $left cells behind the slices' output ports and $selects_left stream selects left to the placer"
 
 # Refill scheduler
