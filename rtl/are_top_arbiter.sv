@@ -24,20 +24,20 @@ module are_top_arbiter #(
 
   // Shared with the other stream's arbiter
   output logic [7:0] decision,
-  output logic       decision_two,
   output logic [7:0] granted_two,
   output logic [7:0] holding,
-  output logic [7:0] remaining,
+  output logic [7:0] holding_two,
+  output logic [7:0] oldest_single,
   output logic [7:0] aged,
   output logic       room_two,
 
   // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0] other_grant,
   input  logic [7:0] other_decision,
-  input  logic       other_decision_two,
   input  logic [7:0] other_granted_two,
   input  logic [7:0] other_holding,
-  input  logic [7:0] other_remaining,
+  input  logic [7:0] other_holding_two,
+  input  logic [7:0] other_oldest_single,
   input  logic [7:0] other_aged,
   input  logic       other_room_two
   // verilator lint_on UNUSEDSIGNAL
@@ -46,20 +46,43 @@ module are_top_arbiter #(
   // Age of a write-back offer at which transmit gives way to it
   localparam int AGE_LIMIT = 32;
 
-  logic [7:0] blocked;
-  logic [7:0] candidates_all;
+  function automatic logic [7:0] lower(input logic [7:0] slices);
+    for (int s = 0; s < 8; s++) begin
+      lower[s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        lower[s] = lower[s] | slices[t];
+      end
+    end
+  endfunction
+
+  // Round robin: after_last marks the slices after the last granted one.
+  // The lowest candidate among them wins, else the lowest candidate of all.
+  function automatic logic [7:0] pick(input logic [7:0] candidates, input logic [7:0] after_last);
+    logic [7:0] later;
+    logic [7:0] first;
+    later = candidates & after_last;
+    first = later != '0 ? later : candidates;
+    pick = first & ~lower(first);
+  endfunction
+
   logic [7:0] after_last;
-  logic [7:0] later;
-  logic [7:0] candidates;
-  logic [7:0] chosen;
-  logic [7:0] candidate_below;
-  logic [7:0] oldest_single;
-  logic       two_beats;
+  logic [7:0] allowed;
   logic [3:0] reserved;
+  logic [3:0] reserved_next;
   logic [3:0] kept;
   logic       hold;
-  logic       room;
+  logic       room_one;
+
+  // Room for two more beats in the next cycle, if this one grants two. It
+  // counts a beat that may leave the port in this cycle, so that the port's
+  // ready does not reach the decision. Where that beat does not leave, W2
+  // keeps write-back off a slice where it was not needed to.
+  // verilator lint_off UNUSEDSIGNAL
+  logic       room_three;
+  // verilator lint_on UNUSEDSIGNAL
+
   logic       grant_now;
+  logic       decision_two;
 
   // Offers held, up to two a slice, each with its one-beat flag, oldest
   // first
@@ -70,49 +93,29 @@ module are_top_arbiter #(
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       holding[s] = held[s] != '0 || offer[s];
+      holding_two[s] = held[s] == 2'd2 || (held[s] == 2'd1 && offer[s]);
       oldest_single[s] = held[s] != '0 ? first_single[s] : offer_single[s];
     end
   end
 
-  // Round robin choice
-  // after_last marks the slices after the last granted one. The lowest
-  // candidate among them wins, else the lowest candidate of all.
-  assign candidates_all = holding & ~blocked;
-  assign later = candidates_all & after_last;
-  assign candidates = later != '0 ? later : candidates_all;
+  // Room, against flags registered with the count of reserved beats, so
+  // that it does not wait for the choice. A chosen slice without room for
+  // its packet is not granted, and nothing is.
+  assign allowed = hold ? '0 : room_two ? '1 : room_one ? oldest_single : '0;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      candidate_below[s] = 1'b0;
-      for (int t = 0; t < s; t++) begin
-        candidate_below[s] = candidate_below[s] | candidates[t];
-      end
-      chosen[s] = candidates[s] && !candidate_below[s];
-    end
-  end
-
-  // Room, against constants so that it does not wait for the choice
-  assign two_beats = (chosen & ~oldest_single) != '0;
-  assign room = two_beats ? reserved <= 4'(SLOTS - 2) : reserved <= 4'(SLOTS - 1);
-  assign grant_now = candidates_all != '0 && !hold && room;
-  assign decision = grant_now ? chosen : '0;
-  assign decision_two = grant_now && two_beats;
+  assign grant_now = decision != '0;
+  assign decision_two = (decision & ~oldest_single) != '0;
   assign kept = beat_sent ? reserved - 4'd1 : reserved;
-  assign room_two = reserved <= 4'(SLOTS - 2);
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      remaining[s] = 2'(held[s]) + 2'(offer[s]) - 2'(decision[s]) != '0;
-    end
-  end
+  assign reserved_next = !grant_now ? kept : decision_two ? kept + 4'd2 : kept + 4'd1;
 
   // Offer queues
+  // The count with and without a grant is ready before the decision
   always_ff @(posedge clk) begin
     if (core_reset) begin
       held <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        held[s] <= held[s] + 2'(offer[s]) - 2'(decision[s]);
+        held[s] <= decision[s] ? held[s] + 2'(offer[s]) - 2'd1 : held[s] + 2'(offer[s]);
       end
     end
   end
@@ -140,22 +143,22 @@ module are_top_arbiter #(
       hold <= 1'b0;
       after_last <= '0;
       reserved <= '0;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
+      room_three <= 1'b1;
     end else begin
       grant <= decision;
       pass <= grant;
       pass_two <= granted_two;
-      granted_two <= decision_two ? decision : '0;
+      granted_two <= decision & ~oldest_single;
       hold <= decision_two;
       if (grant_now) begin
-        after_last <= candidate_below;
+        after_last <= lower(decision);
       end
-      if (!grant_now) begin
-        reserved <= kept;
-      end else if (two_beats) begin
-        reserved <= kept + 4'd2;
-      end else begin
-        reserved <= kept + 4'd1;
-      end
+      reserved <= reserved_next;
+      room_one <= reserved_next <= 4'(SLOTS - 1);
+      room_two <= reserved_next <= 4'(SLOTS - 2);
+      room_three <= reserved_next <= 4'(SLOTS - 3);
     end
   end
 
@@ -165,35 +168,29 @@ module are_top_arbiter #(
     // Write-back offer ages, counted from the cycle of the offer's pulse
     logic [7:0][5:0] age;
     logic [7:0]      aged_next;
-    logic            room_two_after;
-    logic [7:0]      transmit_next;
-    logic [7:0]      others_next;
-    logic [7:0]      same_cycle;
-    logic [7:0]      keeps_transmit;
+    logic [8:0][7:0] outcome;
+    logic            transmit_none;
 
+    // aged is set once the age reaches the limit, aged_next a cycle ahead
     always_ff @(posedge clk) begin
       if (core_reset) begin
         age <= '0;
+        aged <= '0;
+        aged_next <= '0;
       end else begin
         for (int s = 0; s < 8; s++) begin
           if (decision[s] || !holding[s]) begin
             age[s] <= '0;
+            aged[s] <= 1'b0;
+            aged_next[s] <= 1'b0;
           end else if (age[s] != 6'(AGE_LIMIT)) begin
             age[s] <= age[s] + 6'd1;
+            aged[s] <= age[s] == 6'(AGE_LIMIT - 1);
+            aged_next[s] <= age[s] >= 6'(AGE_LIMIT - 2);
           end
         end
       end
     end
-
-    always_comb begin
-      for (int s = 0; s < 8; s++) begin
-        aged[s] = age[s] == 6'(AGE_LIMIT);
-        aged_next[s] = age[s] >= 6'(AGE_LIMIT - 1) && held[s] != '0;
-      end
-    end
-
-    // Room for two more beats in the next cycle, if this one grants two
-    assign room_two_after = kept <= 4'(SLOTS - 4);
 
     // W1: not the slice that transmit grants now, or granted two beats at
     // the last edge.
@@ -201,23 +198,51 @@ module are_top_arbiter #(
     // two beats now, another slice keeps a transmit offer that transmit can
     // grant at the next edge (where T1 cannot stop it and T2 will not), or
     // the slice's own write-back offer has aged.
-    assign transmit_next = other_remaining & ~(aged_next & {8{room_two_after}});
+    // The choice is made for each of the nine outcomes of the transmit
+    // decision at once, and the one that transmit takes is then picked, so
+    // that the two decisions do not add up in one cycle. Outcome 8 is no
+    // transmit grant.
+    for (genvar o = 0; o < 9; o++) begin : g_outcome
+      logic [7:0] transmit;
+      logic       transmit_two;
+      logic [7:0] transmit_left;
+      logic [7:0] transmit_next;
+      logic [7:0] others_next;
+      logic [7:0] blocked;
 
-    always_comb begin
-      for (int s = 0; s < 8; s++) begin
-        others_next[s] = (transmit_next & ~(8'd1 << s)) != '0;
+      assign transmit = o < 8 ? 8'd1 << o : '0;
+      assign transmit_two = o < 8 && !other_oldest_single[o % 8];
+      assign transmit_left = (other_holding & ~transmit) | (other_holding_two & transmit);
+      assign transmit_next = transmit_left & ~(aged_next & {8{room_three}});
+
+      always_comb begin
+        for (int s = 0; s < 8; s++) begin
+          others_next[s] = (transmit_next & ~(8'd1 << s)) != '0;
+        end
       end
+
+      assign blocked = transmit | other_granted_two
+                       | (other_holding & ~{8{transmit_two}} & ~others_next & ~aged);
+      assign outcome[o] = pick(holding & ~blocked, after_last) & allowed;
     end
 
-    assign same_cycle = other_decision | other_granted_two;
-    assign keeps_transmit = other_holding & ~{8{other_decision_two}} & ~others_next & ~aged;
-    assign blocked = same_cycle | keeps_transmit;
+    assign transmit_none = other_decision == '0;
+
+    always_comb begin
+      decision = transmit_none ? outcome[8] : '0;
+      for (int t = 0; t < 8; t++) begin
+        decision = decision | (other_decision[t] ? outcome[t] : '0);
+      end
+    end
   end else begin : g_transmit
     // T1: not a slice that write-back granted at the last edge.
     // T2: not a slice whose write-back offer has aged, while write-back has
     // room for its two beats.
+    logic [7:0] blocked;
+
     assign aged = '0;
     assign blocked = other_grant | (other_aged & {8{other_room_two}});
+    assign decision = pick(holding & ~blocked, after_last) & allowed;
   end
 
   // Checks
@@ -228,5 +253,7 @@ module are_top_arbiter #(
     offers_held : assert property (@(posedge clk) disable iff (core_reset)
       2'(held[s]) + 2'(offer[s]) <= (WRITEBACK ? 2'd1 : 2'd2));
   end
+
+  one_grant : assert property (@(posedge clk) disable iff (core_reset) $onehot0(decision));
 
 endmodule

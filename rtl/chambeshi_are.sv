@@ -428,10 +428,10 @@ module chambeshi_are #(
   logic [7:0] tx_pass;
   logic [7:0] tx_pass_two;
   logic [7:0] tx_decision;
-  logic       tx_decision_two;
   logic [7:0] tx_granted_two;
   logic [7:0] tx_holding;
-  logic [7:0] tx_remaining;
+  logic [7:0] tx_holding_two;
+  logic [7:0] tx_oldest_single;
   logic       wb_busy;
   logic       wb_beat_sent;
   logic [7:0] wb_pass;
@@ -444,70 +444,70 @@ module chambeshi_are #(
   logic       tx_room_two;
   logic [7:0] wb_pass_two;
   logic [7:0] wb_decision;
-  logic       wb_decision_two;
   logic [7:0] wb_granted_two;
   logic [7:0] wb_holding;
-  logic [7:0] wb_remaining;
+  logic [7:0] wb_holding_two;
+  logic [7:0] wb_oldest_single;
   // verilator lint_on UNUSEDSIGNAL
 
   are_top_arbiter #(
     .SLOTS     (TX_SLOTS),
     .WRITEBACK (1'b0)
   ) u_tx_arbiter (
-    .clk                (clk),
-    .core_reset         (core_reset),
-    .offer              (tx_offer),
-    .offer_single       (tx_offer_single),
-    .beat_sent          (tx_beat_returned),
-    .grant              (tx_grant),
-    .pass               (tx_pass),
-    .pass_two           (tx_pass_two),
-    .busy               (tx_busy),
-    .decision           (tx_decision),
-    .decision_two       (tx_decision_two),
-    .granted_two        (tx_granted_two),
-    .holding            (tx_holding),
-    .remaining          (tx_remaining),
-    .aged               (tx_aged),
-    .room_two           (tx_room_two),
-    .other_grant        (wb_grant),
-    .other_decision     ('0),
-    .other_decision_two (1'b0),
-    .other_granted_two  ('0),
-    .other_holding      ('0),
-    .other_remaining    ('0),
-    .other_aged         (wb_aged),
-    .other_room_two     (wb_room_two)
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .offer               (tx_offer),
+    .offer_single        (tx_offer_single),
+    .beat_sent           (tx_beat_returned),
+    .grant               (tx_grant),
+    .pass                (tx_pass),
+    .pass_two            (tx_pass_two),
+    .busy                (tx_busy),
+    .decision            (tx_decision),
+    .granted_two         (tx_granted_two),
+    .holding             (tx_holding),
+    .holding_two         (tx_holding_two),
+    .oldest_single       (tx_oldest_single),
+    .aged                (tx_aged),
+    .room_two            (tx_room_two),
+    .other_grant         (wb_grant),
+    .other_decision      ('0),
+    .other_granted_two   ('0),
+    .other_holding       ('0),
+    .other_holding_two   ('0),
+    .other_oldest_single ('0),
+    .other_aged          (wb_aged),
+    .other_room_two      (wb_room_two)
   );
 
   are_top_arbiter #(
     .SLOTS     (WB_SLOTS),
     .WRITEBACK (1'b1)
   ) u_wb_arbiter (
-    .clk                (clk),
-    .core_reset         (core_reset),
-    .offer              (wb_offer),
-    .offer_single       ('0),
-    .beat_sent          (wb_beat_sent),
-    .grant              (wb_grant),
-    .pass               (wb_pass),
-    .pass_two           (wb_pass_two),
-    .busy               (wb_busy),
-    .decision           (wb_decision),
-    .decision_two       (wb_decision_two),
-    .granted_two        (wb_granted_two),
-    .holding            (wb_holding),
-    .remaining          (wb_remaining),
-    .aged               (wb_aged),
-    .room_two           (wb_room_two),
-    .other_grant        (tx_grant),
-    .other_decision     (tx_decision),
-    .other_decision_two (tx_decision_two),
-    .other_granted_two  (tx_granted_two),
-    .other_holding      (tx_holding),
-    .other_remaining    (tx_remaining),
-    .other_aged         ('0),
-    .other_room_two     (1'b0)
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .offer               (wb_offer),
+    .offer_single        ('0),
+    .beat_sent           (wb_beat_sent),
+    .grant               (wb_grant),
+    .pass                (wb_pass),
+    .pass_two            (wb_pass_two),
+    .busy                (wb_busy),
+    .decision            (wb_decision),
+    .granted_two         (wb_granted_two),
+    .holding             (wb_holding),
+    .holding_two         (wb_holding_two),
+    .oldest_single       (wb_oldest_single),
+    .aged                (wb_aged),
+    .room_two            (wb_room_two),
+    .other_grant         (tx_grant),
+    .other_decision      (tx_decision),
+    .other_granted_two   (tx_granted_two),
+    .other_holding       (tx_holding),
+    .other_holding_two   (tx_holding_two),
+    .other_oldest_single (tx_oldest_single),
+    .other_aged          ('0),
+    .other_room_two      (1'b0)
   );
 
   // The queue sits at the mac_tx pins and the arbiter on the spine, so a
