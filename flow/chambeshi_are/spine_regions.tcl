@@ -306,7 +306,20 @@ foreach cell [array names sources] {
   }
   dict lappend gate_boxes $box $cell
 }
+# Synthesis may join a group's slices in one cell a bit (AO332 for slices 0
+# to 2 in the early netlists), which leaves no gate of slices 0 and 1 alone,
+# or of 5 and 7; such a box is dropped and said so. The group registers'
+# boxes must hold gates.
 foreach box {gates_0_1 a_n w_n a_m_w_s gates_5_7} {
+  if {![dict exists $gate_boxes $box] && $box in {gates_0_1 gates_5_7}} {
+    set group [lindex [dict get $stage_groups $box] 0]
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    dict unset stage_groups $box
+    puts "Spine regions: no chain gate combines the slices of the $box box alone, so the box is dropped"
+    continue
+  }
   if {![dict exists $gate_boxes $box]} {
     error "no chain gate of the slices' output ports belongs in the $box box"
   }
