@@ -145,7 +145,13 @@ def fill_burst():
     front = [slice_ * UNITS_PER_SLICE + local for slice_ in range(SLICES) for local in range(3)]
     full_rings = Job(tag=84, batch=3, watermark=BLOCKS_PER_UNIT, worker_id=0x0057,
                      agg_base=0x0780, profiles=units_with(dense(28), front))
-    return Case("fill_burst", 0x5EED0009, 2, [every, one_slice, scattered, full_rings])
+    # About a third of the blocks are all zero, and a unit in four ends on one,
+    # so the scan drops blocks on every slice between the beats it files
+    dropping = Job(tag=85, worker_id=0x0058, agg_base=0x0800,
+                   profiles=units_with(lambda unit: Profile(length=16, density0=168,
+                                                            final_zero=unit % 4 == 1),
+                                       range(UNITS)))
+    return Case("fill_burst", 0x5EED0009, 2, [every, one_slice, scattered, full_rings, dropping])
 
 
 def latency():
@@ -159,11 +165,43 @@ def latency():
     after = Job(tag=94, worker_id=0x0066, agg_base=0x0900,
                 profiles=units_with(lambda unit: Profile(length=10, density0=200),
                                     range(3, UNITS, 4)))
-    return Case("latency", 0x5EED000A, 2, [first, second, waiting, after])
+    # Slices 0 and 1 take a cycle more from mac_rx than the others
+    north = [Job(tag=95 + number, worker_id=0x0066, agg_base=0x0900,
+                 profiles=units_with(alone, [unit]))
+             for number, unit in enumerate([5, UNITS_PER_SLICE + 6])]
+    return Case("latency", 0x5EED000A, 2, [first, second, waiting, after, *north])
+
+
+def shared_port():
+    """Transmit and write-back meeting at the slices' shared output ports."""
+    quick = lambda unit: Profile(length=40)
+    # One slice alone: its write-back waits behind its own transmit offers
+    lone = Job(tag=101, worker_id=0x0071, agg_base=0x0A00,
+               profiles=units_with(quick, range(5 * UNITS_PER_SLICE, 6 * UNITS_PER_SLICE)))
+    # Two slices, so that write-back may take one while transmit takes the other
+    pair = Job(tag=102, worker_id=0x0071, agg_base=0x0A00,
+               profiles=units_with(quick, [*range(2 * UNITS_PER_SLICE, 3 * UNITS_PER_SLICE),
+                                           *range(6 * UNITS_PER_SLICE, 7 * UNITS_PER_SLICE)]))
+    # A few units in every slice, whose offers come and go
+    few = Job(tag=103, worker_id=0x0071, agg_base=0x0A00,
+              profiles=units_with(lambda unit: Profile(length=24),
+                                  [slice_ * UNITS_PER_SLICE + local for slice_ in range(SLICES)
+                                   for local in (0, 7)]))
+    return Case("shared_port", 0x5EED000B, 2, [lone, pair, few])
+
+
+def stop_with_offers():
+    # Stopped in mid-traffic, then a short clean job on the kept configuration
+    busy = Job(tag=111, worker_id=0x0081, agg_base=0x0C00, complete=False,
+               profiles=units_with(dense(40), range(UNITS)))
+    clean = Job(tag=112, worker_id=0x0081, agg_base=0x0C00,
+                profiles=units_with(dense(6), range(UNITS)))
+    return Case("stop_with_offers", 0x5EED000C, 2, [busy, clean])
 
 
 CASES = [workload, sparse, stream_end, faults, core_reset, ahb_reset, config,
-         backpressure, fill_burst, latency]
+         backpressure, fill_burst, latency, shared_port,
+         stop_with_offers]
 
 
 def build(name=None):
