@@ -707,6 +707,7 @@ module are_tb;
         $finish;
       end
     end while (status[STATUS_RUNNING] || !status[STATUS_IDLE]);
+    idle_reads++;
     engine_quiet = 1;
     job_active = 0;
   endtask
@@ -865,31 +866,98 @@ module are_tb;
     return count;
   endfunction
 
-  task automatic test_workload();
-    longint window_start;
-    longint window_end;
+  localparam int WORKLOAD_PLAIN = 0;
+  localparam int WORKLOAD_SPREAD = 1;
+  localparam int WORKLOAD_STALL = 2;
+  localparam int REPLY_LATENCY = 128;
+  localparam int STALL_CYCLES = 64;
+  localparam int STALL_AFTER_OPENING = 4000;
+
+  localparam int ON_MAC_TX = 0;
+  localparam int ON_INGEST = 1;
+  localparam int ON_WRITEBACK = 2;
+
+  // Beats on one stream in cycles from to to - 1
+  function automatic int count_between(input int stream, input longint from, input longint to);
+    int count;
+    count = 0;
+    for (longint moment = from; moment < to && moment < ACTIVITY_CYCLES; moment++) begin
+      case (stream)
+        ON_MAC_TX: count += tx_activity[moment];
+        ON_INGEST: count += ingest_activity[moment];
+        default: count += writeback_activity[moment];
+      endcase
+    end
+    return count;
+  endfunction
+
+  function automatic bit second_batches_delivered();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit_enabled[unit] && second_batch_cycle[unit] < 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // mac_tx_tready low for exactly STALL_CYCLES sampled cycles, some way into
+  // the steady window. The force changes at a falling edge, so the sink
+  // reads it at the next rising edge and the port sees it one edge later.
+  task automatic stall_mid_window();
+    longint set_cycle;
+    while (!second_batches_delivered()) @(posedge clk);
+    repeat (STALL_AFTER_OPENING) @(posedge clk);
+    @(negedge clk);
+    set_cycle = cycle;
+    tx_force_low = 1;
+    repeat (STALL_CYCLES) @(negedge clk);
+    tx_force_low = 0;
+    stall_first = set_cycle + 1;
+    stall_last = set_cycle + STALL_CYCLES;
+  endtask
+
+  // The steady window opens once every enabled unit has had its second batch
+  // delivered, when the queues have reached their steady fill, and closes
+  // when the first unit receives its final block, after which that unit is
+  // no longer refilled and the load on ingest starts to fall. Both ends are
+  // moved to the first beat of a block request, so that the window holds
+  // whole packets, and the figure is its cycles over the block requests that
+  // begin inside it: 2 plus the idle mac_tx cycles over those requests.
+  task automatic run_workload(input int mode);
+    longint opening;
+    longint closing;
     int ending_unit;
     int count;
     int tx_idle;
     int ingest_idle;
     int writeback_idle;
     real figure;
-    reply_latency_min = 96;
-    reply_latency_max = 104;
+    string name;
+    reply_from_first = 1;
+    if (mode == WORKLOAD_SPREAD) begin
+      reply_latency_min = 1;
+      reply_latency_max = REPLY_LATENCY;
+      reply_spread = 1;
+      name = "cycles_per_block_spread";
+    end else begin
+      reply_latency_min = REPLY_LATENCY;
+      reply_latency_max = REPLY_LATENCY;
+      reply_exact = 1;
+      name = (mode == WORKLOAD_STALL) ? "cycles_per_block_stall" : "cycles_per_block";
+    end
     order_check = 1;
     configure(0);
     start();
-    wait_job(40000);
+    if (mode == WORKLOAD_STALL) begin
+      fork
+        wait_job(40000);
+        stall_mid_window();
+      join
+    end else begin
+      wait_job(40000);
+    end
     check_job_end();
 
-    // Steady window, taken from the run itself. It opens once every enabled
-    // unit has had its second batch delivered, which is when the queues have
-    // reached their steady fill, and closes when the first unit receives its
-    // final block, after which that unit is no longer refilled and the load
-    // on ingest starts to fall. The figure is the window's cycles over the
-    // block requests whose first beat on mac_tx falls inside it.
-    window_start = 0;
-    window_end = -1;
+    opening = 0;
+    closing = -1;
     ending_unit = NO_UNIT;
     for (int unit = 0; unit < UNITS; unit++) begin
       if (!unit_enabled[unit]) continue;
@@ -897,48 +965,64 @@ module are_tb;
         fail($sformatf("unit %0d never had a second batch and its final block delivered", unit));
         return;
       end
-      if (second_batch_cycle[unit] > window_start) window_start = second_batch_cycle[unit];
-      if (window_end < 0 || final_cycle[unit] < window_end) begin
-        window_end = final_cycle[unit];
+      if (second_batch_cycle[unit] > opening) opening = second_batch_cycle[unit];
+      if (closing < 0 || final_cycle[unit] < closing) begin
+        closing = final_cycle[unit];
         ending_unit = unit;
       end
     end
-    count = block_requests_between(window_start, window_end);
-    $display("steady window: cycles %0d to %0d, from every unit's second batch to the final block of unit %0d",
-             window_start, window_end, ending_unit);
+    window_first = -1;
+    window_last = -1;
+    foreach (block_request_cycles[position]) begin
+      if (window_first < 0 && block_request_cycles[position] >= opening) window_first = block_request_cycles[position];
+      if (block_request_cycles[position] <= closing) window_last = block_request_cycles[position];
+    end
+    count = block_requests_between(window_first, window_last);
+    $display("steady window: cycles %0d to %0d, the first block requests from every unit's second batch (%0d) to the final block of unit %0d (%0d)",
+             window_first, window_last, opening, ending_unit, closing);
     $display("block requests in the window: %0d of %0d", count, block_request_cycles.size());
     // A window this short would say nothing about the sustained rate
-    if (count < 2000) begin
-      fail($sformatf("the steady window holds only %0d block requests", count));
+    if (count < 2000 || window_last >= ACTIVITY_CYCLES) begin
+      fail($sformatf("the steady window holds only %0d block requests, or ends past the activity record", count));
       return;
     end
-    figure = real'(window_end - window_start) / real'(count);
+    figure = real'(window_last - window_first) / real'(count);
 
-    tx_idle = 0;
-    ingest_idle = 0;
-    writeback_idle = 0;
-    for (longint moment = window_start; moment < window_end && moment < ACTIVITY_CYCLES; moment++) begin
-      tx_idle += !tx_activity[moment];
-      writeback_idle += !writeback_activity[moment];
-      ingest_idle += !ingest_activity[moment];
-    end
+    tx_idle = int'(window_last - window_first) - count_between(ON_MAC_TX, window_first, window_last);
+    ingest_idle = int'(window_last - window_first) - count_between(ON_INGEST, window_first, window_last);
+    writeback_idle = int'(window_last - window_first) - count_between(ON_WRITEBACK, window_first, window_last);
     $display("cycles without a beat in the window: mac_tx %0d, ingest %0d, write-back %0d", tx_idle, ingest_idle,
              writeback_idle);
+    if (reply_exact) $display("replies taken on mac_rx exactly %0d cycles after their request: %0d", REPLY_LATENCY, exact_replies);
     for (int quarter = 0; quarter < 4; quarter++) begin
       longint from;
       longint to;
       int quarter_count;
-      from = window_start + quarter * (window_end - window_start) / 4;
-      to = window_start + (quarter + 1) * (window_end - window_start) / 4;
+      from = window_first + quarter * (window_last - window_first) / 4;
+      to = window_first + (quarter + 1) * (window_last - window_first) / 4;
       quarter_count = block_requests_between(from, to);
-      $display("  cycles %0d to %0d: %0d block requests, %0.3f cycles a block", from, to, quarter_count,
+      $display("  cycles %0d to %0d: %0d block requests, %0.4f cycles a block", from, to, quarter_count,
                real'(to - from) / real'(quarter_count));
     end
-    $display("FIGURE cycles_per_block %0.3f", figure);
+    if (mode == WORKLOAD_STALL) begin
+      if (stall_first < window_first || stall_last >= window_last) begin
+        fail($sformatf("the stall of cycles %0d to %0d is not inside the window", stall_first, stall_last));
+      end
+      $display("mac_tx_tready low in cycles %0d to %0d: mac_tx idle %0d cycles of the window besides the stall",
+               stall_first, stall_last, tx_idle - (STALL_CYCLES - count_between(ON_MAC_TX, stall_first, stall_last + 1)));
+      $display("write-back beats: %0d in the window of %0d cycles, %0d in the %0d cycles of the stall",
+               count_between(ON_WRITEBACK, window_first, window_last), window_last - window_first,
+               count_between(ON_WRITEBACK, stall_first, stall_last + 1), STALL_CYCLES);
+    end
+    $display("FIGURE %s %0.4f", name, figure);
+    window_set = 1;
+    if (!monitor_present) $display("lost grant slots by cause: counted only by the port monitor of the monitored bench");
+    @(posedge clk);
     stop_engine(1, 1);
   endtask
 
   task automatic test_sparse();
+    int disabled_units [4] = '{1, 1, UNITS - 1, UNITS - 1};
     reply_latency_min = 20;
     reply_latency_max = 120;
     rx_gap_percent = 20;
@@ -947,8 +1031,13 @@ module are_tb;
     dma_gap_percent = 10;
     dma_short_percent = 20;
     dma_request_ready_percent = 80;
+    configure(0);
     fork
-      run_job(0, 20000);
+      begin
+        start();
+        wait_job(20000);
+        check_job_end();
+      end
       begin
         // Replies for a disabled unit and beyond the engine while it runs are counted
         wait (job_active);
@@ -960,6 +1049,20 @@ module are_tb;
         inject_burst = 4200;
       end
     join
+
+    // A disabled unit's reply reaches its slice, which alone counts it. One
+    // reply at a time, of each kind, in the first and the last slice.
+    foreach (disabled_units[entry]) begin
+      inject_unit = disabled_units[entry];
+      if (unit_enabled[inject_unit]) fail($sformatf("unit %0d is enabled in the sparse job", inject_unit));
+      inject_disabled = entry % 2;
+      inject_burst = 1 - entry % 2;
+      wait_replies_drained();
+      reg_expect(REG_DROPPED, drops_expected + ((bench_fault == "dropped_twice") ? 1 : 0), '1,
+                 $sformatf("DROPPED after one reply for disabled unit %0d", inject_unit));
+    end
+    inject_unit = NO_UNIT;
+    stop_engine(1, 1);
   endtask
 
   task automatic test_stream_end();
@@ -1435,6 +1538,25 @@ module are_tb;
     reply_latency_max = 80;
     run_job(3, 8000);
     $display("blocks filed into a queue already holding %0d or more: %0d", DEPTH - 2, deep_fills);
+
+    // Dropped blocks on every slice: each of their beats was marked early at
+    // its slice, with no beat behind the mark
+    reply_latency_min = 20;
+    reply_latency_max = 40;
+    run_job(4, 8000);
+    if (!monitor_present) begin
+      $display("early marks of dropped blocks: counted only by the port monitor of the monitored bench");
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        $display("slice %0d: %0d early marks with no beat behind them, %0d from dropped blocks", slice,
+                 early_unfollowed[slice], early_expected[slice]);
+        if (early_unfollowed[slice] != early_expected[slice]) begin
+          fail($sformatf("slice %0d: %0d early fill marks with no beat behind them, the dropped blocks leave %0d", slice,
+                         early_unfollowed[slice], early_expected[slice]));
+        end
+        if (early_expected[slice] == 0) fail($sformatf("slice %0d: no block dropped", slice));
+      end
+    end
   endtask
 
   function automatic bit all_rounds_open();
@@ -1446,13 +1568,21 @@ module are_tb;
 
   task automatic test_latency();
     longint deadline;
+    int lone_jobs [4] = '{0, 1, 4, 5};
     reply_latency_min = 24;
     reply_latency_max = 24;
     latency_check = 1;
-    run_job(0, 6000);
-    $display("unit alone: worst reply to next request %0d cycles over %0d rounds", latency_worst, latency_samples);
-    run_job(1, 6000);
-    $display("unit alone: worst reply to next request %0d cycles over %0d rounds", latency_worst, latency_samples);
+    // Units 37 and 95, then 5 and 18 in slices 0 and 1
+    foreach (lone_jobs[entry]) begin
+      run_job(lone_jobs[entry], 6000);
+      $display("unit alone: worst reply to next request %0d cycles over %0d rounds", latency_worst, latency_samples);
+    end
+    for (int group = 0; group < 2; group++) begin
+      $display("slices %s: reply to next request %0d to %0d cycles over %0d rounds, the bound is %0d",
+               (group == 0) ? "0 and 1" : "2 to 7", latency_best_by_group[group], latency_worst_by_group[group],
+               latency_samples_by_group[group], (group == 0) ? LATENCY_NORTH : LATENCY_SOUTH);
+      if (latency_samples_by_group[group] == 0) fail("no round timed in one group of slices");
+    end
     latency_check = 0;
 
     // Core reset with the engine stopped and its clock gates idle
@@ -1581,13 +1711,13 @@ module are_tb;
     // is offered in the cycle after the match and leaves within the latency
     // bound; a copy read before the match was offered at least two cycles
     // earlier.
-    stale_bound = latency_limit - 2;
+    stale_check = 1;
     latency_check = 1;
     run_job(0, 6000);
     run_job(1, 6000);
 
     // Three units a slice, where another unit's offer can hold a copy back
-    stale_bound = -1;
+    stale_check = 0;
     latency_check = 0;
     run_job(3, 8000);
 
@@ -1606,6 +1736,78 @@ module are_tb;
     end
   endtask
 
+  // Transmit and write-back meeting at the slices' shared output ports. The
+  // port monitor judges every grant against the arbitration rules and counts
+  // the cases, each of which must occur.
+  task automatic test_shared_port();
+    string names [ARBITRATION_CASES] = '{
+      "T1, transmit held off by a write-back grant one cycle earlier",
+      "T2, transmit skipping a slice whose write-back offer has waited 32 cycles",
+      "W1, write-back held off by a transmit grant to the slice",
+      "W2, write-back held off by the slice's transmit offer",
+      "W2, write-back granted beside a two-beat transmit grant",
+      "W2, write-back granted while another slice holds a transmit offer",
+      "W2, write-back granted to a slice with a transmit offer, its own offer aged",
+      "A4, write-back held off by a transmit offer arriving on its wire",
+      "B1, a write-back offer aged 32 cycles"};
+    if (!monitor_present) fail("shared_port is judged by the port monitor, which this bench lacks");
+
+    // One slice alone, its replies so quick that its transmit offers never
+    // run out, so that its write-back offers wait until they are aged
+    reply_latency_min = 4;
+    reply_latency_max = 8;
+    run_job(0, 12000);
+    // Two slices, then a few units on every slice
+    reply_latency_min = 6;
+    reply_latency_max = 20;
+    run_job(1, 12000);
+    reply_latency_min = 10;
+    reply_latency_max = 40;
+    run_job(2, 12000);
+    // The same units with write-back slowed, so that its room runs short
+    wb_ready_percent = 60;
+    reply_latency_min = 4;
+    reply_latency_max = 12;
+    run_job(1, 16000);
+    wb_ready_percent = 100;
+
+    for (int entry = 0; entry < ARBITRATION_CASES; entry++) begin
+      $display("  %0d cycles: %s", arbitration_cases[entry], names[entry]);
+      if (monitor_present && arbitration_cases[entry] == 0) fail($sformatf("no cycle of case %s", names[entry]));
+    end
+  endtask
+
+  // A stop while mac_tx is stalled, so that the room behind it is out and the
+  // slices hold their offers. Every packet that the top grants afterwards
+  // must leave, and the engine must go idle with no offer held.
+  task automatic test_stop_with_offers();
+    if (!monitor_present) fail("stop_with_offers is judged by the port monitor, which this bench lacks");
+    reply_latency_min = 20;
+    reply_latency_max = 40;
+    configure(0);
+    start();
+    repeat (1500) @(posedge clk);
+    @(negedge clk);
+    tx_force_low = 1;
+    repeat (60) @(posedge clk);
+    fork
+      stop_engine(1, 0);
+      begin
+        wait (stop_deadline >= 0);
+        repeat (12) @(negedge clk);
+        tx_force_low = 0;
+      end
+    join
+    $display("at the stop: %0d slices held two transmit offers, %0d had an offer held with no grant for 16 cycles",
+             stop_slices_two_offers, stop_slices_room_out);
+    if (monitor_present && (stop_slices_two_offers == 0 || stop_slices_room_out == 0)) begin
+      fail("the stop met no slice holding two offers with the room out");
+    end
+
+    // The next job finds every offer queue and the room in step
+    run_job(1, 8000, 0);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1614,13 +1816,19 @@ module are_tb;
     int seed_value;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if ($value$plusargs("seed=%d", seed_value)) draw_seed = seed_value;
+    if ($value$plusargs("bench_fault=%s", bench_fault)) $display("bench: fault %s put into what it expects", bench_fault);
     // A run without a case of its own plays another run's jobs
     case_name = name;
     if (name == "retransmit_cancel") case_name = "latency";
+    if (name == "workload_spread" || name == "workload_stall") case_name = "workload";
     load_case({"tests/cases/", case_name, ".hex"});
     power_on();
     case (name)
-      "workload": test_workload();
+      "workload": run_workload(WORKLOAD_PLAIN);
+      "workload_spread": run_workload(WORKLOAD_SPREAD);
+      "workload_stall": run_workload(WORKLOAD_STALL);
+      "shared_port": test_shared_port();
+      "stop_with_offers": test_stop_with_offers();
       "sparse": test_sparse();
       "stream_end": test_stream_end();
       "faults": test_faults();
@@ -1633,6 +1841,7 @@ module are_tb;
       "retransmit_cancel": aim_retry_timer();
       default: fail($sformatf("no run named %s", name));
     endcase
+    run_ending = 1;
     repeat (8) @(posedge clk);
     if (error_count == 0) begin
       $display("run %s ends at cycle %0d", name, cycle);

@@ -164,6 +164,8 @@ module are_tb_dma
       delivered_nonzero[batch_unit]++;
     end else if (job_active && !job_stopping) begin
       zero_blocks_delivered++;
+      // Both beats were marked early; a final block's marker takes one of the two slots
+      early_expected[batch_unit / UNITS_PER_SLICE] += (index == unit_length[batch_unit] - 1) ? 1 : 2;
     end
     reserved[batch_unit]--;
     if (index == unit_length[batch_unit] - 1) begin

@@ -544,6 +544,10 @@ package are_tb_pkg;
     deep_fills = 0;
     order_position = 0;
     block_request_cycles.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      early_expected[slice] = 0;
+      early_unfollowed[slice] = 0;
+    end
   endfunction
 
   // Knobs of the models
@@ -609,7 +613,13 @@ package are_tb_pkg;
   int unsigned exhaust_round = 0;
   bit duplicate_final = 0;
   bit latency_check = 0;
-  int latency_limit = 15;
+  // Reply on mac_rx to the next request on mac_tx: slices 0 and 1 take one
+  // cycle more than the others on their way from mac_rx
+  localparam int LATENCY_NORTH = 14;
+  localparam int LATENCY_SOUTH = 13;
+  int latency_worst_by_group [2] = '{default: 0};
+  int latency_best_by_group [2] = '{default: 0};
+  int latency_samples_by_group [2] = '{default: 0};
   // Only empty requests are timed, while fills may delay a block request
   bit latency_empty_only = 0;
   bit retry_timing_check = 1;
@@ -628,7 +638,53 @@ package are_tb_pkg;
   int unsigned aim_rounds [AIM_BINS] = '{default: 0};
   int unsigned aim_copies_before [AIM_BINS] = '{default: 0};
   int unsigned aim_copies_after [AIM_BINS] = '{default: 0};
-  // Most cycles from an accepted reply on mac_rx to a copy of its round on mac_tx, -1 unchecked
-  int stale_bound = -1;
+  // A copy of a round that leaves after its reply was read before the match,
+  // so it leaves at least two cycles before the next request could
+  bit stale_check = 0;
+
+  // Reply timing counted from the request's first beat on mac_tx to the
+  // reply's first beat on mac_rx, with every first answer checked to arrive
+  // exactly then (workload), or spread evenly over the latency range
+  bit reply_from_first = 0;
+  bit reply_exact = 0;
+  bit reply_spread = 0;
+  int unsigned spread_count = 0;
+  int unsigned exact_replies = 0;
+  int inject_unit = NO_UNIT;
+
+  // Hooks for the port monitor, which the monitored bench adds around this
+  // one: it marks itself present, and reads the window and the end of a run
+  bit monitor_present = 0;
+  // A fault put into what the bench expects, to see its own checks fail once: +bench_fault=NAME
+  string bench_fault = "";
+  bit run_ending = 0;
+  int unsigned idle_reads = 0;
+  bit window_set = 0;
+  longint window_first = 0;
+  longint window_last = 0;
+  longint stall_first = -1;
+  longint stall_last = -1;
+  // Early fill marks that no beat follows, expected from the dropped blocks and counted at the slices
+  int unsigned early_expected [SLICES] = '{default: 0};
+  int unsigned early_unfollowed [SLICES] = '{default: 0};
+  // The stop of stop_with_offers, as the slices saw it
+  int unsigned stop_slices_two_offers = 0;
+  int unsigned stop_slices_room_out = 0;
+  // Arbitration cases of the shared output port, as the monitor counted them
+  localparam int CASE_T1 = 0;
+  localparam int CASE_T2 = 1;
+  localparam int CASE_W1 = 2;
+  localparam int CASE_W2_HELD = 3;
+  localparam int CASE_W2_TWO_BEATS = 4;
+  localparam int CASE_W2_OTHER_SLICE = 5;
+  localparam int CASE_W2_AGED = 6;
+  localparam int CASE_A4 = 7;
+  localparam int CASE_AGED = 8;
+  localparam int ARBITRATION_CASES = 9;
+  int unsigned arbitration_cases [ARBITRATION_CASES] = '{default: 0};
+
+  function automatic int latency_bound(input int unsigned unit);
+    return (unit / UNITS_PER_SLICE < 2) ? LATENCY_NORTH : LATENCY_SOUTH;
+  endfunction
 
 endpackage

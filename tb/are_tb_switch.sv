@@ -17,6 +17,7 @@ module are_tb_switch
 
   typedef struct {
     longint due;
+    bit exact;
     int unsigned unit;
     bit bogus;
     int bogus_kind;
@@ -91,6 +92,7 @@ module are_tb_switch
     result_t sum;
     sum = reply_of(unit, index);
     reply.due = due;
+    reply.exact = 0;
     reply.unit = unit;
     reply.bogus = 0;
     reply.bogus_kind = 0;
@@ -138,7 +140,9 @@ module are_tb_switch
     reply.bogus_kind = drop_kind;
     reply.kind = !empty;
     reply.data = {32{mix32(32'(cycle))}};
-    if (drop_kind == DROP_DISABLED_UNIT) reply.agg = cfg_agg_base + 16'(disabled_unit);
+    if (drop_kind == DROP_DISABLED_UNIT) begin
+      reply.agg = cfg_agg_base + 16'((inject_unit != NO_UNIT) ? inject_unit : disabled_unit);
+    end
     if (drop_kind == DROP_OUT_OF_RANGE) reply.agg = cfg_agg_base + 16'(UNITS + draw(DRAW_SWITCH, 64));
     replies.push_back(reply);
   endfunction
@@ -160,13 +164,22 @@ module are_tb_switch
 
   function automatic void schedule(input int unsigned unit, input int unsigned index,
                                    input int unsigned round_sequence, input int unsigned attempt,
-                                   input longint now);
+                                   input longint now, input longint first_cycle);
     reply_t reply;
     int action;
+    int latency;
     longint due;
     // A switch that ignores a copy whose answer is already on its way
     if (reply_once && attempt > 0 && reply_queued(unit, index, round_sequence)) return;
-    due = now + draw_between(DRAW_SWITCH, reply_latency_min, reply_latency_max);
+    if (reply_spread) begin
+      // Every latency of the range in turn, in a stride that scatters them
+      latency = reply_latency_min + int'((spread_count * 37) % (reply_latency_max - reply_latency_min + 1));
+      spread_count++;
+    end else begin
+      latency = draw_between(DRAW_SWITCH, reply_latency_min, reply_latency_max);
+    end
+    // A reply picked in cycle due is taken on mac_rx in the next one
+    due = reply_from_first ? first_cycle + latency - 1 : now + latency;
     if (aim_replies && attempt == 0) begin
       int offset;
       offset = aim_low + int'((aim_count * 7) % (aim_high - aim_low + 1));
@@ -175,6 +188,7 @@ module are_tb_switch
     end
     reply = make_reply(unit, index, round_sequence, due);
     action = fault_action(unit, index, attempt, reply.gnext);
+    reply.exact = reply_exact && attempt == 0 && action == ACTION_NORMAL;
     case (action)
       ACTION_LOSE: return;
       ACTION_LATE: reply.due = now + cfg_timeout + draw_between(DRAW_SWITCH, 20, 80);
@@ -186,6 +200,7 @@ module are_tb_switch
     if (unit == only_unit) kept_reply_due = reply.due;
     if (action == ACTION_DUPLICATE) begin
       reply.due = reply.due + draw_between(DRAW_SWITCH, 1, 60);
+      reply.exact = 0;
       replies.push_back(reply);
     end
     if (attempt == 0 && draw(DRAW_SWITCH, 1000) < fault_bogus_permille) begin
@@ -272,14 +287,23 @@ module are_tb_switch
                                                 {7'd0, kind, next}), {16'd0, scale, seq});
         if (accept_seen[unit] && !(kind && latency_empty_only)) begin
           int latency;
+          int group;
           latency = int'(first_cycle - last_accept_cycle[unit]);
+          group = (latency_bound(unit) == LATENCY_NORTH) ? 0 : 1;
           latency_samples++;
           if (fill_meets_reply && !kind && fill_met_due == kept_reply_due) empty_requests_met++;
           if (latency > latency_worst) latency_worst = latency;
+          if (!stale_seen[unit]) begin
+            if (latency > latency_worst_by_group[group]) latency_worst_by_group[group] = latency;
+            if (latency_samples_by_group[group] == 0 || latency < latency_best_by_group[group]) begin
+              latency_best_by_group[group] = latency;
+            end
+            latency_samples_by_group[group]++;
+          end
           // A copy of the last round that left first delays this request
-          if (latency_check && !stale_seen[unit] && latency > latency_limit) begin
+          if (latency_check && !stale_seen[unit] && latency > latency_bound(unit)) begin
             fail($sformatf("unit %0d: reply on mac_rx in cycle %0d, next request on mac_tx %0d cycles later, the bound is %0d",
-                           unit, last_accept_cycle[unit], latency, latency_limit));
+                           unit, last_accept_cycle[unit], latency, latency_bound(unit)));
           end
         end
         stale_seen[unit] = 0;
@@ -298,7 +322,7 @@ module are_tb_switch
         end
       end
       last_tx_cycle[unit] = first_cycle;
-      schedule(unit, index, unit_sequence[unit], transmissions[unit] - 1, cycle);
+      schedule(unit, index, unit_sequence[unit], transmissions[unit] - 1, cycle, first_cycle);
     end else if (stale_allowed[unit] && !round_open[unit] && index == 24'(previous_index[unit])
                  && seq == 8'(previous_sequence[unit])) begin
       // Copies that were on their way out when the reply was accepted. With a
@@ -326,7 +350,7 @@ module are_tb_switch
                        block_checksum(previous_kind[unit] ? block_data(0, unit, previous_index[unit]) : '0)));
       end
       // A copy that leaves later than a new request could was read after the reply was accepted
-      if (stale_bound >= 0 && first_cycle - previous_accept_cycle[unit] > stale_bound) begin
+      if (stale_check && first_cycle - previous_accept_cycle[unit] > latency_bound(unit) - 2) begin
         fail($sformatf("unit %0d: copy of round %h on mac_tx %0d cycles after its reply, so it was read after the reply was accepted",
                        unit, index, first_cycle - previous_accept_cycle[unit]));
       end
@@ -506,7 +530,16 @@ module are_tb_switch
         rx_resume_epoch = core_reset_epoch;
         rx_resume_cycle = cycle;
       end
-      if (rx_beat == 0) reply_arrived(rx_reply);
+      if (rx_beat == 0) begin
+        if (rx_reply.exact && job_active && !job_stopping) begin
+          exact_replies++;
+          if (cycle != rx_reply.due + ((bench_fault == "reply_late" && exact_replies == 100) ? 2 : 1)) begin
+            fail($sformatf("reply of unit %0d for index %h taken on mac_rx %0d cycles late, so the latency is not kept",
+                           rx_reply.unit, rx_reply.index, cycle - rx_reply.due - 1));
+          end
+        end
+        reply_arrived(rx_reply);
+      end
       rx_presenting = 0;
       if (rx_beat == 0 && rx_reply.kind) rx_beat = 1;
       else rx_busy = 0;
