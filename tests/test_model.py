@@ -156,6 +156,27 @@ def test_full_ring_job_wraps_every_index_ring():
         assert words > ring_words
 
 
+def test_dropping_job_drops_blocks_on_every_slice():
+    case = gen_cases.build("fill_burst")["fill_burst"]
+    job = case.jobs[4]
+    dropped = [0] * model.SLICES
+    final_dropped = 0
+    for unit in job.enabled:
+        profile = job.profiles[unit]
+        zeros = [index for index in range(profile.length)
+                 if not model.is_nonzero(case.seed, job, 0, unit, index)]
+        dropped[unit // model.UNITS_PER_SLICE] += len(zeros)
+        final_dropped += profile.length - 1 in zeros
+    assert min(dropped) > 0
+    assert final_dropped > 0
+
+
+def test_latency_case_has_a_lone_unit_in_each_kind_of_slice():
+    case = gen_cases.build("latency")["latency"]
+    lone = [job.enabled[0] // model.UNITS_PER_SLICE for job in case.jobs if len(job.enabled) == 1]
+    assert any(slice_ < 2 for slice_ in lone) and any(slice_ >= 2 for slice_ in lone)
+
+
 # Built size
 
 
