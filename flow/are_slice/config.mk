@@ -22,9 +22,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The core is 372 rows high (100.44 um) and as wide as 52% utilization of
-# the synthesized cells, taps and SRAMs needs; outline.tcl works it out.
+# The core is 372 rows high (100.44 um) and 270.054 um wide, the outline of
+# the RTL freeze (52% of the cells, taps and SRAMs synthesized then);
+# outline.tcl checks that the netlist still fills it to 52%.
 export SLICE_UTILIZATION = 52
+export SLICE_CORE_WIDTH = 270.054
 export SLICE_CORE_ROWS = 372
 export SLICE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl

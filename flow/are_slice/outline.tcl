@@ -35,8 +35,20 @@ set rows $::env(SLICE_CORE_ROWS)
 set height [expr {$rows * $row_height}]
 set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
 set tap_pitch [expr {2.0 * $::env(SLICE_TAP_DISTANCE)}]
-set width [expr {($cell_area + 2 * $rows * $tap_area) / ($utilization * $height - $rows * $tap_area / $tap_pitch)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
+set needed [expr {($cell_area + 2 * $rows * $tap_area) / ($utilization * $height - $rows * $tap_area / $tap_pitch)}]
+
+# The outline was frozen at the RTL freeze, and the slice's locked limits
+# hold its die to that area. The width is kept, and the netlist must fill
+# it to within half a point of the target.
+set width $::env(SLICE_CORE_WIDTH)
+set taps [expr {$rows * (2 + $width / $tap_pitch) * $tap_area}]
+set filled [expr {100.0 * ($cell_area + $taps) / ($width * $height)}]
+puts [format "Slice outline: %.3f um of core width needed at %s%%, %.3f kept, %.2f%% filled" \
+  $needed $::env(SLICE_UTILIZATION) $width $filled]
+if {abs($filled - $::env(SLICE_UTILIZATION)) > 0.5} {
+  error [format "outline.tcl: the netlist fills %.2f%% of the frozen core, not %s%% within 0.5" \
+    $filled $::env(SLICE_UTILIZATION)]
+}
 
 set margin $::env(SLICE_CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
