@@ -2,11 +2,11 @@
 //
 // A slice holds UNITS_PER_SLICE coordination units with their block queue,
 // index ring and a receive buffer of 32 result slots. Units are chosen round
-// robin to offer their next request, and up to two requests wait in staging
-// pairs for their grants, each read from the block queue before its earliest
-// grant can arrive. Accepted sum replies are written into the unit's reserved
-// slot and offered for write-back in the order they completed. Both streams
-// leave through one output register, one beat a cycle, as the top grants them.
+// robin to offer their next request, one offer at a time, and a block request
+// is read into the transmit staging before its earliest grant can arrive.
+// Accepted sum replies are written into the unit's reserved slot and offered
+// for write-back in the order they completed. Both streams share one output
+// port, one beat a cycle, as the top grants them.
 module are_slice #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -486,28 +486,22 @@ module are_slice #(
   // Result slots
 
   logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_candidate_mask;
-  logic [SLOTS-1:0] slot_others;
   logic             slot_candidate_valid;
-  logic [4:0]       slot_lowest;
-  logic             slot_lowest_valid;
-  logic [4:0]       slot_next;
-  logic             slot_next_valid;
-  logic             slot_taken;
   logic             slot_allocate;
   logic             reply_release;
   logic [4:0]       reply_slot;
   logic             result_release;
   logic [4:0]       result_release_slot;
+  logic [4:0]       lowest_free;
 
-  function automatic logic [4:0] lowest_of(input logic [SLOTS-1:0] slots);
-    lowest_of = 5'd0;
+  always_comb begin
+    lowest_free = 5'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slots[s]) begin
-        lowest_of = 5'(s);
+      if (slot_free[s]) begin
+        lowest_free = 5'(s);
       end
     end
-  endfunction
+  end
 
   always_ff @(posedge clk) begin
     if (unit_clear) begin
@@ -523,79 +517,52 @@ module are_slice #(
     end
   end
 
-  // The candidate comes from registers, so picks may be one cycle apart. After
-  // an allocation the lowest free slot is one cycle old and may be the slot
-  // just taken, so the next pick takes the lowest free slot other than the
-  // candidate of that cycle.
-  assign slot_candidate = slot_taken ? slot_next : slot_lowest;
-  assign slot_candidate_valid = slot_taken ? slot_next_valid : slot_lowest_valid;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_candidate_mask[s] = slot_candidate == 5'(s);
-    end
-  end
-
-  assign slot_others = slot_free & ~slot_candidate_mask;
-
+  // The candidate is one cycle old. That is safe because two picks are at
+  // least three cycles apart (offer, grant at the next edge, registered grant).
   always_ff @(posedge clk) begin
-    if (unit_clear) begin
-      slot_taken <= 1'b0;
-    end else begin
-      slot_taken <= slot_allocate;
-    end
+    slot_candidate <= lowest_free;
+    slot_candidate_valid <= slot_free != '0;
   end
 
-  always_ff @(posedge clk) begin
-    slot_lowest <= lowest_of(slot_free);
-    slot_lowest_valid <= slot_free != '0;
-    slot_next <= lowest_of(slot_others);
-    slot_next_valid <= slot_others != '0;
-  end
-
-  // Transmit offers and staging pairs
+  // Transmit offer and staging
 
   logic [UNITS-1:0]     tx_request;
   logic [UNITS-1:0]     tx_grant_vector;
   logic [UNIT_BITS-1:0] tx_pick_unit;
   logic                 block_port_free;
-  logic                 block_read_free;
   logic                 tx_open;
-  logic [1:0]           tx_held;
-  logic                 tx_fill_entry;
-  logic                 tx_send_entry;
-  logic                 tx_second_entry;
+  logic                 tx_offered;
   logic                 tx_launch_first;
   logic                 tx_launch_second;
-  logic                 tx_fetch_entry;
   logic                 tx_capture_first;
   logic                 tx_capture_block;
-  logic                 tx_capture_entry;
   logic                 tx_capture_second;
-  logic                 tx_capture_second_entry;
+  logic [511:0]         tx_data;
+  logic [511:0]         tx_second_data;
+  logic                 tx_data_clock;
+  logic                 tx_second_clock;
+  logic [4:0]           tx_unit;
+  logic [23:0]          tx_index;
+  logic [23:0]          tx_next;
+  logic [7:0]           tx_scale;
+  logic [7:0]           tx_seq;
+  logic [4:0]           stage_unit;
+  logic [23:0]          stage_index;
+  logic [23:0]          stage_next;
+  logic [7:0]           stage_scale;
+  logic [7:0]           stage_sequence;
+  logic                 stage_block;
+  logic                 stage_resend;
   logic [31:0]          pick_head;
   logic [23:0]          pick_after;
 
-  logic [4:0]           stage_unit [2];
-  logic [23:0]          stage_index [2];
-  logic [23:0]          stage_next [2];
-  logic [7:0]           stage_scale [2];
-  logic [7:0]           stage_sequence [2];
-  logic [1:0]           stage_block;
-  logic [1:0]           stage_resend;
-  logic [1:0]           stage_current;
-  logic [511:0]         stage_first_row [2];
-  logic [511:0]         stage_second_row [2];
-
-  // A block read needs the port at the next two edges. fill_early tells
-  // whether a fill beat may take either of them, and row 1 of the last block
-  // pick takes the first.
+  // A block read needs the port at the next two edges, and fill_early tells
+  // whether a fill beat will take either of them
   assign block_port_free = ~fill_valid_q & ~fill_early_d;
-  assign block_read_free = block_port_free & ~(tx_fetch_first & tx_fetch_block);
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
-      tx_request[u] = unit_ready[u] & (unit_slot_held[u] | slot_candidate_valid) & (~unit_block[u] | block_read_free);
+      tx_request[u] = unit_ready[u] & (unit_slot_held[u] | slot_candidate_valid) & (~unit_block[u] | block_port_free);
     end
   end
 
@@ -611,8 +578,8 @@ module are_slice #(
     .grant_index (tx_pick_unit)
   );
 
-  // A staging pair is taken from the pick until its first beat is launched
-  assign tx_open = running & ((tx_held != 2'd2) | tx_launch_first);
+  // The next offer waits until the grant of the held one is captured
+  assign tx_open = running & (~tx_offered | tx_grant_q);
   assign tx_pick = tx_open & (tx_request != '0);
   assign unit_picked = tx_pick ? tx_grant_vector : '0;
   assign tx_pick_block = unit_block[tx_pick_unit];
@@ -627,49 +594,28 @@ module are_slice #(
     if (rst) begin
       tx_offer <= 1'b0;
       tx_offer_single <= 1'b0;
-      tx_held <= 2'd0;
-      tx_fill_entry <= 1'b0;
-      tx_send_entry <= 1'b0;
+      tx_offered <= 1'b0;
     end else begin
       tx_offer <= tx_pick;
       tx_offer_single <= tx_pick & ~tx_pick_block;
-      tx_held <= tx_held + {1'b0, tx_pick} - {1'b0, tx_launch_first};
       if (tx_pick) begin
-        tx_fill_entry <= ~tx_fill_entry;
-      end
-      if (tx_launch_first) begin
-        tx_send_entry <= ~tx_send_entry;
+        tx_offered <= 1'b1;
+      end else if (tx_launch_first) begin
+        tx_offered <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (tx_pick) begin
-      stage_unit[tx_fill_entry] <= 5'(tx_pick_unit);
-      stage_index[tx_fill_entry] <= unit_expected[tx_pick_unit];
-      stage_next[tx_fill_entry] <= tx_pick_block ? pick_after : pick_head[23:0];
-      stage_scale[tx_fill_entry] <= tx_pick_block ? pick_head[31:24] : 8'h00;
-      stage_sequence[tx_fill_entry] <= unit_sequence[tx_pick_unit];
-      stage_block[tx_fill_entry] <= tx_pick_block;
-      stage_resend[tx_fill_entry] <= unit_resend[tx_pick_unit];
+      stage_unit <= 5'(tx_pick_unit);
+      stage_index <= unit_expected[tx_pick_unit];
+      stage_next <= tx_pick_block ? pick_after : pick_head[23:0];
+      stage_scale <= tx_pick_block ? pick_head[31:24] : 8'h00;
+      stage_sequence <= unit_sequence[tx_pick_unit];
+      stage_block <= tx_pick_block;
+      stage_resend <= unit_resend[tx_pick_unit];
       tx_fetch_number <= tx_pick_number;
-    end
-  end
-
-  // A retransmission staged when its round's reply is accepted still leaves.
-  // Its launch must not start the timer of the unit's next request, which may
-  // already wait in the other pair, so the accepted reply marks it stale.
-  always_ff @(posedge clk) begin
-    if (unit_clear) begin
-      stage_current <= 2'b00;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (tx_pick & (tx_fill_entry == 1'(e))) begin
-          stage_current[e] <= 1'b1;
-        end else if ((unit_match != '0) & (rx_unit_q == stage_unit[e])) begin
-          stage_current[e] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -689,48 +635,65 @@ module are_slice #(
 
   always_ff @(posedge clk) begin
     tx_fetch_block <= tx_pick_block;
-    tx_fetch_entry <= tx_fill_entry;
     tx_capture_block <= tx_fetch_block;
-    tx_capture_entry <= tx_fetch_entry;
-    tx_capture_second_entry <= tx_capture_entry;
   end
 
-  // An empty request stages a zero row 0
-  for (genvar e = 0; e < 2; e++) begin : g_stage
-    logic         first_clock;
-    logic         second_clock;
-    logic [511:0] first_row;
-    logic [511:0] second_row;
+  // Row 0 is staged in the launch register itself, and an empty request
+  // stages a zero row
+  are_clock_gate u_tx_data_gate (
+    .clk       (clk),
+    .enable    (tx_capture_first | tx_launch_second),
+    .force_on  (gate_force),
+    .gated_clk (tx_data_clock)
+  );
 
-    are_clock_gate u_first_gate (
-      .clk       (clk),
-      .enable    (tx_capture_first & (tx_capture_entry == 1'(e))),
-      .force_on  (gate_force),
-      .gated_clk (first_clock)
-    );
-
-    always_ff @(posedge first_clock) begin
-      first_row <= block_read_data & {512{tx_capture_block}};
+  always_ff @(posedge tx_data_clock) begin
+    if (tx_capture_first) begin
+      tx_data <= block_read_data & {512{tx_capture_block}};
+    end else begin
+      tx_data <= tx_second_data;
     end
+  end
 
-    are_clock_gate u_second_gate (
-      .clk       (clk),
-      .enable    (tx_capture_second & (tx_capture_second_entry == 1'(e))),
-      .force_on  (gate_force),
-      .gated_clk (second_clock)
-    );
+  are_clock_gate u_tx_second_gate (
+    .clk       (clk),
+    .enable    (tx_capture_second),
+    .force_on  (gate_force),
+    .gated_clk (tx_second_clock)
+  );
 
-    always_ff @(posedge second_clock) begin
-      second_row <= block_read_data;
+  always_ff @(posedge tx_second_clock) begin
+    tx_second_data <= block_read_data;
+  end
+
+  // Transmit launch
+  // The first beat leaves at the edge after the grant is captured, and a
+  // second beat one edge later
+  assign tx_launch_first = tx_grant_q & tx_offered;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_launch_second <= 1'b0;
+      status_retry <= 1'b0;
+    end else begin
+      tx_launch_second <= tx_launch_first & stage_block;
+      status_retry <= tx_launch_first & stage_resend;
     end
+  end
 
-    assign stage_first_row[e] = first_row;
-    assign stage_second_row[e] = second_row;
+  always_ff @(posedge clk) begin
+    if (tx_launch_first) begin
+      tx_unit <= stage_unit;
+      tx_index <= stage_index;
+      tx_next <= stage_next;
+      tx_scale <= stage_scale;
+      tx_seq <= stage_sequence;
+    end
   end
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
-      unit_launched[u] = tx_launch_first & stage_current[tx_send_entry] & (stage_unit[tx_send_entry] == 5'(u));
+      unit_launched[u] = tx_launch_first & (stage_unit == 5'(u));
     end
   end
 
@@ -861,14 +824,17 @@ module are_slice #(
   logic [4:0]   wb_fetch_slot;
   logic         wb_capture_first;
   logic         wb_capture_second;
-  logic [511:0] wb_first_row;
-  logic [511:0] wb_second_row;
+  logic [511:0] wb_data;
+  logic [511:0] wb_second_data;
   logic [511:0] result_read_data;
-  logic         wb_first_clock;
+  logic         wb_data_clock;
   logic         wb_second_clock;
   logic [4:0]   wb_stage_unit;
   logic [23:0]  wb_stage_index;
   logic [7:0]   wb_stage_scale;
+  logic [4:0]   wb_unit;
+  logic [23:0]  wb_index;
+  logic [7:0]   wb_scale;
 
   // Reply writes take the port first, and a read needs the next two edges
   assign result_port_free = ~hold_valid & ~(rx_valid_q & rx_kind_q);
@@ -911,15 +877,19 @@ module are_slice #(
   assign result_release = wb_capture_first;
   assign result_release_slot = wb_fetch_slot;
 
-  are_clock_gate u_wb_first_gate (
+  are_clock_gate u_wb_data_gate (
     .clk       (clk),
-    .enable    (wb_capture_first),
+    .enable    (wb_capture_first | wb_launch_second),
     .force_on  (gate_force),
-    .gated_clk (wb_first_clock)
+    .gated_clk (wb_data_clock)
   );
 
-  always_ff @(posedge wb_first_clock) begin
-    wb_first_row <= result_read_data;
+  always_ff @(posedge wb_data_clock) begin
+    if (wb_capture_first) begin
+      wb_data <= result_read_data;
+    end else begin
+      wb_data <= wb_second_data;
+    end
   end
 
   are_clock_gate u_wb_second_gate (
@@ -930,97 +900,81 @@ module are_slice #(
   );
 
   always_ff @(posedge wb_second_clock) begin
-    wb_second_row <= result_read_data;
+    wb_second_data <= result_read_data;
   end
 
-  // Launches and the output register
-
-  logic         out_load;
-  logic [511:0] out_source;
-  logic         out_clock;
-
-  // A grant answers the oldest offer of its stream. The first beat leaves at
-  // the edge after the grant is captured, and a second beat one edge later.
-  assign tx_launch_first = tx_grant_q & (tx_held != 2'd0);
+  // Write-back launch
   assign wb_launch_first = wb_grant_q & wb_offered;
-  assign out_load = tx_launch_first | tx_launch_second | wb_launch_first | wb_launch_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tx_launch_second <= 1'b0;
       wb_launch_second <= 1'b0;
-      status_retry <= 1'b0;
     end else begin
-      tx_launch_second <= tx_launch_first & stage_block[tx_send_entry];
       wb_launch_second <= wb_launch_first;
-      status_retry <= tx_launch_first & stage_resend[tx_send_entry];
     end
   end
 
   always_ff @(posedge clk) begin
-    tx_second_entry <= tx_send_entry;
+    if (wb_launch_first) begin
+      wb_unit <= wb_stage_unit;
+      wb_index <= wb_stage_index;
+      wb_scale <= wb_stage_scale;
+    end
   end
+
+  // Output port
+  // The port is an AND-OR of the two launch registers, so each stream's
+  // select must rise exactly at its first beat's launch edge. Loading it at
+  // the grant's capture edge instead would put the previous packet of the
+  // other stream, whose second beat may still be on the port then, under
+  // both selects. Each select has SELECT_COPIES copies to split its fanout.
+
+  localparam int PORT_BITS = 5 + 24 + 24 + 8 + 8 + 512;
+  localparam int SELECT_COPIES = 16;
+
+  logic                     tx_beat;
+  logic                     wb_beat;
+  logic [SELECT_COPIES-1:0] tx_select;
+  logic [SELECT_COPIES-1:0] wb_select;
+  logic [PORT_BITS-1:0]     tx_word;
+  logic [PORT_BITS-1:0]     wb_word;
+  logic [PORT_BITS-1:0]     port_word;
+
+  assign tx_beat = tx_launch_first | tx_launch_second;
+  assign wb_beat = wb_launch_first | wb_launch_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      tx_select <= '0;
+      wb_select <= '0;
       out_valid <= 1'b0;
       out_writeback <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_kind <= 1'b0;
     end else begin
-      out_valid <= out_load;
-      out_writeback <= wb_launch_first | wb_launch_second;
+      tx_select <= {SELECT_COPIES{tx_beat}};
+      wb_select <= {SELECT_COPIES{wb_beat}};
+      out_valid <= tx_beat | wb_beat;
+      out_writeback <= wb_beat;
       out_first <= tx_launch_first | wb_launch_first;
-      out_last <= (tx_launch_first & ~stage_block[tx_send_entry]) | tx_launch_second | wb_launch_second;
-      if (tx_launch_first) begin
-        out_kind <= stage_block[tx_send_entry];
-      end else if (wb_launch_first) begin
-        out_kind <= 1'b0;
-      end
+      out_last <= (tx_launch_first & ~stage_block) | tx_launch_second | wb_launch_second;
+      out_kind <= (tx_launch_first & stage_block) | tx_launch_second;
     end
   end
 
-  // The header is loaded with a packet's first beat and kept for its second.
-  // Write-back beats carry no next index, sequence or kind, and drive them 0.
-  always_ff @(posedge clk) begin
-    if (tx_launch_first) begin
-      out_unit <= stage_unit[tx_send_entry];
-      out_index <= stage_index[tx_send_entry];
-      out_next <= stage_next[tx_send_entry];
-      out_scale <= stage_scale[tx_send_entry];
-      out_seq <= stage_sequence[tx_send_entry];
-    end else if (wb_launch_first) begin
-      out_unit <= wb_stage_unit;
-      out_index <= wb_stage_index;
-      out_next <= 24'd0;
-      out_scale <= wb_stage_scale;
-      out_seq <= 8'd0;
-    end
-  end
+  // Write-back beats carry no next index or sequence, which stay 0
+  assign tx_word = {tx_unit, tx_index, tx_next, tx_scale, tx_seq, tx_data};
+  assign wb_word = {wb_unit, wb_index, 24'd0, wb_scale, 8'd0, wb_data};
 
-  // The data selects come straight from the grant registers, since the beat
-  // is loaded only when out_load qualifies it
   always_comb begin
-    out_source = ({512{tx_grant_q & ~tx_send_entry}} & stage_first_row[0])
-               | ({512{tx_grant_q & tx_send_entry}} & stage_first_row[1])
-               | ({512{tx_launch_second & ~tx_second_entry}} & stage_second_row[0])
-               | ({512{tx_launch_second & tx_second_entry}} & stage_second_row[1])
-               | ({512{wb_grant_q}} & wb_first_row)
-               | ({512{wb_launch_second}} & wb_second_row);
+    for (int b = 0; b < PORT_BITS; b++) begin
+      port_word[b] = (tx_select[b * SELECT_COPIES / PORT_BITS] & tx_word[b])
+                   | (wb_select[b * SELECT_COPIES / PORT_BITS] & wb_word[b]);
+    end
   end
 
-  are_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .force_on  (gate_force),
-    .gated_clk (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    out_data <= out_source;
-  end
-
+  assign {out_unit, out_index, out_next, out_scale, out_seq, out_data} = port_word;
   // Receive buffer port
 
   logic         result_enable;
@@ -1077,26 +1031,27 @@ module are_slice #(
     if (rst) begin
       status_idle <= 1'b1;
     end else begin
-      status_idle <= ~running & (tx_held == 2'd0) & ~wb_offered & ~tx_launch_second & ~wb_launch_second & ~out_valid;
+      status_idle <= ~running & ~tx_offered & ~wb_offered & ~tx_launch_second & ~wb_launch_second & ~out_valid;
     end
   end
 
   // Checks
 
   // One beat a cycle at most on the output port
-  assert property (@(posedge clk) rst | ~((tx_launch_first | tx_launch_second) & (wb_launch_first | wb_launch_second)));
+  assert property (@(posedge clk) rst | ~(tx_beat & wb_beat));
   assert property (@(posedge clk) rst | ~(tx_launch_first & tx_launch_second));
   assert property (@(posedge clk) rst | ~(wb_launch_first & wb_launch_second));
 
-  // At most two transmit offers are held, and every grant answers one
-  assert property (@(posedge clk) rst | (tx_held != 2'd3));
-  assert property (@(posedge clk) rst | ~tx_grant_q | (tx_held != 2'd0));
+  // Every grant answers the one offer held
+  assert property (@(posedge clk) rst | ~tx_grant_q | tx_offered);
   assert property (@(posedge clk) rst | ~wb_grant_q | wb_offered);
 
+  // Picks are at least three cycles apart, as the slot candidate needs
+  assert property (@(posedge clk) rst | ~tx_pick | ~(tx_fetch_first | tx_capture_first));
+
   // A launched row is staged
-  assert property (@(posedge clk) rst | ~tx_launch_first
-    | ~((tx_fetch_first & (tx_fetch_entry == tx_send_entry)) | (tx_capture_first & (tx_capture_entry == tx_send_entry))));
-  assert property (@(posedge clk) rst | ~tx_launch_second | ~(tx_capture_second & (tx_capture_second_entry == tx_second_entry)));
+  assert property (@(posedge clk) rst | ~tx_launch_first | ~(tx_fetch_first | tx_capture_first));
+  assert property (@(posedge clk) rst | ~tx_launch_second | ~tx_capture_second);
   assert property (@(posedge clk) rst | ~wb_launch_first | ~(wb_fetch_first | wb_capture_first));
   assert property (@(posedge clk) rst | ~wb_launch_second | ~wb_capture_second);
 
@@ -1105,7 +1060,6 @@ module are_slice #(
 
   // Fill beats and the two rows of a block read never meet at the port
   assert property (@(posedge clk) rst | ~fill_block_beat | ~((tx_pick & tx_pick_block) | (tx_fetch_first & tx_fetch_block)));
-  assert property (@(posedge clk) rst | ~(tx_pick & tx_pick_block & tx_fetch_first & tx_fetch_block));
 
   // Reply writes never meet a planned result read
   assert property (@(posedge clk) rst | ~hold_valid | ~(result_pop | wb_fetch_first));
