@@ -1,7 +1,7 @@
 // Offer and grant arbiter of one outgoing stream over the eight slices
 // A slice's offer can be granted at the edge after its pulse, from the offer
-// wire, or later from the offers held here, round robin over the slices and
-// in each slice in the order of its offers. A grant reserves room for the
+// wire, or later from its pending bit here, round robin over the slices. A
+// slice holds one offer at a time. A grant reserves room for the
 // packet's beats behind the output port, and the room comes back as beats
 // leave. After a two-beat grant the next grant skips one cycle. Both streams
 // share each slice's output port, so each arbiter also keeps out of the other
@@ -26,7 +26,6 @@ module are_top_arbiter #(
   output logic [7:0] decision,
   output logic [7:0] granted_two,
   output logic [7:0] holding,
-  output logic [7:0] holding_two,
   output logic [7:0] oldest_single,
   output logic [7:0] aged,
   output logic       room_two,
@@ -36,7 +35,6 @@ module are_top_arbiter #(
   input  logic [7:0] other_decision,
   input  logic [7:0] other_granted_two,
   input  logic [7:0] other_holding,
-  input  logic [7:0] other_holding_two,
   input  logic [7:0] other_oldest_single,
   input  logic [7:0] other_aged,
   input  logic       other_room_two
@@ -84,19 +82,12 @@ module are_top_arbiter #(
   logic       grant_now;
   logic       decision_two;
 
-  // Offers held, up to two a slice, each with its one-beat flag, oldest
-  // first
-  logic [7:0][1:0] held;
-  logic [7:0]      first_single;
-  logic [7:0]      second_single;
+  // Pending offers, one a slice, each with its one-beat flag
+  logic [7:0] pending;
+  logic [7:0] single;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      holding[s] = held[s] != '0 || offer[s];
-      holding_two[s] = held[s] == 2'd2 || (held[s] == 2'd1 && offer[s]);
-      oldest_single[s] = held[s] != '0 ? first_single[s] : offer_single[s];
-    end
-  end
+  assign holding = pending | offer;
+  assign oldest_single = (pending & single) | (~pending & offer_single);
 
   // Room, against flags registered with the count of reserved beats, so
   // that it does not wait for the choice. A chosen slice without room for
@@ -108,27 +99,19 @@ module are_top_arbiter #(
   assign kept = beat_sent ? reserved - 4'd1 : reserved;
   assign reserved_next = !grant_now ? kept : decision_two ? kept + 4'd2 : kept + 4'd1;
 
-  // Offer queues
-  // The count with and without a grant is ready before the decision
+  // Pending offers
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      held <= '0;
+      pending <= '0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        held[s] <= decision[s] ? held[s] + 2'(offer[s]) - 2'd1 : held[s] + 2'(offer[s]);
-      end
+      pending <= (pending | offer) & ~decision;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (decision[s]) begin
-        first_single[s] <= held[s] == 2'd2 ? second_single[s] : offer_single[s];
-      end else if (held[s] == 2'd0) begin
-        first_single[s] <= offer_single[s];
-      end
-      if (!decision[s] && held[s] == 2'd1) begin
-        second_single[s] <= offer_single[s];
+      if (offer[s]) begin
+        single[s] <= offer_single[s];
       end
     end
   end
@@ -162,7 +145,7 @@ module are_top_arbiter #(
     end
   end
 
-  assign busy = reserved != '0 || held != '0;
+  assign busy = reserved != '0 || pending != '0;
 
   if (WRITEBACK) begin : g_writeback
     // Write-back offer ages, counted from the cycle of the offer's pulse
@@ -212,7 +195,7 @@ module are_top_arbiter #(
 
       assign transmit = o < 8 ? 8'd1 << o : '0;
       assign transmit_two = o < 8 && !other_oldest_single[o % 8];
-      assign transmit_left = (other_holding & ~transmit) | (other_holding_two & transmit);
+      assign transmit_left = other_holding & ~transmit;
       assign transmit_next = transmit_left & ~(aged_next & {8{room_three}});
 
       always_comb begin
@@ -246,12 +229,11 @@ module are_top_arbiter #(
   end
 
   // Checks
-  // A grant answers an offer that is held or arriving, and a slice never
-  // holds more than two transmit offers or one write-back offer
+  // A grant answers an offer that is pending or arriving, and a slice never
+  // offers while its offer is pending
   for (genvar s = 0; s < 8; s++) begin : g_check
     grant_held : assert property (@(posedge clk) disable iff (core_reset) decision[s] |-> holding[s]);
-    offers_held : assert property (@(posedge clk) disable iff (core_reset)
-      2'(held[s]) + 2'(offer[s]) <= (WRITEBACK ? 2'd1 : 2'd2));
+    one_offer : assert property (@(posedge clk) disable iff (core_reset) !(pending[s] && offer[s]));
   end
 
   one_grant : assert property (@(posedge clk) disable iff (core_reset) $onehot0(decision));

@@ -430,7 +430,6 @@ module chambeshi_are #(
   logic [7:0] tx_decision;
   logic [7:0] tx_granted_two;
   logic [7:0] tx_holding;
-  logic [7:0] tx_holding_two;
   logic [7:0] tx_oldest_single;
   logic       wb_busy;
   logic       wb_beat_sent;
@@ -446,7 +445,6 @@ module chambeshi_are #(
   logic [7:0] wb_decision;
   logic [7:0] wb_granted_two;
   logic [7:0] wb_holding;
-  logic [7:0] wb_holding_two;
   logic [7:0] wb_oldest_single;
   // verilator lint_on UNUSEDSIGNAL
 
@@ -466,7 +464,6 @@ module chambeshi_are #(
     .decision            (tx_decision),
     .granted_two         (tx_granted_two),
     .holding             (tx_holding),
-    .holding_two         (tx_holding_two),
     .oldest_single       (tx_oldest_single),
     .aged                (tx_aged),
     .room_two            (tx_room_two),
@@ -474,7 +471,6 @@ module chambeshi_are #(
     .other_decision      ('0),
     .other_granted_two   ('0),
     .other_holding       ('0),
-    .other_holding_two   ('0),
     .other_oldest_single ('0),
     .other_aged          (wb_aged),
     .other_room_two      (wb_room_two)
@@ -496,7 +492,6 @@ module chambeshi_are #(
     .decision            (wb_decision),
     .granted_two         (wb_granted_two),
     .holding             (wb_holding),
-    .holding_two         (wb_holding_two),
     .oldest_single       (wb_oldest_single),
     .aged                (wb_aged),
     .room_two            (wb_room_two),
@@ -504,7 +499,6 @@ module chambeshi_are #(
     .other_decision      (tx_decision),
     .other_granted_two   (tx_granted_two),
     .other_holding       (tx_holding),
-    .other_holding_two   (tx_holding_two),
     .other_oldest_single (tx_oldest_single),
     .other_aged          ('0),
     .other_room_two      (1'b0)
