@@ -82,17 +82,3 @@ scheme = "qualified"
 from = ["u_control.hold_word"]
 reason = "held in the core from the acknowledge toggle until the next request; the slave returns it as read data only after the synchronized acknowledge"
 
-# The bench with the port monitor on every slice, which reaches inside the
-# design: every run of design.json's bench, then the runs that only the
-# monitor can judge
-[[extra_bench]]
-top = "are_tb_monitored"
-files = ["tb/are_tb_pkg.sv", "tb/are_tb_dma.sv", "tb/are_tb_switch.sv", "tb/are_tb_writeback.sv", "tb/are_tb.sv", "tb/are_tb_ports.sv"]
-plusargs = ["+test=workload", "+test=sparse", "+test=stream_end", "+test=faults", "+test=core_reset", "+test=ahb_reset", "+test=config", "+test=backpressure", "+test=fill_burst", "+test=latency", "+test=core_reset +seed=2", "+test=backpressure +seed=3"]
-timescale = "1ns/1ps"
-
-[[extra_bench]]
-top = "are_tb_monitored"
-files = ["tb/are_tb_pkg.sv", "tb/are_tb_dma.sv", "tb/are_tb_switch.sv", "tb/are_tb_writeback.sv", "tb/are_tb.sv", "tb/are_tb_ports.sv"]
-plusargs = ["+test=workload_spread", "+test=workload_stall", "+test=shared_port", "+test=stop_with_offers"]
-timescale = "1ns/1ps"

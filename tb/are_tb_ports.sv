@@ -144,6 +144,9 @@ module are_tb_ports
   logic [7:0] reply_seq [UNITS];
   longint reply_offers [SLICES * N];
   bit reply_known [UNITS];
+  // Last cycle in which the DMA model delivered a block of each unit
+  int unsigned position_seen [UNITS];
+  longint position_sample [UNITS];
   longint unit_fill_sample [UNITS];
   longint fill_sample [SLICES];
   longint full_sample [SLICES];
@@ -218,6 +221,8 @@ module are_tb_ports
       sent_valid[unit] = 0;
       reply_sample[unit] = -1;
       unit_fill_sample[unit] = -1000;
+      position_seen[unit] = 0;
+      position_sample[unit] = -1000;
     end
     tx_beats.delete();
     wb_beats.delete();
@@ -261,8 +266,10 @@ module are_tb_ports
   function automatic bit unit_could_offer(input int unit, input longint latest_capture);
     int slice;
     slice = unit / N;
-    if (reply_sample[unit] < 0 || reply_sample[unit] > latest_capture || !reply_known[unit]) return 0;
+    if (reply_sample[unit] < 0 || reply_sample[unit] > latest_capture) return 0;
     if (unit_fill_sample[unit] > cycle - 24 || fill_sample[slice] > cycle - 6 || wb_low_sample > cycle - 256) return 0;
+    // Entries delivered after the capture must also have been through the scan, the fill bus and the ring
+    if (!reply_known[unit] && !(entries_delivered(unit) && position_sample[unit] < cycle - 32)) return 0;
     return slots_short_sample[slice] < cycle - 8;
   endfunction
 
@@ -500,6 +507,12 @@ module are_tb_ports
         end
       end
 
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (stream_position[unit] != position_seen[unit]) begin
+          position_seen[unit] = stream_position[unit];
+          position_sample[unit] = cycle;
+        end
+      end
       for (int s = 0; s < SLICES; s++) begin
         int used;
         // Requests chosen and not yet on mac_tx hold a slot that the models do not see yet
