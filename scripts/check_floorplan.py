@@ -10,25 +10,23 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
 
-# Buses along the port edge, south to north, with clk between the halves
-SOUTH_BUSES = [
-    "scan_in", "scan_out", "scan_en", "test_mode", "rst",
-    "cfg_run", "cfg_unit_enable", "cfg_retry_timeout", "cfg_retry_limit",
-    "fill_early", "fill_valid", "fill_first", "fill_marker", "fill_final",
-    "fill_unit", "fill_index", "fill_scale", "fill_data",
+# Buses along the port edge, south to north; clk sits at the middle, among
+# the receive pins, and is held to the middle alone
+EDGE_BUSES = [
+    "tx_offer", "tx_offer_single", "tx_grant", "wb_offer", "wb_grant",
+    "out_valid", "out_writeback", "out_first", "out_last", "out_kind", "out_unit",
+    "out_index", "out_next", "out_scale", "out_seq", "out_data",
     "rx_valid", "rx_first", "rx_last", "rx_kind", "rx_unit", "rx_index", "rx_gnext",
     "rx_scale", "rx_seq", "rx_data",
-]
-NORTH_BUSES = [
-    "tx_offer", "tx_offer_single", "tx_grant", "tx_valid", "tx_first", "tx_last",
-    "tx_kind", "tx_unit", "tx_index", "tx_next", "tx_scale", "tx_seq", "tx_data",
-    "wb_offer", "wb_grant", "wb_valid", "wb_first", "wb_last", "wb_unit", "wb_index",
-    "wb_scale", "wb_data",
+    "fill_early", "fill_valid", "fill_first", "fill_marker", "fill_final",
+    "fill_unit", "fill_index", "fill_scale", "fill_data",
     "pop_valid", "pop_unit",
     "status_done", "status_error", "status_idle", "status_drop", "status_retry",
+    "cfg_run", "cfg_unit_enable", "cfg_retry_timeout", "cfg_retry_limit",
+    "scan_in", "scan_out", "scan_en", "test_mode", "rst",
 ]
 # Groups that must each take one unbroken stretch of the edge
-GROUPS = ["scan", "cfg", "fill", "tx", "rx", "wb", "pop", "status"]
+GROUPS = ["out", "rx", "fill", "pop", "status", "cfg", "scan"]
 
 SRAM_MASTERS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256")
 PIN_LAYERS = {"M4", "M6"}
@@ -133,6 +131,8 @@ def bus_of(name):
 def group_of(bus):
     if bus in ("scan_in", "scan_out", "scan_en", "test_mode"):
         return "scan"
+    if bus.split("_")[0] in ("tx", "wb", "out"):
+        return "out"
     return bus.split("_")[0]
 
 
@@ -265,11 +265,12 @@ def check_pins(layout, failures, label):
     else:
         failures.append(f"{label}: no clk pin")
 
-    order = SOUTH_BUSES + ["clk"] + NORTH_BUSES
-    rank = {bus: index for index, bus in enumerate(order)}
+    rank = {bus: index for index, bus in enumerate(EDGE_BUSES)}
     last_rank = -1
     for y, name in placed:
         bus = bus_of(name)
+        if bus == "clk":
+            continue
         if bus not in rank:
             failures.append(f"{label}: pin {name} belongs to no bus of the edge order")
             continue

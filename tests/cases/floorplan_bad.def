@@ -36,7 +36,7 @@ PINS 9 ;
       + PORT
         + LAYER M4 ( -108 -12 ) ( 108 12 )
         + PLACED ( 40000 2300 ) W ;
-    - tx_valid + NET tx_valid + DIRECTION OUTPUT + USE SIGNAL
+    - out_valid + NET out_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -108 -12 ) ( 108 12 )
         + PLACED ( 40000 10000 ) W ;
