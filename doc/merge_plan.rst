@@ -9,17 +9,18 @@ top no longer keeps a fill and a receive register for each slice or a head
 register in either output queue, and every transmit beat passes two group
 registers on its way to the ring. The top comes to about 42,000 cells. The
 latency bounds are met exactly (4, 6 and 4 cycles, counted from capture to
-capture at the ports), and each slice may hold two transmit offers, which
-removes the cause of the idle ``mac_tx`` cycles of the present workload run.
+capture at the ports). A slice still holds one transmit offer at a time, but
+the top now decides from the offer wire, so a slice can offer again 3 cycles
+after its last offer instead of 4. The slice keeps the outline frozen at the
+RTL freeze.
 
 The derivation uses the RTL at commit e642c7c, the floorplan scripts in
 flow/chambeshi_are/ and the platform's technology LEF. Figures from layouts
 and simulations name their run. "The rebuild" below is the top placed and
 globally routed by ``make layouts`` at commit e642c7c, read from its
 placement DEF and congestion report. It is not yet recorded in runs/.
-Coordinates are those of the present die. The revised slice is about 11 um
-longer, which moves the spine and everything east of it by that much and the
-band and east strip by twice that.
+Coordinates are those of the present die, which the revision keeps, since
+the slice keeps its outline of 272.214 by 102.600 um.
 
 Geometry
 --------
@@ -248,9 +249,10 @@ keeps its rate. It stays well above the requirements' expectation of about
    * - ``tx_*`` and ``wb_*``
      - 588 + 554
      - ``out_*`` 586 and 5 handshakes
-     - one output register: ``out_valid``, ``out_first``, ``out_last``,
-       ``out_kind``, ``out_writeback``, ``out_unit``, ``out_index``,
-       ``out_next``, ``out_scale``, ``out_seq``, ``out_data``, plus
+     - one output port: ``out_valid``, ``out_writeback``, ``out_first``,
+       ``out_last`` and ``out_kind`` from registers, ``out_unit``,
+       ``out_index``, ``out_next``, ``out_scale``, ``out_seq`` and
+       ``out_data`` through one AND-OR gate from the launch registers, plus
        ``tx_offer``, ``tx_offer_single``, ``tx_grant``, ``wb_offer`` and
        ``wb_grant``
    * - ``cfg_*``, ``pop_*``, ``status_*``, clock, reset, test, scan
@@ -262,24 +264,42 @@ keeps its rate. It stays well above the requirements' expectation of about
      - 1,816
      -
 
-A slice may hold two transmit offers. Grants are honoured in the order of the
-offers, and the top keeps each offer's one-beat flag in a two-entry queue. A
-second staging pair (1,024 flops) holds the second request, and the output
-register (586 flops) is new. At the scan flop's 0.36 um2 and 52% utilization
-these 1,610 flops take 1,115 um2, so the slice's core (100.4 um tall) grows
-about 11 um in length while the port edge stays 102.6 um, and the die grows
-about 22 um wider. The pins along the port edge run, from the edge's south
-end: ``out_*`` and handshakes (0 to 33.5 um), ``rx_*`` (to 66) with ``clk``
-at 51.3, ``fill_*`` (to 96.5) and the rest (to 101.5).
+A slice holds one transmit offer at a time, as the present slice does, and
+makes its next offer only once the grant of the held one is captured. It
+keeps its present launch registers. The transmit pair is a register that
+holds row 0 and then row 1, a staging register for row 1, and the header.
+The write-back pair is built the same way. The port is a 2:1 selection of the
+two, one AND-OR gate a bit, under a stream select for each stream. A select
+loads at the launch edge g + 2 from the captured grant, and the slice keeps
+16 copies of each to split the fanout. A select loaded at the capture edge
+g + 1 would be set while the other stream's second beat may still be on the
+port. Fields that a stream does not use are 0. The port needs no register of
+its own, and the slice no second staging pair.
+
+This plan first gave the slice two transmit offers, which needed a second
+staging pair (1,024 flops) and an output register (586). That slice (RTL of
+commit c26d49c, synthesized at commit 2d9bbba) has 30,695 cells and 10,347
+registers and needs a core 283.068 um wide at 52%, a die of 29,264 um2. The slice's locked limits hold the die to 27,930 um2, the outline
+of the RTL freeze, so it cannot be built (Faults of the present plan found
+here). The slice of commit 7198b10 has 29,190 cells and 8,793 registers. Its
+14,082.8 um2 of cells and SRAMs, every flop counted as the scan flop that
+replaces it, fill the frozen core of 270.054 by 100.440 um to 52.27% (``make
+floorplan-slice``). The floorplan stops when a netlist fills the core to
+other than 52% within half a point, so about 60 um2 of cells remain before
+52.5%.
+
+The pins along the port edge run, from the edge's south end: ``out_*`` and
+handshakes (0 to 33.5 um), ``rx_*`` (to 66) with ``clk`` at 51.3, ``fill_*``
+(to 96.5) and the rest (to 101.5).
 
 An offer is never withdrawn. When ``cfg_run`` falls the slices make no new
 offers, the top goes on granting every offer it holds, and every granted
 packet is sent. The engine is stopped and idle once neither arbiter holds an
 offer, all granted room has come back and every slice reports idle. This
 replaces the slice's drain count and the arbiter's clearing of its offers at
-a stop. With two offers those could leave a grant for an empty staging pair,
-room that never comes back, or a one-beat flag queue out of step with the
-slice, which would then take a two-beat packet for a single beat.
+a stop. A stop that cleared an offer on one side only could leave a staged
+request that is never granted, or a grant for a request that is gone, and
+room that never comes back.
 
 The top decides which slice sends on which stream. Both arbiters decide at
 the edge after a slice's offer register, from the offers they hold and from
@@ -312,8 +332,8 @@ streams apart on every slice's port while keeping ``mac_tx`` busy.
      - the beats would meet at the port
    * - W2
      - write-back
-     - a slice that holds a transmit offer (pending, or arriving on its
-       ``tx_offer`` wire in this cycle), unless transmit grants a two-beat
+     - a slice whose one transmit offer is pending, or arriving on its
+       ``tx_offer`` wire in this cycle, unless transmit grants a two-beat
        packet in this cycle, another slice still holds a transmit offer that
        transmit may grant in the next cycle, or the slice's write-back offer
        has waited 32 cycles
@@ -694,8 +714,8 @@ first netlist that does this.
 
 The registers are the present 30,088 less the 10,348 above, plus about 2,000:
 ``A_M`` and ``A_Q`` (1,192), the transmit skid (596, for the slot that the
-longer path needs), the stream selects, the write-back ages and the two-entry
-offer queues. The chain takes 5 gates a bit for transmit and 6 for write-back.
+longer path needs), the stream selects, the write-back ages and the pending
+offer bits. The chain takes 5 gates a bit for transmit and 6 for write-back.
 The estimate is 2.2 times the planned 19,000. Most of it is the 512-bit
 registers that the table above derives. It meets sign-off's present limit of
 57,000.
@@ -749,7 +769,7 @@ with nothing else competing.
      - grant captured, row 0 staged
    * - 9
      -
-     - output register launches beat 0, row 1 staged
+     - beat 0 launched and its stream select loaded, row 1 staged
    * - 10
      - ``A_N`` captures beat 0: 6 after edge 4 (bound 6)
      - beat 1
@@ -866,15 +886,15 @@ capture before it can pick again. That is 4 cycles for one two-beat packet,
 half of ``mac_tx``'s rate. When the ready units sit in only two or three
 slices, and one of those is shut by an 8-beat fill burst on its block queue,
 the arbiter runs dry. In all four slots a slice that had its offer out held
-another ready unit. With two offers, one slice alone can keep ``mac_tx``
-busy, and a unit read into the second staging pair before a fill burst still
-has its block when the burst ends.
+another ready unit.
 
-Two offers do not cover every case. If the only slice with ready units has
-both offers out and its other ready units share the block queue that an
-8-beat fill burst holds, it cannot read the next block until the burst ends,
-and ``mac_tx`` loses about four cycles. No design with two staging pairs
-avoids that.
+In the revision the top decides from the offer wire, so the loop is pick
+and offer, grant, grant capture, 3 cycles. A slice alone then sends a
+two-beat packet every 3 cycles, two thirds of ``mac_tx``'s rate, and
+``mac_tx`` stays busy only while at least two slices have ready units whose
+block queues are free of fill beats. Two offers would let one slice keep
+``mac_tx`` busy, but the slice has no room for their flops (Revised slice
+port).
 
 The specification asks for the rate with replies returning within 128 cycles,
 which the run above does not show. At 128 cycles a round takes about 142, so
@@ -914,8 +934,9 @@ second beat, and grants nothing.
      - case
      - limit
    * - dry
-     - no slice holds a transmit offer, and no slice with a ready unit has a
-       free staging pair and its block queue free of fill beats
+     - no slice holds a transmit offer, and no slice with a ready unit may
+       offer, because the grant of its last offer is not yet captured or
+       fill beats hold its block queue
      - counted
    * - yielded to write-back
      - the only slice with a transmit offer is held off by T2, or by T1 after
@@ -928,6 +949,39 @@ second beat, and grants nothing.
 A dry or yielded slot in the window makes the figure miss 2.0, and such a
 miss is recorded with its count and cause.
 
+.. list-table:: Rate runs on the slice of commit 7198b10 and the arbiters of commit 39d35bd (the testbench's own runs, outside sign-off)
+   :header-rows: 1
+
+   * - run
+     - window (cycles)
+     - block requests
+     - ``mac_tx`` idle
+     - figure
+   * - ``workload``
+     - 1,913 to 11,903
+     - 4,995
+     - 0
+     - 2.0000
+   * - ``workload_spread``
+     - 1,913 to 11,536
+     - 4,799
+     - 25
+     - 2.0052
+   * - ``workload_stall``
+     - 1,913 to 11,807
+     - 4,915
+     - 64, the stall alone
+     - 2.0130
+
+``workload`` meets 2.0, and ``workload_stall`` loses only its stall, during
+which write-back carried 64 beats in 64 cycles. ``workload_spread`` misses
+by 25 idle cycles. The slice with two offers gave 2.0023 there (11 idle
+cycles, RTL of commit 594d3ca). Replies spread over 1 to 128 cycles leave
+the ready units in fewer slices at a time than replies at a fixed 128, and
+a slice alone fills only two of every three ``mac_tx`` slots, which is the
+expected cause. The lost slots by cause come from the port monitor, which
+is still to be judged on this RTL, so the miss stays open with its figure.
+
 Faults of the present plan found here
 -------------------------------------
 
@@ -936,6 +990,18 @@ Faults of the present plan found here
 
    * - failing case
      - consequence
+   * - The plan's slice took a second staging pair and an output register
+       (1,610 flops) and grew 11 um in length. Synthesized at commit 2d9bbba
+       it has 30,695 cells and 10,347 registers (the present slice 29,457
+       and 8,767) and 14,683 um2 of cells and SRAMs, so at 52% its die is
+       285.228 by 102.600 um, 29,264 um2. The slice's locked limits hold the
+       die to 27,930 um2, the outline frozen at the RTL freeze (272.214 by
+       102.600 um).
+     - The slice keeps one transmit offer and has no output register, and
+       ``out_*`` is an AND-OR of its launch registers. The slice of commit
+       7198b10 fills the frozen core to 52.27%. The floorplan's outline
+       check (flow/are_slice/outline.tcl) stops any netlist that does not
+       fill the frozen core to 52% within half a point.
    * - The 2,587 M6.W.2 markers of chambeshi_are-signoff-9 lie at
        (332.40, 83.27), (329.70, 88.67) and (335.10, 88.67). That is in the
        spine, which has no M7 straps, at the crossings of M5 straps
@@ -966,8 +1032,8 @@ Order of work
 2. Specification and interface:
 
    - the revised slice port
-   - two transmit offers, the rules T1, T2, W1 and W2, and a stop that
-     withdraws no offer
+   - one transmit offer a slice, the rules T1, T2, W1 and W2, and a stop
+     that withdraws no offer
    - ``fill_early`` for every ingest beat
    - disabled-unit replies dropped in the slice
    - the latencies counted from capture to capture (4, 6 and 4, 14 at the
@@ -975,9 +1041,9 @@ Order of work
    - the floorplan derivation, the stage table, the size estimate and the
      rate runs of this document
 
-3. The slice pipeline model (formal/slice_pipeline.m), with two staged offers,
-   the shared output register, the top's two arbiters with their rules, and
-   a stop.
+3. The slice pipeline model (formal/slice_pipeline.m), with one staged
+   offer, the port selected from the launch registers, the top's two
+   arbiters with one pending offer a slice and their rules, and a stop.
 4. Testbench:
 
    - a monitor on every output port, which checks one beat a cycle and that
@@ -985,15 +1051,16 @@ Order of work
    - a latency monitor at every slice port in every run (4, 6 and 4)
    - ``latency`` expecting 14 cycles at the ports (13 for slices 2 to 7)
    - ``shared_port`` with the arbitration cases of the review table
-   - ``stop_with_offers``, a stop while slices hold two offers and room is out
+   - ``stop_with_offers``, a stop while slices hold offers and granted
+     packets and room are out
    - ``fill_burst`` with early marks of dropped blocks
    - a disabled-unit reply counted once
    - ``workload``, ``workload_spread`` and ``workload_stall``, with the lost
      slots by cause and the figure to four decimals
 
 5. Slice: RTL, constraints for the new ports, synthesis, a floorplan with the
-   new pin order and an outline from the netlist at 52%, layout and a full
-   sign-off again. Its views are written for the top from the final layout.
+   new pin order in the frozen outline, which the netlist must fill to 52%
+   within half a point, layout and a full sign-off again. Its views are written for the top from the final layout.
 6. Top RTL:
 
    - are_top_ingest: no per-slice copy, ``FN`` feeding ``FS`` through an
@@ -1003,8 +1070,8 @@ Order of work
    - are_top_merge: replaced by the chain stages, ``A_Q`` and the select
      registers
    - are_top_output_queue: no head register, the skid kept
-   - are_top_arbiter: decisions from the offer wires, two offers, the rules
-     and ages, no clearing at a stop
+   - are_top_arbiter: decisions from the offer wires, one pending offer a
+     slice, the rules and ages, no clearing at a stop
    - chambeshi_are.sv
 
    The stages are written with the polarity each reader wants. Synthesis
@@ -1019,8 +1086,6 @@ Order of work
    - a check after global routing that counts the routed wires per layer and
      fails when a region of the demand table is over 70% of the supply
      derived here, seen to fail once on a bad input
-
-   geometry.tcl takes the longer slice from its LEF.
 8. Top layout: placement with a report of the stage table's hops
    (the revision's first placement run), global routing with the region check
    (the revision's first routing run), then detailed routing and sign-off.
@@ -1088,9 +1153,11 @@ specification's targets. This version answers every finding.
      - cell count of the revision's first top synthesis
    * - A9. The slice grows 10.4 to 10.9 um, so the die 21 to 22 um.
      - low
-     - 1,610 flops over the 100.4 um core, 11 um longer, die about 22 um
-       wider.
-     - the slice's outline from its netlist at 52%
+     - Superseded, because the slice's locked die area allows no growth.
+       One transmit offer and no output register keep the frozen outline,
+       filled to 52.27%.
+     - the floorplan's outline check (flow/are_slice/outline.tcl), sign-off's
+       ``die_area_um2`` goal
    * - A10. Alternating polarity fails at ``FN`` to ``FS`` and ``r2`` to
        ``r3N``, and an AOI and OAI chain needs complements.
      - low
