@@ -491,8 +491,9 @@ Collisions and ordering
 Slice ports
 -----------
 
-The slice ``are_slice`` is hardened and placed eight times. Its ports face the
-spine. Unit fields on the slice are local (0 to N - 1); the top adds
+The slice ``are_slice`` is hardened and placed eight times. Its outline is
+frozen at 272.214 by 102.600 um, and its ports lie on the 102.600 um edge
+that faces the spine. Unit fields on the slice are local (0 to N - 1); the top adds
 ``N * slice`` to make the engine's unit number, and ``AGG_BASE`` to make the
 aggregator id. The slice has no parameter other than ``UNITS_PER_SLICE``, so
 all eight copies are the same.
@@ -556,7 +557,7 @@ all eight copies are the same.
    * - ``tx_grant``
      - in
      - 1
-     - one-cycle pulse granting the oldest transmit offer not yet granted
+     - one-cycle pulse granting the transmit offer
    * - ``wb_offer``
      - out
      - 1
@@ -568,29 +569,31 @@ all eight copies are the same.
    * - ``out_valid``, ``out_writeback``
      - out
      - 1, 1
-     - a beat is on the port; it is a write-back beat (1) or a transmit beat
-       (0)
+     - register: a beat is on the port; it is a write-back beat (1) or a
+       transmit beat (0)
    * - ``out_first``, ``out_last``
      - out
      - 1, 1
-     - first and last beat of a packet
+     - register: first and last beat of a packet
    * - ``out_kind``
      - out
      - 1
-     - transmit: kind (1 block, 0 empty); write-back: 0
+     - register: transmit: kind (1 block, 0 empty); write-back: 0
    * - ``out_unit``, ``out_index``, ``out_scale``
      - out
      - 5, 24, 8
-     - unit within the slice, round index or block index, scale; the same on
-       both beats of a packet
+     - one gate after the launch registers: unit within the slice, round
+       index or block index, scale; the same on both beats of a packet
    * - ``out_next``, ``out_seq``
      - out
      - 24, 8
-     - transmit: next index and round sequence; write-back: 0
+     - one gate after the launch registers: transmit: next index and round
+       sequence; write-back: 0
    * - ``out_data``
      - out
      - 512
-     - the beat's data (0 for an empty request)
+     - one gate after the launch registers: the beat's data (0 for an empty
+       request)
    * - ``pop_valid``, ``pop_unit``
      - out
      - 1, 5
@@ -610,17 +613,19 @@ all eight copies are the same.
      - one-cycle pulses: a reply dropped (on its first beat); a retransmission
 
 Requests and results leave through the one output port ``out_*`` (586 bits),
-so the slice has 1,816 signal ports. Every output of the
-slice comes from a register, ``out_*`` straight from the output register's
-flops with no logic before the pin, and every input goes first into a
-register, except ``scan_in``, ``scan_out``, ``clk`` and ``rst``. A field that
-a stream does not use is 0.
+so the slice has 1,816 signal ports. Every output of the slice comes from a
+register, and every input goes first into a register, except ``scan_in``,
+``scan_out``, ``clk`` and ``rst``, and except ``out_unit``, ``out_index``,
+``out_next``, ``out_scale``, ``out_seq`` and ``out_data``. Each bit of those
+is one AND-OR gate of the transmit and the write-back launch register, under
+the slice's stream selects, which load at the edge that launches the beat.
+A field that a stream does not use is 0.
 
-Offer and grant. A slice holds at most two transmit offers and one write-back
-offer. A transmit offer counts from its ``tx_offer`` pulse until its first
-beat is on the port, and grants are taken in the order of the offers. The top
-grants an offer made in cycle t in cycle t + 1 at the earliest, and the slice
-has the packet staged by then. If ``tx_grant`` or ``wb_grant`` is high in
+Offer and grant. A slice holds at most one transmit offer and one write-back
+offer. It makes its next offer of a stream only after it has captured the
+grant of the last, so a slice's transmit offers are at least 3 cycles apart.
+The top grants an offer made in cycle t in cycle t + 1 at the earliest, and
+the slice has the packet staged by then. If ``tx_grant`` or ``wb_grant`` is high in
 cycle g, the packet's first beat is on ``out_*`` in cycle g + 2 and, for a
 two-beat packet, its second in g + 3. Every grant is honoured. The port carries
 one beat a cycle, and the top never grants two packets whose beats would meet

@@ -64,7 +64,7 @@ Because the sequence changes only on an accepted reply, a second answer to a
 retransmitted round (from the switch's shadow copy) carries an old sequence
 and is dropped.
 
-A retransmission that has not been read into a transmit staging pair
+A retransmission that has not been read into the transmit staging
 when its round's reply is accepted is cancelled. The reply frees the block slot
 that it would read, and that slot may already hold the next block. A
 retransmission that has already been read leaves, and its answer is dropped as
@@ -174,20 +174,30 @@ Each slice has one output port, which carries a transmit beat or a
 write-back beat in any cycle. The slice offers a request with a one-cycle
 pulse on ``tx_offer`` (with ``tx_offer_single`` for a one-beat request) and a
 result with one on ``wb_offer``, and the top answers each with a one-cycle
-grant. A slice holds at most two transmit offers and one write-back offer. A
-transmit offer counts from its pulse until its first beat has left, grants
-are honoured in the order of the offers, and the top keeps the one-beat flags
-of each slice's offers in a two-entry queue. A slice offers only a packet
-that it is sure to have staged by the earliest grant, and honours every grant
-at once.
+grant. A slice holds at most one transmit offer and one write-back offer at
+a time, and makes its next offer of a stream only once it has captured the
+grant of the last. The top keeps one pending offer a slice and stream, with
+the one-beat flag of a transmit offer. A slice offers only a packet that it
+is sure to have staged by the earliest grant, and honours every grant at
+once.
+
+The port has no register of its own. Its header and data fields are an
+AND-OR, one gate level, of the slice's transmit and write-back launch
+registers under a stream select for each stream, which the slice loads at
+the launch edge from the captured grant. ``out_valid``, ``out_writeback``,
+``out_first``, ``out_last`` and ``out_kind`` are registers. A select loaded
+one edge earlier, at the grant's capture, would be set while the other
+stream's second beat may still be on the port.
 
 Both arbiters decide at the edge after a slice's offer register, from the
 offers they hold and from the offer wires of that cycle, so an offer in cycle
 t can be granted in cycle t + 1. A grant in cycle g puts the packet's first
 beat on the slice's port in cycle g + 2 and a second beat in g + 3. The
-transmit arbiter grants round robin over the slices at packet boundaries and
-grants the next packet while the last is still on its way, so that packets of
-different slices follow each other on ``mac_tx`` with no idle cycle. After a
+slice captures the grant at edge g + 1 and can offer again at g + 2, so a
+slice alone offers at most once every 3 cycles. The transmit arbiter grants
+round robin over the slices at packet boundaries and grants the next packet
+while the last is still on its way, so that packets of different slices
+follow each other on ``mac_tx`` with no idle cycle. After a
 two-beat grant it grants nothing in the next cycle. Write-back grants round
 robin over the slices as well, two beats at a time. Each arbiter grants only
 as many beats as it has room for behind its port.
@@ -219,8 +229,8 @@ apart on every slice's port while keeping ``mac_tx`` busy.
      - the beats would meet at the port
    * - W2
      - write-back
-     - a slice that holds a transmit offer (pending, or on its ``tx_offer``
-       wire in this cycle), unless transmit grants a two-beat packet in this
+     - a slice whose one transmit offer is pending, or on its ``tx_offer``
+       wire in this cycle, unless transmit grants a two-beat packet in this
        cycle, another slice still holds a transmit offer that transmit may
        grant in the next cycle, or the slice's write-back offer has waited
        32 cycles
@@ -251,10 +261,9 @@ An offer is never withdrawn. When ``cfg_run`` falls the slices make no new
 offers, the arbiters go on granting every offer they hold, and every granted
 packet is sent. The engine is stopped and idle once neither arbiter holds an
 offer, all granted room has come back and every slice reports
-``status_idle``. With two offers a slice, a stop that cleared offers could
-leave a grant for an empty staging pair, room that never comes back, or a
-one-beat flag queue out of step with the slice, which would then take a
-two-beat packet for a single beat.
+``status_idle``. A stop that cleared an offer on one side only could leave a
+staged request that is never granted, or a grant for a request that is gone,
+and room that never comes back.
 
 Transmit and write-back chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,9 +362,12 @@ the header was captured. With the earliest grant, the top's first transmit
 register captures the request's first beat six cycles after the header was
 captured (Latency budgets).
 
-A request's header is taken into a transmit staging pair, and its block read
-is issued, in the cycle its unit is chosen for an offer. The slice has two
-staging pairs, one for each transmit offer it may hold. A unit is not
+A request's header is taken into the transmit staging, and its block read
+is issued, in the cycle its unit is chosen for an offer. The slice has one
+staging pair for each stream. Row 0 of a transmit block goes straight into
+the transmit launch register and row 1 into a staging register, which the
+launch register takes at the second beat. Write-back stages a result the
+same way. A unit is not
 chosen in the cycle in which a reply header for it is compared, whether or not
 the reply matches. A retransmission that is due when its round's reply matches
 has therefore not been read, and the match cancels it.
@@ -374,14 +386,14 @@ Each memory has one port. At the block queue and the index FIFO, fill writes
 never wait. A transmit read of a block takes the port in two consecutive
 cycles, row 0 in the cycle of the offer and row 1 in the next, and the slice
 chooses a unit with a block only when ``fill_early`` shows that no fill beat
-takes either cycle. A row is in its staging pair two cycles after its read.
-For an offer in cycle t, row 0 is therefore staged in t + 2 and row 1 in
-t + 3, and the beats of the earliest grant (t + 1) are on the port in t + 3
-and t + 4. The next block read is issued only after both rows of the last,
-so two transmit reads never overlap. A second offer stages into the other
-pair. A pair is taken again only by an offer made after the first beat of its
-last request has left, and that offer's rows land after the second beat has
-left too. A block's index word is written into the index FIFO with the
+takes either cycle. A row is staged two cycles after its read. For an offer
+in cycle t, row 0 is therefore staged in t + 2 and row 1 in t + 3, and the
+beats of the earliest grant (t + 1) are on the port in t + 3 and t + 4. The
+next offer comes at the earliest with the last request's first beat, so two
+transmit reads never overlap, and its row 0 reaches the launch register two
+edges later, once the last request's beats have left the port. An empty
+request loads a zero row 0 at the same edge. A block's index word is written
+into the index FIFO with the
 block's first beat, but the unit's write pointer passes it only with the
 second beat, so the word reaches the unit only after both rows are in the
 block queue.
@@ -473,8 +485,8 @@ cycles later for slices 0 and 1 (4 + 6 + 4) and 13 for slices 2 to 7, when
 nothing else competes. In the slice, the input register captures the header
 at edge c, the match is done at c + 1, the offer register loads at c + 2 with
 the read of row 0, the top's grant register at c + 3, the slice captures the
-grant at c + 4 and its output register launches the first beat at c + 5,
-which the top captures at c + 6. No bound has a cycle to spare for slices 0
+grant at c + 4 and launches the first beat at c + 5, which the top captures
+at c + 6. No bound has a cycle to spare for slices 0
 and 1, so a stage added later on this path must replace one. doc/merge_plan.rst
 ("Latency and rate") follows one reply of slice 1 edge by edge.
 
@@ -526,8 +538,9 @@ has room, is not holding for a packet's second beat, and grants nothing.
      - case
      - limit
    * - dry
-     - no slice holds a transmit offer, and no slice with a ready unit has a
-       free staging pair and its block queue free of fill beats
+     - no slice holds a transmit offer, and no slice with a ready unit may
+       offer, because the grant of its last offer is not yet captured or
+       fill beats hold its block queue
      - counted
    * - yielded to write-back
      - the only slice with a transmit offer is held off by T2, or by T1
@@ -538,13 +551,34 @@ has room, is not holding for a packet's second beat, and grants nothing.
      - 0, the run fails otherwise
 
 A dry or yielded slot in the window makes the figure miss 2.0, and such a
-miss is recorded with its count and cause. Two offers a slice let one slice
-alone keep ``mac_tx`` busy, and a unit read into the second staging pair
-before a fill burst still has its block when the burst ends. They do not
-cover every case. If the only slice with ready units has both offers out and
-its other ready units share the block queue that an 8-beat fill burst holds,
-it cannot read the next block until the burst ends, and ``mac_tx`` loses
-about four cycles. No design with two staging pairs avoids that.
+miss is recorded with its count and cause. A slice alone offers a two-beat
+packet at most every 3 cycles, so ``mac_tx`` stays busy only while at least
+two slices have ready units with their block queues free of fill beats.
+When the ready units gather in one slice, slots are lost as dry.
+
+.. list-table:: Rate runs on the RTL of commits 7198b10 and 39d35bd (the testbench's own runs, outside sign-off)
+   :header-rows: 1
+
+   * - run
+     - block requests in the window
+     - ``mac_tx`` idle
+     - figure
+   * - ``workload``
+     - 4,995
+     - 0
+     - 2.0000
+   * - ``workload_spread``
+     - 4,799
+     - 25
+     - 2.0052
+   * - ``workload_stall``
+     - 4,915
+     - 64, the stall alone
+     - 2.0130
+
+``workload`` meets the rate. ``workload_spread`` misses it, and the miss
+stays open until the port monitor has counted its lost slots by cause on
+this RTL.
 
 Floorplan
 ---------
@@ -560,12 +594,15 @@ counted at the area of the scan flop that replaces it. At N = 12 that gives a
 core of 270.1 by 100.4 um and a die of 272.2 by 102.6 um
 (are_slice-place-7) for the slice with separate transmit and write-back
 ports. The short edge is the port edge, because every slice must touch the
-spine with it and the eight slices must fit the die's height. The second
-staging pair (1,024 flops) and the output register (586) add 1,610 flops,
-which at the scan flop's 0.36 um2 and 52% take 1,115 um2. The slice
-therefore grows about 11 um in length while its port edge stays 102.6 um,
-and the die about 22 um in width, and the outline is set again from the
-revised netlist. Its 1,816 signal ports take 17.7 pins per um on M4 and M6.
+spine with it and the eight slices must fit the die's height. That outline
+was frozen at the RTL freeze, as a core of 270.054 by 100.440 um and a die
+of 272.214 by 102.600 um, and the slice's locked limits hold its die to
+27,930 um2. The floorplan keeps it and stops when the netlist does not fill
+the core to 52% within half a point (flow/are_slice/outline.tcl). The slice
+with one shared output port (commit 7198b10) fills it to 52.27%, with
+29,190 cells, 8,793 registers and 14,082.8 um2 of cells and SRAMs with scan
+flops (``make floorplan-slice``). Its 1,816 signal ports take 17.7 pins per
+um on M4 and M6.
 From the port edge's south end they run: ``out_*`` and the handshakes (0 to
 33.5 um), ``rx_*`` (to 66) with ``clk`` at 51.3, ``fill_*`` (to 96.5) and
 the rest (to 101.5). The four block
@@ -601,10 +638,6 @@ there (are_slice-route-1).
      - ``r0``, the ``mac_rx`` input registers, which the ECO's new pin site
        reaches
 
-The revised slice moves the spine and everything east of it about 11 um
-east, and the band and the east strip twice that. The floorplan takes the
-slice's length from its LEF.
-
 Pins. Ingest stands on the notch's west face (y 417 to 526) and write-back on
 its south face, from the notch's inner corner (x 413 to 520).
 ``mac_tx`` leaves on the south edge under the spine, which is the part of the
@@ -627,9 +660,8 @@ reaches its own cells through M5 straps every 2.7 um and the M2 and M1 rails.
 M7 straps are drawn over the slices only, a VDD and VSS pair at each slice's
 two edges and its centre and one strap a rail every 10.8 um between them,
 and join the slices' M6 pins to M8. The M7 pairs stand where sign-off feeds a
-slice's current, so their pitch follows the slice's length and must be drawn
-again for the revised slice. Over the spine, the band and the strip, M6 and
-M7 carry no straps and M5 reaches M8 by stacks of at most seven cuts.
+slice's current, so their pitch follows the slice's length. Over the spine,
+the band and the strip, M6 and M7 carry no straps and M5 reaches M8 by stacks of at most seven cuts.
 
 Power. The static IR-drop limit of 3% per rail is shared as 1% inside a slice
 and 2% in the top's grid, because the drops add. The supply enters at C4 bumps,
@@ -851,8 +883,8 @@ Size of the top
 Against that top, the estimate has no fill register (4,424 bits) and no
 receive register with its unit-enable copy (4,776) at each slice, and no head
 register in either output queue (1,148), and it adds about 2,000: ``A_M`` and ``A_Q``, the
-transmit skid, the stream selects, the write-back ages and the two-entry offer
-queues. The chain takes 5 gates a bit for transmit and 6 for write-back. The
+transmit skid, the stream selects, the write-back ages and the pending offer
+bits. The chain takes 5 gates a bit for transmit and 6 for write-back. The
 estimate is 2.2 times the planned 19,000, mostly the 512-bit stages above,
 and within sign-off's limit of 57,000. The first synthesis of the revised top
 reads its cell count against it.
