@@ -155,18 +155,19 @@ def fill_burst():
 
 
 def latency():
+    # The aggregator base carries into its high byte from unit 64 on
     alone = lambda unit: Profile(length=24, density0=200)
-    first = Job(tag=91, worker_id=0x0066, agg_base=0x0900,
+    first = Job(tag=91, worker_id=0x0066, agg_base=0x09C0,
                 profiles=units_with(alone, [37]))
-    second = Job(tag=92, worker_id=0x0066, agg_base=0x0900,
+    second = Job(tag=92, worker_id=0x0066, agg_base=0x09C0,
                  profiles=units_with(alone, [UNITS - 1]))
-    waiting = Job(tag=93, worker_id=0x0066, agg_base=0x0900, complete=False,
+    waiting = Job(tag=93, worker_id=0x0066, agg_base=0x09C0, complete=False,
                   profiles=units_with(dense(10), range(3, UNITS, 4)))
-    after = Job(tag=94, worker_id=0x0066, agg_base=0x0900,
+    after = Job(tag=94, worker_id=0x0066, agg_base=0x09C0,
                 profiles=units_with(lambda unit: Profile(length=10, density0=200),
                                     range(3, UNITS, 4)))
     # Slices 0 and 1 take a cycle more from mac_rx than the others
-    north = [Job(tag=95 + number, worker_id=0x0066, agg_base=0x0900,
+    north = [Job(tag=95 + number, worker_id=0x0066, agg_base=0x09C0,
                  profiles=units_with(alone, [unit]))
              for number, unit in enumerate([5, UNITS_PER_SLICE + 6])]
     return Case("latency", 0x5EED000A, 2, [first, second, waiting, after, *north])
