@@ -1752,8 +1752,7 @@ module are_tb;
       "B1, a write-back offer aged 32 cycles"};
     if (!monitor_present) fail("shared_port is judged by the port monitor, which this bench lacks");
 
-    // One slice alone, its replies so quick that its transmit offers never
-    // run out, so that its write-back offers wait until they are aged
+    // One slice alone, with quick replies
     reply_latency_min = 4;
     reply_latency_max = 8;
     run_job(0, 12000);
@@ -1770,6 +1769,18 @@ module are_tb;
     reply_latency_max = 12;
     run_job(1, 16000);
     wb_ready_percent = 100;
+    // mac_tx stalled in long phases. A slice holds one transmit offer and
+    // offers again three cycles after a grant, so without the stalls its
+    // write-back always finds a free cycle. With the room out the offers wait,
+    // so the lone slice's write-back offer ages behind its own, and in the
+    // pair one slice's write-back goes while the other's offer waits.
+    tx_on_max = 30;
+    tx_off_max = 80;
+    reply_latency_min = 4;
+    reply_latency_max = 8;
+    run_job(0, 40000);
+    run_job(1, 40000);
+    tx_on_max = 0;
 
     for (int entry = 0; entry < ARBITRATION_CASES; entry++) begin
       $display("  %0d cycles: %s", arbitration_cases[entry], names[entry]);
@@ -1798,10 +1809,10 @@ module are_tb;
         tx_force_low = 0;
       end
     join
-    $display("at the stop: %0d slices held two transmit offers, %0d had an offer held with no grant for 16 cycles",
-             stop_slices_two_offers, stop_slices_room_out);
-    if (monitor_present && (stop_slices_two_offers == 0 || stop_slices_room_out == 0)) begin
-      fail("the stop met no slice holding two offers with the room out");
+    $display("at the stop: %0d slices held a transmit offer, %0d had an offer held with no grant for 16 cycles",
+             stop_slices_holding, stop_slices_room_out);
+    if (monitor_present && (stop_slices_holding != SLICES || stop_slices_room_out != SLICES)) begin
+      fail("the stop met a slice without its transmit offer held and the room out");
     end
 
     // The next job finds every offer queue and the room in step

@@ -668,7 +668,7 @@ package are_tb_pkg;
   int unsigned early_expected [SLICES] = '{default: 0};
   int unsigned early_unfollowed [SLICES] = '{default: 0};
   // The stop of stop_with_offers, as the slices saw it
-  int unsigned stop_slices_two_offers = 0;
+  int unsigned stop_slices_holding = 0;
   int unsigned stop_slices_room_out = 0;
   // Arbitration cases of the shared output port, as the monitor counted them
   localparam int CASE_T1 = 0;

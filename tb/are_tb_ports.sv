@@ -143,13 +143,17 @@ module are_tb_ports
   longint reply_sample [UNITS];
   logic [7:0] reply_seq [UNITS];
   longint reply_offers [SLICES * N];
+  // Whether the slice held a transmit offer, not yet granted, when the reply arrived
+  bit reply_held [UNITS];
   bit reply_known [UNITS];
   // Last cycle in which the DMA model delivered a block of each unit
   int unsigned position_seen [UNITS];
   longint position_sample [UNITS];
   longint unit_fill_sample [UNITS];
   longint fill_sample [SLICES];
-  longint full_sample [SLICES];
+  // Transmit grants seen at each slice, the last and the one before it
+  longint grant_sample [SLICES];
+  longint grant_before [SLICES];
   // Last cycle in which a slice's result slots may all have been in use, from
   // the rounds open and the results not yet written back as the models see them
   longint slots_short_sample [SLICES];
@@ -204,7 +208,8 @@ module are_tb_ports
       wb_offer_sample[s] = 0;
       wb_granted[s] = 0;
       fill_sample[s] = -1000;
-      full_sample[s] = -1000;
+      grant_sample[s] = -1000;
+      grant_before[s] = -1000;
       slots_short_sample[s] = -1000;
       prev_waiting[s] = 0;
       prev_wire[s] = 0;
@@ -376,7 +381,7 @@ module are_tb_ports
                 int path;
                 offered = slot_offered[s][slot];
                 path = int'(cycle - reply_sample[unit]) + ((port_fault == "slice_latency") ? 1 : 0);
-                if (slot_offer[s][slot] == reply_offers[unit] && full_sample[s] < reply_sample[unit] && reply_known[unit]
+                if (slot_offer[s][slot] == reply_offers[unit] && !reply_held[unit] && reply_known[unit]
                     && slots_short_sample[s] < reply_sample[unit] - 2
                     && arbiter_free[s][offered % HISTORY]
                     && fill_sample[s] < reply_sample[unit] - 2 && unit_fill_sample[unit] < reply_sample[unit] - 24
@@ -384,9 +389,9 @@ module are_tb_ports
                   slice_samples++;
                   if (path > slice_worst) slice_worst = path;
                   if (path > SLICE_BOUND) begin
-                    fail($sformatf("%s unit %0d: reply header captured at %0d, next request offered at %0d, granted at %0d, first register at %0d: %0d cycles in the slice, the bound is %0d",
-                                   where(s), out_unit[s], reply_sample[unit], offered, slot_granted[s][slot], cycle,
-                                   path, SLICE_BOUND));
+                    fail($sformatf("%s unit %0d: reply header captured at %0d, the offer before granted at %0d, next request offered at %0d, granted at %0d, first register at %0d: %0d cycles in the slice, the bound is %0d",
+                                   where(s), out_unit[s], reply_sample[unit], grant_before[s], offered,
+                                   slot_granted[s][slot], cycle, path, SLICE_BOUND));
                   end
                 end
                 reply_sample[unit] = -1;
@@ -502,6 +507,8 @@ module are_tb_ports
             reply_sample[unit] = cycle;
             reply_seq[unit] = rx_seq[s];
             reply_offers[unit] = offers_made[s];
+            // A grant seen now is captured now, so its offer no longer holds the slice
+            reply_held[unit] = tx_waiting[s].size() > int'(tx_grant[s]);
             reply_known[unit] = entries_delivered(unit) && unit_fill_sample[unit] < cycle - 24;
           end
         end
@@ -563,6 +570,8 @@ module are_tb_ports
             end
             tx_beats_granted += offer.single ? 1 : 2;
             last_tx_grant = cycle;
+            grant_before[s] = grant_sample[s];
+            grant_sample[s] = cycle;
           end
         end
         if (wb_grant[s]) begin
@@ -667,7 +676,9 @@ module are_tb_ports
           int ready;
           ready = 0;
           for (int unit = s * N; unit < (s + 1) * N; unit++) ready += unit_could_offer(unit, cycle - 5);
-          if (ready > prev_held[s] && prev_held[s] < 2) any_could = 1;
+          // A slice offers again two edges after its last grant at the soonest, so
+          // one whose offer was granted since then could not have offered here
+          if (ready > 0 && prev_held[s] == 0) any_could = 1;
         end
         cause = CAUSE_NONE;
         // With no offer held the slot is lost whatever the room, so the room
@@ -685,12 +696,13 @@ module are_tb_ports
         int held;
         held = tx_waiting[s].size() + tx_granted[s].size();
         if (tx_offer[s]) begin
-          if (held >= ((port_fault == "offers") ? 1 : 2)) fail($sformatf("%s: a third transmit offer while two are held", where(s)));
+          if (held >= ((port_fault == "offers") ? 0 : 1)) begin
+            fail($sformatf("%s: a transmit offer while the last one is ungranted or was granted less than two cycles before", where(s)));
+          end
           tx_waiting[s].push_back('{sample: cycle, single: tx_offer_single[s], number: offers_made[s]});
           offers_made[s]++;
           held++;
         end
-        if (held >= 2) full_sample[s] = cycle;
         if (wb_offer[s]) begin
           if (wb_held[s]) fail($sformatf("%s: a second write-back offer while one is held", where(s)));
           wb_held[s] = 1;
@@ -699,7 +711,7 @@ module are_tb_ports
 
         // The stop as each slice sees it
         if (prev_run[s] && !cfg_run[s]) begin
-          if (held >= 2 && port_fault != "stop") stop_slices_two_offers++;
+          if (tx_waiting[s].size() > 0 && port_fault != "stop") stop_slices_holding++;
           if (tx_waiting[s].size() > 0 && last_tx_grant < cycle - 16) stop_slices_room_out++;
         end
 
