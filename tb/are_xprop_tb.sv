@@ -264,24 +264,18 @@ module are_xprop_slice_tb;
   logic [7:0] scan_out;
   logic tx_offer;
   logic tx_offer_single;
-  logic tx_valid;
-  logic tx_first;
-  logic tx_last;
-  logic tx_kind;
-  logic [4:0] tx_unit;
-  logic [23:0] tx_index;
-  logic [23:0] tx_next;
-  logic [7:0] tx_scale;
-  logic [7:0] tx_seq;
-  logic [511:0] tx_data;
   logic wb_offer;
-  logic wb_valid;
-  logic wb_first;
-  logic wb_last;
-  logic [4:0] wb_unit;
-  logic [23:0] wb_index;
-  logic [7:0] wb_scale;
-  logic [511:0] wb_data;
+  logic out_valid;
+  logic out_writeback;
+  logic out_first;
+  logic out_last;
+  logic out_kind;
+  logic [4:0] out_unit;
+  logic [23:0] out_index;
+  logic [23:0] out_next;
+  logic [7:0] out_scale;
+  logic [7:0] out_seq;
+  logic [511:0] out_data;
   logic pop_valid;
   logic [4:0] pop_unit;
   logic [N-1:0] status_done;
@@ -331,25 +325,19 @@ module are_xprop_slice_tb;
     .tx_offer          (tx_offer),
     .tx_offer_single   (tx_offer_single),
     .tx_grant          (1'b0),
-    .tx_valid          (tx_valid),
-    .tx_first          (tx_first),
-    .tx_last           (tx_last),
-    .tx_kind           (tx_kind),
-    .tx_unit           (tx_unit),
-    .tx_index          (tx_index),
-    .tx_next           (tx_next),
-    .tx_scale          (tx_scale),
-    .tx_seq            (tx_seq),
-    .tx_data           (tx_data),
     .wb_offer          (wb_offer),
     .wb_grant          (1'b0),
-    .wb_valid          (wb_valid),
-    .wb_first          (wb_first),
-    .wb_last           (wb_last),
-    .wb_unit           (wb_unit),
-    .wb_index          (wb_index),
-    .wb_scale          (wb_scale),
-    .wb_data           (wb_data),
+    .out_valid         (out_valid),
+    .out_writeback     (out_writeback),
+    .out_first         (out_first),
+    .out_last          (out_last),
+    .out_kind          (out_kind),
+    .out_unit          (out_unit),
+    .out_index         (out_index),
+    .out_next          (out_next),
+    .out_scale         (out_scale),
+    .out_seq           (out_seq),
+    .out_data          (out_data),
     .pop_valid         (pop_valid),
     .pop_unit          (pop_unit),
     .status_done       (status_done),
@@ -376,23 +364,22 @@ module are_xprop_slice_tb;
       cycles++;
       `CHECK_KNOWN(tx_offer);
       `CHECK_KNOWN(tx_offer_single);
-      `CHECK_KNOWN(tx_valid);
-      `CHECK_KNOWN(tx_first);
-      `CHECK_KNOWN(tx_last);
       `CHECK_KNOWN(wb_offer);
-      `CHECK_KNOWN(wb_valid);
-      `CHECK_KNOWN(wb_first);
-      `CHECK_KNOWN(wb_last);
+      `CHECK_KNOWN(out_valid);
+      `CHECK_KNOWN(out_writeback);
+      `CHECK_KNOWN(out_first);
+      `CHECK_KNOWN(out_last);
+      `CHECK_KNOWN(out_kind);
       `CHECK_KNOWN(pop_valid);
       `CHECK_KNOWN(status_done);
       `CHECK_KNOWN(status_error);
       `CHECK_KNOWN(status_idle);
       `CHECK_KNOWN(status_drop);
       `CHECK_KNOWN(status_retry);
-      `CHECK_VALID(tx_valid, {tx_kind, tx_unit, tx_index, tx_next, tx_scale, tx_seq});
-      `CHECK_VALID(tx_valid, tx_data);
-      `CHECK_VALID(wb_valid, {wb_unit, wb_index, wb_scale});
-      `CHECK_VALID(wb_valid, wb_data);
+      // The top ORs the ports of its slices, so the selected fields must be
+      // known with no beat on the port too
+      `CHECK_KNOWN({out_unit, out_index, out_next, out_scale, out_seq});
+      `CHECK_KNOWN(out_data);
       `CHECK_VALID(pop_valid, pop_unit);
     end
   end
