@@ -203,7 +203,7 @@ own-checks: SIM_TOP_NETLIST = $(SIGNOFF_DIR)/chambeshi_are/layout/final.v
 own-checks: $(OWN_CHECKS)
 
 # Checks of the project's own scripts
-test: test-layout-targets test-flat-timing
+test: test-layout-targets test-flat-timing monitored monitored-bad
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/scan_chains.py --self-test
 

@@ -7,7 +7,7 @@ SRAM_MODELS := $(wildcard tb/macros/*.sv)
 
 include tools/sims.mk
 
-.PHONY: xprop xprop-bad xprop-netlist scan-shift-slice scan-shift-top scan-shift-bad
+.PHONY: xprop xprop-bad xprop-netlist scan-shift-slice scan-shift-top scan-shift-bad monitored monitored-bad
 
 # A bench run that must pass: $(call sim_pass,LOG,COMMAND,PASS_LINE)
 define sim_pass
@@ -44,6 +44,66 @@ xprop-bad:
 	  $(file < tests/cases/xprop_no_ahb_reset.args)),the read of STATUS has no response)
 	$(call sim_case,xprop_slice_no_reset,$(call sim_rtl,are_xprop_slice_tb,$(XPROP_FILES) \
 	  $(file < tests/cases/xprop_no_core_reset.args)),XPROP FAIL at .* status_idle is x after reset)
+
+# Monitored bench
+# Every run of the testbench, with the port monitor on each slice and the
+# top's stream selects. The bench prints its failures and ends without an
+# error status, so a run passes on its pass line alone with no failure line.
+# A run's plusargs are joined by colons in the list.
+MONITORED_DIR = $(SIM_DIR)/monitored
+MONITORED_JOBS := 4
+MONITORED_SECONDS := 300
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+MONITORED_FILES = $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(TOP_RTL) $(BENCH_FILES) tb/are_tb_ports.sv
+MONITORED_RUNS := $(shell python3 -c "import json; \
+  print(' '.join(arg.replace(' ', ':') for arg in json.load(open('design.json'))['bench']['plusargs']))") \
+  +test=workload_spread +test=workload_stall +test=shared_port +test=stop_with_offers
+
+# The verdict of one run's log: $(call bench_verdict,LOG)
+bench_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+monitored:
+	rm -rf $(MONITORED_DIR)
+	mkdir -p $(MONITORED_DIR)
+	@start=$$(date +%s); \
+	for run in $(MONITORED_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+test=//; s/:+/./g; s/=//g'); \
+	  while [ $$(jobs -rp | wc -l) -ge $(MONITORED_JOBS) ]; do wait -n; done; \
+	  ( timeout $(MONITORED_SECONDS) $(call sim_rtl,are_tb_monitored,$(MONITORED_FILES) $${run//:/ }) \
+	      > $(MONITORED_DIR)/$$name.log 2>&1; \
+	    echo $$? > $(MONITORED_DIR)/$$name.status ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for run in $(MONITORED_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+test=//; s/:+/./g; s/=//g'); log=$(MONITORED_DIR)/$$name.log; \
+	  if [ "$$(cat $(MONITORED_DIR)/$$name.status)" = 0 ] && $(call bench_verdict,$$log); then \
+	    echo "monitored $$name: pass"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "monitored $$name: FAIL, exit $$(cat $(MONITORED_DIR)/$$name.status), $$(grep -c 'BENCH FAIL' $$log) failure lines, see $$log"; \
+	    grep -m 4 'BENCH FAIL' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "monitored bench: $$failed of $(words $(MONITORED_RUNS)) runs failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+# Each case file holds the plusargs of a run with a fault put into what the
+# monitor reads, which must fail with the message given:
+# $(call monitored_case,NAME,MESSAGE)
+define monitored_case
+	mkdir -p $(SIM_CASES)
+	timeout $(MONITORED_SECONDS) $(call sim_rtl,are_tb_monitored,$(MONITORED_FILES) \
+	  $(file < tests/cases/$(1).args)) > $(SIM_CASES)/$(1).log 2>&1 || true
+	if $(call bench_verdict,$(SIM_CASES)/$(1).log); then echo "case $(1): the monitor passed a bad input"; exit 1; fi
+	grep -q -- "$(strip $(2))" $(SIM_CASES)/$(1).log || { \
+	  echo "case $(1): the run failed, but not with '$(strip $(2))'"; tail -20 $(SIM_CASES)/$(1).log; exit 1; }
+	grep -m 3 -- "$(strip $(2))" $(SIM_CASES)/$(1).log | sed 's/^/case $(1): /'
+endef
+
+monitored-bad:
+	$(call monitored_case,monitored_slice_latency,cycles in the slice. the bound is 6)
+	$(call monitored_case,monitored_one_offer,a transmit offer while the last one is ungranted)
 
 # Gate netlists
 # The slice's defaults to the placed one; give the routed ones as
