@@ -195,19 +195,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 or of the top is not connected"
   }
 
-  # The port keeps its buffer, if placement has given it one
+  # The port keeps its buffers, if placement has given it some
+  # Timing repair may have put a second buffer ahead of the port's own, so the
+  # chain is cut where the first buffer from slice 7 begins.
   set port_net [$port getNet]
   set port_load ""
   if {$port_net eq $previous} {
     $port disconnect
   } else {
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set port_load [[$iterm getInst] findITerm A]
+    set net $port_net
+    while {$port_load eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [[$iterm getInst] findITerm A]
+        }
       }
-    }
-    if {$port_load eq "" || [$port_load getNet] ne $previous} {
-      error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 does not drive the port scan_out\[$chain\]"
+      if {$driver eq "" || [$driver getNet] eq "NULL"} {
+        error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 does not drive the port scan_out\[$chain\]"
+      }
+      if {[$driver getNet] eq $previous} {
+        set port_load $driver
+      } else {
+        set net [$driver getNet]
+      }
     }
     $port_load disconnect
   }
