@@ -178,6 +178,7 @@ module are_tb_ports
   int rx_samples = 0;
   int slice_worst = 0;
   int slice_samples = 0;
+  int held_samples = 0;
   int mac_worst = 0;
   int mac_samples = 0;
   int mac_shorter = 0;
@@ -375,18 +376,25 @@ module are_tb_ports
             if (out_first[s] && slot_valid[s][slot]) begin
               int unit;
               unit = s * N + int'(out_unit[s]);
-              // The slice's part of the latency, where nothing held the pick back
+              // The slice's part of the latency, where nothing held the pick back.
+              // A round whose slice held an ungranted offer when the reply
+              // arrived is counted from that offer's grant, one cycle earlier
+              // than its capture, since the slice offers again two edges after it.
               if (reply_sample[unit] >= 0 && out_seq[s] == reply_seq[unit] + 8'd1) begin
                 longint offered;
+                longint start;
                 int path;
                 offered = slot_offered[s][slot];
-                path = int'(cycle - reply_sample[unit]) + ((port_fault == "slice_latency") ? 1 : 0);
-                if (slot_offer[s][slot] == reply_offers[unit] && !reply_held[unit] && reply_known[unit]
+                start = reply_sample[unit];
+                if (reply_held[unit] && grant_before[s] - 1 > start) start = grant_before[s] - 1;
+                path = int'(cycle - start) + ((port_fault == "slice_latency") ? 1 : 0);
+                if (slot_offer[s][slot] == reply_offers[unit] && reply_known[unit]
                     && slots_short_sample[s] < reply_sample[unit] - 2
                     && arbiter_free[s][offered % HISTORY]
                     && fill_sample[s] < reply_sample[unit] - 2 && unit_fill_sample[unit] < reply_sample[unit] - 24
                     && wb_low_sample < reply_sample[unit] - 256) begin
                   slice_samples++;
+                  if (reply_held[unit]) held_samples++;
                   if (path > slice_worst) slice_worst = path;
                   if (path > SLICE_BOUND) begin
                     fail($sformatf("%s unit %0d: reply header captured at %0d, the offer before granted at %0d, next request offered at %0d, granted at %0d, first register at %0d: %0d cycles in the slice, the bound is %0d",
@@ -761,8 +769,8 @@ module are_tb_ports
   end
 
   final begin
-    $display("port monitor: mac_rx to slice %0d (slices 0 and 1) and %0d (2 to 7) at worst over %0d replies; slice %0d at worst over %0d unhindered rounds; slice port to mac_tx %0d over %0d beats; %0d select checks",
-             rx_worst[0], rx_worst[1], rx_samples, slice_worst, slice_samples, mac_worst, mac_samples, select_checks);
+    $display("port monitor: mac_rx to slice %0d (slices 0 and 1) and %0d (2 to 7) at worst over %0d replies; slice %0d at worst over %0d unhindered rounds (%0d of them after an earlier offer's grant); slice port to mac_tx %0d over %0d beats; %0d select checks",
+             rx_worst[0], rx_worst[1], rx_samples, slice_worst, slice_samples, held_samples, mac_worst, mac_samples, select_checks);
   end
 
 endmodule
