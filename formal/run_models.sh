@@ -118,7 +118,7 @@ mutant() {
 # takes in a part of it.
 transmit='STALE_REPLIES=false WRITE_BACK=false PROGRESS=false TX_CHOICES=2 WB_CHOICES=1'
 progress='STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 TIMEOUT_CHOICES=1 TX_CHOICES=2 WB_CHOICES=1'
-receive='TRANSMIT=false FILL_CHOICES=1 TX_CHOICES=2 WB_CHOICES=2 WB_AGE=2'
+receive='TRANSMIT=false FILL_CHOICES=1 TX_CHOICES=3 WB_CHOICES=3 WB_AGE=2'
 stop="$progress STOP=true PROGRESS=false"
 port='ROUNDS=false STALE_REPLIES=false WRITE_BACK=false RETRY_LIMIT=0 PROGRESS=false
   STOP=true FILL_CHOICES=1 TIMEOUT_CHOICES=1 REPLY_CHOICES=1 SOURCE_CHOICES=6'
@@ -159,8 +159,15 @@ caught round_protocol protocol_one_slot stuck \
 
 caught slice_pipeline pipeline_short_lookahead off "fill beat lost" \
   "$transmit FILL_LOOKAHEAD=1"
-caught slice_pipeline pipeline_three_offers off "staging overwritten before launch" \
-  "$port OFFERS_HELD=3"
+caught slice_pipeline pipeline_two_offers off \
+  "more transmit offers than the top holds|staging overwritten before launch|launch register overwritten" \
+  "$port OFFERS_HELD=2"
+caught slice_pipeline pipeline_offer_at_grant off \
+  "launch register overwritten while its beat is on the port" \
+  "$port NEXT_OFFER_AFTER_CAPTURE=false"
+caught slice_pipeline pipeline_result_read_at_grant off \
+  "launch register overwritten while its beat is on the port" \
+  "$receive RESULT_READ_AFTER_CAPTURE=false"
 caught slice_pipeline pipeline_keep_retransmission off \
   "retransmission still due after its round was answered" \
   "$transmit CANCEL_UNOFFERED_RETRANSMISSION=false"
@@ -178,8 +185,8 @@ caught slice_pipeline pipeline_no_t2 off "write-back offer passed over after its
   "$port RULE_T2=false"
 caught slice_pipeline pipeline_no_w2 off "transmit slot lost to write-back" \
   "$port RULE_W2=false"
-caught slice_pipeline pipeline_grants_out_of_order off \
-  "transmit grant out of offer order|stream select disagrees" "$port GRANTS_IN_ORDER=false"
+caught slice_pipeline pipeline_select_at_capture off "two streams selected onto the port" \
+  "$port SELECT_AT_LAUNCH=false"
 caught slice_pipeline pipeline_withdraw_at_stop off "grant without an offer" \
   "$port SLICE_KEEPS_OFFERS=false"
 caught slice_pipeline pipeline_top_clears_at_stop off \

@@ -35,10 +35,12 @@ const
 
   -- Design choices that the mutant runs change
   FILL_LOOKAHEAD : 2;
-  OFFERS_HELD : 2;
+  OFFERS_HELD : 1;
+  NEXT_OFFER_AFTER_CAPTURE : true;
+  RESULT_READ_AFTER_CAPTURE : true;
+  SELECT_AT_LAUNCH : true;
   WRITE_AFTER_MATCH : true;
   CANCEL_UNOFFERED_RETRANSMISSION : true;
-  GRANTS_IN_ORDER : true;
   RULE_T1 : true;
   RULE_T2 : true;
   RULE_W1 : true;
@@ -46,8 +48,8 @@ const
   SLICE_KEEPS_OFFERS : true;
   TOP_KEEPS_OFFERS : true;
 
-  -- An offer counts until its first beat leaves, so one more entry holds a
-  -- packet whose second beat is still to go
+  -- A granted packet keeps its entry until its last beat leaves, so one
+  -- more entry than the offers held
   OFFER_ENTRIES : OFFERS_HELD + 1;
 
 type
@@ -55,9 +57,7 @@ type
   slot_t : 0..SLOTS-1;
   result_t : scalarset(RESULTS);
   row_t : 0..1;
-  pair_t : 0..1;
   entry_t : 0..OFFER_ENTRIES-1;
-  held_t : 0..OFFERS_HELD-1;
   block_state_t : enum { VACANT, FILLING, HELD };
   result_state_t : enum { FREE, RESERVED, WRITING, WAITING, READING };
   stream_t : enum { IDLE, REQUEST, RESULT };
@@ -71,14 +71,12 @@ type
     unit : unit_t;
     slot : slot_t;
     row : row_t;
-    pair : pair_t;
   end;
 
   block_data_t : record
     unit : unit_t;
     slot : slot_t;
     row : row_t;
-    pair : pair_t;
     generation : boolean;
   end;
 
@@ -87,7 +85,6 @@ type
     block : boolean;
     slot : slot_t;
     generation : boolean;
-    pair : pair_t;
     age : 0..GRANT_DELAY;
     granted : boolean;
     since_grant : 0..2;
@@ -128,9 +125,11 @@ type
   -- The top's view of this slice. Other slices appear only through the
   -- choices of each cycle: transmit may grant another slice's two-beat
   -- packet, and write-back may be told that another slice holds a transmit
-  -- offer. Both arbiters decide from the offers held and the offer wires.
+  -- offer. Both arbiters decide from the pending offer and the offer wire.
+  -- single is the one-beat flag of the pending transmit offer, undefined
+  -- while none is pending.
   top_t : record
-    offers : array [held_t] of boolean;
+    single : boolean;
     result : boolean;
     age : 0..WB_AGE;
     room : boolean;
@@ -170,18 +169,24 @@ type
     match : boolean;
     launch_request : boolean;
     launch_result : boolean;
+    select_request : boolean;
+    select_result : boolean;
   end;
 
 var
   running : boolean;
   units : array [unit_t] of unit_state_t;
 
-  -- Block queue port and the two transmit staging pairs
+  -- Block queue port and the transmit staging: row 0 in the launch
+  -- register, row 1 in its staging register. An empty request loads a zero
+  -- row 0, which takes no port cycle.
   fill_at : array [0..2] of fill_beat_t;
   fill_open : unit_t;
   read_at : array [0..1] of block_read_t;
   read_out : block_data_t;
-  stage : array [pair_t] of array [row_t] of block_data_t;
+  zero_at : boolean;
+  zero_out : boolean;
+  stage : array [row_t] of block_data_t;
   offers : array [entry_t] of offer_t;
   offer_next : unit_t;
 
@@ -207,14 +212,15 @@ var
 
 -- Helpers
 
--- An offer counts from its pulse until its first beat leaves. A beat that
--- leaves at this edge no longer counts for the offer decided at it.
+-- An offer counts from its pulse until its grant is captured, the edge
+-- before its first beat leaves, so the next offer loads with that beat.
 function offers_counted() : 0..OFFER_ENTRIES;
 var count : 0..OFFER_ENTRIES;
 begin
   count := 0;
   for i : entry_t do
-    if !isundefined(offers[i].unit) & (!offers[i].granted | offers[i].since_grant = 0) then
+    if !isundefined(offers[i].unit) &
+       (!offers[i].granted | NEXT_OFFER_AFTER_CAPTURE & offers[i].since_grant = 0) then
       count := count + 1;
     end;
   end;
@@ -286,23 +292,6 @@ begin
   return running & offers_counted() < OFFERS_HELD;
 end;
 
--- A block request stages into a pair that no held request uses, else into
--- that of the oldest, whose beats have left by the time the rows land.
-function free_pair() : pair_t;
-begin
-  for p : pair_t do
-    if !exists i : entry_t do
-         !isundefined(offers[i].unit) & offers[i].block & offers[i].pair = p
-       end then
-      return p;
-    end;
-  end;
-  for i : entry_t do
-    if !isundefined(offers[i].unit) & offers[i].block then return offers[i].pair; end;
-  end;
-  return 0;
-end;
-
 function wb_count() : 0..RESULTS;
 var count : 0..RESULTS;
 begin
@@ -362,7 +351,7 @@ end;
 
 function tx_offer_held() : boolean;
 begin
-  return !isundefined(top.offers[0]);
+  return !isundefined(top.single);
 end;
 
 -- T1 and T2 hold transmit off this slice, and a packet's second beat holds
@@ -396,7 +385,7 @@ function tx_grants_two(tx : 0..TX_CHOICES-1) : boolean;
 begin
   if tx = 2 then return true; end;
   if tx = 0 then return false; end;
-  return !top.offers[0];
+  return !top.single;
 end;
 
 -- W1 keeps the beats apart, W2 keeps write-back from costing transmit a slot
@@ -430,49 +419,29 @@ begin
 end;
 
 procedure top_add_offer(single : boolean);
-var placed : boolean;
 begin
-  placed := false;
-  for i : held_t do
-    if !placed & isundefined(top.offers[i]) then
-      top.offers[i] := single;
-      placed := true;
-    end;
-  end;
-  assert placed "more transmit offers than the top holds";
+  assert isundefined(top.single) "more transmit offers than the top holds";
+  top.single := single;
 end;
 
-procedure top_pop_offer();
-begin
-  for i : held_t do
-    if i < OFFERS_HELD-1 then
-      if isundefined(top.offers[i+1]) then
-        undefine top.offers[i];
-      else
-        top.offers[i] := top.offers[i+1];
-      end;
-    end;
-  end;
-  undefine top.offers[OFFERS_HELD-1];
-end;
-
--- The slice takes a grant for its oldest offer not yet granted
+-- The slice takes a grant for its one offer not yet granted
 procedure grant_request();
 var single : boolean;
     found : boolean;
     k : entry_t;
 begin
-  single := top.offers[0];
-  top_pop_offer();
+  single := top.single;
+  undefine top.single;
   found := false;
   for i : entry_t do
     if !isundefined(offers[i].unit) & !offers[i].granted then
-      if !found | !GRANTS_IN_ORDER then k := i; end;
+      assert !found "more transmit offers than the top holds";
+      k := i;
       found := true;
     end;
   end;
   assert found "transmit grant without an offer";
-  assert offers[k].block = !single "transmit grant out of offer order";
+  assert offers[k].block = !single "one-beat flag disagrees with the offer";
   offers[k].granted := true;
   offers[k].since_grant := 0;
   expect(REQUEST, single);
@@ -500,6 +469,8 @@ begin
   undefine decided;
   decided.launch_request := false;
   decided.launch_result := false;
+  decided.select_request := false;
+  decided.select_result := false;
 
   -- Offers that no unit stands behind
   if !ROUNDS then
@@ -541,7 +512,8 @@ begin
     s := wb_order[0];
     if results[s].state = WAITING then
       if (isundefined(wb_offer.held) & isundefined(wb_stage[0]) & isundefined(wb_stage[1])) |
-         (!isundefined(wb_offer.held) & wb_offer.granted & wb_offer.since_grant >= 1) then
+         (!isundefined(wb_offer.held) & wb_offer.granted &
+          (wb_offer.since_grant >= 1 | !RESULT_READ_AFTER_CAPTURE)) then
         decided.wb_read.slot := s;
         decided.wb_read.row := 0;
       end;
@@ -556,7 +528,9 @@ begin
                       !isundefined(wb_stage[0]) & !isundefined(wb_stage[1]);
 end;
 
--- Beats the output register launches at this edge
+-- Beats launched at this edge. out_* is an AND-OR of the transmit and
+-- write-back launch registers under the slice's stream selects, which load
+-- at the launch edge.
 
 procedure launch_requests();
 var beat : row_t;
@@ -568,13 +542,18 @@ begin
   count := 0;
   for i : entry_t do
     finished := false;
+    if !SELECT_AT_LAUNCH & !isundefined(offers[i].unit) & offers[i].granted &
+       offers[i].since_grant = 0 then
+      decided.select_request := true;
+    end;
     if !isundefined(offers[i].unit) & offers[i].granted &
        (offers[i].since_grant = 1 | (offers[i].since_grant = 2 & offers[i].block)) then
       assert !decided.launch_request "two request beats at one edge";
       decided.launch_request := true;
+      decided.select_request := true;
       beat := offers[i].since_grant - 1;
       if offers[i].block & TRANSMIT then
-        alias b : stage[offers[i].pair][beat] do
+        alias b : stage[beat] do
           if ROUNDS then
             assert !isundefined(b.unit) & !isundefined(b.generation) &
                    b.unit = offers[i].unit & b.slot = offers[i].slot &
@@ -603,6 +582,10 @@ end;
 procedure launch_results();
 var beat : row_t;
 begin
+  if !SELECT_AT_LAUNCH & !isundefined(wb_offer.held) & wb_offer.granted &
+     wb_offer.since_grant = 0 then
+    decided.select_result := true;
+  end;
   if !isundefined(wb_offer.held) & wb_offer.granted &
      (wb_offer.since_grant = 1 | wb_offer.since_grant = 2) then
     beat := wb_offer.since_grant - 1;
@@ -613,39 +596,52 @@ begin
     end;
     assert !decided.launch_request "two beats on the output port";
     decided.launch_result := true;
+    decided.select_result := true;
     if beat = 1 then
       undefine wb_offer;
     end;
   end;
 end;
 
--- The top's stream selects must match what the output register launches
+-- The top's stream selects must match what the slice launches
 procedure check_port();
 begin
+  assert !(decided.select_request & decided.select_result) "two streams selected onto the port";
   if decided.launch_request then
-    assert top.select[0] = REQUEST "stream select disagrees with the output register";
+    assert top.select[0] = REQUEST "stream select disagrees with the port";
   elsif decided.launch_result then
-    assert top.select[0] = RESULT "stream select disagrees with the output register";
+    assert top.select[0] = RESULT "stream select disagrees with the port";
   else
-    assert top.select[0] = IDLE "stream select disagrees with the output register";
+    assert top.select[0] = IDLE "stream select disagrees with the port";
   end;
   top.select[0] := top.select[1];
   top.select[1] := top.select[2];
   top.select[2] := IDLE;
 end;
 
--- Staging registers take the memory outputs of the last cycle
+-- Staging registers take the memory outputs of the last cycle. Row 0 goes
+-- into the launch register, which also carries the second beat from the
+-- edge it leaves, so row 0 must not land at an edge of its stream's launch.
 
 procedure capture_stage();
 begin
+  if (!isundefined(read_out.unit) & read_out.row = 0) | zero_out then
+    assert !decided.launch_request "launch register overwritten while its beat is on the port";
+  end;
+  if zero_out then
+    assert isundefined(stage[0].unit) "staging overwritten before launch";
+  end;
   if !isundefined(read_out.unit) then
-    assert isundefined(stage[read_out.pair][read_out.row].unit) "staging overwritten before launch";
-    stage[read_out.pair][read_out.row] := read_out;
+    assert isundefined(stage[read_out.row].unit) "staging overwritten before launch";
+    stage[read_out.row] := read_out;
   end;
 end;
 
 procedure capture_wb_stage();
 begin
+  if !isundefined(wb_out.slot) & wb_out.row = 0 then
+    assert !decided.launch_result "launch register overwritten while its beat is on the port";
+  end;
   if !isundefined(wb_out.slot) then
     assert isundefined(wb_stage[wb_out.row]) "write-back staging overwritten before launch";
     wb_stage[wb_out.row] := wb_out.slot;
@@ -658,6 +654,8 @@ procedure block_queue_port();
 var s : slot_t;
 begin
   undefine read_out;
+  zero_out := zero_at;
+  zero_at := false;
   if !isundefined(fill_at[0].unit) then
     assert isundefined(read_at[0].unit) "fill beat lost";
     alias q : units[fill_at[0].unit] do
@@ -684,7 +682,6 @@ begin
       read_out.unit := r.unit;
       read_out.slot := r.slot;
       read_out.row := r.row;
-      read_out.pair := r.pair;
       if !isundefined(units[r.unit].rows[r.slot][r.row]) then
         read_out.generation := units[r.unit].rows[r.slot][r.row];
       end;
@@ -853,7 +850,6 @@ var u : unit_t;
     s : result_t;
     i : entry_t;
     placed : boolean;
-    pair : pair_t;
 begin
   -- Transmit offer and its two block reads
   if !isundefined(decided.offer) then
@@ -866,9 +862,6 @@ begin
       end;
     end;
     assert placed "more transmit offers than the slice holds";
-    if TRANSMIT then
-      pair := free_pair();
-    end;
     offers[i].unit := u;
     offers[i].age := 0;
     offers[i].granted := false;
@@ -877,12 +870,10 @@ begin
       offers[i].block := decided.offer_block;
       if decided.offer_block & TRANSMIT then
         offers[i].slot := 0;
-        offers[i].pair := pair;
         assert isundefined(read_at[0].unit) "transmit reads overlap";
         read_at[0].unit := 0;
         read_at[0].slot := 0;
         read_at[0].row := 0;
-        read_at[0].pair := pair;
         read_at[1] := read_at[0];
         read_at[1].row := 1;
       end;
@@ -909,16 +900,17 @@ begin
         if q.block & TRANSMIT then
           offers[i].slot := q.head;
           offers[i].generation := q.generation[q.head];
-          offers[i].pair := pair;
           assert isundefined(read_at[0].unit) "transmit reads overlap";
           read_at[0].unit := u;
           read_at[0].slot := q.head;
           read_at[0].row := 0;
-          read_at[0].pair := offers[i].pair;
           read_at[1] := read_at[0];
           read_at[1].row := 1;
         end;
       end;
+    end;
+    if TRANSMIT & !offers[i].block then
+      zero_at := true;
     end;
     top_add_offer(!offers[i].block);
   end;
@@ -1078,6 +1070,8 @@ startstate "armed"
   undefine fill_open;
   undefine read_at;
   undefine read_out;
+  zero_at := false;
+  zero_out := false;
   undefine stage;
   undefine offers;
   offer_next := 0;
@@ -1234,7 +1228,7 @@ begin
     end;
   end;
   if !TOP_KEEPS_OFFERS then
-    undefine top.offers;
+    undefine top.single;
     top.result := false;
     undefine top.age;
     top.waited := 0;
@@ -1268,8 +1262,9 @@ cover "stale reply while a result of its unit waits"
     results[s].state = WAITING & results[s].unit = rx_in.unit
   end;
 
-cover "both staging pairs in use"
-  !TRANSMIT | forall p : pair_t do exists r : row_t do !isundefined(stage[p][r].unit) end end;
+cover "an offer waits while the last packet is still leaving"
+  !TRANSMIT | exists i : entry_t do !isundefined(offers[i].unit) & !offers[i].granted end &
+              exists i : entry_t do !isundefined(offers[i].unit) & offers[i].granted end;
 
 cover "both streams granted onto the port two edges apart"
   WB_CHOICES = 1 |
@@ -1281,5 +1276,7 @@ cover "write-back granted beside another slice's two-beat packet"
 cover "a write-back offer reaches its age while transmit offers are held"
   WB_CHOICES = 1 | top.result & top.age >= WB_AGE & tx_offer_held();
 
-cover "cfg_run falls while two offers are held"
-  !STOP | !running & offers_counted() = 2;
+cover "cfg_run falls while an offer waits behind a packet still leaving"
+  !STOP | !running &
+  exists i : entry_t do !isundefined(offers[i].unit) & !offers[i].granted end &
+  exists i : entry_t do !isundefined(offers[i].unit) & offers[i].granted end;
