@@ -85,15 +85,21 @@ seed 3, ``fill_burst`` and ``latency``, 5.7 s together.
 Shared output port, latency and rate
 ------------------------------------
 
-The slice's one output port, its two transmit offers, the rules T1, T2, W1
-and W2, the stop that withdraws no offer, the early marks of every ingest beat
-and the latencies counted from capture to capture (doc/specification.rst,
-"Output ports and arbitration" and "Latency budgets") need the monitors and
-runs below. None of them has run on the files of this commit, because the RTL
-they check is not yet in it. The runs table above describes the bench before
-them, and ``latency`` there still expects 15 cycles.
+The slice's one output port, its one transmit offer at a time, the rules
+T1, T2, W1 and W2, the stop that withdraws no offer, the early marks of every
+ingest beat and the latencies counted from capture to capture
+(doc/specification.rst, "Output ports and arbitration" and "Latency
+budgets") need the monitors and runs below. The runs table above describes
+the bench before the revision. ``latency`` now expects 14 cycles at the
+ports for slices 0 and 1 and 13 for slices 2 to 7.
 
-.. list-table:: Monitors, in every run
+The monitors stand in tb/are_tb_ports.sv, in a monitored bench (top
+``are_tb_monitored``) that runs outside sign-off. Sign-off's mutant check
+builds every bench on the flattened RTL, where the slices' ports and the
+top's stream selects keep no name, so the monitored bench cannot be one of
+its benches.
+
+.. list-table:: Monitors, in every run of the monitored bench
    :header-rows: 1
 
    * - monitor
@@ -102,7 +108,7 @@ them, and ``latency`` there still expects 15 cycles.
      - at most one beat a cycle on ``out_*``; ``tx_select[s]`` and
        ``wb_select[s]`` of the top agree with ``out_valid`` and
        ``out_writeback`` of slice s in every cycle; each grant's beats come
-       two and three cycles after it, in the order of the offers
+       two and three cycles after it
    * - latency, at every slice port
      - 4 cycles from ``r0`` to the input register of slices 0 and 1, 3 for
        slices 2 to 7; 6 cycles from the input register capturing a reply's
@@ -125,9 +131,9 @@ them, and ``latency`` there still expects 15 cycles.
        transmit backlog with write-back granted beside two-beat grants (B2,
        W2), and grants that T1 and W1 must hold apart
    * - ``stop_with_offers``
-     - a stop while slices hold two transmit offers and a write-back offer
-       and granted room is out: every offered packet leaves whole, no grant
-       meets an empty staging pair, all room comes back and the engine
+     - a stop while slices hold a transmit offer and a write-back offer and
+       granted packets and room are out: every offered packet leaves whole,
+       no grant finds its request gone, all room comes back and the engine
        reports idle
    * - ``fill_burst``
      - as before, with early marks of dropped blocks, which have no beat
@@ -139,19 +145,52 @@ them, and ``latency`` there still expects 15 cycles.
      - the rate runs of the specification ("Sustained rate"): replies after
        exactly 128 cycles, spread over 1 to 128, and 128 with a 64-cycle
        stall of ``mac_tx_tready``; each prints the figure to four decimals
-       over whole packets and the lost grant slots by cause, and fails on a
-       slot of no listed cause
+       over whole packets, and the monitored bench also prints the lost
+       grant slots by cause and fails on a slot of no listed cause
 
-Sign-off allows at most twelve runs in a design's bench, and design.json
-lists twelve, so ``shared_port``, ``stop_with_offers``, ``workload_spread``
-and ``workload_stall`` can join the list only in place of runs or seeded
-repeats that are there now.
+Sign-off's list holds twelve runs, its limit, so ``shared_port``,
+``stop_with_offers``, ``workload_spread`` and ``workload_stall`` run only in
+the testbench's own runs and the monitored bench.
+
+On the RTL with one transmit offer a slice (commits 7198b10 and 39d35bd),
+the bench without the monitors gave the results below, in its own runs
+outside sign-off.
+
+.. list-table:: Runs on the RTL of commits 7198b10 and 39d35bd, bench without monitors
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``latency``
+     - reply to next request 14 cycles for slices 0 and 1 and 13 for slices
+       2 to 7 (46 rounds each), at the bounds
+   * - ``workload``
+     - 2.0000: 4,995 block requests in cycles 1,913 to 11,903, ``mac_tx``
+       never idle
+   * - ``workload_spread``
+     - 2.0052: 4,799 block requests in cycles 1,913 to 11,536, ``mac_tx``
+       idle for 25 cycles, so the rate is missed; the slice with two offers
+       gave 2.0023 (11 idle cycles, RTL of commit 594d3ca)
+   * - ``workload_stall``
+     - 2.0130: 4,915 block requests, ``mac_tx`` idle only in the 64 cycles
+       of the stall, write-back 64 beats during them
+   * - ``shared_port``, ``stop_with_offers``
+     - fail at cycle 41 by design, since only the port monitor judges
+       them
+
+Still to be judged on this RTL: every run of the monitored bench, which
+covers the two monitors above, ``shared_port``, ``stop_with_offers`` and the
+lost grant slots by cause of the three rate runs (and so the cause of
+``workload_spread``'s 25 idle cycles), sign-off's bench, coverage and
+mutant checks on both levels, and the gate-level simulation of the slice's
+new netlist.
 
 The slice pipeline model (formal/README.rst) checks the same port rules
-against one slice cycle by cycle. It now holds two staged transmit offers, one
-output register for both streams and the top's two arbiters, and ``cfg_run``
-may fall between any two edges. These properties are new, and each has a
-mutant that removes the rule behind it.
+against one slice cycle by cycle. It holds one staged transmit offer, the
+port as a selection of the transmit and write-back launch registers, and
+the top's two arbiters with one pending offer a slice, and ``cfg_run`` may
+fall between any two edges. Each property below has a mutant that removes
+the rule behind it.
 
 .. list-table:: Model checks of the shared port (formal/run_models.sh, run on the files of this commit)
    :header-rows: 1
@@ -162,15 +201,17 @@ mutant that removes the rule behind it.
    * - no two beats meet on a slice's port
      - ``pipeline_receive``, ``pipeline_port``
      - ``pipeline_no_t1``, ``pipeline_no_w1``
-   * - the stream selects agree with the output register
+   * - the top's stream selects agree with the port
      - all five pipeline runs
      - (the two above)
-   * - grants in the order of the offers
+   * - the slice's selects never pick both launch registers
      - all five pipeline runs
-     - ``pipeline_grants_out_of_order``
-   * - at most two transmit offers, each staged in its own pair
-     - ``pipeline_transmit``, ``pipeline_port``
-     - ``pipeline_three_offers``
+     - ``pipeline_select_at_capture``
+   * - one transmit offer at a time, and no row lands in a launch register
+       while its stream has a beat on the port
+     - ``pipeline_transmit``, ``pipeline_port``, ``pipeline_receive``
+     - ``pipeline_two_offers``, ``pipeline_offer_at_grant``,
+       ``pipeline_result_read_at_grant``
    * - every granted packet sent after a stop
      - ``pipeline_stop``, ``pipeline_port``
      - ``pipeline_withdraw_at_stop``, ``pipeline_top_clears_at_stop``
@@ -185,11 +226,12 @@ mutant that removes the rule behind it.
      - ``pipeline_write_before_match``, ``pipeline_one_slot``
 
 All six model runs passed within the five-minute limit (the longest,
-``pipeline_transmit``, in 131 s on two threads), and all 17 mutants were
-caught, in one run of the script on a loaded machine that took 12 minutes.
-Its figures are in formal/README.rst ("Results"). The model does not check
-the 32-cycle age with units behind the offers, the room counts of the rings,
-or the lost grant slots' causes beyond the write-back rules.
+``pipeline_receive``, in 146 s on two threads), and all 19 mutants were
+caught, in one run of ``make model`` that took 12.5 minutes (commit
+634b96e). Its figures are in formal/README.rst ("Results").
+The model does not check the 32-cycle age with units behind the offers,
+the room counts of the rings, or the lost grant slots' causes beyond the
+write-back rules.
 
 Power-on reset
 --------------
@@ -514,6 +556,9 @@ Known gaps
 ----------
 
 - The rate goal is missed by 0.002 cycles a block; see README.
+- On the RTL with one transmit offer a slice, ``workload_spread`` misses the
+  rate (2.0052, 25 idle ``mac_tx`` cycles). Its lost slots by cause wait for
+  the monitored bench.
 - Credit and watermark checks are one-sided, because the testbench sees a freed
   block later than the engine does.
 - The latency bound is checked only with one unit running.
