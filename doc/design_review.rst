@@ -17,8 +17,9 @@ The spine and merge revision (doc/merge_plan.rst) was reviewed the same way
 before its RTL, by two reviewers given only the requirements and that plan.
 Their 21 findings (A1 to A11, B1 to B10) and the fix of each stand in the
 plan's own review table, with the test or layout run that is to cover it.
-The high and medium ones are M1 to M7 below. None of them is covered yet,
-since the revision's RTL, tests and layout come next.
+The high and medium ones are M1 to M7 below. M8 came later, from the
+synthesis and floorplan of the revision's first slice. The rows say which
+runs on the revision's RTL cover them so far.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,9 @@ since the revision's RTL, tests and layout come next.
      - blocker
      - the arbiter grants from the offer wires in the cycle they arrive;
        every latency counted capture to capture (4, 6, 4)
-     - to come: latency monitor at every slice port
+     - ``latency`` on the RTL of commits 7198b10 and 39d35bd: 14 cycles at
+       the ports for slices 0 and 1, 13 for slices 2 to 7; to come: latency
+       monitor at every slice port
    * - M2
      - the spine's supply counted the 25 um strips at the port edges that
        the plan kept free of buses: the south spine's buses needed 106% of
@@ -352,14 +355,22 @@ since the revision's RTL, tests and layout come next.
      - major
      - arbitration rules T1, T2, W1, W2 of the plan (offer wire counts as
        outstanding, a 32-cycle write-back age, write-back beside two-beat
-       transmit grants)
-     - to come: ``shared_port``, ``workload_stall``
+       transmit grants), with one transmit offer a slice
+     - ``workload_stall`` on the RTL of commits 7198b10 and 39d35bd:
+       ``mac_tx`` idle only in its stall; slice pipeline model
+       (``pipeline_no_t1``, ``pipeline_no_w1``, ``pipeline_no_t2``,
+       ``pipeline_no_w2`` caught); to come: ``shared_port``
    * - M6
      - a stop could drop a granted second offer, losing ring credits or a
        block (B6)
      - major
-     - no offer is withdrawn; a stop grants and sends every held offer
-     - to come: ``stop_with_offers``, slice pipeline model with the arbiter
+     - no offer is withdrawn; a stop grants and sends every held offer. A
+       slice now holds one transmit offer, so no second offer is left, and
+       the rule stays for the one it holds
+     - slice pipeline model with the arbiter (``pipeline_stop``,
+       ``pipeline_port``, ``pipeline_withdraw_at_stop`` and
+       ``pipeline_top_clears_at_stop`` caught); to come:
+       ``stop_with_offers``
    * - M7
      - the lost-slot criterion counted slots no design can use, and the
        workload ran replies at 96 to 104 cycles rather than the specified
@@ -367,4 +378,23 @@ since the revision's RTL, tests and layout come next.
      - major
      - lost slots counted by cause; workload runs at exactly 128 cycles and
        spread to 128; the rate printed to four decimals
-     - to come: ``workload``, ``workload_spread``
+     - ``workload`` 2.0000 and ``workload_spread`` 2.0052 (25 idle
+       ``mac_tx`` cycles, open) on the RTL of commits 7198b10 and 39d35bd;
+       to come: their lost slots by cause in the monitored bench
+   * - M8
+     - the plan's slice, with two transmit offers (a second staging pair of
+       1,024 flops) and an output register (586), synthesized to 30,695
+       cells and 10,347 registers and needed a core 283.068 um wide at 52%,
+       a die of 29,264 um2, against the 27,930 um2 that the slice's locked
+       limits allow for the outline frozen at the RTL freeze (272.214 by
+       102.600 um); the plan's 11 um longer slice overlooked that limit
+     - blocker
+     - one transmit offer a slice and one pending offer a slice in the top's
+       arbiters; no output register, ``out_*`` one AND-OR of the launch
+       registers under selects loaded at the launch edge; the slice of
+       commit 7198b10 fills the frozen core to 52.27% (29,190 cells, 8,793
+       registers, 14,082.8 um2); ``workload_spread`` loses rate with one
+       offer (2.0052 against 2.0023)
+     - the floorplan's outline check (flow/are_slice/outline.tcl), sign-off's
+       ``die_area_um2`` goal; slice pipeline model (``pipeline_two_offers``,
+       ``pipeline_offer_at_grant``, ``pipeline_select_at_capture`` caught)
