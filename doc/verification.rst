@@ -94,7 +94,8 @@ the bench before the revision. ``latency`` now expects 14 cycles at the
 ports for slices 0 and 1 and 13 for slices 2 to 7.
 
 The monitors stand in tb/are_tb_ports.sv, in a monitored bench (top
-``are_tb_monitored``) that runs outside sign-off. Sign-off's mutant check
+``are_tb_monitored``, ``make monitored``, part of ``make test``) that runs
+outside sign-off. Sign-off's mutant check
 builds every bench on the flattened RTL, where the slices' ports and the
 top's stream selects keep no name, so the monitored bench cannot be one of
 its benches.
