@@ -195,30 +195,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 or of the top is not connected"
   }
 
-  # The port keeps its buffers, if placement has given it some
-  # Timing repair may have put a second buffer ahead of the port's own, so the
-  # chain is cut where the first buffer from slice 7 begins.
+  # The port keeps its repeaters, if placement has given it some
+  # Timing repair may have put buffers or an inverter pair ahead of the
+  # port's own buffer, so the chain is cut where the first repeater from
+  # slice 7 begins. An odd count of inverters would turn the chain's last
+  # value over, and stops the stitch.
   set port_net [$port getNet]
   set port_load ""
   if {$port_net eq $previous} {
     $port disconnect
   } else {
     set net $port_net
+    set inverters 0
     while {$port_load eq ""} {
       set driver ""
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} $master -> kind]} {
           set driver [[$iterm getInst] findITerm A]
+          incr inverters [expr {$kind eq "INV"}]
         }
       }
       if {$driver eq "" || [$driver getNet] eq "NULL"} {
-        error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 does not drive the port scan_out\[$chain\]"
+        set found [lmap iterm [$net getITerms] {
+          format "%s (%s)" [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+        }]
+        error "scan_stitch.tcl: scan_out\[$chain\] of slice 7 does not drive the port scan_out\[$chain\]; net [$net getName] joins [join $found {, }]"
       }
       if {[$driver getNet] eq $previous} {
         set port_load $driver
       } else {
         set net [$driver getNet]
       }
+    }
+    if {$inverters % 2} {
+      error "scan_stitch.tcl: $inverters inverters between slice 7 and the port scan_out\[$chain\]"
     }
     $port_load disconnect
   }
