@@ -72,3 +72,4 @@ chambeshi_are-signoff-12,DRC of route-10 before its ECO (--only drc; stopped at 
 chambeshi_are_eco-before,base route-9 rebuilt at the ECO's MAC budgets (sign-off slack --only),-172.4,-22390,-9.3,,24880,
 chambeshi_are_eco-1,ECO revision (597 pins moved; 611 cells added and 3529 resized; sign-off --only),-174.2,-1686,-7.7,,25398,19353
 chambeshi_are-ir-2,grid trial placed and spliced into the routed top (--only ir; 1.09% and 1.13% against 3.46% and 3.28% with the old grid),,,,,,240697
+chambeshi_are-route-12,spine revision: global route (region check failed at 21 of 24 regions; detailed routing not started),-441.0,-518845.9,,124627,,236838
