@@ -1,0 +1,114 @@
+# Slice fanout buffers in the middle of the spine
+# fn, fs, r2 and r3n drive the same pins of two to six stacked slices, and
+# the global routes of those nets ran from slice to slice along the strips
+# beside the port edges (chambeshi_are-route-12). Each slice's pin gets a
+# buffer of its own, fixed in a column in the middle of the spine level with
+# the pin, so that the net from the register runs along the middle and each
+# slice's wire crosses the strip straight to its pin. This runs ahead of
+# global placement, whose buffer removal and repair would otherwise take
+# the buffers out or rebuffer the slice pins.
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set column_half_width 12.0
+set column_x0 [expr {($spine_x0 + $spine_x1) / 2.0 - $column_half_width}]
+set column_x1 [expr {($spine_x0 + $spine_x1) / 2.0 + $column_half_width}]
+set buffer_sites [expr {[$buffer_master getWidth] / [$site getWidth]}]
+
+
+# Rows of the column, each with the sites that fixed cells already take and
+# the first site not yet looked at
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] / double($dbu) > $column_x0 || [$box xMax] / double($dbu) < $column_x1} continue
+  dict set rows [$box yMin] [list $row {} 0]
+}
+if {![dict size $rows]} {
+  error "fanout_buffers.tcl: no row spans the column x $column_x0 to $column_x1"
+}
+set column_origin [expr {round($column_x0 * $dbu)}]
+set site_dbu [$site getWidth]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $column_x0 * $dbu || [$box xMin] > $column_x1 * $dbu} continue
+  foreach y [dict keys $rows] {
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    lassign [dict get $rows $y] row taken next
+    set first [expr {int(floor(([$box xMin] - $column_origin) / double($site_dbu)))}]
+    set last [expr {int(ceil(([$box xMax] - $column_origin) / double($site_dbu)))}]
+    for {set s $first} {$s < $last} {incr s} {
+      dict set taken $s 1
+    }
+    dict set rows $y [list $row $taken $next]
+  }
+}
+set site_count [expr {int(floor(($column_x1 - $column_x0) / $site_width))}]
+set row_ys [lsort -integer [dict keys $rows]]
+
+# A free place in the row nearest the pin, then in rows further out
+proc free_place {pin_y} {
+  set order [lsort -integer -index 1 [lmap y $::row_ys {list $y [expr {abs($y - $pin_y)}]}]]
+  foreach entry $order {
+    set y [lindex $entry 0]
+    lassign [dict get $::rows $y] row taken next
+    for {set s $next} {$s + $::buffer_sites <= $::site_count} {incr s} {
+      set clear 1
+      for {set k $s} {$k < $s + $::buffer_sites} {incr k} {
+        if {[dict exists $taken $k]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      dict set ::rows $y [list $row $taken [expr {$s + $::buffer_sites}]]
+      return [list [expr {$::column_origin + $s * $::site_dbu}] $y [$row getOrient]]
+    }
+    dict set ::rows $y [list $row $taken $::site_count]
+  }
+  error "fanout_buffers.tcl: the column has no free place left"
+}
+
+# Broadcast nets and their slice pins
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_ingest\.(fn|fs)_|^u_receive\.(r2|r3n)_} [$inst getName]]} continue
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} continue
+  set per_slice {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$load getMaster] eq $slice_master} {
+      dict lappend per_slice [$load getName] $iterm
+    }
+  }
+  if {[dict size $per_slice] < 2} continue
+  dict for {slice iterms} $per_slice {
+    set name "fanout_$count"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set slice_net [odb::dbNet_create $block "${name}_net"]
+    set pin_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set pin_y $y
+      $iterm disconnect
+      $iterm connect $slice_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $slice_net
+    lassign [free_place $pin_y] x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    set_dont_touch [get_cells $name]
+    incr count
+  }
+}
+if {!$count} {
+  error "fanout_buffers.tcl: no register of fn, fs, r2 or r3n drives two slices"
+}
+global_connect
+puts "Fanout buffers: $count, in x [format %.2f $column_x0] to [format %.2f $column_x1]"
