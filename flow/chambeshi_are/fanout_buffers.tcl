@@ -10,63 +10,67 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 
+# The flow sources this inside a procedure, so what free_place reads is
+# declared global
+global fanout_rows fanout_row_ys fanout_origin fanout_site_dbu fanout_site_count fanout_buffer_sites
+
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set column_half_width 12.0
 set column_x0 [expr {($spine_x0 + $spine_x1) / 2.0 - $column_half_width}]
 set column_x1 [expr {($spine_x0 + $spine_x1) / 2.0 + $column_half_width}]
-set buffer_sites [expr {[$buffer_master getWidth] / [$site getWidth]}]
+set fanout_buffer_sites [expr {[$buffer_master getWidth] / [$site getWidth]}]
 
 
 # Rows of the column, each with the sites that fixed cells already take and
 # the first site not yet looked at
-set rows {}
+set fanout_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] / double($dbu) > $column_x0 || [$box xMax] / double($dbu) < $column_x1} continue
-  dict set rows [$box yMin] [list $row {} 0]
+  dict set fanout_rows [$box yMin] [list $row {} 0]
 }
-if {![dict size $rows]} {
+if {![dict size $fanout_rows]} {
   error "fanout_buffers.tcl: no row spans the column x $column_x0 to $column_x1"
 }
-set column_origin [expr {round($column_x0 * $dbu)}]
-set site_dbu [$site getWidth]
+set fanout_origin [expr {round($column_x0 * $dbu)}]
+set fanout_site_dbu [$site getWidth]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} continue
   set box [$inst getBBox]
   if {[$box xMax] < $column_x0 * $dbu || [$box xMin] > $column_x1 * $dbu} continue
-  foreach y [dict keys $rows] {
+  foreach y [dict keys $fanout_rows] {
     if {$y < [$box yMin] || $y >= [$box yMax]} continue
-    lassign [dict get $rows $y] row taken next
-    set first [expr {int(floor(([$box xMin] - $column_origin) / double($site_dbu)))}]
-    set last [expr {int(ceil(([$box xMax] - $column_origin) / double($site_dbu)))}]
+    lassign [dict get $fanout_rows $y] row taken next
+    set first [expr {int(floor(([$box xMin] - $fanout_origin) / double($fanout_site_dbu)))}]
+    set last [expr {int(ceil(([$box xMax] - $fanout_origin) / double($fanout_site_dbu)))}]
     for {set s $first} {$s < $last} {incr s} {
       dict set taken $s 1
     }
-    dict set rows $y [list $row $taken $next]
+    dict set fanout_rows $y [list $row $taken $next]
   }
 }
-set site_count [expr {int(floor(($column_x1 - $column_x0) / $site_width))}]
-set row_ys [lsort -integer [dict keys $rows]]
+set fanout_site_count [expr {int(floor(($column_x1 - $column_x0) / $site_width))}]
+set fanout_row_ys [lsort -integer [dict keys $fanout_rows]]
 
 # A free place in the row nearest the pin, then in rows further out
 proc free_place {pin_y} {
-  set order [lsort -integer -index 1 [lmap y $::row_ys {list $y [expr {abs($y - $pin_y)}]}]]
+  set order [lsort -integer -index 1 [lmap y $::fanout_row_ys {list $y [expr {abs($y - $pin_y)}]}]]
   foreach entry $order {
     set y [lindex $entry 0]
-    lassign [dict get $::rows $y] row taken next
-    for {set s $next} {$s + $::buffer_sites <= $::site_count} {incr s} {
+    lassign [dict get $::fanout_rows $y] row taken next
+    for {set s $next} {$s + $::fanout_buffer_sites <= $::fanout_site_count} {incr s} {
       set clear 1
-      for {set k $s} {$k < $s + $::buffer_sites} {incr k} {
+      for {set k $s} {$k < $s + $::fanout_buffer_sites} {incr k} {
         if {[dict exists $taken $k]} {
           set clear 0
           break
         }
       }
       if {!$clear} continue
-      dict set ::rows $y [list $row $taken [expr {$s + $::buffer_sites}]]
-      return [list [expr {$::column_origin + $s * $::site_dbu}] $y [$row getOrient]]
+      dict set ::fanout_rows $y [list $row $taken [expr {$s + $::fanout_buffer_sites}]]
+      return [list [expr {$::fanout_origin + $s * $::fanout_site_dbu}] $y [$row getOrient]]
     }
-    dict set ::rows $y [list $row $taken $::site_count]
+    dict set ::fanout_rows $y [list $row $taken $::fanout_site_count]
   }
   error "fanout_buffers.tcl: the column has no free place left"
 }
