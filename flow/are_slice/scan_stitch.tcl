@@ -69,12 +69,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
+  # The port gets a buffer of its own, since the last flop's output also
+  # drives the slice's logic (sign-off's port_buffers check)
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  lassign [[lindex $flops $last 2] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $port_net
   if {$old_net ne "NULL"} {
     remove_dead_drivers $old_net
   }
   puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
 }
+global_connect
