@@ -24,16 +24,24 @@ set fanout_buffer_sites [expr {[$buffer_master getWidth] / [$site getWidth]}]
 # Rows of the column, each with the sites that fixed cells already take and
 # the first site not yet looked at
 set fanout_rows {}
+set row_xs {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] / double($dbu) > $column_x0 || [$box xMax] / double($dbu) < $column_x1} continue
   dict set fanout_rows [$box yMin] [list $row {} 0]
+  lappend row_xs [$box xMin]
 }
+set row_xs [lsort -unique -integer $row_xs]
+if {[llength $row_xs] != 1} {
+  error "fanout_buffers.tcl: the column's rows begin at [llength $row_xs] different x"
+}
+set row_x [lindex $row_xs 0]
 if {![dict size $fanout_rows]} {
   error "fanout_buffers.tcl: no row spans the column x $column_x0 to $column_x1"
 }
-set fanout_origin [expr {round($column_x0 * $dbu)}]
 set fanout_site_dbu [$site getWidth]
+# The column starts on a site of its rows
+set fanout_origin [expr {$row_x + int(ceil(($column_x0 * $dbu - $row_x) / double($fanout_site_dbu))) * $fanout_site_dbu}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} continue
   set box [$inst getBBox]
