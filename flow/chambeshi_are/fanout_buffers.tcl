@@ -2,11 +2,12 @@
 # fn, fs, r2 and r3n drive the same pins of two to six stacked slices, and
 # the global routes of those nets ran from slice to slice along the strips
 # beside the port edges (chambeshi_are-route-12). Each slice's pin gets a
-# buffer of its own, fixed in a column in the middle of the spine level with
+# buffer of its own, fixed in the middle 90 um of the spine level with
 # the pin, so that the net from the register runs along the middle and each
 # slice's wire crosses the strip straight to its pin. This runs ahead of
 # global placement, whose buffer removal and repair would otherwise take
-# the buffers out or rebuffer the slice pins.
+# the buffers out or rebuffer the slice pins; release_buffers.tcl frees
+# them for repair once global placement is done.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
@@ -15,7 +16,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 global fanout_rows fanout_row_ys fanout_origin fanout_site_dbu fanout_site_count fanout_buffer_sites
 
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set column_half_width 12.0
+set column_half_width 45.0
 set column_x0 [expr {($spine_x0 + $spine_x1) / 2.0 - $column_half_width}]
 set column_x1 [expr {($spine_x0 + $spine_x1) / 2.0 + $column_half_width}]
 set fanout_buffer_sites [expr {[$buffer_master getWidth] / [$site getWidth]}]
