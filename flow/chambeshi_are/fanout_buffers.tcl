@@ -61,13 +61,17 @@ foreach inst [$block getInsts] {
 set fanout_site_count [expr {int(floor(($column_x1 - $column_x0) / $site_width))}]
 set fanout_row_ys [lsort -integer [dict keys $fanout_rows]]
 
-# A free place in the row nearest the pin, then in rows further out
-proc free_place {pin_y} {
+# A free place in the row nearest the pin, then in rows further out; the
+# search starts at a site given by the caller, so that the buffers spread
+# over the whole width
+proc free_place {pin_y start} {
+  set span [expr {$::fanout_site_count - $::fanout_buffer_sites + 1}]
   set order [lsort -integer -index 1 [lmap y $::fanout_row_ys {list $y [expr {abs($y - $pin_y)}]}]]
   foreach entry $order {
     set y [lindex $entry 0]
     lassign [dict get $::fanout_rows $y] row taken next
-    for {set s $next} {$s + $::fanout_buffer_sites <= $::fanout_site_count} {incr s} {
+    for {set offset 0} {$offset < $span} {incr offset} {
+      set s [expr {($start + $offset) % $span}]
       set clear 1
       for {set k $s} {$k < $s + $::fanout_buffer_sites} {incr k} {
         if {[dict exists $taken $k]} {
@@ -76,10 +80,12 @@ proc free_place {pin_y} {
         }
       }
       if {!$clear} continue
-      dict set ::fanout_rows $y [list $row $taken [expr {$s + $::fanout_buffer_sites}]]
+      for {set k $s} {$k < $s + $::fanout_buffer_sites} {incr k} {
+        dict set taken $k 1
+      }
+      dict set ::fanout_rows $y [list $row $taken $next]
       return [list [expr {$::fanout_origin + $s * $::fanout_site_dbu}] $y [$row getOrient]]
     }
-    dict set ::fanout_rows $y [list $row $taken $::fanout_site_count]
   }
   error "fanout_buffers.tcl: the column has no free place left"
 }
@@ -112,7 +118,7 @@ foreach inst [$block getInsts] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $slice_net
-    lassign [free_place $pin_y] x y orient
+    lassign [free_place $pin_y [expr {$count * 97}]] x y orient
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
