@@ -2,10 +2,11 @@
 //
 // A slice holds UNITS_PER_SLICE coordination units with their block queue,
 // index ring and a receive buffer of 32 result slots. Units are chosen round
-// robin to offer their next request, and a block request is read into the
-// transmit staging before its earliest grant can arrive. Accepted sum replies
-// are written into the unit's reserved slot and leave on the write-back port
-// in the order they completed.
+// robin to offer their next request, one offer at a time, and a block request
+// is read into the transmit staging before its earliest grant can arrive.
+// Accepted sum replies are written into the unit's reserved slot and offered
+// for write-back in the order they completed. Both streams share one output
+// port, one beat a cycle, as the top grants them.
 module are_slice #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -47,26 +48,20 @@ module are_slice #(
   output logic                       tx_offer,
   output logic                       tx_offer_single,
   input  logic                       tx_grant,
-  output logic                       tx_valid,
-  output logic                       tx_first,
-  output logic                       tx_last,
-  output logic                       tx_kind,
-  output logic [4:0]                 tx_unit,
-  output logic [23:0]                tx_index,
-  output logic [23:0]                tx_next,
-  output logic [7:0]                 tx_scale,
-  output logic [7:0]                 tx_seq,
-  output logic [511:0]               tx_data,
-
   output logic                       wb_offer,
   input  logic                       wb_grant,
-  output logic                       wb_valid,
-  output logic                       wb_first,
-  output logic                       wb_last,
-  output logic [4:0]                 wb_unit,
-  output logic [23:0]                wb_index,
-  output logic [7:0]                 wb_scale,
-  output logic [511:0]               wb_data,
+
+  output logic                       out_valid,
+  output logic                       out_writeback,
+  output logic                       out_first,
+  output logic                       out_last,
+  output logic                       out_kind,
+  output logic [4:0]                 out_unit,
+  output logic [23:0]                out_index,
+  output logic [23:0]                out_next,
+  output logic [7:0]                 out_scale,
+  output logic [7:0]                 out_seq,
+  output logic [511:0]               out_data,
 
   output logic                       pop_valid,
   output logic [4:0]                 pop_unit,
@@ -95,10 +90,6 @@ module are_slice #(
   localparam int WORD_BITS = width_of(WORDS);
   localparam int RESULT_BITS = 5 + 5 + 24 + 8;
 
-  // An offer is kept this many cycles after cfg_run falls, because a grant
-  // may still be on its way from the top
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
-
   localparam logic [23:0] NONE = 24'hFFFFFF;
   localparam logic [31:0] MARKER_WORD = {8'h00, NONE};
 
@@ -113,8 +104,6 @@ module are_slice #(
   logic             running_last;
   logic             arm;
   logic             unit_clear;
-  logic [3:0]       drain_count;
-  logic             withdraw;
   logic [UNITS-1:0] enable_q;
   logic [15:0]      retry_timeout_q;
   logic [3:0]       retry_limit_q;
@@ -137,18 +126,6 @@ module are_slice #(
 
   assign arm = running & ~running_last;
   assign unit_clear = rst | ~running;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_count <= 4'd0;
-    end else if (running) begin
-      drain_count <= DRAIN_CYCLES;
-    end else if (drain_count != 4'd0) begin
-      drain_count <= drain_count - 4'd1;
-    end
-  end
-
-  assign withdraw = (~running & (drain_count == 4'd0)) | arm;
 
   // Input registers
 
@@ -196,7 +173,9 @@ module are_slice #(
     end
   end
 
-  // fill_early two cycles ahead opens the gate for the beat's capture edge
+  // fill_early two cycles ahead opens the gate for the beat's capture edge.
+  // The mark of a block that the scan drops opens it with no beat behind, and
+  // fill_valid_q leaves that load unused.
   are_clock_gate u_fill_gate (
     .clk       (clk),
     .enable    (fill_early_d),
@@ -539,7 +518,7 @@ module are_slice #(
   end
 
   // The candidate is one cycle old. That is safe because two picks are at
-  // least four cycles apart (offer, grant two cycles later, registered grant).
+  // least three cycles apart (offer, grant at the next edge, registered grant).
   always_ff @(posedge clk) begin
     slot_candidate <= lowest_free;
     slot_candidate_valid <= slot_free != '0;
@@ -558,9 +537,15 @@ module are_slice #(
   logic                 tx_capture_first;
   logic                 tx_capture_block;
   logic                 tx_capture_second;
+  logic [511:0]         tx_data;
   logic [511:0]         tx_second_data;
   logic                 tx_data_clock;
   logic                 tx_second_clock;
+  logic [4:0]           tx_unit;
+  logic [23:0]          tx_index;
+  logic [23:0]          tx_next;
+  logic [7:0]           tx_scale;
+  logic [7:0]           tx_seq;
   logic [4:0]           stage_unit;
   logic [23:0]          stage_index;
   logic [23:0]          stage_next;
@@ -593,6 +578,7 @@ module are_slice #(
     .grant_index (tx_pick_unit)
   );
 
+  // The next offer waits until the grant of the held one is captured
   assign tx_open = running & (~tx_offered | tx_grant_q);
   assign tx_pick = tx_open & (tx_request != '0);
   assign unit_picked = tx_pick ? tx_grant_vector : '0;
@@ -602,6 +588,8 @@ module are_slice #(
   assign pick_after = unit_after[tx_pick_unit];
   assign slot_allocate = tx_pick & ~unit_slot_held[tx_pick_unit];
 
+  // Offers are never withdrawn, not even at a stop, so these registers
+  // follow only the reset
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_offer <= 1'b0;
@@ -612,7 +600,7 @@ module are_slice #(
       tx_offer_single <= tx_pick & ~tx_pick_block;
       if (tx_pick) begin
         tx_offered <= 1'b1;
-      end else if (tx_launch_first | withdraw) begin
+      end else if (tx_launch_first) begin
         tx_offered <= 1'b0;
       end
     end
@@ -631,7 +619,8 @@ module are_slice #(
     end
   end
 
-  // Row 0 is on the port at the offer edge and row 1 one edge later
+  // Row 0 is on the port at the offer edge and row 1 one edge later, and each
+  // row is staged two edges after its read
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_fetch_first <= 1'b0;
@@ -649,7 +638,8 @@ module are_slice #(
     tx_capture_block <= tx_fetch_block;
   end
 
-  // Beat 0 is staged in the output register itself
+  // Row 0 is staged in the launch register itself, and an empty request
+  // stages a zero row
   are_clock_gate u_tx_data_gate (
     .clk       (clk),
     .enable    (tx_capture_first | tx_launch_second),
@@ -676,26 +666,18 @@ module are_slice #(
     tx_second_data <= block_read_data;
   end
 
-  // Transmit beats
+  // Transmit launch
+  // The first beat leaves at the edge after the grant is captured, and a
+  // second beat one edge later
   assign tx_launch_first = tx_grant_q & tx_offered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tx_valid <= 1'b0;
-      tx_first <= 1'b0;
-      tx_last <= 1'b0;
-      tx_kind <= 1'b0;
       tx_launch_second <= 1'b0;
       status_retry <= 1'b0;
     end else begin
-      tx_valid <= tx_launch_first | tx_launch_second;
-      tx_first <= tx_launch_first;
-      tx_last <= (tx_launch_first & ~stage_block) | tx_launch_second;
       tx_launch_second <= tx_launch_first & stage_block;
       status_retry <= tx_launch_first & stage_resend;
-      if (tx_launch_first) begin
-        tx_kind <= stage_block;
-      end
     end
   end
 
@@ -767,6 +749,8 @@ module are_slice #(
     end
   end
 
+  // A reply for a disabled unit is counted here too, since that unit is never
+  // armed and matches nothing
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
@@ -840,6 +824,7 @@ module are_slice #(
   logic [4:0]   wb_fetch_slot;
   logic         wb_capture_first;
   logic         wb_capture_second;
+  logic [511:0] wb_data;
   logic [511:0] wb_second_data;
   logic [511:0] result_read_data;
   logic         wb_data_clock;
@@ -847,6 +832,9 @@ module are_slice #(
   logic [4:0]   wb_stage_unit;
   logic [23:0]  wb_stage_index;
   logic [7:0]   wb_stage_scale;
+  logic [4:0]   wb_unit;
+  logic [23:0]  wb_index;
+  logic [7:0]   wb_scale;
 
   // Reply writes take the port first, and a read needs the next two edges
   assign result_port_free = ~hold_valid & ~(rx_valid_q & rx_kind_q);
@@ -861,7 +849,7 @@ module are_slice #(
       wb_offer <= result_pop;
       if (result_pop) begin
         wb_offered <= 1'b1;
-      end else if (wb_launch_first | withdraw) begin
+      end else if (wb_launch_first) begin
         wb_offered <= 1'b0;
       end
     end
@@ -915,18 +903,13 @@ module are_slice #(
     wb_second_data <= result_read_data;
   end
 
+  // Write-back launch
   assign wb_launch_first = wb_grant_q & wb_offered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_valid <= 1'b0;
-      wb_first <= 1'b0;
-      wb_last <= 1'b0;
       wb_launch_second <= 1'b0;
     end else begin
-      wb_valid <= wb_launch_first | wb_launch_second;
-      wb_first <= wb_launch_first;
-      wb_last <= wb_launch_second;
       wb_launch_second <= wb_launch_first;
     end
   end
@@ -939,6 +922,59 @@ module are_slice #(
     end
   end
 
+  // Output port
+  // The port is an AND-OR of the two launch registers, so each stream's
+  // select must rise exactly at its first beat's launch edge. Loading it at
+  // the grant's capture edge instead would put the previous packet of the
+  // other stream, whose second beat may still be on the port then, under
+  // both selects. Each select has SELECT_COPIES copies to split its fanout.
+
+  localparam int PORT_BITS = 5 + 24 + 24 + 8 + 8 + 512;
+  localparam int SELECT_COPIES = 16;
+
+  logic                     tx_beat;
+  logic                     wb_beat;
+  logic [SELECT_COPIES-1:0] tx_select;
+  logic [SELECT_COPIES-1:0] wb_select;
+  logic [PORT_BITS-1:0]     tx_word;
+  logic [PORT_BITS-1:0]     wb_word;
+  logic [PORT_BITS-1:0]     port_word;
+
+  assign tx_beat = tx_launch_first | tx_launch_second;
+  assign wb_beat = wb_launch_first | wb_launch_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_select <= '0;
+      wb_select <= '0;
+      out_valid <= 1'b0;
+      out_writeback <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_kind <= 1'b0;
+    end else begin
+      tx_select <= {SELECT_COPIES{tx_beat}};
+      wb_select <= {SELECT_COPIES{wb_beat}};
+      out_valid <= tx_beat | wb_beat;
+      out_writeback <= wb_beat;
+      out_first <= tx_launch_first | wb_launch_first;
+      out_last <= (tx_launch_first & ~stage_block) | tx_launch_second | wb_launch_second;
+      out_kind <= (tx_launch_first & stage_block) | tx_launch_second;
+    end
+  end
+
+  // Write-back beats carry no next index or sequence, which stay 0
+  assign tx_word = {tx_unit, tx_index, tx_next, tx_scale, tx_seq, tx_data};
+  assign wb_word = {wb_unit, wb_index, 24'd0, wb_scale, 8'd0, wb_data};
+
+  always_comb begin
+    for (int b = 0; b < PORT_BITS; b++) begin
+      port_word[b] = (tx_select[b * SELECT_COPIES / PORT_BITS] & tx_word[b])
+                   | (wb_select[b * SELECT_COPIES / PORT_BITS] & wb_word[b]);
+    end
+  end
+
+  assign {out_unit, out_index, out_next, out_scale, out_seq, out_data} = port_word;
   // Receive buffer port
 
   logic         result_enable;
@@ -988,29 +1024,44 @@ module are_slice #(
   );
 
   // Idle status
+  // Offers outlive a stop, so the slice is idle only once every offer has
+  // been granted and its last beat has left the port
 
   always_ff @(posedge clk) begin
     if (rst) begin
       status_idle <= 1'b1;
     end else begin
-      status_idle <= ~running & (drain_count == 4'd0) & ~tx_offered & ~wb_offered & ~tx_valid & ~wb_valid;
+      status_idle <= ~running & ~tx_offered & ~wb_offered & ~tx_launch_second & ~wb_launch_second & ~out_valid;
     end
   end
 
   // Checks
 
-  // A granted packet finds both beats staged
-  assert property (@(posedge clk) rst | ~tx_launch_first | ~(tx_fetch_first | tx_capture_first | tx_capture_second));
-  assert property (@(posedge clk) rst | ~wb_launch_first | ~(wb_fetch_first | wb_capture_first | wb_capture_second));
+  // One beat a cycle at most on the output port
+  assert property (@(posedge clk) rst | ~(tx_beat & wb_beat));
+  assert property (@(posedge clk) rst | ~(tx_launch_first & tx_launch_second));
+  assert property (@(posedge clk) rst | ~(wb_launch_first & wb_launch_second));
 
-  // Fill beats never meet a planned block read
+  // Every grant answers the one offer held
+  assert property (@(posedge clk) rst | ~tx_grant_q | tx_offered);
+  assert property (@(posedge clk) rst | ~wb_grant_q | wb_offered);
+
+  // Picks are at least three cycles apart, as the slot candidate needs
+  assert property (@(posedge clk) rst | ~tx_pick | ~(tx_fetch_first | tx_capture_first));
+
+  // A launched row is staged
+  assert property (@(posedge clk) rst | ~tx_launch_first | ~(tx_fetch_first | tx_capture_first));
+  assert property (@(posedge clk) rst | ~tx_launch_second | ~tx_capture_second);
+  assert property (@(posedge clk) rst | ~wb_launch_first | ~(wb_fetch_first | wb_capture_first));
+  assert property (@(posedge clk) rst | ~wb_launch_second | ~wb_capture_second);
+
+  // Every fill beat is marked two cycles ahead, or the fill register misses it
+  assert property (@(posedge clk) rst | ~running | ~fill_valid | fill_early_d);
+
+  // Fill beats and the two rows of a block read never meet at the port
   assert property (@(posedge clk) rst | ~fill_block_beat | ~((tx_pick & tx_pick_block) | (tx_fetch_first & tx_fetch_block)));
 
   // Reply writes never meet a planned result read
   assert property (@(posedge clk) rst | ~hold_valid | ~(result_pop | wb_fetch_first));
-
-  // Grants only answer offers while the engine runs
-  assert property (@(posedge clk) rst | ~running | ~tx_grant_q | tx_offered);
-  assert property (@(posedge clk) rst | ~running | ~wb_grant_q | wb_offered);
 
 endmodule

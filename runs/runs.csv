@@ -75,3 +75,6 @@ chambeshi_are-ir-2,grid trial placed and spliced into the routed top (--only ir;
 chambeshi_are-electrical-1,slew ECO tried by hand on route-10 after its hold stage (115 buffers and 81 resized; not signed off),,,,,29552,
 are_slice-signoff-5,whole sign-off of the slice after its ECO was rebuilt (15 swaps; SIGNOFF PASS),10.6,,3.3,,0,27929
 chambeshi_are-flat-4,flat timing of route-11 (boundary 54.3 ps SS and 59.4 ps FF; core skew 83.7 ps),-80.9,-2409.9,1.0,,,
+chambeshi_are-route-12,spine revision: global route (region check failed at 21 of 24 regions; detailed routing not started),-441.0,-518845.9,,124627,,236838
+are_slice-signoff-6,revised slice (one offer and shared port) after its ECO (102 swaps); port_buffers at scan_out[7] and record fail,4.7,,4.4,,0,27929
+chambeshi_are-route-13,spine revision with 9086 fanout buffers in a 24 um column: global route (region check failed at 13 of 24 regions),-1601.5,,,246230,,

@@ -81,3 +81,4 @@ reason = "held in hclk registers from the request toggle until its acknowledge r
 scheme = "qualified"
 from = ["u_control.hold_word"]
 reason = "held in the core from the acknowledge toggle until the next request; the slave returns it as read data only after the synchronized acknowledge"
+

@@ -46,6 +46,7 @@ export POST_PDN_TCL = $(DESIGN_DIR)/port_regions.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/fanout_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/release_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
@@ -82,6 +83,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 # (chambeshi_are-route-5), at about eight minutes a pass.
 export DETAILED_ROUTE_END_ITERATION = 5
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_keep.tcl
+# Detailed routing starts only when no region of the spine, the band or the
+# east strip carries global routes over 70% of the tracks left to it after
+# power, pin access and the router's reserve.
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/region_check.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
