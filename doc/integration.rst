@@ -59,7 +59,9 @@ In the base every bus keeps its bits in ascending order along its edge,
 west to east or south to north. Each bus alternates between two layers, so
 that each layer sees a pin at every second step. The spans below run from
 the first pin's centre to the last along the edge, read from the base's
-final DEF.
+final DEF of route-11. The spine revision moves only the write-back pins,
+which flow/chambeshi_are/pins.tcl now packs from the notch's inner corner;
+their span is the script's, since the revised top has no routed layout yet.
 
 .. list-table:: Pins of both revisions
    :header-rows: 1
@@ -101,7 +103,7 @@ final DEF.
        ``ingest_tuser``, ``ingest_tdata``, ``ingest_req_valid``,
        ``ingest_req_ready``, ``ingest_req_unit``, ``ingest_req_blocks``
    * - notch, south face
-     - x 530.172 to 636.540
+     - x 413.232 to 519.624, from the notch's inner corner
      - M5 and M7, 0.192 um
      - ``writeback_tvalid``, ``writeback_tready``, ``writeback_tlast``,
        ``writeback_tuser``, ``writeback_tdata``
