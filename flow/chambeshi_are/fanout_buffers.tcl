@@ -6,8 +6,9 @@
 # the pin, so that the net from the register runs along the middle and each
 # slice's wire crosses the strip straight to its pin. This runs ahead of
 # global placement, whose buffer removal and repair would otherwise take
-# the buffers out or rebuffer the slice pins; release_buffers.tcl frees
-# them for repair once global placement is done.
+# the buffers out or rebuffer the slice pins. They stay fixed and
+# untouched: freed after global placement, timing repair removed all but
+# 586 of them (chambeshi_are-route-14).
 
 source [file join [file dirname [info script]] geometry.tcl]
 

@@ -12,12 +12,3 @@ foreach group [[ord::get_db_block] getGroups] {
   }
 }
 puts "Port regions: $released cells other than registers released"
-
-# The slices' fanout buffers were fixed and untouched only for global
-# placement
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match fanout_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    unset_dont_touch [get_cells [$inst getName]]
-  }
-}
