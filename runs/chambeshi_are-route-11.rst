@@ -37,7 +37,7 @@ are_slice-signoff-5 in the build folder::
            u_wb_merge.north_beat[73]$_DFF_P_/D; 13 of 69712 endpoints miss,
            by 0.2582 ns in all
 
-Hold meets in both modes at SS, TT and FF. The setup misses are the north
+Hold meets in both modes at SS, TT and FF (worst +5.2 ps, functional at FF). The setup misses are the north
 write-back merge (slice 0's and slice 2's ``wb_data``), ``mac_rx_tdata``
 into ``r0`` (-31.8 ps) and ``writeback_tready`` into the write-back queue's
 output clock gate (-20.3 ps). The slew misses grew from 29 to 35 because the

@@ -80,4 +80,4 @@ are_slice-signoff-6,revised slice (one offer and shared port) after its ECO (102
 chambeshi_are-route-13,spine revision with 9086 fanout buffers in a 24 um column: global route (region check failed at 13 of 24 regions),-1601.5,,,246230,,
 chambeshi_are-route-14,spine revision with fanout buffers spread and freed (repair removed 8500 of 9086): global route (region check failed at 21 of 24),-1435.8,,,138421,,
 chambeshi_are-route-11,routed top before the revision with the redrawn grid (threshold ECO 1548 swaps; slew ECO; hold 16 cells),-112.1,,-12.2,,25263,
-chambeshi_are-signoff-13,whole sign-off of route-11 (stopped by the memory limit at 128 min; no IR DRC LVS routing verdict),-81.7,-258.2,0.0,,25263,
+chambeshi_are-signoff-13,whole sign-off of route-11 (stopped by the memory limit at 128 min; no IR DRC LVS routing verdict),-81.7,-258.2,5.2,,25263,
