@@ -76,3 +76,4 @@ chambeshi_are-route-12,spine revision: global route (region check failed at 21 o
 are_slice-signoff-6,revised slice (one offer and shared port) after its ECO (102 swaps); port_buffers at scan_out[7] and record fail,4.7,,4.4,,0,27929
 chambeshi_are-route-13,spine revision with 9086 fanout buffers in a 24 um column: global route (region check failed at 13 of 24 regions),-1601.5,,,246230,,
 chambeshi_are-route-14,spine revision with fanout buffers spread and freed (repair removed 8500 of 9086): global route (region check failed at 21 of 24),-1435.8,,,138421,,
+chambeshi_are-route-15,spine revision with fanout buffers spread over 90 um and kept fixed: global route (region check failed at 13 of 24),-1103.4,,,203776,,
