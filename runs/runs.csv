@@ -81,3 +81,5 @@ chambeshi_are-route-13,spine revision with 9086 fanout buffers in a 24 um column
 chambeshi_are-route-14,spine revision with fanout buffers spread and freed (repair removed 8500 of 9086): global route (region check failed at 21 of 24),-1435.8,,,138421,,
 chambeshi_are-route-11,routed top before the revision with the redrawn grid (threshold ECO 1548 swaps; slew ECO; hold 16 cells),-112.1,,-12.2,,25263,
 chambeshi_are-signoff-13,whole sign-off of route-11 (stopped by the memory limit at 128 min; no IR DRC LVS routing verdict),-81.7,-258.2,5.2,,25263,
+chambeshi_are-route-15,spine revision with fanout buffers spread over 90 um and kept fixed: global route (region check failed at 13 of 24),-1103.4,,,203776,,
+are_slice-signoff-7,revised slice with scan_out buffers (255 swaps; SIGNOFF PASS; figures recorded),3.2,,4.9,,0,27929
