@@ -333,7 +333,11 @@ runs on the revision's RTL cover them so far.
      - blocker
      - buses may use M3, M5 and M7 in the strips, each strip at most 70%;
        every row recounted, busiest cut 69%; fallback a spine 20 um wider
-     - to come: region check after the revision's global routing
+     - region check after global routing (flow/chambeshi_are/region_check.tcl,
+       seen to fail on its bad case): fails, 21 of 24 regions over 70% on
+       chambeshi_are-route-12, 13 of 24 with fanout buffers for the
+       broadcasts (route-13, route-15); the strips beside slices 1, 2, 5
+       and 7 and the spine's foot stay over, so the finding is open
    * - M3
      - the hop from slice 0 to the north transmit register was 270 um
        against a reach of 251 um, and moving the register broke the next
@@ -395,6 +399,7 @@ runs on the revision's RTL cover them so far.
        commit 7198b10 fills the frozen core to 52.27% (29,190 cells, 8,793
        registers, 14,082.8 um2); ``workload_spread`` loses rate with one
        offer (2.0052 against 2.0023)
-     - the floorplan's outline check (flow/are_slice/outline.tcl), sign-off's
-       ``die_area_um2`` goal; slice pipeline model (``pipeline_two_offers``,
+     - the floorplan's outline check (flow/are_slice/outline.tcl), seen to
+       stop on the two-offer netlist (54.48% of the frozen core), and
+       sign-off's ``die_area_um2`` goal, passed by are_slice-signoff-7; slice pipeline model (``pipeline_two_offers``,
        ``pipeline_offer_at_grant``, ``pipeline_select_at_capture`` caught)
