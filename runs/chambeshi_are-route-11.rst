@@ -47,8 +47,23 @@ The run did not finish. After 128 minutes the kernel's out-of-memory killer
 stopped a process of 29.5 GB while the IR, DRC, LVS and routing checks ran
 beside the revised slice's sign-off and a layout, and sign-off went with it
 (``make: *** [Makefile:199: signoff-top] Killed``). IR, DRC, LVS, routing,
-levels, goals and the record have no verdict from this run. The IR check
-was started again alone (``--only ir``, chambeshi_are-signoff-14).
+levels, goals and the record have no verdict from this run.
+
+The IR check ran again alone at commit 39b62c5 (``signoff run
+signoff/chambeshi_are.toml --only ir --out build/signoff/r11_ir -j 3``,
+chambeshi_are-signoff-14, 58 minutes), with each slice at the 56.4 mW of
+are_slice-signoff-5::
+
+    FAIL  ir           2 of 3 items passed, 3521 s
+      pass drop/VDD: 1.0881 % (at most 2), 7.62 mV at g_slice[0].u_slice
+      pass drop/VSS: 1.199 % (at most 2), 8.39 mV at clk_branch_1
+      fail pending/*: nothing fails under the pending row chambeshi_are:ir: remove the row
+
+The redrawn grid meets the top's 2% on a routed layout, as its trial on
+route-9's placement had read (1.09% and 1.13%, chambeshi_are-ir-2), against
+3.47% and 3.29% with the old grid (chambeshi_are-signoff-10). The ir row
+leaves signoff/pending. The revised slice draws 58.0 mW
+(are_slice-signoff-7), 3% more, which has not been run at the top.
 
 The DRC deck had finished 324 of its 958 windows. Their marker files were
 read for the classes that route-9's DRC failed on (chambeshi_are-signoff-9,

@@ -43,7 +43,7 @@ commit 39b62c5, before the revision.
 | top channels | at most 10 um |  | 2.04 um (route-11) | as the base |
 | routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean | revised top: global routes over 70% of the supply in 13 to 21 of 24 regions (chambeshi_are-route-12 to -15), so no detailed routing yet; route-11: 25,263 router violations | 1 open net (route-9, chambeshi_are_eco-1) |
 | slew | 0.32 ns | met, worst 0.297 ns (are_slice-signoff-7) | route-11: 35 pins over, worst 0.537 ns (chambeshi_are-signoff-13) | 26 pins over (route-9, chambeshi_are_eco-1) |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.99% (are_slice-signoff-7) | route-11 with the redrawn grid: no reading yet (its whole run was stopped before the IR check; the check alone, chambeshi_are-signoff-14, had not finished at this commit); the trial of that grid read 1.09% and 1.13% (chambeshi_are-ir-2); route-9 with the old grid 3.47% and 3.29% (chambeshi_are-signoff-10) |  |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.99% (are_slice-signoff-7) | route-11 with the redrawn grid: 1.09% on VDD, 1.20% on VSS (chambeshi_are-signoff-14), met; route-9 with the old grid had 3.47% and 3.29% |  |
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-7) | route-11: no verdict (the run was stopped by the machine's memory limit; in 324 of 958 windows no M6.W.2 or V7 enclosure marker, which were the old grid's largest classes); LVS 792 shorts and 6 opens on route-7 | not run |
 | equivalence to the RTL | proved | proved (are_slice-signoff-7) | route-11: proved (chambeshi_are-signoff-13) | passes against route-9's netlist (chambeshi_are_eco-1) |
 | ECO reach | at most 10% of the top's instances touched |  |  | 4,140 of 126,923 instances (3.26%) on route-9 (chambeshi_are_eco-1) |
@@ -62,7 +62,9 @@ cells); the region check ahead of detailed routing, seen to fail on its bad
 case; scan chains stitched by location at both levels; the hold ECO stage
 (`make hold-top`) and a slew ECO stage (`make electrical-top`, left out of
 `make layouts` after it made route-11 worse, chambeshi_are-electrical-1);
-the ECO revision's script, constraints and sign-off configuration; the
+the top's power grid, whose static drop meets 2% on route-11
+(chambeshi_are-signoff-14); the ECO revision's script, constraints and
+sign-off configuration; the
 hand-off view targets (`make views-slice views-top views-eco`, last built
 before the revision), with doc/integration.rst; the project's own checks,
 each seen to fail on its bad input.
