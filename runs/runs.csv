@@ -84,3 +84,4 @@ chambeshi_are-signoff-13,whole sign-off of route-11 (stopped by the memory limit
 chambeshi_are-route-15,spine revision with fanout buffers spread over 90 um and kept fixed: global route (region check failed at 13 of 24),-1103.4,,,203776,,
 are_slice-signoff-7,revised slice with scan_out buffers (255 swaps; SIGNOFF PASS; figures recorded),3.2,,4.9,,0,27929
 chambeshi_are-signoff-14,IR of route-11 alone (--only ir; 1.09% VDD and 1.20% VSS with the redrawn grid),,,,,,
+chambeshi_are-route-16,trial with the spine 180 um wide (uncommitted one-line change): global route (region check failed at 8 of 24),-1252.6,,,226927,,
