@@ -38,7 +38,7 @@ minutes.
      - -1,252.6 ps
 
 The extra width clears the east slices' strips and brings the spine's cuts
-down by about the 29% more supply that it gives, but the foot of the spine
+down by 13% to 16%, less than the 29% of supply that it adds, and the foot of the spine
 (180%) and the strips beside slices 1, 2 and 5 stay far over, and the
 global overflow grows: the wider spine draws no wires away from the foot's
 transmit ring and the north gate boxes. The change is not committed; the
