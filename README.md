@@ -41,7 +41,7 @@ commit 39b62c5, before the revision.
 | SLVT share | at most 25% of cells | 15.2% (are_slice-signoff-7's layout) | route-11: 8.6% of 128,009 cells |  |
 | slice utilization | 52% | 52.17% of the frozen outline at the floorplan, 56.36% routed (are_slice-signoff-7's layout) |  |  |
 | top channels | at most 10 um |  | 2.04 um (route-11) | as the base |
-| routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean | revised top: global routes over 70% of the supply in 13 to 21 of 24 regions (chambeshi_are-route-12 to -15), so no detailed routing yet; route-11: 25,263 router violations | 1 open net (route-9, chambeshi_are_eco-1) |
+| routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean | revised top: global routes over 70% of the supply in 13 to 21 of 24 regions (chambeshi_are-route-12 to -15), 8 of 24 with the spine 40 um wider as an uncommitted trial (route-16), so no detailed routing yet; route-11: 25,263 router violations | 1 open net (route-9, chambeshi_are_eco-1) |
 | slew | 0.32 ns | met, worst 0.297 ns (are_slice-signoff-7) | route-11: 35 pins over, worst 0.537 ns (chambeshi_are-signoff-13) | 26 pins over (route-9, chambeshi_are_eco-1) |
 | static IR drop | 3% per rail (1% slice, 2% top) | 0.99% (are_slice-signoff-7) | route-11 with the redrawn grid: 1.09% on VDD, 1.20% on VSS (chambeshi_are-signoff-14), met; route-9 with the old grid had 3.47% and 3.29% |  |
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-7) | route-11: no verdict (the run was stopped by the machine's memory limit; in 324 of 958 windows no M6.W.2 or V7 enclosure marker, which were the old grid's largest classes); LVS 792 shorts and 6 opens on route-7 | not run |
