@@ -47,7 +47,7 @@ export POST_PDN_TCL = $(DESIGN_DIR)/port_regions.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/fanout_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/release_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 

@@ -131,11 +131,23 @@ proc output_span {inst} {
 # A stage given by its centre gets a square at half its cells' area. The
 # gates of slices 0 and 1 stand level with slice 1's output pins, beside
 # A_N and W_N and clear of r3N, and those of slices 3, 4 and 6 in the box of
-# A_M and W_S, level with the pins of slices 4 and 6. The gates of slices 5
-# and 7 stand between the transmit ring and A_S, on the way to A_S and W_S.
+# A_M and W_S, level with the pins of slices 4 and 6. Slices 5 and 7 are
+# mirrored, so their output pins stand at the top of their port edges, just
+# under those of slices 4 and 6: their gates stand level with them, A_S and
+# A_Q below, and the transmit ring takes the spine's whole width from the
+# mac_tx strip up to A_Q. In chambeshi_are-route-15 the ring stood in a box
+# 90 um wide under the gates of slices 5 and 7, whose output buses came up
+# past it along the port edges, and the spine's foot was at 215%.
 lassign [output_span [dict get $slice_insts 1]] north_gates_y0 north_gates_y1
 lassign [output_span [dict get $slice_insts 4]] south_gates_y0 south_gates_y1
-set ring_top 45.0
+lassign [output_span [dict get $slice_insts 5]] foot_gates_y0 foot_gates_y1
+set ring_top 58.0
+set a_q_top 64.8
+set a_s_top 72.0
+if {$foot_gates_y0 < $a_s_top - 3.0 || $foot_gates_y1 > $south_gates_y0} {
+  error [format "the output pins of slice 5 (y %.1f to %.1f) do not stand between A_S and those of slice 4; is it mirrored?" \
+    $foot_gates_y0 $foot_gates_y1]
+}
 set stage_boxes [list \
   f0 spine {108 470} {{^u_ingest\.f0_}} \
   fn spine {28 470} {{^u_ingest\.fn_}} \
@@ -147,10 +159,10 @@ set stage_boxes [list \
   w_n spine {25 386 43 410} {{(^|\.)w_n_}} \
   gates_0_1 spine [list 44 $north_gates_y0 89 $north_gates_y1] {} \
   a_m_w_s spine [list 48 $south_gates_y0 93 $south_gates_y1] {{(^|\.)a_m_} {(^|\.)w_s_}} \
-  gates_5_7 spine [list 48 $ring_top 93 58] {} \
-  a_s spine {48 58 93 72} {{(^|\.)a_s_}} \
-  a_q spine {38 88 73 104} {{(^|\.)a_q_}} \
-  tx_ring spine [list 25 [expr {$core_y0 + $depth}] 115 $ring_top] {{^u_tx_queue\.g_entry} {^u_tx_queue\.skid_}} \
+  gates_5_7 spine [list 40 $a_s_top 100 $foot_gates_y1] {} \
+  a_s spine [list 40 $a_q_top 100 $a_s_top] {{(^|\.)a_s_}} \
+  a_q spine [list 20 $ring_top 120 $a_q_top] {{(^|\.)a_q_}} \
+  tx_ring spine [list $halo [expr {$core_y0 + $depth}] [expr {$spine_width - $halo}] $ring_top] {{^u_tx_queue\.g_entry} {^u_tx_queue\.skid_}} \
   wb_ring band {1 240 68 290} {{^u_wb_queue\.g_entry} {^u_wb_queue\.skid_}}]
 
 set fill 0.5
@@ -196,6 +208,43 @@ foreach {stage frame place patterns} $stage_boxes {
   }
   dict set stage_groups $stage [list $group $box]
 }
+
+# The transmit ring's read logic
+# The ring's box holds its entries and skid register, and the logic between
+# them, which a box keeps out otherwise: the head's AND-OR and the skid's
+# multiplexer, up to the next registers. The box only shapes global
+# placement: release_rings.tcl frees it afterwards, so that repair and hold
+# buffers on the ring's nets stand beside their loads.
+set ring_group [lindex [dict get $stage_groups tx_ring] 0]
+set pending {}
+foreach inst [$ring_group getInsts] {
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+      lappend pending [$output getNet]
+    }
+  }
+}
+set ring_logic 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [is_sequential $cell] || [$cell getGroup] != "NULL"} {
+      continue
+    }
+    $ring_group addInst $cell
+    incr ring_logic
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+if {!$ring_logic} {
+  error "no logic follows the transmit ring's entries"
+}
+puts "Spine regions: $ring_logic cells of the transmit ring's read logic join its box"
 
 # Stage of the first registers that a cell reaches, through logic alone
 proc first_stages {inst} {
