@@ -49,12 +49,6 @@ if {$channel > 10.0} {
 set west_stack_count 6
 set east_stack_count 2
 
-# Slices drawn mirrored about their horizontal axis, so that their port
-# edges run from the south end's other side: the output ports of the lowest
-# slices of each stack then face the transmit chain's last stages, and the
-# foot of the spine is left to the transmit ring (chambeshi_are-route-15)
-set flipped_slices {5 7}
-
 # Bands
 set halo 1.08
 set spine_width 140.0

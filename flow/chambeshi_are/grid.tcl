@@ -42,17 +42,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # each of these three places. Between them M7 keeps one strap a rail every
 # 10.8 um, except over the last 15 um before the port edge, where the port
 # wires turn. A grid is drawn for each orientation, so that this gap lies
-# at the port edge of both stacks. M7 runs north to south, so a slice
-# mirrored about its horizontal axis (MX, R180) takes the straps of its
-# stack's grid.
+# at the port edge of both stacks.
 #
 # The straps end at the outer pins. Drawn to the slice's edge, they reached
 # the M8 strap across the top edge of slice 6, on which the band's M5 stacks
 # land too, and the two via arrays overlapped (V7.S.1-2-3).
-foreach {orientations offset first} {{R0 MX} 2.7 POWER {MY R180} 15.714 GROUND} {
-  set grid slices_[lindex $orientations 0]
+foreach {orientation offset first} {R0 2.7 POWER MY 15.714 GROUND} {
+  set grid slices_$orientation
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells are_slice \
-    -orient $orientations -starts_with POWER -grid_over_pg_pins
+    -orient $orientation -starts_with POWER -grid_over_pg_pins
 
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch 135.515 -offset 0.272
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 10.8 -offset $offset \

@@ -4,17 +4,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # A hardened slice may be flipped but never turned, so every port edge faces
 # the spine. The west stack keeps the slice as drawn and the east stack
-# mirrors it about the vertical axis; the slices named in flipped_slices are
-# mirrored about the horizontal axis as well.
+# mirrors it about the vertical axis.
 if {!$slice_ports_east} {
   error "are_slice has its ports on its west edge, expected east"
-}
-
-proc slice_index {name} {
-  if {![regexp {g_slice\\?\[(\d+)\\?\]} $name -> index]} {
-    error "slice $name has no index"
-  }
-  return $index
 }
 
 set slices {}
@@ -33,16 +25,14 @@ if {[llength $slices] != $slice_count} {
 for {set k 0} {$k < $west_stack_count} {incr k} {
   set name [lindex $slices $k]
   set y [round_nm [expr {$stack_base + ($west_stack_count - 1 - $k) * $slice_pitch}]]
-  set index [slice_index $name]
-  place_macro -macro_name $name -location [list 0 $y] -orientation [expr {$index in $flipped_slices ? "MX" : "R0"}]
+  place_macro -macro_name $name -location [list 0 $y] -orientation R0
 }
 
 # East stack, under the band
 for {set k 0} {$k < $east_stack_count} {incr k} {
   set name [lindex $slices [expr {$west_stack_count + $k}]]
   set y [round_nm [expr {$stack_base + ($east_stack_count - 1 - $k) * $slice_pitch}]]
-  set index [slice_index $name]
-  place_macro -macro_name $name -location [list $spine_x1 $y] -orientation [expr {$index in $flipped_slices ? "R180" : "MY"}]
+  place_macro -macro_name $name -location [list $spine_x1 $y] -orientation MY
 }
 
 foreach name $slices {

@@ -131,23 +131,19 @@ proc output_span {inst} {
 # A stage given by its centre gets a square at half its cells' area. The
 # gates of slices 0 and 1 stand level with slice 1's output pins, beside
 # A_N and W_N and clear of r3N, and those of slices 3, 4 and 6 in the box of
-# A_M and W_S, level with the pins of slices 4 and 6. Slices 5 and 7 are
-# mirrored, so their output pins stand at the top of their port edges, just
-# under those of slices 4 and 6: their gates stand level with them, A_S and
-# A_Q below, and the transmit ring takes the spine's whole width from the
-# mac_tx strip up to A_Q. In chambeshi_are-route-15 the ring stood in a box
-# 90 um wide under the gates of slices 5 and 7, whose output buses came up
-# past it along the port edges, and the spine's foot was at 215%.
+# A_M and W_S, level with the pins of slices 4 and 6. The gates of slices 5
+# and 7 stand level with their output pins at the foot, over the mac_tx
+# strip, with A_S above them. The transmit ring takes the spine's whole
+# width above A_S, up to A_Q, which stands under the gates of slices 4 and
+# 6. In chambeshi_are-route-15 the ring stood in a box 90 um wide at the
+# foot, the gates above it, and the output buses of slices 5 and 7 came up
+# past it along the port edges: the spine's foot was at 215%.
 lassign [output_span [dict get $slice_insts 1]] north_gates_y0 north_gates_y1
 lassign [output_span [dict get $slice_insts 4]] south_gates_y0 south_gates_y1
 lassign [output_span [dict get $slice_insts 5]] foot_gates_y0 foot_gates_y1
-set ring_top 58.0
-set a_q_top 64.8
-set a_s_top 72.0
-if {$foot_gates_y0 < $a_s_top - 3.0 || $foot_gates_y1 > $south_gates_y0} {
-  error [format "the output pins of slice 5 (y %.1f to %.1f) do not stand between A_S and those of slice 4; is it mirrored?" \
-    $foot_gates_y0 $foot_gates_y1]
-}
+set foot_y0 [expr {$core_y0 + $depth}]
+set a_s_top [expr {$foot_gates_y1 + 11.0}]
+set a_q_y0 [expr {$south_gates_y0 - 10.0}]
 set stage_boxes [list \
   f0 spine {108 470} {{^u_ingest\.f0_}} \
   fn spine {28 470} {{^u_ingest\.fn_}} \
@@ -159,10 +155,10 @@ set stage_boxes [list \
   w_n spine {25 386 43 410} {{(^|\.)w_n_}} \
   gates_0_1 spine [list 44 $north_gates_y0 89 $north_gates_y1] {} \
   a_m_w_s spine [list 48 $south_gates_y0 93 $south_gates_y1] {{(^|\.)a_m_} {(^|\.)w_s_}} \
-  gates_5_7 spine [list 40 $a_s_top 100 $foot_gates_y1] {} \
-  a_s spine [list 40 $a_q_top 100 $a_s_top] {{(^|\.)a_s_}} \
-  a_q spine [list 20 $ring_top 120 $a_q_top] {{(^|\.)a_q_}} \
-  tx_ring spine [list $halo [expr {$core_y0 + $depth}] [expr {$spine_width - $halo}] $ring_top] {{^u_tx_queue\.g_entry} {^u_tx_queue\.skid_}} \
+  gates_5_7 spine [list 20 $foot_y0 120 $foot_gates_y1] {} \
+  a_s spine [list 30 $foot_gates_y1 110 $a_s_top] {{(^|\.)a_s_}} \
+  a_q spine [list 20 $a_q_y0 120 [expr {$south_gates_y0 - 0.54}]] {{(^|\.)a_q_}} \
+  tx_ring spine [list $halo $a_s_top [expr {$spine_width - $halo}] $a_q_y0] {{^u_tx_queue\.g_entry} {^u_tx_queue\.skid_}} \
   wb_ring band {1 240 68 290} {{^u_wb_queue\.g_entry} {^u_wb_queue\.skid_}}]
 
 set fill 0.5
