@@ -123,6 +123,19 @@ module are_top_chain #(
     end
   endfunction
 
+  // Pairs that merge at a port edge
+  // Slices 0 and 1 meet at slice 1's port on both north chains, and slices
+  // 5 and 7 at theirs on the south write-back chain, so that one bus runs on
+  // to each group register. Kept, since synthesis would fold the pair into
+  // the group's gate and both buses would run to it (chambeshi_are-route-17).
+  (* keep *) logic [TX_WIDTH-1:0] tx_north_pair;
+  (* keep *) logic [WB_WIDTH-1:0] wb_north_pair;
+  (* keep *) logic [WB_WIDTH-1:0] wb_south_pair;
+
+  assign tx_north_pair = tx_term[0] | tx_term[1];
+  assign wb_north_pair = wb_term[0] | wb_term[1];
+  assign wb_south_pair = wb_term[5] | wb_term[7];
+
   // Transmit group registers
   // Each loads while one of its slices is selected and once more after, to
   // fall back to zero.
@@ -177,7 +190,7 @@ module are_top_chain #(
   );
 
   always_ff @(posedge a_n_clock) begin
-    a_n_beat <= tx_group(A_N, tx_term);
+    a_n_beat <= tx_north_pair | tx_term[2];
   end
 
   always_ff @(posedge a_m_clock) begin
@@ -255,11 +268,11 @@ module are_top_chain #(
   );
 
   always_ff @(posedge w_n_clock) begin
-    w_n_beat <= wb_group(W_N, wb_term);
+    w_n_beat <= wb_north_pair | wb_term[2];
   end
 
   always_ff @(posedge w_s_clock) begin
-    w_s_beat <= wb_group(W_S, wb_term);
+    w_s_beat <= wb_south_pair | wb_term[3] | wb_term[4] | wb_term[6];
   end
 
   assign wb_write_valid = w_n_valid || w_s_valid;

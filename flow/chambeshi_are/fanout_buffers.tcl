@@ -93,6 +93,7 @@ proc free_place {pin_y start} {
 
 # Broadcast nets and their slice pins
 set count 0
+set net_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {![regexp {^u_ingest\.(fn|fs)_|^u_receive\.(r2|r3n)_} [$inst getName]]} continue
@@ -106,6 +107,13 @@ foreach inst [$block getInsts] {
     }
   }
   if {[dict size $per_slice] < 2} continue
+
+  # The buffers of one net start their search at the same site, so that
+  # those of the slices side by side (5 and 7, 4 and 6) stand together and
+  # the net runs to them as one trunk. Spread by buffer, a bit's r2 net
+  # crossed the spine's foot twice (chambeshi_are-route-17).
+  set start [expr {$net_count * 97}]
+  incr net_count
   dict for {slice iterms} $per_slice {
     set name "fanout_$count"
     set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -119,7 +127,7 @@ foreach inst [$block getInsts] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $slice_net
-    lassign [free_place $pin_y [expr {$count * 97}]] x y orient
+    lassign [free_place $pin_y $start] x y orient
     $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM

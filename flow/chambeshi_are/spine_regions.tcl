@@ -137,10 +137,15 @@ proc output_span {inst} {
 # width above A_S, up to A_Q, which stands under the gates of slices 4 and
 # 6. In chambeshi_are-route-15 the ring stood in a box 90 um wide at the
 # foot, the gates above it, and the output buses of slices 5 and 7 came up
-# past it along the port edges: the spine's foot was at 215%.
+# past it along the port edges: the spine's foot was at 215%. A_N and W_N,
+# where slice 2's beat joins the north chains, stand level with slice 2's
+# output pins in the middle of the spine. In route-15 they stood above them
+# against the port edge, and the strips beside slices 1 and 2, where slice
+# 2's bus and the chains of slices 0 and 1 ran, were at 127% and 142%.
 lassign [output_span [dict get $slice_insts 1]] north_gates_y0 north_gates_y1
 lassign [output_span [dict get $slice_insts 4]] south_gates_y0 south_gates_y1
 lassign [output_span [dict get $slice_insts 5]] foot_gates_y0 foot_gates_y1
+lassign [output_span [dict get $slice_insts 2]] middle_gates_y0 middle_gates_y1
 set foot_y0 [expr {$core_y0 + $depth}]
 set a_s_top [expr {$foot_gates_y1 + 11.0}]
 set a_q_y0 [expr {$south_gates_y0 - 10.0}]
@@ -151,8 +156,8 @@ set stage_boxes [list \
   r1 band {238 250} {{^u_receive\.r1_}} \
   r2 spine {68 215} {{^u_receive\.r2_}} \
   r3n spine {28 430} {{^u_receive\.r3n_}} \
-  a_n spine {25 362 43 386} {{(^|\.)a_n_}} \
-  w_n spine {25 386 43 410} {{(^|\.)w_n_}} \
+  a_n spine [list 30 $middle_gates_y0 65 $middle_gates_y1] {{(^|\.)a_n_}} \
+  w_n spine [list 75 $middle_gates_y0 110 $middle_gates_y1] {{(^|\.)w_n_}} \
   gates_0_1 spine [list 44 $north_gates_y0 89 $north_gates_y1] {} \
   a_m_w_s spine [list 48 $south_gates_y0 93 $south_gates_y1] {{(^|\.)a_m_} {(^|\.)w_s_}} \
   gates_5_7 spine [list 20 $foot_y0 120 $foot_gates_y1] {} \
