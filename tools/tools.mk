@@ -42,8 +42,9 @@ TOP_CLOCK_BUFFERS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
   BUFx24_ASAP7_75t_R
 TOP_LAYOUT_VARS := CTS_ARGS="-max_skew 25 -no_insertion_delay -buf_list {$(TOP_CLOCK_BUFFERS)}"
 
-# The top's own settings of the layout tool
-TOP_LAYOUT_HOOKS := PRE_MACRO_PLACE_TCL=tools/top_layout_settings.tcl
+# The top's own settings of the layout tool, and its clock nets routed first
+TOP_LAYOUT_HOOKS := PRE_MACRO_PLACE_TCL=tools/top_layout_settings.tcl \
+  PRE_GLOBAL_ROUTE_TCL=tools/clock_routes.tcl
 
 # Settings of the ECO session on the routed slice
 ECO_TOOL_SETTINGS := tools/eco_settings.tcl
