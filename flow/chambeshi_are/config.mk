@@ -74,6 +74,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # repairs hold against the routes with the delay cells freed.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
+# Hold repair there keeps setup; the hold stage on the routed layout
+# (make hold-top) takes the rest
+export HOLD_KEEPS_SETUP = 1
 
 # Detailed routing
 # Global routing leaves about 4% of the die over capacity along the spine's

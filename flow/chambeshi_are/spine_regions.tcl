@@ -247,6 +247,27 @@ if {!$ring_logic} {
 }
 puts "Spine regions: $ring_logic cells of the transmit ring's read logic join its box"
 
+# A_Q's input gates
+# A_Q takes A_N, A_M and A_S through one gate a bit. Left to the placer, the
+# gates stood above A_Q's box, by A_M, and A_S's bus ran up past the box and
+# back (chambeshi_are-route-19).
+set a_q_group [lindex [dict get $stage_groups a_q] 0]
+set a_q_gates 0
+foreach inst [$a_q_group getInsts] {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  foreach driver [[$data getNet] getITerms] {
+    set cell [$driver getInst]
+    if {![$driver isOutputSignal] || [is_sequential $cell] || [$cell getGroup] != "NULL"} continue
+    $a_q_group addInst $cell
+    incr a_q_gates
+  }
+}
+if {!$a_q_gates} {
+  error "no gate drives A_Q's registers"
+}
+puts "Spine regions: $a_q_gates gates ahead of A_Q join its box"
+
 # Stage of the first registers that a cell reaches, through logic alone
 proc first_stages {inst} {
   upvar #0 first_stage_memo memo

@@ -12,8 +12,16 @@ repair_timing_helper -setup
 # Global routes read setup 60 to 130 ps worse than sign-off's extraction
 # (are_slice-route-3), so hold repair may take setup slack that they show as
 # gone; otherwise it leaves the input ports' padding short.
+# A level whose hold stage on the routed layout follows may keep setup here
+# (HOLD_KEEPS_SETUP): at the top, padding against the global routes took
+# up to 500 ps from slice-to-register paths of the chains
+# (chambeshi_are-route-17), and the rest of hold is left to that stage.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing_helper -hold -max_buffer_percent 40 -allow_setup_violations
+if {[info exists ::env(HOLD_KEEPS_SETUP)] && $::env(HOLD_KEEPS_SETUP)} {
+  repair_timing_helper -hold -max_buffer_percent 40
+} else {
+  repair_timing_helper -hold -max_buffer_percent 40 -allow_setup_violations
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A level may repair again after hold, from a script of its own
