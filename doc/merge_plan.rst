@@ -495,8 +495,9 @@ busiest rows, 3,360 of the 3,430 wires that 70% allows. If global routing
 overflows there, the spine is widened by 20 um, which gives every cut 5,600
 tracks and puts those rows at 60%. If it overflows at a port edge, the 32
 static configuration bits are loaded serially (saving 30 pins). The layout
-starts detailed routing only after a check of the global routes shows no
-region of this table over 70%.
+starts detailed routing only after a check of the global routes shows every
+region of this table within its supply, buses, logic and clock together
+(doc/specification.rst, Routing supply and demand).
 
 Reach and register stages
 -------------------------
@@ -605,9 +606,10 @@ box is more than 253 um from the arbiter.
      - distance: ``r2`` to slice 0 is 442
    * - ``A_N``, ``W_N``
      - 596, 554
-     - x 297 to 315, y 362 to 386 and 386 to 410
-     - 238 and 214 from slice 0 through 2 gates, 346 to ``A_Q`` through 1,
-       353 to the write-back ring through 1
+     - x 302 to 337 and 347 to 382, y 315 to 348, level with slice 2's
+       output pins
+     - about 240 from slice 0 through 2 gates, about 230 to ``A_Q``
+       through 1, up to 210 to the write-back ring through 1
      - distance: slice 0 to the far end of the transmit ring is 670
    * - ``A_M``, ``W_S``
      - 596, 554
@@ -617,17 +619,17 @@ box is more than 253 um from the arbiter.
      - equal transmit latency; distance for write-back
    * - ``A_S``
      - 596
-     - x 320 to 365, y 58 to 72
-     - 164 from slice 5 through 1 gate, 101 to ``A_Q``
+     - x 302 to 382, y 34 to 45, over the gates of slices 5 and 7
+     - about 30 from slices 5 and 7 through 1 gate, 60 to ``A_Q``
      - equal transmit latency
    * - ``A_Q``
      - 596
-     - x 310 to 345, y 88 to 104
-     - 346 from ``A_N``, 179 to the ring
+     - x 292 to 392, y 96 to 106, with its input gates
+     - about 230 from ``A_N``, up to 50 to the ring
      - the second transmit stage
    * - transmit ring, 8 entries, and skid
      - 4,768 + 596
-     - x 300 to 385, y 0 to 45
+     - the spine's width, y 45 to 96, with its read logic
      - local
      - room for every granted beat: a grant's room returns 9 cycles later,
        so 10 slots are the ring, the skid and the port register
@@ -642,12 +644,13 @@ box is more than 253 um from the arbiter.
      - local
      - the ports' own registers
 
-The tightest hops are slice 0 to ``A_N`` (264 of 278 um with its gates),
-slices 3, 5 and 7 to ``W_S`` (257 of 278), ``FS`` and ``r2`` to slice 7 (254
-and 253 of 265) and ``A_N`` to ``A_Q`` (359 of 390). The foot of the spine
-(x 297 to 387, y 0 to 105) holds the transmit ring with its skid and port
-register, ``A_S``, ``A_Q`` and the gates of slices 5 and 7. That is about
-7,150 flops and 3,500 gates, some 2,900 um2 of its 9,450 um2.
+The tightest hops are slices 3, 5 and 7 to ``W_S`` (257 of 278 um, slices 5
+and 7 through their pair gate at their pins), ``FS`` and ``r2`` to slice 7
+(254 and 253 of 265) and slice 0 to ``A_N`` (about 240 of 278, with its
+gates). The foot of the spine
+(y 0 to 105) holds the transmit ring with its skid and port register,
+``A_S``, ``A_Q`` and the gates of slices 5 and 7. That is about 7,150 flops
+and 3,500 gates, some 2,900 um2 of its 14,300 um2.
 
 .. list-table:: Present stages that no budget needs
    :header-rows: 1
@@ -1084,7 +1087,7 @@ Order of work
    - port_regions.tcl: the transmit ring at its pins, the write-back ring in
      the band
    - a check after global routing that counts the routed wires per layer and
-     fails when a region of the demand table is over 70% of the supply
+     fails when a region of the demand table needs more than the supply
      derived here, seen to fail once on a bad input
 8. Top layout: placement with a report of the stage table's hops
    (the revision's first placement run), global routing with the region check

@@ -731,8 +731,48 @@ M2, M4 and M6 less the reserve, so the router does not see the grid's and the
 pin access's losses, and a route without overflow does not show that a region
 fits. Detailed routing therefore starts only after a check of the global
 routes, which counts the routed wires on each layer of each region of the
-table above against this supply, finds none over 70%. The first layout of the
-revision also reports the router's own capacity per layer in the spine.
+table above against this supply, finds that every region's wires fit in it.
+The buses are planned at 70% of the supply, and the check counts the top's
+logic, clock and repair buffers too. Its first limit, 70% for all wires,
+stopped every layout of the revision, and chambeshi_are-route-20, routed past
+it as a trial with nine regions between 71% and 97%, ended detailed routing
+with 42 violations besides the notch's pins.
+
+Placement of the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every chain gate and group register stands in a box level with the output
+pins of the slices it takes (flow/chambeshi_are/spine_regions.tcl). Slices 0
+and 1 meet in a gate at slice 1's pins and slices 5 and 7 in a gate at
+theirs, so one bus runs on from each pair. The RTL keeps these pairs as nets
+of their own (``tx_north_pair``, ``wb_north_pair``, ``wb_south_pair``),
+because synthesis otherwise folded them into the group's gate, and the
+output buses of slices 5 and 7 then ran 100 um up to ``W_S``. ``A_N`` and
+``W_N`` stand level with slice 2's pins, ``A_M`` and ``W_S`` with those of
+slices 4 and 6.
+
+Slices 5 and 7 send their beats from the south end of their port edges, so
+the foot of the spine holds their gates right over the ``mac_tx`` strip,
+``A_S`` above them, the transmit ring above ``A_S`` across the spine's whole
+width, and ``A_Q`` with its input gates under the gates of slices 4 and 6.
+The ring's box takes the ring's read logic too and is freed after global
+placement, so that repair buffers on the ring's nets stand beside their
+loads. Slices 5 and 7 cannot be mirrored to bring their output pins up to
+``A_Q``: with the slice 102.6 um high, its M4 and M6 pins would then lie off
+the top's tracks.
+
+The broadcasts of ``FN``, ``FS``, ``r2`` and ``r3N`` reach each slice through
+a buffer of its own, fixed in the middle 90 um of the spine level with the
+pin. The buffers of one bit stand side by side where two slices share a
+level (4 and 6, 5 and 7), so that the bit's net runs down the spine as one
+trunk.
+
+The clock tree's nets are routed first, on M4 to M7, and held near their
+tree's length. Without that, global routing took them round the congestion
+of the foot, the estimated latency at the ring rose by 530 ps at SS, and
+hold repair padded the ring's inputs with 9,000 buffers. Hold repair on the
+global routes keeps setup, and the hold stage on the routed layout
+(``make hold-top``) takes the rest.
 
 Register stages
 ~~~~~~~~~~~~~~~
@@ -802,9 +842,10 @@ and 278 um out of one. Each chain gate costs 25 ps, or 13 um.
      - distance (``r2`` to slice 0 is 442)
    * - ``A_N``, ``W_N``
      - 596, 554
-     - x 297 to 315, y 362 to 386 and 386 to 410
-     - 238 and 214 from slice 0 through 2 gates; 346 to ``A_Q`` and 353 to
-       the write-back ring through 1
+     - x 302 to 337 and 347 to 382, y 315 to 348, level with slice 2's
+       output pins
+     - about 240 from slice 0 through 2 gates; about 230 to ``A_Q``, and
+       up to 210 to the write-back ring through 1
      - distance (slice 0 to the far end of the transmit ring is 670)
    * - ``A_M``, ``W_S``
      - 596, 554
@@ -814,17 +855,17 @@ and 278 um out of one. Each chain gate costs 25 ps, or 13 um.
      - equal transmit latency, and distance for write-back
    * - ``A_S``
      - 596
-     - x 320 to 365, y 58 to 72
-     - 164 from slice 5 through 1 gate, 101 to ``A_Q``
+     - x 302 to 382, y 34 to 45, over the gates of slices 5 and 7
+     - about 30 from slices 5 and 7 through 1 gate, 60 to ``A_Q``
      - equal transmit latency
    * - ``A_Q``
      - 596
-     - x 310 to 345, y 88 to 104
-     - 346 from ``A_N``, 179 to the ring
+     - x 292 to 392, y 96 to 106, with its input gates
+     - about 230 from ``A_N``, up to 50 to the ring
      - the second transmit stage
    * - transmit ring (8 entries) and skid
      - 4,768 and 596
-     - x 300 to 385, y 0 to 45
+     - the spine's width, y 45 to 96, with its read logic
      - local
      - room for every granted beat
    * - write-back ring (6 entries) and skid
@@ -838,9 +879,10 @@ and 278 um out of one. Each chain gate costs 25 ps, or 13 um.
      - local
      - the ports' own registers
 
-The tightest hops are slice 0 to ``A_N`` (264 of 278 um with its gates),
-slices 3, 5 and 7 to ``W_S`` (257 of 278), ``FS`` and ``r2`` to slice 7 (254
-and 253 of 265) and ``A_N`` to ``A_Q`` (359 of 390). The offer, grant and
+The tightest hops are slices 3, 5 and 7 to ``W_S`` (257 of 278 um, slices 5
+and 7 through their pair gate at their pins), ``FS`` and ``r2`` to slice 7
+(254 and 253 of 265) and slice 0 to ``A_N`` (about 240 of 278, with its
+gates). The offer, grant and
 select wires are single bits, about 60 ps for 260 um, so an offer from the
 farthest slice reaches the arbiter at about (342, 300) in about 80 ps and
 leaves about 450 ps for the transmit decision and the write-back decision

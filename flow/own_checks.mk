@@ -33,7 +33,7 @@ test-layout-targets:
 	$(LAYOUT_TARGETS) channels --def tests/cases/top_channels.def --lef tests/cases/top_slice_outline.lef | tail -1
 
 # Region check after global routing, on a small top with buses down the strip
-# beside slice 1: over 70% it must fail, and at 64% it must pass
+# beside slice 1: over 100% it must fail, and at 93% it must pass
 REGION_CHECK_RUN := $(LAYOUT) -no_splash -threads 4 -exit flow/chambeshi_are/region_check.tcl
 
 .PHONY: test-region-check check-regions-top
@@ -41,7 +41,7 @@ test-layout-targets: test-region-check
 
 test-region-check:
 	$(call ci_case,region_check,REGION_CHECK_CASE=tests/cases/region_check_bad.tcl $(REGION_CHECK_RUN),\
-	  "FAIL region check: strip beside slice 1 at 82%" "1 of 24 regions over 70%")
+	  "FAIL region check: strip beside slice 1 at 111%" "1 of 24 regions over 100%")
 	REGION_CHECK_CASE="tests/cases/region_check_bad.tcl tests/cases/region_check_fit.tcl" $(REGION_CHECK_RUN) \
 	  > $(CI_CASES)/region_check_fit.log 2>&1 || { tail -5 $(CI_CASES)/region_check_fit.log; exit 1; }
 	grep -E '^strip beside slice 1 |^Region check: every region' $(CI_CASES)/region_check_fit.log

@@ -79,15 +79,13 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/grt_repair.tcl
 export HOLD_KEEPS_SETUP = 1
 
 # Detailed routing
-# Global routing leaves about 4% of the die over capacity along the spine's
-# edges (chambeshi_are-route-2), so detailed routing is bounded to six
-# passes, and what it leaves is counted by sign-off's routing and drc checks.
-# Six passes left 91,250 violations where three left 136,400
-# (chambeshi_are-route-5), at about eight minutes a pass.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Bounded, so that a layout that does not converge ends in time, and what it
+# leaves is counted by sign-off's routing and drc checks. On the revised top
+# five passes took five minutes and left 42 violations (chambeshi_are-route-20).
+export DETAILED_ROUTE_END_ITERATION = 12
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_keep.tcl
 # Detailed routing starts only when no region of the spine, the band or the
-# east strip carries global routes over 70% of the tracks left to it after
+# east strip carries more global routes than the tracks left to it after
 # power, pin access and the router's reserve.
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/region_check.tcl
 

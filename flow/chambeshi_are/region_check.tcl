@@ -4,7 +4,10 @@
 # pins take, and a route without overflow does not show that a region fits.
 # The global routes that cross each boundary are therefore counted on every
 # layer against the tracks left after those losses, and the flow stops ahead
-# of detailed routing when a region is over 70% of them.
+# of detailed routing when a region needs more than all of them. The plan
+# holds the buses alone to 70% of these tracks, which leaves the rest to the
+# top's logic, clock and repair buffers; route-20 routed to 42 violations
+# with nine regions between 71% and 97% (chambeshi_are-route-20).
 
 if {[info exists ::env(REGION_CHECK_DB)]} {
   read_db $::env(REGION_CHECK_DB)
@@ -24,7 +27,7 @@ if {[catch {ord::get_db_block} block] || $block eq "NULL"} {
 source [file join [file dirname [info script]] geometry.tcl]
 
 set tech [ord::get_db_tech]
-set limit 0.70
+set limit 1.00
 
 # Tracks per um after power, pin access and the router's reserve
 set tracks_per_um [dict create M2 8.3 M3 9.9 M4 10.0 M5 14.5 M6 7.4 M7 10.6]

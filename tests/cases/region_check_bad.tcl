@@ -1,4 +1,4 @@
-# Top at route-10's outline whose only global routes are 700 buses down the
+# Top at route-10's outline whose only global routes are 950 buses down the
 # strip beside slice 1's port edge, where 858 tracks are left after power,
 # pin access and reserve
 set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
@@ -13,7 +13,7 @@ set gcell 570
 set first_column 478
 set columns 43
 set bus 0
-foreach layer_name {M3 M5 M7} count {250 300 150} {
+foreach layer_name {M3 M5 M7} count {350 400 200} {
   set layer [$tech findLayer $layer_name]
   for {set i 0} {$i < $count} {incr i} {
     set net [odb::dbNet_create $block bus_$bus]

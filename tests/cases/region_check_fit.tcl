@@ -1,6 +1,6 @@
-# The bad top of region_check_bad.tcl without its 150 M7 buses, which leaves
-# 550 wires in the strip beside slice 1, 64% of its tracks
+# The bad top of region_check_bad.tcl without its 150 last M7 buses, which
+# leaves 800 wires in the strip beside slice 1, 93% of its tracks
 set block [ord::get_db_block]
-for {set bus 550} {$bus < 700} {incr bus} {
+for {set bus 800} {$bus < 950} {incr bus} {
   odb::dbNet_destroy [$block findNet bus_$bus]
 }
