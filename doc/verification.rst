@@ -416,22 +416,88 @@ the cut transfer reaches the request state, in all 15 cut transfers of each
 Mutants
 -------
 
-Sign-off's mutant check runs in CI. In its last run on the files as they are
-here, all 30 mutants over all modules and all 20 in control logic were caught,
-and 17 more were set aside by rule (idle RAM pins, unused reads, word order or
-scan mode) and redrawn.
+Sign-off's mutant check runs in CI. On the RTL and testbench of commit f0c080b
+it caught all 30 mutants over all modules and 18 of the 20 in control logic,
+and set aside 17 more by rule (idle RAM pins, unused reads, word order or scan
+mode), which were redrawn (``signoff run signoff/chambeshi_are.toml --only
+mutants``, 758 s with three jobs). Its own proof did not close on the two
+survivors, 102 and 107, within its limit. Neither can be caught by a test, as
+the next section shows, so no run was added for them.
 
-The run before it, on the same RTL with the testbench before the change below,
-left one survivor in rtl/are_unit.sv: bit
-1 of a unit's count of index reads in flight (``inflight``) held at 0, in unit
-1 of slice 7. It shows only when a unit that holds one index entry receives a
-final batch of two blocks. Three index words (two blocks and the marker) then
-wait at once, and with the count wrong a fourth read is issued into the three
-entries, so the marker is lost. The ``config`` run now repeats its deepest job
-(batch 9, watermark 10, 20 blocks) with replies after 150 to 200 cycles, so
-that a unit still holds its last block when its final batch arrives. The
-mutant fails that run, and so did the same fault put by hand into five other
-units of the job in turn (units 84, 90, 95, 3 and 53).
+An earlier run, on the testbench before the change below, left one survivor in
+rtl/are_unit.sv: bit 1 of a unit's count of index reads in flight
+(``inflight``) held at 0, in unit 1 of slice 7. It shows only when a unit that
+holds one index entry receives a final batch of two blocks. Three index words
+(two blocks and the marker) then wait at once, and with the count wrong a
+fourth read is issued into the three entries, so the marker is lost. The
+``config`` run now repeats its deepest job (batch 9, watermark 10, 20 blocks)
+with replies after 150 to 200 cycles, so that a unit still holds its last
+block when its final batch arrives. The mutant fails that run, and so did the
+same fault put by hand into five other units of the job in turn (units 84, 90,
+95, 3 and 53).
+
+The top's survivors
+~~~~~~~~~~~~~~~~~~~
+
+Both mutants were put by hand into copies of the RTL, outside the repository.
+Every run of the bench and of the monitored bench passes on each copy in the
+simulator (the 12 runs of design.json and ``workload_spread``,
+``workload_stall``, ``shared_port`` and ``stop_with_offers``), as sign-off
+found.
+
+Mutant 107 (rtl/are_top_arbiter.sv, bit 3 of ``reserved - 4'd1`` held at 0 in
+the write-back arbiter's ``kept``) is equivalent. Write-back grants are always
+of two beats, and the arbiter grants only while ``room_two`` shows at most 6
+of its 8 slots reserved, so ``reserved`` never exceeds 8. A beat leaves the
+``writeback`` port only after its grant has reserved its slot, so ``reserved``
+is at least 1 whenever ``beat_sent`` is high. ``reserved - 1`` is then between
+0 and 7, and its bit 3 is 0 with or without the mutant. The ``backpressure``
+runs already hold all 8 slots while ``writeback`` stalls (2,341 cycles with
+seed 1 and 916 with seed 3, counted in a copy of the testbench that was not
+kept), so the mutant is exercised there and changes nothing.
+
+``make wb-room-proof`` proves it. formal/wb_room_pair.sv runs the arbiter as
+written beside a copy with the bit held, which make derives from
+rtl/are_top_arbiter.sv. Both take the same write-back offers and any transmit
+decisions, and the real chain and write-back queue return the sent beats of
+the first to both. sby's PDR engine shows that their outputs never differ
+after the first core reset (474 s on one thread, on the RTL of commit
+f0c080b). The same copy with bit 2 held differs after 8 cycles, which shows
+that the check can fail, and it fails the ``backpressure`` run with seed 3 in
+the bench as well (job 0 does not finish). The target is not part of CI.
+
+Mutant 102 (rtl/are_top_ingest.sv, ``fn_valid != '0`` held at 0 in
+``u_ingest.busy``) lowers ``busy`` in a cycle in which a fill beat stands in
+``FN`` alone. ``busy`` reaches the ports only through the core's idle level,
+which also needs ``run`` low and ``slices_idle`` high. ``slices_idle`` follows
+``run`` by eight edges (the spine's three delay registers, the copy at each
+slice, the slice's own ``cfg_run`` register and its ``status_idle``, and the
+top's two status registers), while a beat reaches ``FN`` two or three cycles
+after a decision taken with ``run`` high. The cycle therefore matters only if
+the engine started at most seven cycles before it and has already stopped
+again. A stop by ``CONTROL`` needs a second register handshake, which the core
+takes about 20 cycles after the start at the earliest, and a core reset clears
+``FN`` together with ``run``.
+
+That leaves an AHB reset in the first cycles of a job. If the first polled
+unit (local number 0) gets a one-block stream whose block is all zero, at the
+DMA engine's least latency, its marker stands in ``FN`` in the last cycle
+before the slices stop reporting idle, and an AHB reset that falls one or two
+cycles earlier makes the mutant raise the idle level for one cycle. We ran
+that case in a copy of the testbench, on the RTL and on its copy with the
+mutant: the level rises for that cycle with the mutant and stays low without
+it. A ``STATUS`` read cannot sample it, because the AHB reset blocks the
+core's side of the handshake, so only the ``hclk`` synchronizer of the
+configuration write check could, and no ``hclk`` edge falls in that cycle. The
+cycle starts 12 ``clk`` periods after the first ``clk`` edge that follows the
+``hclk`` edge of the start's request toggle, so it lies between 10.67 and
+12.44 ns after that ``hclk`` edge, while the next ones come 10 and 12.5 ns
+after it. At the specified clocks the mutant is therefore equivalent at the
+ports, with 56 ps to spare. With the clock ratio off by about 0.5% a
+configuration write held across the end of the AHB reset could be answered
+OKAY instead of ERROR, but the slices have stopped and report ``status_idle``
+before that answer is given, so both answers meet doc/interface.rst and no
+check taken from the specification can tell the mutant from the design.
 
 The slice's draw
 ~~~~~~~~~~~~~~~~
@@ -572,6 +638,9 @@ Known gaps
   a job does not run in it, because the clock gates are then forced open.
 - Gate-level simulation of the top ran in chambeshi_are-signoff-1 (24 of 24
   runs pass on its synthesized and final netlists).
+- Mutant 102 of the top is equivalent at the ports only at the specified
+  clock ratio, with 56 ps to spare in one case of an AHB reset at the start
+  of a job (Mutants).
 - The slice's mutant check passes at exactly its bar, 26 of 30, and only when
   the proof of mutant 0 closes in time. Mutants 14 and 19 change only when a
   unit learns its next index entries, which no check bounds when several
