@@ -85,3 +85,8 @@ chambeshi_are-route-15,spine revision with fanout buffers spread over 90 um and 
 are_slice-signoff-7,revised slice with scan_out buffers (255 swaps; SIGNOFF PASS; figures recorded),3.2,,4.9,,0,27929
 chambeshi_are-signoff-14,IR of route-11 alone (--only ir; 1.09% VDD and 1.20% VSS with the redrawn grid),,,,,,
 chambeshi_are-route-16,trial with the spine 180 um wide (uncommitted one-line change): global route (region check failed at 8 of 24),-1252.6,,,226927,,
+chambeshi_are-route-17,spine foot rearranged and A_N/W_N level with slice 2 (after a mirrored-slice attempt stopped at MPL-0005): global route (region check 9 of 24 over 70%),-353.7,-20381.8,,35201,,
+chambeshi_are-route-18,spine foot rearranged alone beside route-17: global route (region check 11 of 24 over 70%),-548.0,,,47549,,
+chambeshi_are-route-19,kept chain pairs; a bit's fanout buffers together; clock nets routed first: global route (9 of 24 over 70%),-222.7,-5365.2,-2.5,18539,,
+chambeshi_are-route-20,A_Q's gates in its box; hold repair keeps setup: global route (9 of 24 over 70%) and detailed route run past the check as a trial (42 violations and 7 opens after 5 passes; 2254 at the notch's pins),-57.6,-568.0,-23.6,18491,42,
+chambeshi_are-route-21,trial with the spine 160 um wide (uncommitted): global route (3 of 24 over 70%; all within the whole supply),-67.7,-2575.5,-11.0,23601,,
