@@ -35,11 +35,11 @@ except = [
   # The bus that the revision moves to the south edge's east half
   "mac_rx_*",
   # Its pin stays, but pin_order counts the notch's south face to the east
-  # edge, where this first write-back pin followed mac_rx_tdata[511] and now
+  # edge, where this write-back pin followed mac_rx_tdata[511] and now
   # follows the corner
-  "writeback_tdata[0]",
+  "writeback_tdata[104]",
 ]
-reason = "the NIC floorplan revision moves every mac_rx pin from the east edge to the south edge's east half, which changes the east edge's order ahead of writeback_tdata[0]"
+reason = "the NIC floorplan revision moves every mac_rx pin from the east edge to the south edge's east half, which changes the east edge's order ahead of writeback_tdata[104]"
 
 # Hardened slice, from its own layout
 [[macro]]
