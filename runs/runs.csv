@@ -90,3 +90,6 @@ chambeshi_are-route-18,spine foot rearranged alone beside route-17: global route
 chambeshi_are-route-19,kept chain pairs; a bit's fanout buffers together; clock nets routed first: global route (9 of 24 over 70%),-222.7,-5365.2,-2.5,18539,,
 chambeshi_are-route-20,A_Q's gates in its box; hold repair keeps setup: global route (9 of 24 over 70%) and detailed route run past the check as a trial (42 violations and 7 opens after 5 passes; 2254 at the notch's pins),-57.6,-568.0,-23.6,18491,42,
 chambeshi_are-route-21,trial with the spine 160 um wide (uncommitted): global route (3 of 24 over 70%; all within the whole supply),-67.7,-2575.5,-11.0,23601,,
+chambeshi_are-route-22,revised top laid out at 260b70d: region check within supply; detailed route 1 violation and no open net (2254 at the notch's pins); threshold ECO 2 swaps; hold stage 27 cells,-57.6,-568.0,-23.6,18491,1,
+chambeshi_are-signoff-15,sign-off of route-22 without drc (routing LVS slack electrical IR power pass; levels and record fail),12.5,,5.0,,0,
+chambeshi_are_eco-2,ECO revision on route-22 (1855 of 109894 instances touched): slack electrical parasitics frozen only,-63.0,-77.3,5.0,,,
