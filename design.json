@@ -21,6 +21,7 @@
     "rtl/are_ahb_slave.sv",
     "rtl/are_top_counter.sv",
     "rtl/are_top_chain.sv",
+    "rtl/are_top_sent.sv",
     "rtl/chambeshi_are.sv"
   ],
   "inc": [],

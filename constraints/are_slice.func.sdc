@@ -61,11 +61,11 @@ set receive [get_ports {rx_*}]
 set_input_delay {*}$outside -max $boundary $receive
 set_input_delay {*}$outside -min 0 $receive
 
-# Output port and its handshakes
+# Output port and its handshakes, and the sent reports of mac_tx
 # The header and data of out_* pass one AND-OR gate after their launch
 # registers, which the slice's share of the period still holds.
-set_input_delay {*}$outside -max $boundary [get_ports {tx_grant wb_grant}]
-set_input_delay {*}$outside -min 0 [get_ports {tx_grant wb_grant}]
+set_input_delay {*}$outside -max $boundary [get_ports {tx_grant wb_grant tx_sent*}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_grant wb_grant tx_sent*}]
 set output [get_ports {tx_offer tx_offer_single wb_offer out_*}]
 set_output_delay {*}$outside -max $boundary $output
 set_output_delay {*}$outside -min 0 $output

@@ -38,6 +38,7 @@
       "rtl/are_ahb_slave.sv",
       "rtl/are_top_counter.sv",
       "rtl/are_top_chain.sv",
+      "rtl/are_top_sent.sv",
       "rtl/chambeshi_are.sv",
       "tb/are_tb_pkg.sv",
       "tb/are_tb_dma.sv",

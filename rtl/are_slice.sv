@@ -48,6 +48,8 @@ module are_slice #(
   output logic                       tx_offer,
   output logic                       tx_offer_single,
   input  logic                       tx_grant,
+  input  logic                       tx_sent,
+  input  logic [4:0]                 tx_sent_unit,
   output logic                       wb_offer,
   input  logic                       wb_grant,
 
@@ -154,6 +156,8 @@ module are_slice #(
 
   logic         tx_grant_q;
   logic         wb_grant_q;
+  logic         tx_sent_q;
+  logic [4:0]   tx_sent_unit_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,6 +167,7 @@ module are_slice #(
       rx_valid_q <= 1'b0;
       tx_grant_q <= 1'b0;
       wb_grant_q <= 1'b0;
+      tx_sent_q <= 1'b0;
     end else begin
       fill_early_q <= fill_early;
       fill_early_d <= fill_early_q;
@@ -170,7 +175,13 @@ module are_slice #(
       rx_valid_q <= rx_valid;
       tx_grant_q <= tx_grant;
       wb_grant_q <= wb_grant;
+      tx_sent_q <= tx_sent;
     end
+  end
+
+  // A request's first beat on mac_tx, reported by the top with its local unit
+  always_ff @(posedge clk) begin
+    tx_sent_unit_q <= tx_sent_unit;
   end
 
   // fill_early two cycles ahead opens the gate for the beat's capture edge.
@@ -217,6 +228,7 @@ module are_slice #(
   logic [UNITS-1:0]      unit_resend;
   logic [UNITS-1:0]      unit_picked;
   logic [UNITS-1:0]      unit_launched;
+  logic [UNITS-1:0]      unit_departed;
   logic [UNITS-1:0]      unit_slot_held;
   logic [UNITS-1:0]      unit_block_filled;
   logic [UNITS-1:0]      unit_prefetch_need;
@@ -265,6 +277,7 @@ module are_slice #(
       .picked           (unit_picked[u]),
       .picked_slot      (slot_candidate),
       .launched         (unit_launched[u]),
+      .departed         (unit_departed[u]),
       .slot             (unit_slot[u]),
       .slot_held        (unit_slot_held[u]),
       .block_filled     (unit_block_filled[u]),
@@ -284,6 +297,12 @@ module are_slice #(
   end
 
   assign unit_arm = arm ? enable_q : '0;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      unit_departed[u] = tx_sent_q & (tx_sent_unit_q == 5'(u));
+    end
+  end
 
   // Fill beats
 

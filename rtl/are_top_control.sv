@@ -181,10 +181,11 @@ module are_top_control #(
     endcase
   end
 
+  // Not reset: every request loads it, and it holds from the acknowledge
+  // until the next request, so hclk samples a word that no reset moves.
+  // A core reset clears busy, so it cannot load the word either.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      hold_word <= '0;
-    end else if (busy && step == 2'd0) begin
+    if (busy && step == 2'd0) begin
       hold_word <= snapshot;
     end
   end

@@ -3,7 +3,10 @@
 // block is filed and given back when its slice pops one, plus flags for an
 // outstanding batch and a seen final block. Groups of eight units with the
 // same local number (one per slice) are fetched in turn, and the eligible
-// ones in a group are requested in slice order before the next group.
+// ones in a group are requested in slice order, one a cycle. A slice whose
+// last batch request was taken fewer than eight cycles ago rests, and its
+// member waits for the rest to end, so a slice is offered at most one batch
+// in eight cycles and requests keep the order of the poll.
 module are_top_scheduler #(
   parameter int UNITS_PER_SLICE = 12
 ) (
@@ -41,8 +44,12 @@ module are_top_scheduler #(
   logic [UNITS-1:0]           eligible;
   logic [7:0]                 group_eligible;
   logic [7:0]                 remaining;
+  logic                       asking;
   logic [7:0]                 remaining_after;
   logic [2:0]                 lowest;
+  logic [2:0]                 request_slice;
+  logic [7:0][2:0]            spacing;
+  logic [7:0]                 resting;
   logic [4:0]                 fetch_local;
   logic [4:0]                 issue_local;
   logic                       accept;
@@ -121,6 +128,24 @@ module are_top_scheduler #(
     end
   end
 
+  // Slice spacing
+  // A slice rests from the cycle its request is taken until six cycles
+  // after, so its next request is loaded seven cycles after the take at the
+  // earliest and taken eight cycles after it.
+  for (genvar s = 0; s < 8; s++) begin : g_spacing
+    always_ff @(posedge clk) begin
+      if (core_reset || !run) begin
+        spacing[s] <= '0;
+      end else if (accept && request_slice == 3'(s)) begin
+        spacing[s] <= 3'd6;
+      end else if (spacing[s] != '0) begin
+        spacing[s] <= spacing[s] - 3'd1;
+      end
+    end
+
+    assign resting[s] = spacing[s] != '0 || (accept && request_slice == 3'(s));
+  end
+
   always_comb begin
     lowest = '0;
     for (int s = 7; s >= 0; s--) begin
@@ -132,10 +157,16 @@ module are_top_scheduler #(
     remaining_after[lowest] = 1'b0;
   end
 
+  // The group's lowest member is asked unless its slice rests
+  assign asking = remaining != '0 && !resting[lowest];
+
   // Request channel
   // The request ready is used in the cycle it arrives, as a stream ready is.
   // A request is withdrawn when the engine stops, because a batch for a
   // stopped job would only be discarded.
+  // The next group is fetched with the request for the last member of the
+  // current one. A member whose slice rests holds the group until the rest
+  // ends, so requests keep the order of the poll.
   assign issue_free = !ingest_req_valid || accept;
 
   always_ff @(posedge clk) begin
@@ -145,8 +176,8 @@ module are_top_scheduler #(
       fetch_local <= '0;
       issue_local <= '0;
     end else if (issue_free) begin
-      ingest_req_valid <= remaining != '0;
-      if (remaining == '0 || remaining_after == '0) begin
+      ingest_req_valid <= asking;
+      if (remaining == '0 || (asking && remaining_after == '0)) begin
         remaining <= group_eligible;
         issue_local <= fetch_local;
         if (fetch_local == 5'(UNITS_PER_SLICE - 1)) begin
@@ -154,17 +185,28 @@ module are_top_scheduler #(
         end else begin
           fetch_local <= fetch_local + 5'd1;
         end
-      end else begin
+      end else if (asking) begin
         remaining <= remaining_after;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_free && remaining != '0) begin
+    if (issue_free && asking) begin
       ingest_req_unit <= 8'(lowest) * 8'(UNITS_PER_SLICE) + 8'(issue_local);
       ingest_req_blocks <= cfg_batch;
+      request_slice <= lowest;
     end
+  end
+
+  // Requests for one slice are taken at least eight cycles apart
+  for (genvar s = 0; s < 8; s++) begin : g_spacing_check
+    logic taken;
+    assign taken = accept && request_slice == 3'(s);
+
+    spaced : assert property (@(posedge clk) disable iff (core_reset || !run)
+      taken |-> !($past(taken, 1) || $past(taken, 2) || $past(taken, 3) || $past(taken, 4) ||
+                  $past(taken, 5) || $past(taken, 6) || $past(taken, 7)));
   end
 
 endmodule

@@ -4,7 +4,11 @@
 // sequence, the pointers of its block slots and index ring, and up to three
 // queue entries prefetched from the ring, so that the head and the entry after
 // it are known as soon as a reply is accepted. A request that goes unanswered
-// is sent again when the retry timer runs out.
+// is sent again when the retry timer runs out. The timer starts when the
+// unit's last copy inside the engine has left on mac_tx, which the top
+// reports through departed, and it does not run while a copy is still inside
+// the engine (slice, chains, transmit ring, skid or port register), so a
+// stall of mac_tx uses neither time nor retries.
 module are_unit #(
   parameter int BLOCKS = 8,
   parameter int WORDS = 16,
@@ -34,6 +38,7 @@ module are_unit #(
   input  logic                  picked,
   input  logic [4:0]            picked_slot,
   input  logic                  launched,
+  input  logic                  departed,
   output logic [4:0]            slot,
   output logic                  slot_held,
 
@@ -64,6 +69,7 @@ module are_unit #(
   logic                  carried;
   logic [15:0]           timer;
   logic [3:0]            retries;
+  logic [1:0]            copies;
   logic [31:0]           entry_0;
   logic [31:0]           entry_1;
   logic [31:0]           entry_2;
@@ -98,12 +104,30 @@ module are_unit #(
   assign head_entry = entry_0;
   assign after_index = entry_1[23:0];
 
+  // Copies inside the engine
+  // A copy is counted in when its first beat leaves the slice and out when
+  // the top reports its first beat on mac_tx. The transmit ring keeps order,
+  // so the copies of one unit leave in the order they were launched, and at
+  // most two are inside: a retransmission, and the next round's request
+  // launched after an earlier copy's reply. Departures of a stopped job find
+  // the count cleared and leave it at zero.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      copies <= 2'd0;
+    end else if (launched & ~departed) begin
+      copies <= copies + 2'd1;
+    end else if (departed & ~launched & (copies != 2'd0)) begin
+      copies <= copies - 2'd1;
+    end
+  end
+
   // Retry timer
-  assign waiting = active & sent & ~pending & ~staged;
+  // Each departure reloads it, and it counts only once no copy is inside.
+  assign waiting = active & sent & ~pending & ~staged & (copies == 2'd0);
   assign expire = waiting & (timer <= 16'd1);
 
   always_ff @(posedge clk) begin
-    if (launched & staged) begin
+    if (departed) begin
       timer <= retry_timeout;
     end else if (waiting) begin
       timer <= timer - 16'd1;
@@ -234,6 +258,9 @@ module are_unit #(
     end
     hit_fresh <= ~capture_head;
   end
+
+  // At most two copies are inside the engine
+  assert property (@(posedge clk) clear | ~((copies == 2'd2) & launched & ~departed));
 
   // Latency bound: with two entries known the unit never waits for the ring
   assert property (@(posedge clk) clear | ~active | ~pending | reply_valid | (count < 2'd2) | send_ready);

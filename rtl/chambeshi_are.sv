@@ -599,6 +599,24 @@ module chambeshi_are #(
     .beat_sent   (tx_beat_sent)
   );
 
+  // Sent reports for the units' retry timers
+  logic [7:0]      tx_sent;
+  logic [7:0][4:0] tx_sent_unit;
+
+  are_top_sent #(
+    .UNITS_PER_SLICE (N)
+  ) u_sent (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .port_valid   (mac_tx_tvalid),
+    .port_ready   (mac_tx_tready),
+    .port_first   (mac_tx_tuser[0]),
+    .port_agg_low (mac_tx_tuser[9:2]),
+    .agg_base_low (tx_agg_base[7:0]),
+    .sent         (tx_sent),
+    .sent_unit    (tx_sent_unit)
+  );
+
   assign mac_tx_tlast = tx_out_data[TX_OUT_WIDTH-1];
   assign mac_tx_tdata = tx_out_data[511:0];
   assign mac_tx_tuser = {
@@ -708,6 +726,8 @@ module chambeshi_are #(
       .tx_offer          (tx_offer[s]),
       .tx_offer_single   (tx_offer_single[s]),
       .tx_grant          (tx_grant[s]),
+      .tx_sent           (tx_sent[s]),
+      .tx_sent_unit      (tx_sent_unit[s]),
       .wb_offer          (wb_offer[s]),
       .wb_grant          (wb_grant[s]),
       .out_valid         (out_valid[s]),

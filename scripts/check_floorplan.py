@@ -13,7 +13,7 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 # Buses along the port edge, south to north; clk sits at the middle, among
 # the receive pins, and is held to the middle alone
 EDGE_BUSES = [
-    "tx_offer", "tx_offer_single", "tx_grant", "wb_offer", "wb_grant",
+    "tx_offer", "tx_offer_single", "tx_grant", "tx_sent", "tx_sent_unit", "wb_offer", "wb_grant",
     "out_valid", "out_writeback", "out_first", "out_last", "out_kind", "out_unit",
     "out_index", "out_next", "out_scale", "out_seq", "out_data",
     "rx_valid", "rx_first", "rx_last", "rx_kind", "rx_unit", "rx_index", "rx_gnext",

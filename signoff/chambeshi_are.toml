@@ -80,5 +80,5 @@ reason = "held in hclk registers from the request toggle until its acknowledge r
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.hold_word"]
-reason = "held in the core from the acknowledge toggle until the next request; the slave returns it as read data only after the synchronized acknowledge"
+reason = "loaded only when a request is taken and reset by neither reset, so it holds in the core from the acknowledge toggle until the next request; the slave returns it as read data only after the synchronized acknowledge"
 

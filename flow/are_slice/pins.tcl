@@ -6,7 +6,7 @@
 # tracks under the power straps stay free.
 set groups {
   {0 33.5 {
-    tx_offer tx_offer_single tx_grant wb_offer wb_grant
+    tx_offer tx_offer_single tx_grant tx_sent tx_sent_unit wb_offer wb_grant
     out_valid out_writeback out_first out_last out_kind out_unit out_index out_next out_scale out_seq out_data
   }}
   {33.5 66 {
