@@ -146,7 +146,8 @@ asserted asynchronously and released through two-flop synchronizers into
 both clock domains, and both clocks must run while a reset is released.
 Every other register is reset synchronously, because the kit's scan flop has
 no asynchronous reset, and the clocks must also run while the resets are
-low.
+low. Each reset must stay low for at least three rising edges of its own
+clock.
 The two resets may be asserted together and released in either order. A
 core reset alone stops the engine and drops its rounds in flight, and an AHB
 reset alone returns the registers to their reset values and stops the engine
@@ -158,7 +159,10 @@ have no hold check. With ``test_mode`` high the synchronizers are bypassed,
 and the resets are timed as data on the tester clock.
 
 A core reset cuts any packet on ``mac_tx`` or ``writeback`` short, and the
-aggregators on the switch still hold the rounds in flight. The DMA channels
+aggregators on the switch still hold the rounds in flight. After an ``rst_n``
+pulse of one or two cycles, a packet can start on ``mac_tx`` or ``writeback``
+after ``rst_n`` has risen and then be cut, so a MAC reset by the same pulse
+would see half a packet after its own reset. The DMA channels
 and the NIC's packet builder must be drained or reset with ``rst_n``, and the
 host must abort the job on the switch before it starts a new one.
 

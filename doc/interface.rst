@@ -54,12 +54,14 @@ Clocks and resets
      - out
      - scan chain outputs (0 in the RTL; the chains are stitched in the layout)
 
+Each reset must stay low for at least three rising edges of its own clock.
 ``ingest_tready``, ``mac_rx_tready``, ``ingest_req_valid``, ``mac_tx_tvalid``
 and ``writeback_tvalid`` are low from the third rising edge of ``clk`` after
 ``rst_n`` falls until ``rst_n`` has risen again, and for at most 16 cycles after
 that while the reset is released inside. A packet that a core reset cuts on
 ``mac_tx`` or ``writeback`` is not finished. While ``hresetn`` is low the
-AHB-Lite slave answers no transfer and ``ahb_hreadyout`` is high.
+master must drive IDLE, as AHB-Lite requires, and ``ahb_hreadyout`` is high
+from the second rising edge of ``hclk`` after the fall.
 
 DMA ingest
 ----------
@@ -105,7 +107,9 @@ for a batch for a polled unit when the conditions in the specification hold.
    * - ``ingest_req_valid``
      - out
      - 1
-     - batch request
+     - batch request; held with ``ingest_req_unit`` and ``ingest_req_blocks``
+       until taken while the engine runs; a stop withdraws a request not yet
+       taken
    * - ``ingest_req_ready``
      - in
      - 1
@@ -311,16 +315,19 @@ Every register is 32 bits wide at a word address. Unlisted bits read 0.
      - RW
      - 0
      - ``[0]`` enable. Writing 1 while the engine is stopped starts a job.
-       Writing 0 stops it.
+       Writing 1 while the engine runs changes nothing. Writing 0 stops it.
    * - 0x008
      - ``STATUS``
      - RO, W1C
      - 0x2
-     - ``[0]`` running, ``[1]`` idle (every unit stopped and emptied),
+     - ``[0]`` running, ``[1]`` idle (the engine is stopped and every unit
+       emptied; 0 while running),
        ``[2]`` done (running, and every enabled unit has finished its stream;
        a unit stopped at its retry limit has not finished),
-       ``[3]`` error (some unit hit its retry limit),
-       ``[8]`` core reset seen (sticky, write 1 to clear)
+       ``[3]`` error (some unit stopped at its retry limit; cleared when the
+       engine stops),
+       ``[8]`` core reset seen (set at the first rising edge of ``hclk`` after
+       ``rst_n`` falls; sticky, write 1 to clear)
    * - 0x010
      - ``WORKER_ID``
      - RW, cfg
@@ -402,8 +409,9 @@ and are cleared when a job starts and by a core reset, but not by an AHB reset.
 ``STATUS``, ``DONE``, ``ERROR`` and the counters are kept in the core clock
 domain. A read of one of them is answered with wait states until the value has
 been fetched across the clock domains, which takes at most 12 cycles of
-``hclk``. A write to ``CONTROL`` also waits until the core has taken the
-command. The value read is the one sampled when the core answered.
+``hclk``. The value read is the one sampled when the core answered. A write
+to ``CONTROL`` also waits until the core has taken the command. A write to
+``CONTROL`` while the core is in reset gets OKAY and starts nothing.
 
 Starting and stopping
 ---------------------
@@ -422,10 +430,14 @@ Every unit then drops its round, its queued blocks and its other results, and
 the credits are restored.
 Ingest beats and replies that arrive while the engine is stopped are accepted
 and discarded. ``STATUS.idle`` reads 1 once this is done. The host must start
-the next job only after the DMA engine has delivered or dropped every batch of
-the last one, after aborting the job on the switch, and after every reply of
-the last job has left the network. Every unit starts again at index 0 with
-sequence 0, so an old reply could otherwise be accepted.
+the next job only once ``STATUS.idle`` reads 1, after the DMA engine has
+delivered or dropped every batch of the last one, after aborting the job on
+the switch, and after every reply of the last job has left the network.
+Until ``STATUS.idle`` reads 1, results that the last job offered may still
+wait for ``writeback``, and after a start they would leave inside the new job.
+Every unit starts again at index 0 with sequence 0, so such a result would
+carry unit and index values that the new job uses again, and an old reply
+could otherwise be accepted.
 
 A unit that has finished its stream, or has stopped at its retry limit, stays
 in that state until the engine is stopped. ``STATUS.done`` is 1 once every
@@ -436,8 +448,8 @@ Reset of one domain alone
 
 A core reset (``rst_n``) alone stops the engine as above and sets
 ``STATUS.core_reset``. The AHB registers keep their values. The host must write
-``CONTROL.enable`` with 1 again (after a 0 if it still reads 1) to start a new
-job, which reloads the configuration.
+``CONTROL.enable`` with 1 again to start a new job, which reloads the
+configuration.
 
 An AHB reset (``hresetn``) alone returns every register to its reset value and
 stops the engine. While ``hresetn`` is low, the core takes no configuration.
