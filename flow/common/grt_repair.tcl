@@ -17,11 +17,27 @@ repair_timing_helper -setup
 # up to 500 ps from slice-to-register paths of the chains
 # (chambeshi_are-route-17), and the rest of hold is left to that stage.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# Buffers keep their size through hold repair, which inserts delay cells
+# only. Hold repair with setup allowed to go resized port buffers, and the
+# buffers that setup repair had put in their place, into HB cells, whose
+# weak drive on the port wires cost 22 ps of setup at sign-off
+# (are_slice-route-7, 0.2 ps with the port buffers alone kept in
+# are_slice-route-8).
+# Buffers that an earlier step holds (the top's fanout buffers) stay held.
+set kept_buffers {}
+foreach cell [get_cells -quiet -filter "ref_name =~ BUF*"] {
+  if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    lappend kept_buffers $cell
+  }
+}
+set_dont_touch $kept_buffers
 if {[info exists ::env(HOLD_KEEPS_SETUP)] && $::env(HOLD_KEEPS_SETUP)} {
   repair_timing_helper -hold -max_buffer_percent 40
 } else {
   repair_timing_helper -hold -max_buffer_percent 40 -allow_setup_violations
 }
+unset_dont_touch $kept_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A level may repair again after hold, from a script of its own
