@@ -343,8 +343,10 @@ Every register is 32 bits wide at a word address. Unlisted bits read 0.
      - ``RETRY_TIMEOUT``
      - RW, cfg
      - 1024
-     - ``[15:0]`` cycles of ``clk`` from a request leaving to its retransmission;
-       0 acts as 1
+     - ``[15:0]`` retry time-out in cycles of ``clk``; when nothing else
+       competes, a retransmission's first beat is taken on ``mac_tx``
+       ``RETRY_TIMEOUT`` + 14 cycles after the first beat of the copy before
+       it; 0 acts as 1
    * - 0x01C
      - ``RETRY_LIMIT``
      - RW, cfg
@@ -570,6 +572,11 @@ all eight copies are the same.
      - in
      - 1
      - one-cycle pulse granting the transmit offer
+   * - ``tx_sent``, ``tx_sent_unit``
+     - in
+     - 1, 5
+     - one-cycle pulse: the first beat of a request of the unit (within the
+       slice) has been taken on ``mac_tx``; it starts the unit's retry timer
    * - ``wb_offer``
      - out
      - 1

@@ -52,11 +52,18 @@ sends empty with next 5; the reply is sum(2), next 5. In round 2 both send block
 5 with next all ones, and the reply sum(5) with next all ones ends the stream.
 Each worker writes back blocks 0, 2 and 5.
 
-Retransmission. A unit starts its timer when a request's first beat leaves the
+Retransmission. A unit starts its timer when its request's first beat
+leaves the engine on ``mac_tx``, which the top reports back to the unit's
 slice. If no accepted reply arrives within ``RETRY_TIMEOUT`` cycles it sends
 the same request again, with its header unchanged (sequence included),
 re-reading the block from the same queue slot. The timer starts again when
-the retransmission's first beat leaves. If it runs out after the
+the retransmission's first beat leaves ``mac_tx``. While a copy of the
+unit's request is still inside the engine (in the slice, the chains, the
+transmit ring, the skid or the port register) the timer does not run, so a
+stall of ``mac_tx`` uses neither time-outs nor retries. When nothing else
+competes, a retransmission's first beat is taken on ``mac_tx``
+``RETRY_TIMEOUT`` + 14 cycles after the first beat of the copy before it.
+If it runs out after the
 ``RETRY_LIMIT``-th retransmission, the unit sets its error bit and stops. An
 accepted reply stops the timer and clears the retry count. A reply matched in
 the cycle in which the timer runs out wins, and the time-out has no effect.
@@ -120,9 +127,14 @@ Refill scheduler
 
 The scheduler keeps, for each unit, a credit count (free block slots as seen
 from the top, B = 128 / N when a job starts), a flag for an outstanding batch
-and a flag for a final block seen. It polls one unit a cycle in the order
-unit s * N + k, stepping the slice s from 0 to 7 before k advances, so a slice
-is offered at most one batch in eight. A unit is asked for a batch of
+and a flag for a final block seen. It polls the units in the order
+unit s * N + k, stepping the slice s from 0 to 7 before k advances. The
+eight units of one k form a group, which is fetched in one cycle, and its
+eligible units are asked in slice order, one a cycle. A slice whose last
+batch request was taken fewer than eight cycles before rests, and its unit
+waits for the rest to end, so a slice is offered at most one batch in eight
+cycles and the requests keep the order of the poll. A group with no
+eligible unit takes one cycle. A unit is asked for a batch of
 ``BATCH`` blocks when the engine runs, the unit is enabled, it has no batch
 outstanding, it has not seen its final block, it holds fewer than
 ``WATERMARK`` blocks and it has room for the whole batch.
@@ -300,6 +312,16 @@ register. A transmit grant's room comes back 9 cycles later, so a beat every
 cycle needs 10 slots, which are the 8 entries of the transmit ring, the skid
 and the port register. A write-back grant's room comes back 7 cycles later,
 and its 8 slots are a ring of 6, the skid and the port register.
+
+Sent reports. The top copies the ``mac_tx`` handshake at the pins, and each
+first beat that the MAC takes is turned into its engine unit (the aggregator
+id less ``AGG_BASE``), then its slice and local number, and reaches that
+slice's ``tx_sent`` and ``tx_sent_unit`` ports four edges after the edge at
+which the beat was taken. The slice registers them, and the unit reloads its
+retry timer one edge later. A unit counts its copies that have left the
+slice and not yet been reported. The transmit ring keeps order, so at most
+two are inside at once (a retransmission, and the next round's request
+after an earlier copy's reply), and the timer runs only once the count is 0.
 
 For the testbench the top shows its selects as two 8-bit signals,
 ``tx_select`` and ``wb_select`` (doc/interface.rst, "Slice ports").
