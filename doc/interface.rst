@@ -632,7 +632,7 @@ all eight copies are the same.
      - one-cycle pulses: a reply dropped (on its first beat); a retransmission
 
 Requests and results leave through the one output port ``out_*`` (586 bits),
-so the slice has 1,816 signal ports. Every output of the slice comes from a
+so the slice has 1,822 signal ports. Every output of the slice comes from a
 register, and every input goes first into a register, except ``scan_in``,
 ``scan_out``, ``clk`` and ``rst``, and except ``out_unit``, ``out_index``,
 ``out_next``, ``out_scale``, ``out_seq`` and ``out_data``. Each bit of those

@@ -621,10 +621,10 @@ was frozen at the RTL freeze, as a core of 270.054 by 100.440 um and a die
 of 272.214 by 102.600 um, and the slice's locked limits hold its die to
 27,930 um2. The floorplan keeps it and stops when the netlist does not fill
 the core to 52% within half a point (flow/are_slice/outline.tcl). The slice
-with one shared output port (commit 7198b10) fills it to 52.27%, with
-29,190 cells, 8,793 registers and 14,082.8 um2 of cells and SRAMs with scan
-flops (``make floorplan-slice``). Its 1,816 signal ports take 17.7 pins per
-um on M4 and M6.
+with one shared output port and the sent reports (commit 7e56fe8) fills it
+to 52.31%, with 28,511 cells, 8,823 registers and 14,093.0 um2 of cells and
+SRAMs with scan flops (``make floorplan-slice``, are_slice-route-9). Its
+1,822 signal ports take 17.8 pins per um on M4 and M6.
 From the port edge's south end they run: ``out_*`` and the handshakes (0 to
 33.5 um), ``rx_*`` (to 66) with ``clk`` at 51.3, ``fill_*`` (to 96.5) and
 the rest (to 101.5). The four block
@@ -718,7 +718,7 @@ long horizontal wires. The present stacks of at most seven cuts draw pads of
      - share
    * - slice port edge
      - 2,637
-     - 1,816
+     - 1,822
      - 69%
    * - spine, any horizontal cut
      - 4,900

@@ -93,3 +93,6 @@ chambeshi_are-route-21,trial with the spine 160 um wide (uncommitted): global ro
 chambeshi_are-route-22,revised top laid out at 260b70d: region check within supply; detailed route 1 violation and no open net (2254 at the notch's pins); threshold ECO 2 swaps; hold stage 27 cells,-57.6,-568.0,-23.6,18491,1,
 chambeshi_are-signoff-15,sign-off of route-22 without drc (routing LVS slack electrical IR power pass; levels and record fail),12.5,,5.0,,0,
 chambeshi_are_eco-2,ECO revision on route-22 (1855 of 109894 instances touched): slack electrical parasitics frozen only,-63.0,-77.3,5.0,,,
+are_slice-route-7,slice with the sent reports (7e56fe8): routed clean; threshold ECO 709 swaps; port buffers resized into delay cells by hold repair,-22.2,,4.2,,0,27929
+are_slice-route-8,port buffers held through hold repair: threshold ECO 439 swaps,-0.2,,4.6,,0,27929
+are_slice-route-9,every buffer held through hold repair (d3d4eda): threshold ECO 281 swaps,11.6,,3.9,,0,27929
