@@ -75,7 +75,8 @@
       "+test=fill_burst",
       "+test=latency",
       "+test=core_reset +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=retry_stall"
     ],
     "timescale": "1ns/1ps"
   },

@@ -200,9 +200,24 @@ def stop_with_offers():
     return Case("stop_with_offers", 0x5EED000C, 2, [busy, clean])
 
 
+def retry_stall():
+    # Unit 35 at the reset values, its own blocks starting at index 6, so that
+    # its first request is an empty one
+    stalled = Job(tag=121, worker_id=0x0091, agg_base=0x0D00,
+                  profiles=units_with(lambda unit: Profile(length=16, prefix0=6), [35]))
+    # RETRY_TIMEOUT 100 with each RETRY_LIMIT from 1 to 4, one unit at a time
+    limits = [Job(tag=121 + limit, timeout=100, limit=limit, worker_id=0x0091, agg_base=0x0D00,
+                  profiles=units_with(dense(12), [unit]))
+              for limit, unit in zip(range(1, 5), [5, 35, 70, UNITS - 1])]
+    # One unit whose third round the switch never answers
+    unanswered = Job(tag=126, timeout=100, limit=3, worker_id=0x0091, agg_base=0x0D00,
+                     profiles=units_with(dense(8), [35]))
+    return Case("retry_stall", 0x5EED000D, 3, [stalled, *limits, unanswered])
+
+
 CASES = [workload, sparse, stream_end, faults, core_reset, ahb_reset, config,
          backpressure, fill_burst, latency, shared_port,
-         stop_with_offers]
+         stop_with_offers, retry_stall]
 
 
 def build(name=None):

@@ -573,6 +573,7 @@ module are_tb;
   task automatic do_start();
     arm();
     reg_write(REG_CONTROL, 32'd1);
+    start_cycle = cycle;
     reg_expect(REG_STATUS, 32'd1, 32'd1, "STATUS.running after the start");
   endtask
 
@@ -1076,7 +1077,6 @@ module are_tb;
   endtask
 
   task automatic test_faults();
-    int send_delay;
     reply_latency_min = 30;
     reply_latency_max = 70;
     fault_lose_permille = 80;
@@ -1091,10 +1091,12 @@ module are_tb;
     rx_gap_percent = 10;
     retry_late_check = 1;
     run_job(0, 20000);
-    // Cycles from the end of a time-out to the copy's first beat on mac_tx
-    send_delay = int'(retry_gap_min) - int'(cfg_timeout);
+    if (retry_gap_min != cfg_timeout + RETRY_SEND_DELAY) begin
+      fail($sformatf("the closest copies of a round are %0d cycles apart, RETRY_TIMEOUT + %0d is %0d",
+                     retry_gap_min, RETRY_SEND_DELAY, cfg_timeout + RETRY_SEND_DELAY));
+    end
 
-    // RETRY_TIMEOUT = 0 acts as 1, so the closest copies are one cycle more than that delay apart
+    // RETRY_TIMEOUT = 0 acts as 1
     fault_lose_permille = 150;
     fault_lose_twice_permille = 0;
     fault_duplicate_permille = 0;
@@ -1107,11 +1109,11 @@ module are_tb;
     reply_latency_max = 12;
     reply_once = 1;
     exhaust_round = 3;
-    retry_late_slack = 48;
+    retry_late_slack = 44;
     run_job(1, 8000);
-    if (retry_gap_min != send_delay + 1) begin
+    if (retry_gap_min != 1 + RETRY_SEND_DELAY) begin
       fail($sformatf("RETRY_TIMEOUT = 0: the closest copies of a round are %0d cycles apart, a time-out of 1 gives %0d",
-                     retry_gap_min, send_delay + 1));
+                     retry_gap_min, 1 + RETRY_SEND_DELAY));
     end
     exhaust_unit = NO_UNIT;
   endtask
@@ -1667,14 +1669,14 @@ module are_tb;
     latency_empty_only = 0;
   endtask
 
-  // Outcome of the aimed rounds, by the offset of the reply on mac_rx from
-  // RETRY_TIMEOUT after the request on mac_tx. A reply is matched 5 cycles
-  // after mac_rx and the request left the slice 4 cycles before mac_tx, so at
-  // -9 the match meets the time-out, and below it no copy may leave (a
-  // retry_slack of 9 checks that with a cycle to spare). From -7 on the timer
-  // has run out first: the copy left before the reply, was read before the
-  // match and leaves after it, or was cancelled.
-  localparam int AIM_EXPIRED = -7;
+  // Outcome of the aimed rounds, by the offset of the reply on mac_rx from the
+  // cycle in which the retransmission is due on mac_tx. A reply is matched 5
+  // cycles after mac_rx and a retransmission reaches mac_tx 8 cycles after its
+  // time-out, so at -13 the match meets the time-out, and below it no copy may
+  // leave (a retry_slack of 13 checks that with a cycle to spare). From -11 on
+  // the timer has run out first: the copy left before the reply, was read
+  // before the match and leaves after it, or was cancelled.
+  localparam int AIM_EXPIRED = -11;
 
   task automatic report_aim(output int unsigned early, output int unsigned late, output int unsigned cancelled);
     early = 0;
@@ -1703,9 +1705,9 @@ module are_tb;
     aim_replies = 1;
     reply_latency_min = 16;
     reply_latency_max = 24;
-    retry_slack = 9;
+    retry_slack = 13;
     retry_late_check = 1;
-    retry_late_slack = 24;
+    retry_late_slack = 20;
 
     // One unit alone, so that nothing else delays a request. Its next request
     // is offered in the cycle after the match and leaves within the latency
@@ -1724,10 +1726,10 @@ module are_tb;
     // The same units with every reply in the few cycles after the time-out,
     // where a copy that another unit's offer holds back meets the match
     aim_low = AIM_EXPIRED;
-    aim_high = -3;
+    aim_high = -7;
     run_job(3, 8000);
     aim_low = AIM_BASE;
-    aim_high = 10;
+    aim_high = 6;
 
     report_aim(early, late, cancelled);
     if (early == 0 || late == 0 || cancelled == 0) begin
@@ -1819,6 +1821,91 @@ module are_tb;
     run_job(1, 8000, 0);
   endtask
 
+  // mac_tx stalled while a lone unit's request waits inside the engine. A
+  // request that has not left mac_tx has not been sent, so the stall uses
+  // neither time-out nor retry: once the MAC takes data, one copy of the
+  // round leaves, its reply is accepted and the stream runs to its end.
+  localparam int STALL_REPLY_LATENCY = 10;
+  localparam int START_STALL_CYCLES = 10240;
+  localparam int ROUND_STALL_CYCLES = 3000;
+
+  function automatic int lone_unit();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (unit_enabled[unit]) return unit;
+    end
+    return NO_UNIT;
+  endfunction
+
+  task automatic check_after_stall(input string when);
+    for (int word = 0; word < ENABLE_WORDS; word++) begin
+      if (built_units(word) == 0) continue;
+      reg_expect(REG_ERROR + 12'(4 * word), 32'd0, '1, {"ERROR ", when});
+    end
+  endtask
+
+  task automatic check_one_copy_each(input string when);
+    if (retransmissions_seen != 0) begin
+      fail($sformatf("job %0d: %0d copies of a round beyond the first left mac_tx %s, although every round was answered %0d cycles after it left",
+                     job_number, retransmissions_seen, when, STALL_REPLY_LATENCY));
+    end
+  endtask
+
+  task automatic test_retry_stall();
+    int unit;
+    reply_from_first = 1;
+    reply_latency_min = STALL_REPLY_LATENCY;
+    reply_latency_max = STALL_REPLY_LATENCY;
+
+    // At the reset values, mac_tx_tready low from before the start until
+    // 10 time-outs after it, while the first request, an empty one, waits
+    configure(0);
+    @(negedge clk) tx_force_low = 1;
+    start();
+    while (cycle < start_cycle + START_STALL_CYCLES) @(negedge clk);
+    tx_force_low = 0;
+    $display("mac_tx_tready low from before the start until cycle %0d, %0d cycles after it", cycle,
+             START_STALL_CYCLES);
+    repeat (200) @(posedge clk);
+    check_after_stall("after mac_tx stalled from the start");
+    wait_job(8000);
+    check_job_end();
+    check_one_copy_each("after the stall at the start");
+    stop_engine(1, 1);
+
+    // RETRY_TIMEOUT 100 with each RETRY_LIMIT from 1 to 4, mac_tx_tready low
+    // from just after the first request has left, so that the second waits
+    for (int number = 1; number <= 4; number++) begin
+      configure(number);
+      unit = lone_unit();
+      start();
+      while (!round_open[unit] && rounds_done[unit] == 0) @(posedge clk);
+      @(negedge clk) tx_force_low = 1;
+      repeat (ROUND_STALL_CYCLES) @(negedge clk);
+      tx_force_low = 0;
+      $display("RETRY_LIMIT %0d: mac_tx_tready low for %0d cycles after unit %0d's first request, until cycle %0d",
+               cfg_limit, ROUND_STALL_CYCLES, unit, cycle);
+      repeat (200) @(posedge clk);
+      check_after_stall($sformatf("after a stall with RETRY_LIMIT %0d", cfg_limit));
+      wait_job(6000);
+      check_job_end();
+      check_one_copy_each($sformatf("with RETRY_LIMIT %0d", cfg_limit));
+      stop_engine(1, 1);
+    end
+
+    // A round that is never answered, with nothing else on mac_tx: each copy
+    // follows the last by exactly RETRY_TIMEOUT + RETRY_SEND_DELAY
+    exhaust_unit = 35;
+    exhaust_round = 2;
+    run_job(5, 6000);
+    $display("unanswered round of unit %0d: copies %0d to %0d cycles apart, RETRY_TIMEOUT %0d", exhaust_unit,
+             retry_gap_min, retry_gap_max, cfg_timeout);
+    if (retry_gap_min != cfg_timeout + RETRY_SEND_DELAY || retry_gap_max != cfg_timeout + RETRY_SEND_DELAY) begin
+      fail($sformatf("copies of an unanswered round %0d to %0d cycles apart on mac_tx, RETRY_TIMEOUT + %0d is %0d",
+                     retry_gap_min, retry_gap_max, RETRY_SEND_DELAY, cfg_timeout + RETRY_SEND_DELAY));
+    end
+    exhaust_unit = NO_UNIT;
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1838,6 +1925,7 @@ module are_tb;
       "workload": run_workload(WORKLOAD_PLAIN);
       "workload_spread": run_workload(WORKLOAD_SPREAD);
       "workload_stall": run_workload(WORKLOAD_STALL);
+      "retry_stall": test_retry_stall();
       "shared_port": test_shared_port();
       "stop_with_offers": test_stop_with_offers();
       "sparse": test_sparse();

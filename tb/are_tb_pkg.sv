@@ -427,6 +427,7 @@ package are_tb_pkg;
   int unsigned round_scale [UNITS];
   int unsigned transmissions [UNITS];
   longint last_tx_cycle [UNITS];
+  longint late_reported [UNITS];
   longint round_first_cycle [UNITS];
   bit stale_seen [UNITS];
   int previous_offset [UNITS];
@@ -482,6 +483,7 @@ package are_tb_pkg;
   int unsigned deep_fills = 0;
   int unsigned order_position = 0;
   longint block_request_cycles [$];
+  longint start_cycle = -1;
 
   // Beats moved on ingest and mac_tx in each cycle, for the workload's figure
   localparam int ACTIVITY_CYCLES = 32768;
@@ -502,6 +504,7 @@ package are_tb_pkg;
       round_scale[unit] = 0;
       transmissions[unit] = 0;
       last_tx_cycle[unit] = 0;
+      late_reported[unit] = -1;
       round_first_cycle[unit] = 0;
       stale_seen[unit] = 0;
       previous_offset[unit] = 0;
@@ -608,7 +611,8 @@ package are_tb_pkg;
   int inject_burst = 0;
   bit reply_once = 0;
   bit retry_late_check = 0;
-  int retry_late_slack = 64;
+  // Cycles past the retransmission's due cycle on mac_tx
+  int retry_late_slack = 60;
   int exhaust_unit = NO_UNIT;
   int unsigned exhaust_round = 0;
   bit duplicate_final = 0;
@@ -622,18 +626,28 @@ package are_tb_pkg;
   int latency_samples_by_group [2] = '{default: 0};
   // Only empty requests are timed, while fills may delay a block request
   bit latency_empty_only = 0;
-  bit retry_timing_check = 1;
-  int retry_slack = 32;
 
-  // Replies aimed at the retry timer: the first answer of a round arrives
-  // RETRY_TIMEOUT plus an offset after the request left mac_tx, and the offset
-  // steps through the window [aim_low, aim_high] from round to round.
+  // Cycles by which a retransmission's first beat on mac_tx follows the
+  // previous copy's first beat beyond RETRY_TIMEOUT, with nothing else on
+  // mac_tx or the slice's port. Every copy starts the timer when it leaves
+  // mac_tx, so a stall or a busy port can only add to this.
+  localparam int RETRY_SEND_DELAY = 14;
+
+  // A copy that leaves after its round's reply, although the reply came this
+  // many cycles before the retransmission was due on mac_tx, is a fault
+  bit retry_timing_check = 1;
+  int retry_slack = 36;
+
+  // Replies aimed at the retry timer: the first answer of a round arrives on
+  // mac_rx an offset away from the cycle in which the retransmission is due
+  // on mac_tx, RETRY_TIMEOUT + RETRY_SEND_DELAY after the request, and the
+  // offset steps through the window [aim_low, aim_high] from round to round.
   // Outcomes are counted in bins from AIM_BASE on.
   localparam int AIM_BINS = 48;
-  localparam int AIM_BASE = -14;
+  localparam int AIM_BASE = -18;
   bit aim_replies = 0;
   int aim_low = AIM_BASE;
-  int aim_high = 10;
+  int aim_high = 6;
   int unsigned aim_count = 0;
   int unsigned aim_rounds [AIM_BINS] = '{default: 0};
   int unsigned aim_copies_before [AIM_BINS] = '{default: 0};
@@ -682,6 +696,10 @@ package are_tb_pkg;
   localparam int CASE_AGED = 8;
   localparam int ARBITRATION_CASES = 9;
   int unsigned arbitration_cases [ARBITRATION_CASES] = '{default: 0};
+
+  function automatic int unsigned effective_timeout();
+    return (cfg_timeout == 0) ? 1 : cfg_timeout;
+  endfunction
 
   function automatic int latency_bound(input int unsigned unit);
     return (unit / UNITS_PER_SLICE < 2) ? LATENCY_NORTH : LATENCY_SOUTH;

@@ -60,7 +60,9 @@ module are_tb_ports
 
   localparam int N = UNITS_PER_SLICE;
   localparam int AHEAD = 8;
-  localparam int HISTORY = 4096;
+  // Longer than the longest mac_tx stall of any run, because a beat that
+  // waits past the history can no longer be judged
+  localparam int HISTORY = 16384;
   // Beats behind each port as the plan sizes them, and the room of a sent
   // beat taken back three edges after the MAC took it, one later than the
   // plan, so that a slot is called free only when it surely is
@@ -440,6 +442,10 @@ module are_tb_ports
           end
           due = beat.captured + PORT_TO_MAC - ((port_fault == "mac_latency") ? 1 : 0);
           if (tx_taken_last + 1 > due) due = tx_taken_last + 1;
+          if (cycle - due >= HISTORY) begin
+            fail($sformatf("%s: transmit beat captured at %0d reaches mac_tx at %0d, past the %0d cycles of the monitor's history",
+                           where(beat.slice), beat.captured, cycle, HISTORY));
+          end
           while (due < cycle && !tx_ready_history[due % HISTORY]) due++;
           if (cycle > due) begin
             fail($sformatf("%s: transmit beat captured at %0d reaches mac_tx at %0d, %0d cycles after the first ready cycle that the %0d-cycle path gives",

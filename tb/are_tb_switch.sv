@@ -183,7 +183,7 @@ module are_tb_switch
     if (aim_replies && attempt == 0) begin
       int offset;
       offset = aim_low + int'((aim_count * 7) % (aim_high - aim_low + 1));
-      due = last_tx_cycle[unit] + longint'((cfg_timeout == 0) ? 1 : cfg_timeout) + longint'(offset);
+      due = last_tx_cycle[unit] + longint'(effective_timeout() + RETRY_SEND_DELAY) + longint'(offset);
       aim_count++;
     end
     reply = make_reply(unit, index, round_sequence, due);
@@ -193,7 +193,7 @@ module are_tb_switch
       ACTION_LOSE: return;
       ACTION_LATE: reply.due = now + cfg_timeout + draw_between(DRAW_SWITCH, 20, 80);
       // Close to the time-out, so that the reply may meet a retransmission waiting to leave
-      ACTION_BORDER: reply.due = now + cfg_timeout - 14 + draw_between(DRAW_SWITCH, 0, 12);
+      ACTION_BORDER: reply.due = now + cfg_timeout + RETRY_SEND_DELAY - 18 + draw_between(DRAW_SWITCH, 0, 12);
       default: ;
     endcase
     replies.push_back(reply);
@@ -208,9 +208,19 @@ module are_tb_switch
     end
   endfunction
 
-  function automatic void note_retry_gap(input longint gap);
+  // Copies of one round on mac_tx, in every run and across stalls. A copy
+  // that follows the last one by less than RETRY_TIMEOUT was sent again
+  // while the last one still waited inside the engine.
+  function automatic void note_retry_gap(input int unsigned unit, input logic [23:0] index, input longint gap);
     if (retry_gap_min < 0 || gap < retry_gap_min) retry_gap_min = gap;
     if (gap > retry_gap_max) retry_gap_max = gap;
+    if (gap < effective_timeout()) begin
+      fail($sformatf("unit %0d sent round %h again %0d cycles after its last copy left mac_tx, RETRY_TIMEOUT is %0d, so copies piled up inside the engine",
+                     unit, index, gap, cfg_timeout));
+    end else if (gap < effective_timeout() + RETRY_SEND_DELAY) begin
+      fail($sformatf("unit %0d retransmitted round %h %0d cycles after its last copy on mac_tx, RETRY_TIMEOUT + %0d is %0d",
+                     unit, index, gap, RETRY_SEND_DELAY, effective_timeout() + RETRY_SEND_DELAY));
+    end
   endfunction
 
   task automatic handle_request(input logic [97:0] header, input logic [1023:0] data,
@@ -310,15 +320,10 @@ module are_tb_switch
       end else begin
         transmissions[unit]++;
         retransmissions_seen++;
-        note_retry_gap(first_cycle - last_tx_cycle[unit]);
+        note_retry_gap(unit, index, first_cycle - last_tx_cycle[unit]);
         if (transmissions[unit] > 1 + cfg_limit) begin
           fail($sformatf("unit %0d sent round %h %0d times, RETRY_LIMIT is %0d", unit, index,
                          transmissions[unit], cfg_limit));
-        end
-        if (retry_timing_check && tx_stall_cycle < last_tx_cycle[unit]
-            && first_cycle - last_tx_cycle[unit] + retry_slack < cfg_timeout) begin
-          fail($sformatf("unit %0d retransmitted round %h after %0d cycles, RETRY_TIMEOUT is %0d", unit,
-                         index, first_cycle - last_tx_cycle[unit], cfg_timeout));
         end
       end
       last_tx_cycle[unit] = first_cycle;
@@ -331,7 +336,7 @@ module are_tb_switch
       stale_retransmissions++;
       stale_seen[unit] = 1;
       if (aim_replies) aim_copies_after[previous_offset[unit]]++;
-      note_retry_gap(first_cycle - previous_tx_cycle[unit]);
+      note_retry_gap(unit, index, first_cycle - previous_tx_cycle[unit]);
       previous_transmissions[unit]++;
       if (previous_transmissions[unit] > 1 + cfg_limit) begin
         fail($sformatf("unit %0d sent round %h %0d times, RETRY_LIMIT is %0d", unit, index,
@@ -355,7 +360,7 @@ module are_tb_switch
                        unit, index, first_cycle - previous_accept_cycle[unit]));
       end
       if (retry_timing_check && tx_stall_cycle < previous_tx_cycle[unit]
-          && previous_accept_cycle[unit] - previous_tx_cycle[unit] + retry_slack < cfg_timeout) begin
+          && previous_accept_cycle[unit] - previous_tx_cycle[unit] + retry_slack < cfg_timeout + RETRY_SEND_DELAY) begin
         fail($sformatf("unit %0d retransmitted round %h although its reply came %0d cycles after the request",
                        unit, index, previous_accept_cycle[unit] - previous_tx_cycle[unit]));
       end
@@ -393,7 +398,7 @@ module are_tb_switch
     end
     if (aim_replies) begin
       int offset;
-      offset = int'(cycle - round_first_cycle[unit]) - ((cfg_timeout == 0) ? 1 : int'(cfg_timeout)) - AIM_BASE;
+      offset = int'(cycle - round_first_cycle[unit]) - int'(effective_timeout() + RETRY_SEND_DELAY) - AIM_BASE;
       if (offset < 0) offset = 0;
       if (offset >= AIM_BINS) offset = AIM_BINS - 1;
       previous_offset[unit] = offset;
@@ -480,14 +485,13 @@ module are_tb_switch
 
     // A round left without an answer must be sent again once RETRY_TIMEOUT has passed
     if (retry_late_check && job_active && !job_stopping) begin
-      int unsigned timeout;
-      timeout = (cfg_timeout == 0) ? 1 : cfg_timeout;
       for (int unit = 0; unit < UNITS; unit++) begin
         if (round_open[unit] && transmissions[unit] < 1 + cfg_limit
-            && cycle > last_tx_cycle[unit] + timeout + retry_late_slack) begin
+            && cycle > last_tx_cycle[unit] + effective_timeout() + RETRY_SEND_DELAY + retry_late_slack
+            && late_reported[unit] != last_tx_cycle[unit]) begin
           fail($sformatf("unit %0d: round %h not sent again %0d cycles after its last send, RETRY_TIMEOUT is %0d",
                          unit, unit_expected[unit], cycle - last_tx_cycle[unit], cfg_timeout));
-          last_tx_cycle[unit] = cycle;
+          late_reported[unit] = last_tx_cycle[unit];
         end
       end
     end
