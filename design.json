@@ -76,7 +76,8 @@
       "+test=latency",
       "+test=core_reset +seed=2",
       "+test=backpressure +seed=3",
-      "+test=retry_stall"
+      "+test=retry_stall",
+      "+test=workload_refill"
     ],
     "timescale": "1ns/1ps"
   },

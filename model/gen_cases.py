@@ -11,6 +11,7 @@ from are_model import (BLOCKS_PER_UNIT, SLICES, UNITS, UNITS_PER_SLICE, Case, Jo
 GENERATOR = "model/gen_cases.py"
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 WORKLOAD_LENGTH = 64
+REFILL_LENGTH = 120
 
 
 def units_with(profile_of, units):
@@ -215,9 +216,15 @@ def retry_stall():
     return Case("retry_stall", 0x5EED000D, 3, [stalled, *limits, unanswered])
 
 
+def workload_refill():
+    job = Job(tag=131, worker_id=0x0005, agg_base=0x0100,
+              profiles=units_with(dense(REFILL_LENGTH), range(UNITS)))
+    return Case("workload_refill", 0x5EED000E, 4, [job])
+
+
 CASES = [workload, sparse, stream_end, faults, core_reset, ahb_reset, config,
          backpressure, fill_burst, latency, shared_port,
-         stop_with_offers, retry_stall]
+         stop_with_offers, retry_stall, workload_refill]
 
 
 def build(name=None):

@@ -870,6 +870,7 @@ module are_tb;
   localparam int WORKLOAD_PLAIN = 0;
   localparam int WORKLOAD_SPREAD = 1;
   localparam int WORKLOAD_STALL = 2;
+  localparam int WORKLOAD_REFILL = 3;
   localparam int REPLY_LATENCY = 128;
   localparam int STALL_CYCLES = 64;
   localparam int STALL_AFTER_OPENING = 4000;
@@ -944,6 +945,12 @@ module are_tb;
       reply_exact = 1;
       name = (mode == WORKLOAD_STALL) ? "cycles_per_block_stall" : "cycles_per_block";
     end
+    // Each batch begins 2 cycles after its request is taken, its beats back to back
+    if (mode == WORKLOAD_REFILL) begin
+      dma_latency_min = 2;
+      dma_latency_max = 2;
+      name = "cycles_per_block_refill";
+    end
     order_check = 1;
     configure(0);
     start();
@@ -1016,6 +1023,9 @@ module are_tb;
                count_between(ON_WRITEBACK, stall_first, stall_last + 1), STALL_CYCLES);
     end
     $display("FIGURE %s %0.4f", name, figure);
+    if (mode == WORKLOAD_REFILL && figure > 2.0) begin
+      fail($sformatf("%0.4f cycles a block over the steady window, the rate is one block every 2 cycles", figure));
+    end
     window_set = 1;
     if (!monitor_present) $display("lost grant slots by cause: counted only by the port monitor of the monitored bench");
     @(posedge clk);
@@ -1925,6 +1935,7 @@ module are_tb;
       "workload": run_workload(WORKLOAD_PLAIN);
       "workload_spread": run_workload(WORKLOAD_SPREAD);
       "workload_stall": run_workload(WORKLOAD_STALL);
+      "workload_refill": run_workload(WORKLOAD_REFILL);
       "retry_stall": test_retry_stall();
       "shared_port": test_shared_port();
       "stop_with_offers": test_stop_with_offers();

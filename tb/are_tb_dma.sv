@@ -43,6 +43,7 @@ module are_tb_dma
   // Batch request checks
   task automatic take_request(input int unsigned unit, input int unsigned blocks);
     int unsigned held;
+    int unsigned slice;
     batch_requests++;
     if (engine_quiet) begin
       fail($sformatf("batch request for unit %0d while the engine is stopped", unit));
@@ -50,6 +51,15 @@ module are_tb_dma
       fail($sformatf("batch request for unit %0d, which is not enabled", unit));
       return;
     end
+    // The poll steps through the slices before the local number advances, so
+    // a slice is offered at most one batch in SLICES cycles
+    slice = unit / UNITS_PER_SLICE;
+    if (slice_request_cycle[slice] >= 0 && cycle - slice_request_cycle[slice] < SLICES) begin
+      fail($sformatf("batch request for unit %0d taken %0d cycles after one for unit %0d of the same slice, the bound is %0d",
+                     unit, cycle - slice_request_cycle[slice], slice_request_unit[slice], SLICES));
+    end
+    slice_request_cycle[slice] = cycle;
+    slice_request_unit[slice] = unit;
     if (blocks != cfg_batch) begin
       fail($sformatf("batch request for unit %0d asks %0d blocks, BATCH is %0d", unit, blocks,
                      cfg_batch));

@@ -14,7 +14,7 @@ package are_tb_pkg;
 
   localparam int ELEMENTS = 32;
   localparam int MAX_WORKERS = 4;
-  localparam int MAX_LENGTH = 64;
+  localparam int MAX_LENGTH = 128;
   localparam int CASE_WORDS = 8192;
   localparam logic [23:0] NONE = 24'hFFFFFF;
   localparam int NO_UNIT = -1;
@@ -483,6 +483,8 @@ package are_tb_pkg;
   int unsigned deep_fills = 0;
   int unsigned order_position = 0;
   longint block_request_cycles [$];
+  longint slice_request_cycle [SLICES];
+  int unsigned slice_request_unit [SLICES];
   longint start_cycle = -1;
 
   // Beats moved on ingest and mac_tx in each cycle, for the workload's figure
@@ -550,6 +552,8 @@ package are_tb_pkg;
     for (int slice = 0; slice < SLICES; slice++) begin
       early_expected[slice] = 0;
       early_unfollowed[slice] = 0;
+      slice_request_cycle[slice] = -1;
+      slice_request_unit[slice] = 0;
     end
   endfunction
 
