@@ -1916,6 +1916,45 @@ module are_tb;
     exhaust_unit = NO_UNIT;
   endtask
 
+  // A STATUS read with the engine stopped, cut by a core reset while the
+  // slave samples the core's word. The core loads its held word and toggles
+  // the acknowledge two clk edges later. The toggle passes two synchronizer
+  // stages on hclk, and the slave samples the word at the next hclk edge, so
+  // rst_n falls in the hclk cycle before that edge, a little later in each
+  // read. The read must give the word that the core answered. The monitored
+  // bench passes the held word up, since no port shows when the core answered.
+  localparam int READ_STEP_PS = 211;
+  localparam int READ_STEPS = 12;
+  localparam int READ_ROUNDS = 4;
+  localparam logic [31:0] STATUS_STOPPED = 32'h0000_0002;
+
+  task automatic test_read_reset();
+    if (!monitor_present) fail("read_reset times its resets by the held read word, which only the monitored bench passes up");
+    for (int attempt = 0; attempt < READ_ROUNDS * READ_STEPS; attempt++) begin
+      // A read of another word first, so that loading STATUS changes the held word
+      reg_expect(REG_DROPPED, 32'd0, '1, "DROPPED before a STATUS read cut by a core reset");
+      fork
+        ahb_command(0, {20'd0, REG_STATUS}, '0, 1, STATUS_STOPPED, '1, 0,
+                    $sformatf("STATUS with rst_n falling %0d ps after the acknowledge's second hclk edge",
+                              10 + (attempt % READ_STEPS) * READ_STEP_PS));
+        begin
+          // Sampled before the edge's updates, so the loop ends one edge after the load
+          do @(posedge clk); while (held_word != STATUS_STOPPED);
+          @(posedge clk);
+          repeat (2) @(posedge hclk);
+          #((10 + (attempt % READ_STEPS) * READ_STEP_PS) * 1ps) rst_n = 1'b0;
+          // Still in wait states, so the slave samples the word after the fall
+          if (ahb_hreadyout) fail("rst_n fell after the slave had answered the STATUS read");
+          job_stopping = 1;
+          repeat (10) @(posedge clk);
+          #(370ps) rst_n = 1'b1;
+        end
+      join
+      settle_core_reset();
+    end
+    $display("STATUS reads cut by a core reset while the slave sampled the word: %0d", READ_ROUNDS * READ_STEPS);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1929,6 +1968,7 @@ module are_tb;
     case_name = name;
     if (name == "retransmit_cancel") case_name = "latency";
     if (name == "workload_spread" || name == "workload_stall") case_name = "workload";
+    if (name == "read_reset") case_name = "core_reset";
     load_case({"tests/cases/", case_name, ".hex"});
     power_on();
     case (name)
@@ -1937,6 +1977,7 @@ module are_tb;
       "workload_stall": run_workload(WORKLOAD_STALL);
       "workload_refill": run_workload(WORKLOAD_REFILL);
       "retry_stall": test_retry_stall();
+      "read_reset": test_read_reset();
       "shared_port": test_shared_port();
       "stop_with_offers": test_stop_with_offers();
       "sparse": test_sparse();

@@ -673,6 +673,8 @@ package are_tb_pkg;
   // Hooks for the port monitor, which the monitored bench adds around this
   // one: it marks itself present, and reads the window and the end of a run
   bit monitor_present = 0;
+  // The core's held read word, passed up by the monitored bench
+  logic [31:0] held_word = '0;
   // A fault put into what the bench expects, to see its own checks fail once: +bench_fault=NAME
   string bench_fault = "";
   bit run_ending = 0;

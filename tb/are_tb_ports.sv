@@ -784,8 +784,12 @@ endmodule
 // The top-level bench with the port monitor on every slice, which reaches
 // inside the design and therefore stands outside the bench that sign-off runs
 module are_tb_monitored;
+  import are_tb_pkg::*;
 
   are_tb bench ();
+
+  // The word that the core answers a register read with
+  always @(bench.dut.u_control.hold_word) held_word = bench.dut.u_control.hold_word;
 
   logic [7:0]        cfg_run;
   logic [7:0]        fill_early;
