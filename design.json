@@ -75,7 +75,9 @@
       "+test=fill_burst",
       "+test=latency",
       "+test=core_reset +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=retry_stall",
+      "+test=workload_refill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,7 +14,7 @@ package are_tb_pkg;
 
   localparam int ELEMENTS = 32;
   localparam int MAX_WORKERS = 4;
-  localparam int MAX_LENGTH = 64;
+  localparam int MAX_LENGTH = 128;
   localparam int CASE_WORDS = 8192;
   localparam logic [23:0] NONE = 24'hFFFFFF;
   localparam int NO_UNIT = -1;
@@ -427,6 +427,7 @@ package are_tb_pkg;
   int unsigned round_scale [UNITS];
   int unsigned transmissions [UNITS];
   longint last_tx_cycle [UNITS];
+  longint late_reported [UNITS];
   longint round_first_cycle [UNITS];
   bit stale_seen [UNITS];
   int previous_offset [UNITS];
@@ -482,6 +483,9 @@ package are_tb_pkg;
   int unsigned deep_fills = 0;
   int unsigned order_position = 0;
   longint block_request_cycles [$];
+  longint slice_request_cycle [SLICES];
+  int unsigned slice_request_unit [SLICES];
+  longint start_cycle = -1;
 
   // Beats moved on ingest and mac_tx in each cycle, for the workload's figure
   localparam int ACTIVITY_CYCLES = 32768;
@@ -502,6 +506,7 @@ package are_tb_pkg;
       round_scale[unit] = 0;
       transmissions[unit] = 0;
       last_tx_cycle[unit] = 0;
+      late_reported[unit] = -1;
       round_first_cycle[unit] = 0;
       stale_seen[unit] = 0;
       previous_offset[unit] = 0;
@@ -547,6 +552,8 @@ package are_tb_pkg;
     for (int slice = 0; slice < SLICES; slice++) begin
       early_expected[slice] = 0;
       early_unfollowed[slice] = 0;
+      slice_request_cycle[slice] = -1;
+      slice_request_unit[slice] = 0;
     end
   endfunction
 
@@ -608,7 +615,8 @@ package are_tb_pkg;
   int inject_burst = 0;
   bit reply_once = 0;
   bit retry_late_check = 0;
-  int retry_late_slack = 64;
+  // Cycles past the retransmission's due cycle on mac_tx
+  int retry_late_slack = 60;
   int exhaust_unit = NO_UNIT;
   int unsigned exhaust_round = 0;
   bit duplicate_final = 0;
@@ -622,18 +630,28 @@ package are_tb_pkg;
   int latency_samples_by_group [2] = '{default: 0};
   // Only empty requests are timed, while fills may delay a block request
   bit latency_empty_only = 0;
-  bit retry_timing_check = 1;
-  int retry_slack = 32;
 
-  // Replies aimed at the retry timer: the first answer of a round arrives
-  // RETRY_TIMEOUT plus an offset after the request left mac_tx, and the offset
-  // steps through the window [aim_low, aim_high] from round to round.
+  // Cycles by which a retransmission's first beat on mac_tx follows the
+  // previous copy's first beat beyond RETRY_TIMEOUT, with nothing else on
+  // mac_tx or the slice's port. Every copy starts the timer when it leaves
+  // mac_tx, so a stall or a busy port can only add to this.
+  localparam int RETRY_SEND_DELAY = 14;
+
+  // A copy that leaves after its round's reply, although the reply came this
+  // many cycles before the retransmission was due on mac_tx, is a fault
+  bit retry_timing_check = 1;
+  int retry_slack = 36;
+
+  // Replies aimed at the retry timer: the first answer of a round arrives on
+  // mac_rx an offset away from the cycle in which the retransmission is due
+  // on mac_tx, RETRY_TIMEOUT + RETRY_SEND_DELAY after the request, and the
+  // offset steps through the window [aim_low, aim_high] from round to round.
   // Outcomes are counted in bins from AIM_BASE on.
   localparam int AIM_BINS = 48;
-  localparam int AIM_BASE = -14;
+  localparam int AIM_BASE = -18;
   bit aim_replies = 0;
   int aim_low = AIM_BASE;
-  int aim_high = 10;
+  int aim_high = 6;
   int unsigned aim_count = 0;
   int unsigned aim_rounds [AIM_BINS] = '{default: 0};
   int unsigned aim_copies_before [AIM_BINS] = '{default: 0};
@@ -655,6 +673,8 @@ package are_tb_pkg;
   // Hooks for the port monitor, which the monitored bench adds around this
   // one: it marks itself present, and reads the window and the end of a run
   bit monitor_present = 0;
+  // The core's held read word, passed up by the monitored bench
+  logic [31:0] held_word = '0;
   // A fault put into what the bench expects, to see its own checks fail once: +bench_fault=NAME
   string bench_fault = "";
   bit run_ending = 0;
@@ -682,6 +702,10 @@ package are_tb_pkg;
   localparam int CASE_AGED = 8;
   localparam int ARBITRATION_CASES = 9;
   int unsigned arbitration_cases [ARBITRATION_CASES] = '{default: 0};
+
+  function automatic int unsigned effective_timeout();
+    return (cfg_timeout == 0) ? 1 : cfg_timeout;
+  endfunction
 
   function automatic int latency_bound(input int unsigned unit);
     return (unit / UNITS_PER_SLICE < 2) ? LATENCY_NORTH : LATENCY_SOUTH;
