@@ -75,9 +75,7 @@
       "+test=fill_burst",
       "+test=latency",
       "+test=core_reset +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=retry_stall",
-      "+test=workload_refill"
+      "+test=backpressure +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,7 +57,8 @@ BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 MONITORED_FILES = $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(TOP_RTL) $(BENCH_FILES) tb/are_tb_ports.sv
 MONITORED_RUNS := $(shell python3 -c "import json; \
   print(' '.join(arg.replace(' ', ':') for arg in json.load(open('design.json'))['bench']['plusargs']))") \
-  +test=workload_spread +test=workload_stall +test=shared_port +test=stop_with_offers +test=read_reset
+  +test=workload_spread +test=workload_stall +test=workload_refill +test=shared_port +test=stop_with_offers \
+  +test=retry_stall +test=read_reset
 
 # The verdict of one run's log: $(call bench_verdict,LOG)
 bench_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)

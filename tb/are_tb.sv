@@ -1862,6 +1862,18 @@ module are_tb;
 
   task automatic test_retry_stall();
     int unit;
+    fault_lose_permille = 0;
+    fault_lose_twice_permille = 0;
+    fault_duplicate_permille = 0;
+    fault_late_permille = 0;
+    fault_border_permille = 0;
+    fault_bogus_permille = 0;
+    duplicate_final = 0;
+    rx_gap_percent = 0;
+    reply_once = 0;
+    retry_late_check = 0;
+    retry_late_slack = 60;
+    exhaust_unit = NO_UNIT;
     reply_from_first = 1;
     reply_latency_min = STALL_REPLY_LATENCY;
     reply_latency_max = STALL_REPLY_LATENCY;
@@ -1982,7 +1994,12 @@ module are_tb;
       "stop_with_offers": test_stop_with_offers();
       "sparse": test_sparse();
       "stream_end": test_stream_end();
-      "faults": test_faults();
+      "faults": begin
+        test_faults();
+        // Stalls of mac_tx at the retry timer, on a case of their own
+        load_case("tests/cases/retry_stall.hex");
+        test_retry_stall();
+      end
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "config": test_config();
