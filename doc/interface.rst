@@ -492,6 +492,11 @@ Collisions and ordering
    * - ``STATUS.core_reset``
      - a write of 1 in the same ``hclk`` cycle as a new core reset is seen
      - the bit stays set
+   * - a read of ``STATUS``, ``DONE``, ``ERROR`` or a counter
+     - a core reset, seen on ``hclk`` while the read waits for the core
+     - a word whose acknowledge has crossed is returned as the core answered
+       it; otherwise the read is answered at once as in a core reset (0, and
+       ``STATUS.core_reset`` in bit 8)
    * - counters
      - a read and an increment in the same cycle
      - the read gives the value before the increment
