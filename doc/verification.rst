@@ -38,7 +38,8 @@ Runs
        batch, a stream of exactly one batch, an all-zero final block
    * - ``faults``
      - lost, duplicated, late and stray replies, retry exhaustion,
-       ``RETRY_TIMEOUT`` of 0
+       ``RETRY_TIMEOUT`` of 0, then stalls of ``mac_tx`` while a unit's
+       request waits inside the engine (below)
    * - ``core_reset``
      - ``rst_n`` alone mid-batch and mid-reply, ports closed during the reset,
        the rest of a cut batch discarded, an AHB access in the first cycle
@@ -288,31 +289,30 @@ The retransmission rule of the specification ("Round protocol" and
 timer: the reply is matched first and no copy is made, the copy is read into
 the transmit staging register first and leaves after the reply, or the timer
 runs out first and the match cancels the copy before it is read. The
-``latency`` run sets ``RETRY_TIMEOUT`` to 64 and sends the first reply of each
-round 64 cycles plus an offset after the request left ``mac_tx``. The offset
-steps by 7 through -14 to +10 from round to round, over one unit alone (units
-37 and 95 in turn) and then 24 units, three a slice; the 24 units then run the
-job again with every offset in -7 to -3, the cycles just after the time-out,
-where another unit's offer may hold a due copy back until its reply is
-matched.
+``latency`` run sets ``RETRY_TIMEOUT`` to 64 and aims the first reply of each
+round at the cycle in which its retransmission is due on ``mac_tx``, 64 + 14
+cycles after the request's first beat there, plus an offset. The offset
+steps by 7 from round to round, over one unit alone (units 37 and 95 in
+turn) and then 24 units, three a slice; the 24 units then run the job again
+with every offset in -11 to -7, the cycles just after the time-out, where
+another unit's offer may hold a due copy back until its reply is matched.
 
 A reply is matched 5 cycles after ``mac_rx`` (4 cycles to the slice's input
-register and the compare cycle), and the request left the slice 4 cycles
-before ``mac_tx``, so at an offset of -9 the match meets the time-out. The run
-checks that:
+register and the compare cycle), and a retransmission reaches ``mac_tx`` 8
+cycles after its time-out, so at an offset of -13 the match meets the
+time-out. The run checks that:
 
-- no copy leaves for a round whose reply came at -10 or earlier;
+- no copy leaves for a round whose reply came at -14 or earlier;
 - a copy that leaves after its reply repeats the round's header and carries
   the block of its own round, not the next block that the freed slot may hold;
-- with one unit alone such a copy reaches ``mac_tx`` at most 13 cycles after
+- with one unit alone such a copy reaches ``mac_tx`` within its bound after
   the reply. A unit is not chosen in its compare cycle, so a copy read before
-  the match was offered at least two cycles before the next request, which
-  leaves within the 15-cycle bound;
+  the match was offered at least two cycles before the next request;
 - the answers to copies are dropped and counted in ``DROPPED``, the copies in
   ``RETRANSMITS``, and the requests and write-back results equal the model's;
 - each outcome occurs at least once.
 
-.. list-table:: Outcomes in run ``+test=latency`` on the files as they are here
+.. list-table:: Outcomes in run ``+test=latency`` at commit 77b6ad1 (monitored bench)
    :header-rows: 1
 
    * - reply offset
@@ -320,28 +320,28 @@ checks that:
      - copy before the reply
      - copy after the reply
      - cancelled
-   * - -13 to -9
-     - 18
+   * - -17 to -13
+     - 28
      - 0
      - 0
      - (matched first)
-   * - -8
-     - 6
+   * - -12
+     - 11
      - 0
-     - 4
+     - 1
      - (boundary)
-   * - -7 to +4
-     - 130
-     - 0
-     - 124
+   * - -11 to 0
+     - 236
+     - 2
+     - 228
      - 6
-   * - +5 to +29
-     - 374
-     - 339
-     - 35
+   * - +1 to +14
+     - 253
+     - 202
+     - 51
      - 0
 
-Offsets above +10 come from the 24-unit part, where replies queue on
+Offsets above +6 come from the 24-unit part, where replies queue on
 ``mac_rx``. The cancelled copies come from there too, because another unit's
 offer can hold a due copy back until its reply is matched. With one unit alone
 no copy was cancelled, because a due copy was read as soon as the timer ran
@@ -370,6 +370,54 @@ unit has fewer than two blocks queued, or for more than 64 cycles. Only empty
 requests are timed in this part, and the run fails if none of them was chosen
 while a fill arrived. On the files as they are here, 10 of the 22 empty
 requests met a fill and the worst took 15 cycles.
+
+Stalls, refill spacing and the held read word
+---------------------------------------------
+
+Three checks stand in every run of the testbench. Each copy of a round on
+``mac_tx`` must follow the round's last copy there by at least
+``RETRY_TIMEOUT`` + 14 cycles, stalls included, so copies of one round never
+pile up inside the engine. Two batch requests for units of one slice must be
+taken at least 8 cycles apart. And ``ERROR`` is read after every stall of the
+new runs below and at the end of each job.
+
+.. list-table:: Runs for the retry timer, the refill poll and a read cut by a core reset, at commit 77b6ad1
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - result
+   * - ``faults``, second part (case ``retry_stall``)
+     - unit 35 alone at the reset values, ``mac_tx_tready`` low from before
+       the start until 10,240 cycles after it while the first request, an
+       empty one, waits; then ``RETRY_TIMEOUT`` 100 with ``RETRY_LIMIT`` 1 to
+       4, ``mac_tx_tready`` low for 3,000 cycles after a lone unit's first
+       request; every reply 10 cycles after the request left; then a round
+       left unanswered
+     - one copy of each round leaves, no unit stops, every job ends; the
+       unanswered round's copies are exactly 114 cycles apart
+   * - ``workload_refill`` (monitored bench)
+     - all 96 units, 120 dense blocks each, ``BATCH`` 4, ``WATERMARK`` 4, the
+       DMA model starting each batch 2 cycles after its request is taken,
+       replies at exactly 128 cycles
+     - 2.0000 cycles a block
+   * - ``read_reset`` (monitored bench)
+     - 48 reads of ``STATUS`` with ``rst_n`` falling after the core's
+       acknowledge, in steps of 211 ps through the ``hclk`` cycle before the
+       slave samples the word
+     - every read gives 0x00000002, the word the core answered
+
+On the RTL before the mend (commit 9cd5c3c) ``faults`` fails at the first
+stall (``unit 35 sent round 000000 again 1 cycles after its last copy left
+mac_tx``, then ``ERROR`` reads 0x00000008 and the job does not finish), the
+spacing check fails in 14 runs (``fill_burst``: ``batch request for unit 61
+taken 1 cycles after one for unit 60 of the same slice``), and
+``read_reset`` fails 23 of its 48 reads with 0. ``workload_refill`` gives
+2.0000 there too, with DMA delays of 0 to 8 cycles, so it does not show the
+scheduler's fault; the spacing check does.
+
+``read_reset`` times each fall by the core's held word, which no port
+shows, so it runs only in the monitored bench, which passes the word up.
 
 Coverage
 --------
@@ -629,6 +677,13 @@ Known gaps
 - Credit and watermark checks are one-sided, because the testbench sees a freed
   block later than the engine does.
 - The latency bound is checked only with one unit running.
+- The rate run ``workload_refill`` gives 2.0000 on the scheduler before the
+  mend as well, so only the spacing check tells the two apart.
+- A register read that a core reset meets before the core's answer has
+  crossed returns 0, as the interface states; ``read_reset`` times its falls
+  after the acknowledge and does not judge that case.
+- The gap check allows no slack: a copy one cycle earlier than
+  ``RETRY_TIMEOUT`` + 14 fails.
 - The two same-cycle collisions of the interface table (a ``STATUS`` W1C write
   meeting a new core reset, a counter read meeting an increment) are not
   tested.
