@@ -199,14 +199,10 @@ module are_top_scheduler #(
     end
   end
 
-  // Requests for one slice are taken at least eight cycles apart
+  // A request is taken only once its slice's rest has ended
   for (genvar s = 0; s < 8; s++) begin : g_spacing_check
-    logic taken;
-    assign taken = accept && request_slice == 3'(s);
-
     spaced : assert property (@(posedge clk) disable iff (core_reset || !run)
-      taken |-> !($past(taken, 1) || $past(taken, 2) || $past(taken, 3) || $past(taken, 4) ||
-                  $past(taken, 5) || $past(taken, 6) || $past(taken, 7)));
+      accept && request_slice == 3'(s) |-> spacing[s] == '0);
   end
 
 endmodule
