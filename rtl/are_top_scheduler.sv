@@ -49,7 +49,6 @@ module are_top_scheduler #(
   logic [2:0]                 lowest;
   logic [2:0]                 request_slice;
   logic [7:0][2:0]            spacing;
-  logic [7:0]                 resting;
   logic [4:0]                 fetch_local;
   logic [4:0]                 issue_local;
   logic                       accept;
@@ -142,8 +141,6 @@ module are_top_scheduler #(
         spacing[s] <= spacing[s] - 3'd1;
       end
     end
-
-    assign resting[s] = spacing[s] != '0 || (accept && request_slice == 3'(s));
   end
 
   always_comb begin
@@ -157,8 +154,11 @@ module are_top_scheduler #(
     remaining_after[lowest] = 1'b0;
   end
 
-  // The group's lowest member is asked unless its slice rests
-  assign asking = remaining != '0 && !resting[lowest];
+  // The group's lowest member is asked unless its slice rests. A request
+  // taken in this cycle starts its slice's rest, and a free channel with a
+  // request on it is one being taken, so the ask needs no ready: the ready
+  // only enables the registers, which keeps the input's path short.
+  assign asking = remaining != '0 && spacing[lowest] == '0 && !(ingest_req_valid && request_slice == lowest);
 
   // Request channel
   // The request ready is used in the cycle it arrives, as a stream ready is.
