@@ -114,6 +114,30 @@ eco-slice:
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
 
+# Slew ECO on the routed slice
+# A hold delay cell that detailed routing left over the slew limit is
+# buffered or upsized by flow/common/eco_electrical.tcl on the pre-ECO
+# extraction (the threshold swaps move no wire), and only the nets of the
+# changed cells are routed again. A layout with no slew miss passes through
+# unchanged. The threshold ECO's output is kept as 6_final.pre_electrical.odb,
+# and a checksum tells a second run that 6_final is its own output.
+.PHONY: electrical-slice
+electrical-slice:
+	test -f $(SLICE_PRE_ECO)/parasitics/SS.spef && test -f $(SLICE_PRE_ECO)/parasitics/FF.spef
+	sha1sum --status -c $(SLICE_RESULTS)/6_final.electrical.sha1 2>/dev/null || \
+	  cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.pre_electrical.odb
+	ECO_DB=$(SLICE_RESULTS)/6_final.pre_electrical.odb ECO_DB_OUT=$(SLICE_RESULTS)/6_final.odb \
+	  ECO_SDC=constraints/are_slice.func.sdc ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) ECO_ROUTE_ITERATIONS=3 \
+	  ECO_SPEF_SS=$(SLICE_PRE_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(SLICE_PRE_ECO)/parasitics/FF.spef \
+	  $(LAYOUT_RUN) flow/common/eco_electrical.tcl > $(SLICE_WORK)/electrical.log 2>&1 || { tail -20 $(SLICE_WORK)/electrical.log; exit 1; }
+	grep '^Electrical ECO: ' $(SLICE_WORK)/electrical.log | tail -3
+	sha1sum $(SLICE_RESULTS)/6_final.odb > $(SLICE_RESULTS)/6_final.electrical.sha1
+	ODB_FILE=$(SLICE_RESULTS)/6_final.odb DEF_FILE=$(SLICE_RESULTS)/6_final.def \
+	  $(LAYOUT_RUN) flow/common/write_def.tcl > $(SLICE_WORK)/logs/write_def_electrical.log 2>&1
+	$(SLICE_FLOW) do-gds > $(SLICE_WORK)/logs/gds_electrical.log 2>&1
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+
 slice-timing:
 	mkdir -p $(SLICE_WORK)/timing
 	ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_WORK)/timing \
@@ -183,6 +207,7 @@ layouts: layouts-slice layouts-top
 layouts-slice:
 	$(MAKE) --no-print-directory final-slice
 	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory electrical-slice
 	$(MAKE) --no-print-directory slice-views-top
 
 layouts-top:
