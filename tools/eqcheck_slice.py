@@ -103,7 +103,9 @@ def break_gate(text, port):
     register = source(port, r"^(BUF|INV|HB)")
     if register is None or "D" not in register[2]:
         sys.exit(f"eqcheck_slice: no register behind output {port}")
-    gate = source(register[2]["D"], r"^(BUF|HB)")
+    # Inverters are passed too: the damage behind one changes the function
+    # just as well
+    gate = source(register[2]["D"], r"^(BUF|HB|INV)")
     match = re.match(r"^(NAND|NOR|AND|OR)(\d.*)$", gate[0]) if gate else None
     if not match:
         sys.exit(f"eqcheck_slice: the gate before {register[1]} is {gate and gate[0]}, which has no swap")
