@@ -99,3 +99,4 @@ are_slice-route-9,every buffer held through hold repair (d3d4eda): threshold ECO
 are_slice-signoff-8,whole sign-off of route-9: 27 pass; ir fails (VSS 1.10% at the port edge past the last M5 pair),11.6,,3.9,,0,27929
 chambeshi_are-route-23,top with the mended RTL over are_slice-route-9: region check within supply (100%); 7 router violations and the notch's 2254; ECO 1715 swaps; hold stage 411 cells; ingest_req_ready paths miss,-39.8,-603.3,3.1,16331,7,
 are_slice-route-10,M5 pair at the port edge (55dfaf4): threshold ECO 467 swaps; slew ECO 13 resized; IR 0.71%/0.71%,10.2,,4.2,,0,27929
+are_slice-signoff-9,whole sign-off of route-10 (SIGNOFF PASS; figures recorded),10.2,,4.2,,0,27929

@@ -1,17 +1,17 @@
 name,figure,value
 are_slice,bench_cycles_per_block,2
-are_slice,cell_area_um2,6135.79
+are_slice,cell_area_um2,6113.86
 are_slice,core_area_um2,27124.2
 are_slice,die_area_um2,27929.2
 are_slice,excepted_endpoints,0
 are_slice,exceptions,4
-are_slice,hold_slack_ns,0.004939
+are_slice,hold_slack_ns,0.004244
 are_slice,period_ns,0.8888
-are_slice,power_mw,57.9649
-are_slice,setup_slack_ns,0.003179
-are_slice,synth_cells,29183
-are_slice,timed_endpoints,38700
-are_slice,wire_length_um,589987
+are_slice,power_mw,57.9728
+are_slice,setup_slack_ns,0.010164
+are_slice,synth_cells,28504
+are_slice,timed_endpoints,38820
+are_slice,wire_length_um,578601
 chambeshi_are,bench_cycles_per_block,2.001
 chambeshi_are,cell_area_um2,18915.1
 chambeshi_are,core_area_um2,301290
