@@ -213,6 +213,7 @@ layouts-slice:
 layouts-top:
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory electrical-top
 	$(MAKE) --no-print-directory hold-top
 	python3 scripts/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/chambeshi_are.bumps.toml
 

@@ -136,8 +136,9 @@ eco-top:
 # flow/common/eco_electrical.tcl on eco-top's extraction. Its input is kept
 # as 6_final.pre_electrical.odb, and a checksum tells a second run that
 # 6_final is its own output. The hold ECO runs after it and writes the DEF
-# and GDS. layouts-top leaves it out: on route-11 its rerouting raised the
-# slew misses from 24 to 35 pins (chambeshi_are-electrical-1).
+# and GDS. On route-11 its rerouting raised the slew misses from 24 to 35
+# pins (chambeshi_are-electrical-1); on route-24 it mended both, and one
+# buffer that it added missed again at sign-off (chambeshi_are-signoff-16).
 TOP_ELECTRICAL_ROUTE_ITERATIONS := 3
 
 .PHONY: electrical-top
