@@ -139,7 +139,10 @@ eco-top:
 # and GDS. On route-11 its rerouting raised the slew misses from 24 to 35
 # pins (chambeshi_are-electrical-1); on route-24 it mended both, and one
 # buffer that it added missed again at sign-off (chambeshi_are-signoff-16).
-TOP_ELECTRICAL_ROUTE_ITERATIONS := 3
+# Its nets and the hold stage's are routed in 12 passes: with 3, route-24's
+# two stages left 37 and 21 violations and LVS found 11 shorts; with 12
+# (route-25) routing ends where the full route did.
+TOP_ELECTRICAL_ROUTE_ITERATIONS := 12
 
 .PHONY: electrical-top
 electrical-top:
@@ -165,7 +168,7 @@ electrical-top:
 # and GDS are written again. A checksum of the database this step wrote
 # tells a second run that 6_final is its own output and not a new layout.
 TOP_HOLD_MARGIN := 5
-TOP_HOLD_ROUTE_ITERATIONS := 3
+TOP_HOLD_ROUTE_ITERATIONS := 12
 
 .PHONY: hold-top
 hold-top:
