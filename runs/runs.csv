@@ -100,3 +100,6 @@ are_slice-signoff-8,whole sign-off of route-9: 27 pass; ir fails (VSS 1.10% at t
 chambeshi_are-route-23,top with the mended RTL over are_slice-route-9: region check within supply (100%); 7 router violations and the notch's 2254; ECO 1715 swaps; hold stage 411 cells; ingest_req_ready paths miss,-39.8,-603.3,3.1,16331,7,
 are_slice-route-10,M5 pair at the port edge (55dfaf4): threshold ECO 467 swaps; slew ECO 13 resized; IR 0.71%/0.71%,10.2,,4.2,,0,27929
 are_slice-signoff-9,whole sign-off of route-10 (SIGNOFF PASS; figures recorded),10.2,,4.2,,0,27929
+chambeshi_are-route-24,top at c863589 with the ready-late scheduler: region check 97%; 2 router violations and the notch's 2254; ECO 874 swaps; hold 71 cells; slew ECO and hold stage in 3 passes each (37 and 21 violations),9.9,,5.5,17879,2,
+chambeshi_are-route-25,route-24's ECO stages again with 12 passes each (c3d38ad): 2 router violations and the notch's; LVS 2 shorts; slack and electrical as route-24,9.9,,5.5,,2,
+chambeshi_are_eco-3,ECO revision rebuilt on route-24 (1496 of 112050 instances touched): slack electrical parasitics frozen,-72.9,-87.1,1.3,,,
