@@ -103,3 +103,4 @@ are_slice-signoff-9,whole sign-off of route-10 (SIGNOFF PASS; figures recorded),
 chambeshi_are-route-24,top at c863589 with the ready-late scheduler: region check 97%; 2 router violations and the notch's 2254; ECO 874 swaps; hold 71 cells; slew ECO and hold stage in 3 passes each (37 and 21 violations),9.9,,5.5,17879,2,
 chambeshi_are-route-25,route-24's ECO stages again with 12 passes each (c3d38ad): 2 router violations and the notch's; LVS 2 shorts; slack and electrical as route-24,9.9,,5.5,,2,
 chambeshi_are_eco-3,ECO revision rebuilt on route-24 (1496 of 112050 instances touched): slack electrical parasitics frozen,-72.9,-87.1,1.3,,,
+chambeshi_are-signoff-16,sign-off of route-24 without drc and slack: 22 pass; routing (24) lvs (11 shorts) clocks (port skew 52.4 ps) electrical (2 slew) fail; slack alone passes,9.9,,5.6,,24,
