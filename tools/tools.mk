@@ -48,3 +48,4 @@ TOP_LAYOUT_HOOKS := PRE_MACRO_PLACE_TCL=tools/top_layout_settings.tcl \
 
 # Settings of the ECO session on the routed slice
 ECO_TOOL_SETTINGS := tools/eco_settings.tcl
+ECO_MARKER_TOOL := tools/route_markers.tcl
