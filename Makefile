@@ -215,6 +215,8 @@ layouts-top:
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory electrical-top
 	$(MAKE) --no-print-directory hold-top
+	$(MAKE) --no-print-directory trim-top
+	$(MAKE) --no-print-directory knots-top
 	python3 scripts/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/chambeshi_are.bumps.toml
 
 signoff-slice:

@@ -164,9 +164,10 @@ electrical-top:
 # eco-top's slack check wrote into TOP_PRE_ECO (the threshold swaps move no
 # wire, so it still fits). New cells are placed with every other cell
 # locked, and only their nets are routed again. The mended database
-# replaces 6_final, its input is kept as 6_final.pre_hold.odb, and the DEF
-# and GDS are written again. A checksum of the database this step wrote
-# tells a second run that 6_final is its own output and not a new layout.
+# replaces 6_final and its input is kept as 6_final.pre_hold.odb; knots-top
+# writes the DEF and GDS after it. A checksum of the database this step
+# wrote tells a second run that 6_final is its own output and not a new
+# layout.
 TOP_HOLD_MARGIN := 5
 TOP_HOLD_ROUTE_ITERATIONS := 12
 
@@ -184,9 +185,80 @@ hold-top:
 	  $(TOP_LAYOUT_RUN) flow/common/eco_hold.tcl > $(TOP_BUILD)/hold.log 2>&1 || { tail -20 $(TOP_BUILD)/hold.log; exit 1; }
 	grep '^Hold ECO: [0-9]* cells inserted' $(TOP_BUILD)/hold.log
 	sha1sum $(TOP_RESULTS)/6_final.odb > $(TOP_RESULTS)/6_final.hold.sha1
+
+# Second pass on the mended top
+# The slew ECO's new buffers and the hold stage's cells get their first
+# extracted wires only at sign-off, and the clock balance stage's lines
+# were aimed with estimated wires. A slack check of the mended top into
+# TOP_POST_ECO gives the extraction for a second round of four sessions,
+# each on the last one's database: the slew ECO again, the port skew ECO
+# (flow/common/eco_port_skew.tcl: leaf clock buffers above the latest port
+# registers to SLVT until the spread lies within TOP_PORT_SKEW_AIM ps of
+# the mean, against sign-off's 5% of the period, 44.4 ps), threshold swaps
+# that give the capture registers' setup back, and the hold stage. Its
+# input is kept as 6_final.pre_trim.odb; a checksum tells a second run that
+# 6_final is its own output. TOP_POST_ECO_REUSE=1 takes the extraction
+# already in TOP_POST_ECO, from a sign-off run of the same database.
+TOP_POST_ECO ?= build/signoff/$(notdir $(TOP_BUILD))_post_eco
+TOP_POST_ECO_REUSE ?= 0
+TOP_PORT_SKEW_AIM := 38
+TOP_TRIM_SESSION = ECO_SDC=$(TOP_SDC) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
+  ECO_SPEF_SS=$(TOP_POST_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(TOP_POST_ECO)/parasitics/FF.spef \
+  ECO_SLOW_LIBS=$(SLICE_SLOW_LIB) ECO_FAST_LIBS=$(SLICE_FAST_LIB)
+
+.PHONY: trim-top
+trim-top:
+	if [ "$(TOP_POST_ECO_REUSE)" != 1 ] || [ ! -f $(TOP_POST_ECO)/parasitics/SS.spef ]; then \
+	  signoff run signoff/chambeshi_are.toml -D work=$(TOP_BUILD) --only slack --out $(TOP_POST_ECO) -j 4 \
+	    > $(TOP_BUILD)/post_eco_slack.log 2>&1; tail -3 $(TOP_BUILD)/post_eco_slack.log; fi
+	test -f $(TOP_POST_ECO)/parasitics/SS.spef && test -f $(TOP_POST_ECO)/parasitics/FF.spef
+	sha1sum --status -c $(TOP_RESULTS)/6_final.trim.sha1 2>/dev/null || \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_trim.odb
+	ECO_DB=$(TOP_RESULTS)/6_final.pre_trim.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_1.odb $(TOP_TRIM_SESSION) \
+	  ECO_ROUTE_ITERATIONS=$(TOP_ELECTRICAL_ROUTE_ITERATIONS) \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_electrical.tcl > $(TOP_BUILD)/trim_electrical.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_electrical.log; exit 1; }
+	grep '^Electrical ECO: ' $(TOP_BUILD)/trim_electrical.log | tail -2
+	ECO_DB=$(TOP_RESULTS)/6_trim_1.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_2.odb $(TOP_TRIM_SESSION) \
+	  ECO_PORT_CLOCK=clk ECO_PORT_SKEW_AIM=$(TOP_PORT_SKEW_AIM) ECO_PORT_SKEW_SKIP="scan_* test_mode" \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_port_skew.tcl > $(TOP_BUILD)/trim_port_skew.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_port_skew.log; exit 1; }
+	grep '^Port skew ECO: ' $(TOP_BUILD)/trim_port_skew.log | tail -1
+	ECO_DB=$(TOP_RESULTS)/6_trim_2.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_3.odb $(TOP_TRIM_SESSION) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SWAP_LOGIC=1 \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_vt_swap.tcl > $(TOP_BUILD)/trim_eco.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_eco.log; exit 1; }
+	grep '^ECO: [0-9]* cells swapped' $(TOP_BUILD)/trim_eco.log
+	ECO_DB=$(TOP_RESULTS)/6_trim_3.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb $(TOP_TRIM_SESSION) \
+	  ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ROUTE_ITERATIONS) \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_hold.tcl > $(TOP_BUILD)/trim_hold.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_hold.log; exit 1; }
+	grep '^Hold ECO: [0-9]* cells inserted' $(TOP_BUILD)/trim_hold.log
+	sha1sum $(TOP_RESULTS)/6_final.odb > $(TOP_RESULTS)/6_final.trim.sha1
+
+# Knot ECO on the routed top
+# The last shorts between wires that detailed routing leaves in the spine
+# beside slice 1 are routed anew, net by net, by flow/common/eco_knots.tcl:
+# the wires of each net that a router marker names are taken away and
+# routed again in up to 64 passes, a new seed each round, with no cell
+# moved. On route-25 the two shorts that 12 passes of the hold stage left
+# routed clean so in one round at four threads; the stage keeps that count,
+# since the router's result depends on it. The stage's input is kept as
+# 6_final.pre_knots.odb, a checksum tells a second run that 6_final is its
+# own output, and it writes the DEF and GDS of the finished top.
+TOP_KNOT_ROUTE_ITERATIONS := 64
+TOP_KNOT_THREADS := 4
+
+.PHONY: knots-top
+knots-top:
+	sha1sum --status -c $(TOP_RESULTS)/6_final.knots.sha1 2>/dev/null || \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_knots.odb
+	ECO_DB=$(TOP_RESULTS)/6_final.pre_knots.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb \
+	  ECO_ROUTE_ITERATIONS=$(TOP_KNOT_ROUTE_ITERATIONS) ECO_MARKER_TOOL=$(ECO_MARKER_TOOL) \
+	  ECO_REPORTS=$(TOP_BUILD)/knots \
+	  $(LAYOUT) -no_splash -threads $(TOP_KNOT_THREADS) -exit flow/common/eco_knots.tcl > $(TOP_BUILD)/knots.log 2>&1 || { tail -20 $(TOP_BUILD)/knots.log; exit 1; }
+	grep '^Knot ECO: ' $(TOP_BUILD)/knots.log | tail -1
+	sha1sum $(TOP_RESULTS)/6_final.odb > $(TOP_RESULTS)/6_final.knots.sha1
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_RESULTS)/6_final.def \
 	  $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl
-	$(TOP_FLOW) do-gds > $(TOP_BUILD)/gds_hold.log 2>&1
+	$(TOP_FLOW) do-gds > $(TOP_BUILD)/gds_knots.log 2>&1
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 

@@ -1,0 +1,169 @@
+# Port skew ECO on the routed database
+# Sign-off holds the clock arrival of every register on a port path within
+# 5% of the period of the mean of those registers, at each corner. The
+# clock balance stage aims each root at its target with estimated wires,
+# and after routing one gated branch can come out late: on route-24 the
+# mac_tx port registers behind the transmit queue's output clock gate
+# reached 767.2 ps at SS against a mean of 715.4 (limit 44.4 ps). This
+# stage reads sign-off's extraction of the routed layout, finds the port
+# registers of the clock ECO_PORT_CLOCK as sign-off does (registers that a
+# port's fan-out ends at or a port's fan-in starts from), and swaps the
+# tree's leaf buffers above the latest of them to the faster threshold
+# (SLVT), a round at a time, until the spread at both corners lies within
+# ECO_PORT_SKEW_AIM ps of the mean. A threshold swap keeps the cell's
+# layout, so no wire moves. Registers earlier than the window cannot be
+# made later this way; the stage says so and leaves them. The capture
+# registers lose the setup that their earlier clock takes, which the
+# threshold swaps that follow this stage (eco_vt_swap.tcl) give back.
+
+foreach name {ECO_DB_OUT ECO_PORT_CLOCK ECO_PORT_SKEW_AIM} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco_port_skew.tcl: $name is not set"
+  }
+}
+source [file join [file dirname [info script]] eco_session.tcl]
+
+set clock_name $::env(ECO_PORT_CLOCK)
+set aim $::env(ECO_PORT_SKEW_AIM)
+set corners {slow fast}
+set rounds 6
+
+# Mean of the early and late rising arrival of the clock at a clock pin
+proc clock_arrival {pin corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp "\\($::clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Port registers: clock pins of the registers on port paths
+# Clock ports, and the scan and test ports that the functional mode holds
+# still (ECO_PORT_SKEW_SKIP, name patterns), start no port path.
+set skip [expr {[info exists ::env(ECO_PORT_SKEW_SKIP)] ? $::env(ECO_PORT_SKEW_SKIP) : {}}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set registers {}
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {$port_name in $clock_ports} continue
+  set skipped 0
+  foreach pattern $skip {
+    if {[string match $pattern $port_name]} {
+      set skipped 1
+    }
+  }
+  if {$skipped} continue
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
+  }
+  foreach pin [get_pins -quiet -of_objects $cells -filter "is_register_clock==1"] {
+    dict set registers [get_full_name $pin] $pin
+  }
+}
+
+# Arrivals of the port registers that this clock reaches, at one corner
+proc arrivals {corner} {
+  set found {}
+  dict for {name pin} $::registers {
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival ne ""} {
+      dict set found $name $arrival
+    }
+  }
+  return $found
+}
+
+proc spread {found} {
+  set values [dict values $found]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  list $mean [expr {$mean - $low}] [expr {$high - $mean}]
+}
+
+# The cell that drives a register's clock pin
+proc leaf_driver {name} {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [$driver instance]
+  }
+  return ""
+}
+
+proc faster_master {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^((?:BUF|INV)[^_]*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    return ""
+  }
+  set faster ${stem}SL
+  if {[llength [get_lib_cells -quiet */$faster]] == 0} {
+    return ""
+  }
+  return $faster
+}
+
+proc report_spread {stage} {
+  set worst 0.0
+  foreach corner $::corners {
+    set found [arrivals $corner]
+    lassign [spread $found] mean early late
+    puts [format "Port skew ECO: %s, %s: %d port registers, mean %.1f ps, earliest %.1f ps before, latest %.1f ps after; setup %.2f ps, hold %.2f ps" \
+      $stage $corner [dict size $found] $mean $early $late [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    set worst [expr {max($worst, $early, $late)}]
+  }
+  return $worst
+}
+
+if {![dict size $registers]} {
+  error "eco_port_skew.tcl: no register on a port path"
+}
+set swapped {}
+set worst [report_spread before]
+for {set round 1} {$round <= $rounds && $worst > $aim} {incr round} {
+  set picks {}
+  set early_only 1
+  foreach corner $corners {
+    set found [arrivals $corner]
+    lassign [spread $found] mean early late
+    if {$late > $aim} {
+      set early_only 0
+      dict for {name arrival} $found {
+        if {$arrival - $mean <= $aim} continue
+        set cell [leaf_driver $name]
+        if {$cell eq "" || [faster_master $cell] eq ""} continue
+        dict set picks [get_full_name $cell] $cell
+      }
+    }
+  }
+  if {$early_only} {
+    puts "Port skew ECO: the earliest registers bind, and this stage makes no clock later"
+    break
+  }
+  if {![dict size $picks]} {
+    puts "Port skew ECO: the latest registers' leaf buffers are all at the fastest threshold"
+    break
+  }
+  dict for {name cell} $picks {
+    set original [get_property $cell ref_name]
+    set faster [faster_master $cell]
+    replace_cell $cell $faster
+    lappend swapped $name
+    puts "Port skew ECO: $name $original -> $faster"
+  }
+  set worst [report_spread "round $round"]
+}
+puts [format "Port skew ECO: %d leaf buffers swapped; widest offset from the mean %.1f ps, aim %.1f ps" \
+  [llength $swapped] $worst $aim]
+write_db $::env(ECO_DB_OUT)
