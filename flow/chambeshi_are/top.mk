@@ -191,7 +191,8 @@ hold-top:
 # extracted wires only at sign-off, and the clock balance stage's lines
 # were aimed with estimated wires. A slack check of the mended top into
 # TOP_POST_ECO gives the extraction for a second round of four sessions,
-# each on the last one's database: the slew ECO again, the port skew ECO
+# each on the last one's database: the slew ECO again (threshold swaps
+# first, then buffers with no margin), the port skew ECO
 # (flow/common/eco_port_skew.tcl: leaf clock buffers above the latest port
 # registers to SLVT until the spread lies within TOP_PORT_SKEW_AIM ps of
 # the mean, against sign-off's 5% of the period, 44.4 ps), threshold swaps
@@ -202,6 +203,13 @@ hold-top:
 TOP_POST_ECO ?= build/signoff/$(notdir $(TOP_BUILD))_post_eco
 TOP_POST_ECO_REUSE ?= 0
 TOP_PORT_SKEW_AIM := 38
+# The second slew pass first tries each failing net's driver at a faster
+# threshold, which moves no wire, and mends only the pins still over the
+# limit: each net that it routes again in the spine beside slice 1 risks a
+# knot. On route-25 a margin of 20% took 7 nets and left 10 shorts that the
+# knot stage did not mend in two rounds, and no margin 3 nets and 14 shorts;
+# its one failing net met the limit with its driver at LVT.
+TOP_TRIM_SLEW_MARGIN := 0
 TOP_TRIM_SESSION = ECO_SDC=$(TOP_SDC) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
   ECO_SPEF_SS=$(TOP_POST_ECO)/parasitics/SS.spef ECO_SPEF_FF=$(TOP_POST_ECO)/parasitics/FF.spef \
   ECO_SLOW_LIBS=$(SLICE_SLOW_LIB) ECO_FAST_LIBS=$(SLICE_FAST_LIB)
@@ -215,7 +223,7 @@ trim-top:
 	sha1sum --status -c $(TOP_RESULTS)/6_final.trim.sha1 2>/dev/null || \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_trim.odb
 	ECO_DB=$(TOP_RESULTS)/6_final.pre_trim.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_1.odb $(TOP_TRIM_SESSION) \
-	  ECO_ROUTE_ITERATIONS=$(TOP_ELECTRICAL_ROUTE_ITERATIONS) \
+	  ECO_ROUTE_ITERATIONS=$(TOP_ELECTRICAL_ROUTE_ITERATIONS) ECO_SLEW_MARGIN=$(TOP_TRIM_SLEW_MARGIN) ECO_SLEW_SWAP_FIRST=1 \
 	  $(TOP_LAYOUT_RUN) flow/common/eco_electrical.tcl > $(TOP_BUILD)/trim_electrical.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_electrical.log; exit 1; }
 	grep '^Electrical ECO: ' $(TOP_BUILD)/trim_electrical.log | tail -2
 	ECO_DB=$(TOP_RESULTS)/6_trim_1.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_2.odb $(TOP_TRIM_SESSION) \

@@ -32,13 +32,77 @@ set fillers [lsort -unique [lmap inst [$block getInsts] {
   $master getName
 }]]
 
-if {$before} {
+# Faster thresholds first
+# With ECO_SLEW_SWAP_FIRST set, the driver of each net over the limit is
+# first tried at a faster threshold, which keeps its layout, so no wire
+# moves. A swap is kept if the net then meets the limit and neither the
+# total hold miss nor the worst setup slack grows worse.
+proc slew_pins {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc net_slew_misses {net} {
+  set names [lmap pin [get_pins -quiet -of_objects $net] {get_full_name $pin}]
+  set count 0
+  foreach name [slew_pins] {
+    if {$name in $names} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$before && [info exists ::env(ECO_SLEW_SWAP_FIRST)] && $::env(ECO_SLEW_SWAP_FIRST)} {
+  set swapped 0
+  set done {}
+  foreach name [slew_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set net_name [get_full_name $net]
+    if {[dict exists $done $net_name]} continue
+    dict set done $net_name 1
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set cell [$driver instance]
+    set original [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $original -> stem vt]} continue
+    set hold_before [lmap corner {slow fast} {total_negative_slack -min -corner $corner}]
+    set setup_before [worst_slack -max]
+    set kept 0
+    foreach faster [dict get {R {L SL} L {SL}} $vt] {
+      replace_cell $cell $stem$faster
+      set hold_after [lmap corner {slow fast} {total_negative_slack -min -corner $corner}]
+      set hold_kept [expr {[lindex $hold_after 0] >= [lindex $hold_before 0] - 1e-6 && [lindex $hold_after 1] >= [lindex $hold_before 1] - 1e-6}]
+      if {[net_slew_misses $net] == 0 && $hold_kept && [worst_slack -max] >= min($setup_before, 0)} {
+        puts "Electrical ECO: [get_full_name $cell] $original -> $stem$faster for $net_name"
+        incr swapped
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      replace_cell $cell $original
+    }
+  }
+  puts "Electrical ECO: $swapped drivers swapped to a faster threshold, [slew_misses] pins over the limit left"
+}
+
+if {[slew_misses]} {
   remove_fillers
   global_route -start_incremental
 
   # The limit is the library's and sign-off's; the margin covers the wires
-  # that routing the changed nets again adds.
-  repair_design -slew_margin 20 -cap_margin 10
+  # that routing the changed nets again adds. A second pass on a fresh
+  # extraction gives a margin of its own (ECO_SLEW_MARGIN, in percent; the
+  # capacitance margin is half of it).
+  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+  repair_design -slew_margin $slew_margin -cap_margin [expr {$slew_margin / 2.0}]
 
   # New and resized cells move, every other cell stays
   set changed {}
