@@ -30,7 +30,8 @@ ECO_SETUP_MARGIN := 10
 ECO_SIZE_HOLD_MARGIN := 10
 
 # The hold stage, in a session of its own on the ECO's database and its last
-# extraction, as hold-top runs it on the base
+# extraction, as hold-top runs it on the base; then the knot stage, as
+# knots-top runs it on the base, on the shorts that routing left
 ECO_HOLD_TCL := flow/common/eco_hold.tcl
 ECO_HOLD_MARGIN := 5
 ECO_HOLD_ROUTE_ITERATIONS := 3
@@ -71,6 +72,12 @@ eco-revision:
 	  echo "eco-revision: no hold stage ($(ECO_HOLD_TCL) is missing)"; \
 	  cp $(ECO_RESULTS)/6_final.pre_hold.odb $(ECO_RESULTS)/6_final.odb; \
 	fi
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.pre_knots.odb
+	ECO_DB=$(ECO_RESULTS)/6_final.pre_knots.odb ECO_DB_OUT=$(ECO_RESULTS)/6_final.odb \
+	  ECO_ROUTE_ITERATIONS=$(TOP_KNOT_ROUTE_ITERATIONS) ECO_MARKER_TOOL=$(ECO_MARKER_TOOL) \
+	  ECO_REPORTS=$(ECO_BUILD)/knots \
+	  $(LAYOUT) -no_splash -threads $(TOP_KNOT_THREADS) -exit flow/common/eco_knots.tcl > $(ECO_BUILD)/knots.log 2>&1 || { tail -20 $(ECO_BUILD)/knots.log; exit 1; }
+	grep '^Knot ECO: ' $(ECO_BUILD)/knots.log | tail -1
 	ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_BASE_CELLS=$(ECO_BUILD)/base_cells.tsv \
 	  ECO_DEF_OUT=$(ECO_RESULTS)/6_final.def \
 	  $(ECO_RUN) eco/touched.tcl > $(ECO_BUILD)/touched.log 2>&1 || { tail -5 $(ECO_BUILD)/touched.log; exit 1; }
