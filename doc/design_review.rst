@@ -250,9 +250,12 @@ runs on the revision's RTL cover them so far.
        the rest lies in the slices' M6 pins between the top's M7 straps
        and where each slice's current is fed; M7 every 5.4 um over the
        slices read 1.92% and 1.77% on route-7's placement, but its straps at
-       the slices' port edges blocked detailed routing (chambeshi_are-ir-1)
+       the slices' port edges blocked detailed routing (chambeshi_are-ir-1).
+       The grid redrawn with M7 and M8 straps to the slices' feed nodes
+       (commit 629fc27) reads 1.12% and 1.15% on route-26, within 2%
      - chambeshi_are-signoff-2 (route-3); ir of chambeshi_are-signoff-5
-       (route-7); chambeshi_are-ir-1
+       (route-7); chambeshi_are-ir-1; ir of chambeshi_are-signoff-17
+       (route-26)
    * - T12
      - the flow times one mode at its own reading: the crossings between
        clk and hclk, which the functional SDC leaves without hold, missed
@@ -280,18 +283,21 @@ runs on the revision's RTL cover them so far.
        at a port: flat, 19 of the 20 worst setup paths start at a port,
        ``scan_in[7]`` into slice 0 at -173.8 ps
      - major
-     - open: a shallower trunk (stronger buffers and an upper-metal rule on
-       the spine), with the delay lines of the top's registers shortened to
-       match
-     - chambeshi_are-flat-3 (route-7 after its ECO); sign-off slack
+     - open as a finding: the trunk is as deep as before. Setup is met on
+       route-26 (+3.2 ps at sign-off, +3.1 ps flat) by the spine revision's
+       register stages and the threshold ECOs, not by a shallower trunk
+     - chambeshi_are-flat-3 (route-7 after its ECO); sign-off slack;
+       chambeshi_are-signoff-17 and chambeshi_are-flat-5 (route-26)
    * - T15
      - the top's grid draws M6 taller than 640 nm at the 5.4 um pitch of
        its M7 straps over the slices (M6.W.2, 2,587 markers), and its via
        stacks break V6 spacing and V7 enclosure by M7 (390 and 804)
      - major
-     - open: a cut pitch and enclosure of the grid's own for the M6 to M7
-       and M7 to M8 connections over the slices
-     - chambeshi_are-signoff-9 (route-9 after its ECO, DRC)
+     - a cut pitch of the grid's own for the M6 to M7 and M7 to M8
+       connections (flow/chambeshi_are/grid.tcl); DRC passes on route-26 on
+       the 958 windows that sign-off draws of 4,788
+     - chambeshi_are-signoff-9 (route-9 after its ECO, DRC); DRC of
+       chambeshi_are-signoff-17 (route-26)
    * - T16
      - the rebuilt top misses hold by up to 9.3 ps at SS and 6.5 ps at FF
        on 11 input ports straight into their first registers
@@ -308,8 +314,10 @@ runs on the revision's RTL cover them so far.
        straps draw M6 pads 1.93 um tall, not over the slices as T15 says;
        the pads also take 37% of the spine's M6 tracks
      - major
-     - open: stacks of at most seven cuts a column (flow/chambeshi_are/grid.tcl)
-     - chambeshi_are-signoff-9 markers read again by location
+     - stacks of at most seven cuts a column (flow/chambeshi_are/grid.tcl);
+       no M6.W.2 marker on route-26 in the windows drawn
+     - chambeshi_are-signoff-9 markers read again by location; DRC of
+       chambeshi_are-signoff-17 (route-26)
    * - T18
      - the slice has 2,367 ports at 12 units, not the 2,379 given for T4,
        which is the count at 16 units
