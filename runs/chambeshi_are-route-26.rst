@@ -75,7 +75,9 @@ result over ``6_final.odb`` four minutes after route-26's DEF and GDS were
 written (7 shorts left on a layout whose slew pass had buffered 3 nets).
 Sign-off reads the DEF and GDS, so it judged route-26; the database was
 made again by the knot stage from route-26's kept input, at the same four
-threads, and the DEF written from it is byte for byte route-26's. The ECO
+threads, and the DEF written from it is byte for byte route-26's; the
+database's date was then set back to that DEF's, so that ``make views-top``
+takes sign-off's extraction, which it uses only when newer. The ECO
 revision's first build on this base (chambeshi_are_eco-4) had copied the
 stray database, and its frozen check found 3 cells moved; it was built
 again on the restored database (chambeshi_are_eco-5).

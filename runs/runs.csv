@@ -106,3 +106,4 @@ chambeshi_are_eco-3,ECO revision rebuilt on route-24 (1496 of 112050 instances t
 chambeshi_are-signoff-16,sign-off of route-24 without drc and slack: 22 pass; routing (24) lvs (11 shorts) clocks (port skew 52.4 ps) electrical (2 slew) fail; slack alone passes,9.9,,5.6,,24,
 chambeshi_are-route-26,route-25 with the second ECO pass (1 slew driver to LVT; 22 leaf clock buffers to SLVT for port skew; 205 threshold swaps; no hold cell) and the knot stage (2 shorts to none) at 0ebbb31,9.3,,5.5,,0,
 chambeshi_are-signoff-17,whole sign-off of route-26 (SIGNOFF PASS; figures recorded): port skew 31.9 ps; IR 1.12/1.15%; 568.9 mW,3.2,,4.9,,0,472810
+chambeshi_are_eco-5,ECO revision rebuilt on route-26 (1403 of 112050 instances touched): slack (3 endpoints) open; frozen rtl electrical lvs routing pass,-76.4,-89.1,1.0,,0,

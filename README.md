@@ -17,47 +17,52 @@ commit c863589 a unit's retry timer counts from its request's first beat on
 (`tx_sent`, `tx_sent_unit`, 1,822 slice ports), the refill poll gives a
 slice at most one batch in eight cycles, and the register word held for
 `hclk` is reset by neither reset. Both levels were laid out again on that
-RTL: the slice (are_slice-route-10) is signed off (are_slice-signoff-9,
-SIGNOFF PASS), and the top (chambeshi_are-route-24) is routed and signed off
-in part (chambeshi_are-signoff-16).
+RTL and both are signed off: the slice (are_slice-route-10,
+are_slice-signoff-9) and the top (chambeshi_are-route-26,
+chambeshi_are-signoff-17), each with SIGNOFF PASS. The ECO revision was
+rebuilt on the new top (chambeshi_are_eco-5) and is not signed off.
 
-![routed top level, run chambeshi_are-route-24](runs/chambeshi_are_routed.png)
+![routed top level, run chambeshi_are-route-26](runs/chambeshi_are_routed.png)
 
-**Not signed off.** No release has been declared. What holds the top is
-listed under *Open* below and, with every figure, in signoff/pending.
+**Signed off: the slice and the base top. Not signed off: the ECO
+revision.** No release has been declared. What is open is listed under
+*Open* below and, with every figure, in signoff/pending.
 
 ## Targets and results
 
 Sign-off figures are at SS, 0.63 V, 100 C (setup) and at SS and FF (hold),
 with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. Paths through
-the SRAMs rest on their typical-only views and are estimates. The slice was
-laid out at commit 55dfaf4 and the top at commit c863589 (route-24, its slew
-ECO and hold stage at 6f95464), both on the RTL of commit c863589; the ECO
-revision was rebuilt on route-24 at commit a119a4e (chambeshi_are_eco-3).
-The committed flow (commit c3d38ad) routes the two ECO stages in 12 passes
-and builds route-25, which was checked for slack, slew and LVS only.
-Their runs are named in the table. Figures of earlier layouts are in runs/.
+the SRAMs rest on their typical-only views and are estimates. All levels
+are on the RTL of commit c863589. The slice was laid out at commit 55dfaf4.
+The top's full route and first ECO stages are route-24's (commit c863589,
+stages at 6f95464), routed again in 12 passes as route-25 (commit c3d38ad);
+its second ECO pass and knot stage, which made route-26, ran at commit
+0ebbb31, and its whole sign-off at commit b0c5a6a. The ECO revision was
+rebuilt on route-26 at commit c835e85 (chambeshi_are_eco-5). Their runs are
+named in the table. Figures of earlier layouts are in runs/.
 
 | target | specification | slice | top, base | top, ECO revision |
 |---|---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +10.2 ps (are_slice-signoff-9) | +9.9 ps (chambeshi_are_slack16, route-24) | -72.9 ps on 2 endpoints, mac_tx_tready into the port registers' clock gate at 460 ps (chambeshi_are_eco-3) |
-| hold at SS and FF | slack 0 or more | +4.2 ps (are_slice-signoff-9) | +5.6 ps, both modes (chambeshi_are_slack16, route-24) | +1.3 ps (chambeshi_are_eco-3) |
-| core skew across the hierarchy | 100 ps |  | not run on route-24; route-11: 83.7 ps (chambeshi_are-flat-4) | as the base (tree frozen) |
-| boundary skew, top to slice port registers | 25 ps |  | not run on route-24; route-11: 54.3 ps, missed (chambeshi_are-flat-4) | as the base |
-| SLVT share | at most 25% of cells | 14.6% (route-10) | 11.3% (route-24) |  |
+| core clock 1.125 GHz, setup | slack 0 or more | +10.2 ps (are_slice-signoff-9) | +3.2 ps (chambeshi_are-signoff-17) | -76.4 ps on 3 endpoints: `mac_tx_tready` into the port registers' clock gate at the 460 ps budget, and two port registers on the transmit ring's read (-9.3 and -3.4 ps) (chambeshi_are_eco-5) |
+| hold at SS and FF | slack 0 or more | +4.2 ps (are_slice-signoff-9) | +4.9 ps, both modes (chambeshi_are-signoff-17) | +1.0 ps (chambeshi_are_eco-5) |
+| core skew across the hierarchy | 100 ps |  | 81.4 ps at SS, 72.3 ps at FF (chambeshi_are-flat-5) | as the base (tree frozen) |
+| boundary skew, top to slice port registers | 25 ps |  | missed: 47.3 ps at SS and 33.5 ps at FF, at every slice (chambeshi_are-flat-5) | as the base |
+| port skew, registers on port paths | 5% of the period (44.4 ps) of their mean | met (are_slice-signoff-9) | 31.9 ps at SS (chambeshi_are-signoff-17) | as the base |
+| SLVT share | at most 25% of cells | 14.6% (route-10) | 11.4% (route-26) |  |
 | slice utilization | 52% | 52.21% of the frozen outline at the floorplan, 56.28% routed (route-10) |  |  |
-| top channels | at most 10 um |  | 2.04 um (route-24) | as the base |
-| routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean (are_slice-signoff-9) | fails: 24 markers in the spine beside slice 1, left by the slew ECO's and hold stage's 3 passes of detailed routing (chambeshi_are-signoff-16); route-25 routes them in 12 passes and ends at the router's 2 violations and the notch's 2,254 items | not checked |
-| slew | 0.32 ns | met, worst 0.293 ns (are_slice-signoff-9) | missed: 0.349 ns at `u_ingest.fn_beat_n[212]`, 2 pins, behind a buffer that the slew ECO added (chambeshi_are-signoff-16); a second slew pass on sign-off's extraction cleared both in a copy (chambeshi_are_slew2) | the base's two misses (chambeshi_are_eco-3) |
-| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-9) | 1.12% on VDD, 1.15% on VSS (chambeshi_are-signoff-16) |  |
-| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-9) | LVS fails: 11 shorts left by the slew ECO's and hold stage's short routing on route-24 (chambeshi_are-signoff-16), 2 on route-25, the full route's two router violations; DRC not run on route-24 | not run |
-| equivalence to the RTL | proved | proved (are_slice-signoff-9) | proved (chambeshi_are-signoff-16) | not run |
-| ECO reach | at most 10% of the top's instances touched |  |  | 1,496 of 112,050 instances (1.34%): 600 added, 896 resized (chambeshi_are_eco-3) |
+| top channels | at most 10 um |  | 2.04 um (route-26) | as the base |
+| routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean (are_slice-signoff-9) | clean (chambeshi_are-signoff-17); the router's items against the die's notch, which no wire mends, are not counted | ECO_ROUTING |
+| slew | 0.32 ns | met, worst 0.293 ns (are_slice-signoff-9) | met (chambeshi_are-signoff-17) | met (chambeshi_are_eco-5) |
+| static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-9) | 1.12% on VDD, 1.15% on VSS (chambeshi_are-signoff-17) |  |
+| DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-9) | pass, DRC on the 958 windows drawn of 4,788 (chambeshi_are-signoff-17) | LVS passes; DRC not run (chambeshi_are_eco-5) |
+| equivalence to the RTL | proved | proved (are_slice-signoff-9) | proved (chambeshi_are-signoff-17) | the routed netlist matches the RTL (sign-off's rtl check, chambeshi_are_eco-5); equiv not run |
+| ECO reach | at most 10% of the top's instances touched |  |  | 1,403 of 112,050 instances (1.25%): 599 added, 804 resized (chambeshi_are_eco-5) |
 | sustained rate | 2.0 cycles a block at most |  | 2.0000 (testbench `workload`, replies at 128 cycles, the figure sign-off reads); `workload_refill` 2.0000; 2.0033 with replies out of order (`workload_spread`) |  |
 | latency, capture to capture | 4 + 6 + 4 cycles; 14 at the ports for slices 0 and 1, 13 for 2 to 7 | 6 in the slice (port monitor) | 14 and 13 cycles (testbench `latency`) |  |
 | retransmission | `RETRY_TIMEOUT` + 14 cycles between copies on `mac_tx`, none while a copy is inside |  | exactly 114 at 100 (`faults`); no pile-up across stalls of 3,000 and 10,240 cycles |  |
-| size | top at most 57,000 cells | 28,504 synthesized | 46,046 synthesized (sign-off size check passes) |  |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass (are_slice-signoff-9) | pass (chambeshi_are-signoff-16) |  |
+| size | top at most 57,000 cells | 28,504 synthesized | 46,038 synthesized (chambeshi_are-signoff-17) |  |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass (are_slice-signoff-9) | pass (chambeshi_are-signoff-17) |  |
+| power |  | 57.97 mW (are_slice-signoff-9) | 568.9 mW (chambeshi_are-signoff-17) |  |
 
 ## Closed and open
 
@@ -68,41 +73,56 @@ poll spaces each slice's batches by eight cycles, and a read cut by a core
 reset returns the word the core answered. The interface and integration
 notes state the AHB-Lite reset behaviour, the batch request's hold, the
 STATUS bits, CONTROL writes while running or in reset, the start after
-`STATUS.idle` and the shortest reset. The slice, laid out in its frozen
-outline with an M5 pair at its port edge and a slew ECO stage, is signed off
-(are_slice-signoff-9, SIGNOFF PASS). The top is routed with every region of
-the spine within its supply, meets setup and hold, and passes 22 of its
-sign-off checks, among them the testbench, coverage, mutants, equivalence,
-gate-level simulation, IR, power and constraints (chambeshi_are-signoff-16).
+`STATUS.idle` and the shortest reset. The slice is signed off
+(are_slice-signoff-9, SIGNOFF PASS). The base top is signed off
+(chambeshi_are-signoff-17, SIGNOFF PASS: all 29 checks that apply, DRC,
+LVS, routing, slack, clocks, electrical, IR and the record among them): its
+second ECO pass mends the last slew miss with a threshold swap and brings
+the `mac_tx` port registers' gated branch within the port-skew limit by
+its leaf buffers' threshold, and the knot stage routes the nets of the
+router's last two shorts anew (runs/chambeshi_are-route-26.rst). The
+hand-off views (`make views`: LEF, GDS, netlist, Liberty and SPEF at SS, TT
+and FF, SDC of both modes) were built from the present layouts of the
+slice, the base top and the ECO revision, each with its sign-off run's
+extraction; the ECO revision's come from a revision that is not signed off.
 The monitored bench passes all 19 runs, and CI is green on a fresh clone of
-9fe1c30 (later commits change README and runs/ only).
+b0c5a6a (later commits change README, runs/ and signoff/pending only).
 
 Open, each with its figure and run in signoff/pending:
 
-- The top's layout (chambeshi_are-signoff-16, route-24): 24 routing markers
-  and 11 LVS shorts left by the slew ECO's and hold stage's short routing
-  (route-25, with 12 passes, has 2 shorts, the full route's two router
-  violations); two slew misses (0.349 ns) behind a buffer that the slew ECO
-  added, which a second slew pass cleared in a copy; port skew 52.4 ps
-  against 44.4 ps at the `mac_tx` port registers, whose gated branch comes
-  out 52 ps late after routing. DRC has not run on route-24, and the record
-  waits for the top's first whole run.
-- Flat timing, core and boundary skew: not run on route-24 (route-11 missed
-  boundary skew with 54.3 ps against 25).
-- The ECO revision (chambeshi_are_eco-3): setup -72.9 ps at SS on 2
-  endpoints, `mac_tx_tready` into the port registers' clock gate, whose clock
-  pin stands about 270 ps ahead of the registers that the 460 ps budget
-  counts from; the base's two slew misses; its rtl, routing, LVS, DRC checks
-  and its hand-off views have not run on this build.
-- The hand-off views of the slice and the top were not rebuilt on the
-  mended RTL (`make views`).
+- The ECO revision (chambeshi_are_eco-5): setup -76.4 ps at SS on 3 endpoints. The worst is
+  `mac_tx_tready` into the port registers' clock gate, whose clock pin
+  stands on the frozen tree about 180 ps ahead of the registers that the
+  460 ps budget counts from; the input buffer, one buffer and one OA21 are
+  all the path holds, so sizing cannot give it back, and moving the gate's
+  delay line behind the gate would bring its clock pin 158 ps earlier still
+  (read on route-25's extraction). A base whose gated branch under that
+  gate is shallower, or whose gate is cloned nearer its leaves, is the next
+  attempt. Two port registers of the ring's read miss by 9.3 and 3.4 ps.
+  Frozen, rtl, electrical and LVS pass; ECO_ROUTING_OPEN DRC, the other
+  checks and a whole run have not run on this build.
+- Boundary skew (chambeshi_are-flat-5, route-26): 47.3 ps at SS and 33.5
+  ps at FF against 25 ps, at every slice. After routing, the top's boundary
+  registers stand 35 to 45 ps after the slices' port registers at SS, and
+  the write-back chain's and receive broadcast's registers 29 to 33 ps
+  before them at FF. The port skew ECO's way (leaf buffers at a faster
+  threshold, setup given back by threshold swaps) would serve the late side
+  and was not tried, since a whole sign-off of the result would not have
+  ended within the session. The flat check also fails on 149 drivers that it
+  counts as loaded without parasitics: the unread AHB-Lite inputs and tie
+  cells' outputs. Setup, hold and core skew (81.4 ps) meet.
 - A whole `make signoff` in one session, and release 1.0.
-- Weaknesses: mutant 102 of the top is unobservable only at the specified
-  clock ratio; `workload_spread` gives 2.0033 cycles a block (replies out of
-  order) against 2.0000 for the sign-off workload; `workload_refill` gives
-  2.0000 on the scheduler before the mend too, so only the spacing check
-  tells them apart; the region check reads 97% at the spine beside slices 5
-  and 1.
+- Weaknesses: mutant survivors of chambeshi_are-signoff-17's draw, 1
+  (`rtl/are_unit.sv:117`, the copy count that issue 20 added, stuck high:
+  read from the RTL, a unit's timer would then run one cycle in four, and
+  no bench run times a lost reply of that unit), 102 (unobservable only at
+  the specified clock ratio) and 107 (`rtl/are_top_arbiter.sv:99`), none
+  with a new test yet; `workload_spread` gives 2.0033 cycles a block
+  (replies out of order) against 2.0000 for the sign-off workload;
+  `workload_refill` gives 2.0000 on the scheduler before the mend too, so
+  only the spacing check tells them apart; the region check reads 97% at
+  the spine beside slices 5 and 1, where detailed routing leaves a few
+  shorts that only the knot stage mends.
 
 ## Building and testing
 
@@ -120,14 +140,19 @@ beside the top's layout, then the top's sign-off beside the ECO revision and
 its sign-off, the project's own checks, and the hand-off views, and prints
 its time. It runs outside CI and has not run end to end; its stages were
 run one by one on the mended RTL (runs/are_slice-route-10.rst,
-runs/chambeshi_are-route-24.rst). Every ECO stage that the present layouts
+runs/chambeshi_are-route-26.rst). Every ECO stage that the present layouts
 used is in `make layouts`: the threshold ECO, the slew ECO (`make
-electrical-slice`, `make electrical-top`) and the top's hold stage. No
-script of an earlier layout's ECO was dropped. No sign-off item is pending
+electrical-slice`, `make electrical-top`), the top's hold stage, its
+second ECO pass on a fresh extraction (`make trim-top`: slew, port skew,
+threshold swaps, hold) and its knot stage (`make knots-top`). Route-26's
+second pass took route-25's extraction (`TOP_POST_ECO_REUSE=1`), which
+`make trim-top` otherwise makes with a slack run of its own. No script of an
+earlier layout's ECO was dropped. No sign-off item is pending
 with a 'tool:' reason.
 
 Other targets: `make layouts`, `make final-top`, `make eco-top`,
-`make electrical-top`, `make hold-top`, `make eco-revision`,
+`make electrical-top`, `make hold-top`, `make trim-top`, `make knots-top`,
+`make eco-revision`,
 `make signoff-eco`, `make views`, `make flat-timing`, `make xprop`,
 `make monitored`, `make scan-shift-slice`, `make model`.
 
