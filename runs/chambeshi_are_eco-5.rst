@@ -48,10 +48,11 @@ flat timing and views:
      - passes
    * - routing
      - not run
-     - ROUTING_RESULT
+     - passes
 
 The electrical and rtl rows of signoff/pending had nothing left under them
-and are gone. The clock gate's enable is budgeted from the registers' mean
+and are gone. The run's own verdict, SIGNOFF FAIL, counts those two rows
+as failures, since they were still in the list when it started. The clock gate's enable is budgeted from the registers' mean
 clock, while its own clock pin stands on the frozen tree about 180 ps ahead
 of the gated branch, so the miss stays where it was. Not run on this
 revision: DRC, equiv, the other checks and a whole run.

@@ -51,7 +51,7 @@ named in the table. Figures of earlier layouts are in runs/.
 | SLVT share | at most 25% of cells | 14.6% (route-10) | 11.4% (route-26) |  |
 | slice utilization | 52% | 52.21% of the frozen outline at the floorplan, 56.28% routed (route-10) |  |  |
 | top channels | at most 10 um |  | 2.04 um (route-26) | as the base |
-| routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean (are_slice-signoff-9) | clean (chambeshi_are-signoff-17); the router's items against the die's notch, which no wire mends, are not counted | ECO_ROUTING |
+| routing | slice M6, top M7, power M8 and M9 | M2 to M6, clean (are_slice-signoff-9) | clean (chambeshi_are-signoff-17); the router's items against the die's notch, which no wire mends, are not counted | clean (chambeshi_are_eco-5) |
 | slew | 0.32 ns | met, worst 0.293 ns (are_slice-signoff-9) | met (chambeshi_are-signoff-17) | met (chambeshi_are_eco-5) |
 | static IR drop | 3% per rail (1% slice, 2% top) | 0.71% on each rail (are_slice-signoff-9) | 1.12% on VDD, 1.15% on VSS (chambeshi_are-signoff-17) |  |
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-9) | pass, DRC on the 958 windows drawn of 4,788 (chambeshi_are-signoff-17) | LVS passes; DRC not run (chambeshi_are_eco-5) |
@@ -86,7 +86,7 @@ and FF, SDC of both modes) were built from the present layouts of the
 slice, the base top and the ECO revision, each with its sign-off run's
 extraction; the ECO revision's come from a revision that is not signed off.
 The monitored bench passes all 19 runs, and CI is green on a fresh clone of
-b0c5a6a (later commits change README, runs/ and signoff/pending only).
+5bf0fe5 (later commits change README and runs/ only).
 
 Open, each with its figure and run in signoff/pending:
 
@@ -99,8 +99,8 @@ Open, each with its figure and run in signoff/pending:
   (read on route-25's extraction). A base whose gated branch under that
   gate is shallower, or whose gate is cloned nearer its leaves, is the next
   attempt. Two port registers of the ring's read miss by 9.3 and 3.4 ps.
-  Frozen, rtl, electrical and LVS pass; ECO_ROUTING_OPEN DRC, the other
-  checks and a whole run have not run on this build.
+  Frozen, rtl, electrical, LVS and routing pass; DRC, the other checks and
+  a whole run have not run on this build.
 - Boundary skew (chambeshi_are-flat-5, route-26): 47.3 ps at SS and 33.5
   ps at FF against 25 ps, at every slice. After routing, the top's boundary
   registers stand 35 to 45 ps after the slices' port registers at SS, and
