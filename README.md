@@ -25,7 +25,8 @@ rebuilt on the new top (chambeshi_are_eco-5) and is not signed off.
 ![routed top level, run chambeshi_are-route-26](runs/chambeshi_are_routed.png)
 
 **Signed off: the slice and the base top. Not signed off: the ECO
-revision.** No release has been declared. What is open is listed under
+revision. Missed outside sign-off: the boundary skew of the base top
+(47.3 ps against 25 ps, flat timing).** No release has been declared. What is open is listed under
 *Open* below and, with every figure, in signoff/pending.
 
 ## Targets and results
@@ -114,8 +115,9 @@ Open, each with its figure and run in signoff/pending:
 - A whole `make signoff` in one session, and release 1.0.
 - Weaknesses: mutant survivors of chambeshi_are-signoff-17's draw, 1
   (`rtl/are_unit.sv:117`, the copy count that issue 20 added, stuck high:
-  read from the RTL, a unit's timer would then run one cycle in four, and
-  no bench run times a lost reply of that unit), 102 (unobservable only at
+  read from the RTL, not from a run: a unit's timer would then run one
+  cycle in four, which a run that times a lost reply of that one unit
+  would see), 102 (unobservable only at
   the specified clock ratio) and 107 (`rtl/are_top_arbiter.sv:99`), none
   with a new test yet; `workload_spread` gives 2.0033 cycles a block
   (replies out of order) against 2.0000 for the sign-off workload;
