@@ -7,7 +7,7 @@
 // share each slice's output port, so each arbiter also keeps out of the other
 // one's beats by the rules below, the transmit arbiter deciding first.
 // Offers are never withdrawn, and a stop leaves every held offer to be
-// granted.
+// granted. Nothing is granted while open is low.
 module are_top_arbiter #(
   parameter int SLOTS = 10,
   parameter bit WRITEBACK = 1'b0
@@ -17,6 +17,7 @@ module are_top_arbiter #(
   input  logic [7:0] offer,
   input  logic [7:0] offer_single,
   input  logic       beat_sent,
+  input  logic       open,
   output logic [7:0] grant,
   output logic [7:0] pass,
   output logic [7:0] pass_two,
@@ -92,7 +93,7 @@ module are_top_arbiter #(
   // Room, against flags registered with the count of reserved beats, so
   // that it does not wait for the choice. A chosen slice without room for
   // its packet is not granted, and nothing is.
-  assign allowed = hold ? '0 : room_two ? '1 : room_one ? oldest_single : '0;
+  assign allowed = (hold || !open) ? '0 : room_two ? '1 : room_one ? oldest_single : '0;
 
   assign grant_now = decision != '0;
   assign decision_two = (decision & ~oldest_single) != '0;

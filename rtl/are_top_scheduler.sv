@@ -31,7 +31,8 @@ module are_top_scheduler #(
   output logic [7:0]                   ingest_req_unit,
   output logic [3:0]                   ingest_req_blocks,
 
-  output logic [8*UNITS_PER_SLICE-1:0] outstanding
+  output logic [8*UNITS_PER_SLICE-1:0] outstanding,
+  output logic                         primed
 );
 
   localparam int UNITS = 8 * UNITS_PER_SLICE;
@@ -42,6 +43,7 @@ module are_top_scheduler #(
   logic [3:0]                 credit [UNITS];
   logic [UNITS-1:0]           final_seen;
   logic [UNITS-1:0]           eligible;
+  logic [UNITS-1:0]           filling;
   logic [7:0]                 group_eligible;
   logic [7:0]                 remaining;
   logic                       asking;
@@ -113,6 +115,20 @@ module are_top_scheduler #(
     end
 
     assign eligible[u] = local_enable[u] && !outstanding[u] && !final_seen[u] && credit[u] >= local_threshold;
+    assign filling[u] = local_enable[u] && !final_seen[u] && (outstanding[u] || credit[u] >= local_threshold);
+  end
+
+  // Priming
+  // Ingest carries blocks no faster than mac_tx sends them, so the blocks
+  // the units hold when transmission starts are all the reserve they will
+  // have against the refill latency. We hold transmission until the first
+  // polls have filled every enabled unit to its threshold or its final block.
+  always_ff @(posedge clk) begin
+    if (core_reset || !run) begin
+      primed <= 1'b0;
+    end else if (filling == '0) begin
+      primed <= 1'b1;
+    end
   end
 
   // Group of the fetch pointer

@@ -332,6 +332,7 @@ module chambeshi_are #(
   logic             zero_event;
   logic [7:0]       event_unit;
   logic [UNITS-1:0] outstanding;
+  logic             primed;
 
   are_top_scheduler #(
     .UNITS_PER_SLICE (N)
@@ -352,7 +353,8 @@ module chambeshi_are #(
     .ingest_req_ready  (ingest_req_ready),
     .ingest_req_unit   (ingest_req_unit),
     .ingest_req_blocks (ingest_req_blocks),
-    .outstanding       (outstanding)
+    .outstanding       (outstanding),
+    .primed            (primed)
   );
 
   // Ingest and fill distribution
@@ -457,6 +459,7 @@ module chambeshi_are #(
     .offer               (tx_offer),
     .offer_single        (tx_offer_single),
     .beat_sent           (tx_beat_returned),
+    .open                (primed || !run),
     .grant               (tx_grant),
     .pass                (tx_pass),
     .pass_two            (tx_pass_two),
@@ -485,6 +488,7 @@ module chambeshi_are #(
     .offer               (wb_offer),
     .offer_single        ('0),
     .beat_sent           (wb_beat_sent),
+    .open                (1'b1),
     .grant               (wb_grant),
     .pass                (wb_pass),
     .pass_two            (wb_pass_two),
