@@ -58,6 +58,9 @@ MONITORED_FILES = $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(TOP_RTL) $(BENCH_FI
 MONITORED_RUNS := $(shell python3 -c "import json; \
   print(' '.join(arg.replace(' ', ':') for arg in json.load(open('design.json'))['bench']['plusargs']))") \
   +test=workload_spread +test=workload_stall +test=workload_refill +test=shared_port +test=stop_with_offers \
+  +test=workload_refill:+reply_latency=110 +test=workload_refill:+reply_latency=124:+dma_delay=0 \
+  +test=workload_refill:+reply_latency=127:+dma_delay=5 +test=workload_refill:+batch=6:+watermark=6 \
+  +test=workload_refill:+batch=2:+watermark=4 +test=workload_refill:+stall \
   +test=retry_stall +test=read_reset
 
 # The verdict of one run's log: $(call bench_verdict,LOG)

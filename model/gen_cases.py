@@ -12,6 +12,7 @@ GENERATOR = "model/gen_cases.py"
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 WORKLOAD_LENGTH = 64
 REFILL_LENGTH = 120
+UNANSWERED_UNITS = [35] + [slice_ * UNITS_PER_SLICE + 7 for slice_ in range(SLICES)]
 
 
 def units_with(profile_of, units):
@@ -210,10 +211,12 @@ def retry_stall():
     limits = [Job(tag=121 + limit, timeout=100, limit=limit, worker_id=0x0091, agg_base=0x0D00,
                   profiles=units_with(dense(12), [unit]))
               for limit, unit in zip(range(1, 5), [5, 35, 70, UNITS - 1])]
-    # One unit whose third round the switch never answers
-    unanswered = Job(tag=126, timeout=100, limit=3, worker_id=0x0091, agg_base=0x0D00,
-                     profiles=units_with(dense(8), [35]))
-    return Case("retry_stall", 0x5EED000D, 3, [stalled, *limits, unanswered])
+    # One unit at a time whose third round the switch never answers: unit 35,
+    # then local unit 7 of every slice
+    unanswered = [Job(tag=126 + number, timeout=100, limit=3, worker_id=0x0091, agg_base=0x0D00,
+                      profiles=units_with(dense(8), [unit]))
+                  for number, unit in enumerate(UNANSWERED_UNITS)]
+    return Case("retry_stall", 0x5EED000D, 3, [stalled, *limits, *unanswered])
 
 
 def workload_refill():

@@ -872,6 +872,10 @@ module are_tb;
   localparam int WORKLOAD_STALL = 2;
   localparam int WORKLOAD_REFILL = 3;
   localparam int REPLY_LATENCY = 128;
+
+  // Reply latency of the exact rate runs, and the DMA delay of the refill run
+  int reply_latency = REPLY_LATENCY;
+  int dma_delay = 2;
   localparam int STALL_CYCLES = 64;
   localparam int STALL_AFTER_OPENING = 4000;
 
@@ -933,6 +937,9 @@ module are_tb;
     int writeback_idle;
     real figure;
     string name;
+    bit stalled;
+    // The refill run can take the stall too
+    stalled = mode == WORKLOAD_STALL || (mode == WORKLOAD_REFILL && $test$plusargs("stall"));
     reply_from_first = 1;
     if (mode == WORKLOAD_SPREAD) begin
       reply_latency_min = 1;
@@ -940,21 +947,25 @@ module are_tb;
       reply_spread = 1;
       name = "cycles_per_block_spread";
     end else begin
-      reply_latency_min = REPLY_LATENCY;
-      reply_latency_max = REPLY_LATENCY;
+      reply_latency_min = reply_latency;
+      reply_latency_max = reply_latency;
       reply_exact = 1;
       name = (mode == WORKLOAD_STALL) ? "cycles_per_block_stall" : "cycles_per_block";
     end
-    // Each batch begins 2 cycles after its request is taken, its beats back to back
+    // Each batch begins a fixed delay after its request is taken, its beats back to back
     if (mode == WORKLOAD_REFILL) begin
-      dma_latency_min = 2;
-      dma_latency_max = 2;
+      dma_latency_min = dma_delay;
+      dma_latency_max = dma_delay;
       name = "cycles_per_block_refill";
     end
     order_check = 1;
     configure(0);
+    if (mode == WORKLOAD_REFILL) begin
+      $display("refill run: replies after %0d cycles, batches %0d cycles after their request, BATCH %0d, WATERMARK %0d",
+               reply_latency, dma_delay, cfg_batch, cfg_watermark);
+    end
     start();
-    if (mode == WORKLOAD_STALL) begin
+    if (stalled) begin
       fork
         wait_job(40000);
         stall_mid_window();
@@ -1012,7 +1023,7 @@ module are_tb;
       $display("  cycles %0d to %0d: %0d block requests, %0.4f cycles a block", from, to, quarter_count,
                real'(to - from) / real'(quarter_count));
     end
-    if (mode == WORKLOAD_STALL) begin
+    if (stalled) begin
       if (stall_first < window_first || stall_last >= window_last) begin
         fail($sformatf("the stall of cycles %0d to %0d is not inside the window", stall_first, stall_last));
       end
@@ -1023,7 +1034,11 @@ module are_tb;
                count_between(ON_WRITEBACK, stall_first, stall_last + 1), STALL_CYCLES);
     end
     $display("FIGURE %s %0.4f", name, figure);
-    if (mode == WORKLOAD_REFILL && figure > 2.0) begin
+    if (stalled) begin
+      if (tx_idle > STALL_CYCLES - count_between(ON_MAC_TX, stall_first, stall_last + 1)) begin
+        fail("mac_tx idle in the window besides the stall, the rate is one block every 2 cycles");
+      end
+    end else if (figure > 2.0) begin
       fail($sformatf("%0.4f cycles a block over the steady window, the rate is one block every 2 cycles", figure));
     end
     window_set = 1;
@@ -1860,6 +1875,9 @@ module are_tb;
     end
   endtask
 
+  localparam int UNANSWERED_COUNT = 9;
+  localparam int UNANSWERED_UNITS [UNANSWERED_COUNT] = '{35, 7, 19, 31, 43, 55, 67, 79, 91};
+
   task automatic test_retry_stall();
     int unit;
     fault_lose_permille = 0;
@@ -1915,15 +1933,18 @@ module are_tb;
     end
 
     // A round that is never answered, with nothing else on mac_tx: each copy
-    // follows the last by exactly RETRY_TIMEOUT + RETRY_SEND_DELAY
-    exhaust_unit = 35;
-    exhaust_round = 2;
-    run_job(5, 6000);
-    $display("unanswered round of unit %0d: copies %0d to %0d cycles apart, RETRY_TIMEOUT %0d", exhaust_unit,
-             retry_gap_min, retry_gap_max, cfg_timeout);
-    if (retry_gap_min != cfg_timeout + RETRY_SEND_DELAY || retry_gap_max != cfg_timeout + RETRY_SEND_DELAY) begin
-      fail($sformatf("copies of an unanswered round %0d to %0d cycles apart on mac_tx, RETRY_TIMEOUT + %0d is %0d",
-                     retry_gap_min, retry_gap_max, RETRY_SEND_DELAY, cfg_timeout + RETRY_SEND_DELAY));
+    // follows the last by exactly RETRY_TIMEOUT + RETRY_SEND_DELAY. Unit 35
+    // first, then local unit 7 of every slice, each alone.
+    for (int number = 0; number < UNANSWERED_COUNT; number++) begin
+      exhaust_unit = UNANSWERED_UNITS[number];
+      exhaust_round = 2;
+      run_job(5 + number, 6000);
+      $display("unanswered round of unit %0d: copies %0d to %0d cycles apart, RETRY_TIMEOUT %0d", exhaust_unit,
+               retry_gap_min, retry_gap_max, cfg_timeout);
+      if (retry_gap_min != cfg_timeout + RETRY_SEND_DELAY || retry_gap_max != cfg_timeout + RETRY_SEND_DELAY) begin
+        fail($sformatf("unit %0d: copies of an unanswered round %0d to %0d cycles apart on mac_tx, RETRY_TIMEOUT + %0d is %0d",
+                       exhaust_unit, retry_gap_min, retry_gap_max, RETRY_SEND_DELAY, cfg_timeout + RETRY_SEND_DELAY));
+      end
     end
     exhaust_unit = NO_UNIT;
   endtask
@@ -1976,6 +1997,12 @@ module are_tb;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if ($value$plusargs("seed=%d", seed_value)) draw_seed = seed_value;
     if ($value$plusargs("bench_fault=%s", bench_fault)) $display("bench: fault %s put into what it expects", bench_fault);
+    if ($value$plusargs("reply_latency=%d", reply_latency) && (reply_latency < 1 || reply_latency > REPLY_LATENCY)) begin
+      fail($sformatf("reply latency %0d is outside 1 to %0d", reply_latency, REPLY_LATENCY));
+    end
+    void'($value$plusargs("dma_delay=%d", dma_delay));
+    void'($value$plusargs("batch=%d", batch_override));
+    void'($value$plusargs("watermark=%d", watermark_override));
     // A run without a case of its own plays another run's jobs
     case_name = name;
     if (name == "retransmit_cancel") case_name = "latency";

@@ -202,6 +202,10 @@ package are_tb_pkg;
   int unsigned cfg_limit = 7;
   // A run may replace the case's RETRY_TIMEOUT, which changes no round or result
   int timeout_override = -1;
+  // Refill settings of a rate run in place of its case's. The case's
+  // polling order is then not checked, since it was drawn for its own settings.
+  int batch_override = -1;
+  int watermark_override = -1;
   logic [15:0] cfg_worker_id = 0;
   logic [15:0] cfg_agg_base = 0;
   int unsigned job_zero_blocks = 0;
@@ -249,6 +253,8 @@ package are_tb_pkg;
     cfg_timeout = case_words[base + 3];
     cfg_limit = case_words[base + 4];
     if (timeout_override >= 0) cfg_timeout = timeout_override;
+    if (batch_override >= 0) cfg_batch = batch_override;
+    if (watermark_override >= 0) cfg_watermark = watermark_override;
     cfg_worker_id = case_words[base + 5][15:0];
     cfg_agg_base = case_words[base + 6][15:0];
     job_zero_blocks = case_words[base + 7];
@@ -258,6 +264,7 @@ package are_tb_pkg;
     job_complete = case_words[base + 8 + ENABLE_WORDS][0];
     units = case_words[base + 9 + ENABLE_WORDS];
     order_count = case_words[base + 10 + ENABLE_WORDS];
+    if (batch_override >= 0 || watermark_override >= 0) order_count = 0;
 
     for (int unit = 0; unit < UNITS; unit++) begin
       unit_enabled[unit] = 0;
