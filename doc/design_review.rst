@@ -393,9 +393,11 @@ runs on the revision's RTL cover them so far.
      - major
      - lost slots counted by cause; workload runs at exactly 128 cycles and
        spread to 128; the rate printed to four decimals
-     - ``workload`` 2.0000 and ``workload_spread`` 2.0052 (25 idle
-       ``mac_tx`` cycles, open) on the RTL of commits 7198b10 and 39d35bd;
-       to come: their lost slots by cause in the monitored bench
+     - monitored bench at commit 6ebc038: ``workload``, ``workload_spread``
+       and ``workload_refill`` (with replies at 110 to 128 cycles, DMA
+       delays of 0 to 5, two other refill settings and a stall) find
+       ``mac_tx`` busy in every cycle of their windows, 0 lost slots of any
+       cause; every rate run fails on an idle cycle
    * - M8
      - the plan's slice, with two transmit offers (a second staging pair of
        1,024 flops) and an output register (586), synthesized to 30,695
@@ -408,8 +410,8 @@ runs on the revision's RTL cover them so far.
        arbiters; no output register, ``out_*`` one AND-OR of the launch
        registers under selects loaded at the launch edge; the slice of
        commit 7198b10 fills the frozen core to 52.27% (29,190 cells, 8,793
-       registers, 14,082.8 um2); ``workload_spread`` loses rate with one
-       offer (2.0052 against 2.0023)
+       registers, 14,082.8 um2); with the units primed before transmission
+       starts, one offer a slice keeps the rate (M7)
      - the floorplan's outline check (flow/are_slice/outline.tcl), seen to
        stop on the two-offer netlist (54.48% of the frozen core), and
        sign-off's ``die_area_um2`` goal, passed by are_slice-signoff-7; slice pipeline model (``pipeline_two_offers``,

@@ -146,6 +146,26 @@ is outstanding, so every batch is closed by its own ``tlast`` and all credits
 are back when a stream ends. After a final block the unit is not polled again
 until the next job.
 
+Priming. Ingest carries at most one block every two cycles, which is
+exactly the rate at which ``mac_tx`` sends them, so while both run at full
+rate the number of blocks that the units hold stays as it was when
+transmission started. A unit needs two held blocks to send (its head and
+the entry after it), and a refill asked at the watermark arrives only after
+the batches queued ahead of it in the DMA engine. Were transmission to start
+with the first block, the units would settle at about 280 blocks among the
+96 with about 56 batches queued ahead of every request, so about 20 units
+would wait for a refill at any time and the ready ones would run short now
+and then. The transmit arbiter therefore grants nothing after a start until
+the first polls have filled every enabled unit, that is until no enabled
+unit has a batch outstanding or is still eligible, unless it has seen its
+final block (``primed`` in the scheduler). The units then start with about
+96 times ``WATERMARK`` blocks. In ``workload_refill`` they hold 376 through
+the window, the DMA engine's queue stays between 15 and 45 batches, and at
+most five units wait for a refill at a time. The first block
+request leaves about 770 cycles after the start at the reset values (96
+batches of eight beats). A stop opens the gate at once, so offers held at a
+stop still drain.
+
 ``BATCH`` must be at most B - 1 and ``WATERMARK`` at least 2. A unit needs two
 entries to send its head block (the head and the index after it), so with a
 batch of B, or a watermark of 1, a unit holding one block could wait forever for
@@ -547,6 +567,11 @@ the window's length.
      - as ``workload``, with ``mac_tx_tready`` low for 64 cycles in the
        middle of the window
      - write-back beats in the window and during the stall
+   * - ``workload_refill``
+     - as ``workload``, with streams of 120 blocks, each batch starting 2
+       cycles after its request and ingest busy in every cycle of the
+       window
+     - the figure with the units' reserve spent down by the refills
 
 At 128 cycles a round takes about 142, so about 71 of the 96 units are in
 flight and about 25 ready. Each run also prints the lost grant slots of its
@@ -578,29 +603,11 @@ packet at most every 3 cycles, so ``mac_tx`` stays busy only while at least
 two slices have ready units with their block queues free of fill beats.
 When the ready units gather in one slice, slots are lost as dry.
 
-.. list-table:: Rate runs on the RTL of commits 7198b10 and 39d35bd (the testbench's own runs, outside sign-off)
-   :header-rows: 1
-
-   * - run
-     - block requests in the window
-     - ``mac_tx`` idle
-     - figure
-   * - ``workload``
-     - 4,995
-     - 0
-     - 2.0000
-   * - ``workload_spread``
-     - 4,799
-     - 25
-     - 2.0052
-   * - ``workload_stall``
-     - 4,915
-     - 64, the stall alone
-     - 2.0130
-
-``workload`` meets the rate. ``workload_spread`` misses it, and the miss
-stays open until the port monitor has counted its lost slots by cause on
-this RTL.
+Every rate run must find ``mac_tx`` busy in every cycle of its window, the
+stall of ``workload_stall`` aside. ``workload_refill`` is also run with
+replies after 110, 124 and 127 cycles, with the DMA engine starting a batch
+0 or 5 cycles after its request, with ``BATCH`` and ``WATERMARK`` at 6 and 6
+or 2 and 4, and with the stall. The figures are in the README.
 
 Floorplan
 ---------

@@ -143,49 +143,23 @@ its benches.
    * - ``sparse``
      - as before, with each reply for a disabled unit counted once in
        ``DROPPED``, now by its slice
-   * - ``workload``, ``workload_spread``, ``workload_stall``
+   * - ``workload``, ``workload_spread``, ``workload_stall``,
+       ``workload_refill``
      - the rate runs of the specification ("Sustained rate"): replies after
-       exactly 128 cycles, spread over 1 to 128, and 128 with a 64-cycle
-       stall of ``mac_tx_tready``; each prints the figure to four decimals
-       over whole packets, and the monitored bench also prints the lost
-       grant slots by cause and fails on a slot of no listed cause
+       exactly 128 cycles, spread over 1 to 128, 128 with a 64-cycle stall
+       of ``mac_tx_tready``, and 128 with 120-block streams and ingest busy
+       in every cycle; each prints the figure to four decimals over whole
+       packets and fails on an idle ``mac_tx`` cycle in its window (the
+       stall aside), and the monitored bench also prints the lost grant
+       slots by cause and fails on a slot of no listed cause
 
 Sign-off's list holds twelve runs, its limit, so ``shared_port``,
 ``stop_with_offers``, ``workload_spread`` and ``workload_stall`` run only in
 the testbench's own runs and the monitored bench.
 
-On the RTL with one transmit offer a slice (commits 7198b10 and 39d35bd),
-the bench without the monitors gave the results below, in its own runs
-outside sign-off.
-
-.. list-table:: Runs on the RTL of commits 7198b10 and 39d35bd, bench without monitors
-   :header-rows: 1
-
-   * - run
-     - result
-   * - ``latency``
-     - reply to next request 14 cycles for slices 0 and 1 and 13 for slices
-       2 to 7 (46 rounds each), at the bounds
-   * - ``workload``
-     - 2.0000: 4,995 block requests in cycles 1,913 to 11,903, ``mac_tx``
-       never idle
-   * - ``workload_spread``
-     - 2.0052: 4,799 block requests in cycles 1,913 to 11,536, ``mac_tx``
-       idle for 25 cycles, so the rate is missed; the slice with two offers
-       gave 2.0023 (11 idle cycles, RTL of commit 594d3ca)
-   * - ``workload_stall``
-     - 2.0130: 4,915 block requests, ``mac_tx`` idle only in the 64 cycles
-       of the stall, write-back 64 beats during them
-   * - ``shared_port``, ``stop_with_offers``
-     - fail at cycle 41 by design, since only the port monitor judges
-       them
-
-Still to be judged on this RTL: every run of the monitored bench, which
-covers the two monitors above, ``shared_port``, ``stop_with_offers`` and the
-lost grant slots by cause of the three rate runs (and so the cause of
-``workload_spread``'s 25 idle cycles), sign-off's bench, coverage and
-mutant checks on both levels, and the gate-level simulation of the slice's
-new netlist.
+``shared_port`` and ``stop_with_offers`` fail at cycle 41 without the
+port monitor, by design, since only the monitor judges them. The rate
+runs' figures are in the README, with the run that made them.
 
 The slice pipeline model (formal/README.rst) checks the same port rules
 against one slice cycle by cycle. It holds one staged transmit offer, the
@@ -371,22 +345,22 @@ requests are timed in this part, and the run fails if none of them was chosen
 while a fill arrived. On the files as they are here, 10 of the 22 empty
 requests met a fill and the worst took 15 cycles.
 
-Stalls, refill spacing and the held read word
----------------------------------------------
+Stalls, refill and the held read word
+-------------------------------------
 
 Three checks stand in every run of the testbench. Each copy of a round on
 ``mac_tx`` must follow the round's last copy there by at least
 ``RETRY_TIMEOUT`` + 14 cycles, stalls included, so copies of one round never
 pile up inside the engine. Two batch requests for units of one slice must be
 taken at least 8 cycles apart. And ``ERROR`` is read after every stall of the
-new runs below and at the end of each job.
+runs below and at the end of each job.
 
-.. list-table:: Runs for the retry timer, the refill poll and a read cut by a core reset, at commit 77b6ad1
+.. list-table:: Runs for the retry timer, the refill and a read cut by a core reset
    :header-rows: 1
 
    * - run
      - what it does
-     - result
+     - passes when
    * - ``faults``, second part (case ``retry_stall``)
      - unit 35 alone at the reset values, ``mac_tx_tready`` low from before
        the start until 10,240 cycles after it while the first request, an
@@ -394,27 +368,26 @@ new runs below and at the end of each job.
        4, ``mac_tx_tready`` low for 3,000 cycles after a lone unit's first
        request; every reply 10 cycles after the request left; then a round
        left unanswered
-     - one copy of each round leaves, no unit stops, every job ends; the
+     - one copy of each round leaves, no unit stops, every job ends, and the
        unanswered round's copies are exactly 114 cycles apart
    * - ``workload_refill`` (monitored bench)
      - all 96 units, 120 dense blocks each, ``BATCH`` 4, ``WATERMARK`` 4, the
        DMA model starting each batch 2 cycles after its request is taken,
-       replies at exactly 128 cycles
-     - 2.0000 cycles a block
+       replies at exactly 128 cycles; again with replies at 110, 124 (DMA
+       delay 0) and 127 cycles (DMA delay 5), with ``BATCH`` and
+       ``WATERMARK`` at 6 and 6 or 2 and 4 (``+batch``, ``+watermark``, the
+       polling order then unchecked), and with the 64-cycle stall
+       (``+stall``)
+     - ``mac_tx`` is busy in every cycle of the window, the stall aside
    * - ``read_reset`` (monitored bench)
      - 48 reads of ``STATUS`` with ``rst_n`` falling after the core's
        acknowledge, in steps of 211 ps through the ``hclk`` cycle before the
        slave samples the word
      - every read gives 0x00000002, the word the core answered
 
-On the RTL before the mend (commit 9cd5c3c) ``faults`` fails at the first
-stall (``unit 35 sent round 000000 again 1 cycles after its last copy left
-mac_tx``, then ``ERROR`` reads 0x00000008 and the job does not finish), the
-spacing check fails in 14 runs (``fill_burst``: ``batch request for unit 61
-taken 1 cycles after one for unit 60 of the same slice``), and
-``read_reset`` fails 23 of its 48 reads with 0. ``workload_refill`` gives
-2.0000 there too, with DMA delays of 0 to 8 cycles, so it does not show the
-scheduler's fault; the spacing check does.
+Each of these checks has been seen to fail on RTL without the behaviour it
+checks; the runs, with their failure lines, are in
+runs/bench-checks.rst.
 
 ``read_reset`` times each fall by the core's held word, which no port
 shows, so it runs only in the monitored bench, which passes the word up.
@@ -670,15 +643,13 @@ tests/cases (``make xprop-bad``, ``make scan-shift-bad``, ``make test``).
 Known gaps
 ----------
 
-- The rate goal is missed by 0.002 cycles a block; see README.
-- On the RTL with one transmit offer a slice, ``workload_spread`` misses the
-  rate (2.0052, 25 idle ``mac_tx`` cycles). Its lost slots by cause wait for
-  the monitored bench.
+- The rate runs use dense streams. With sparse streams the units start
+  with fewer held blocks, and no run measures the rate there.
+- No run bounds the time from a start to the first request, which the
+  priming makes about 770 cycles at the reset values.
 - Credit and watermark checks are one-sided, because the testbench sees a freed
   block later than the engine does.
 - The latency bound is checked only with one unit running.
-- The rate run ``workload_refill`` gives 2.0000 on the scheduler before the
-  mend as well, so only the spacing check tells the two apart.
 - A register read that a core reset meets before the core's answer has
   crossed returns 0, as the interface states; ``read_reset`` times its falls
   after the acknowledge and does not judge that case.
