@@ -424,6 +424,13 @@ stream at index 0 with round sequence 0, every queue is empty, and the refill
 scheduler has the full depth of credits for each unit. ``STATUS.running`` reads 1
 from then on.
 
+The first request leaves on ``mac_tx`` only once the scheduler's first polls
+have filled every enabled unit, that is when no enabled unit has a batch
+outstanding or is still eligible for one, unless it has seen its final block
+(doc/specification.rst, "Refill scheduler"). With all 96 units enabled at
+the reset values and a DMA engine that answers at once, that is about 770
+cycles after the start.
+
 A write of 0, a core reset and an AHB reset each stop the engine. After a write
 of 0 or an AHB reset, no new request or result is offered, and every request
 and result that a slice had offered still leaves on ``mac_tx`` or
