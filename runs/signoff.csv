@@ -7,7 +7,7 @@ are_slice,excepted_endpoints,0
 are_slice,exceptions,4
 are_slice,hold_slack_ns,0.004244
 are_slice,period_ns,0.8888
-are_slice,power_mw,57.9728
+are_slice,power_mw,57.8371
 are_slice,setup_slack_ns,0.010164
 are_slice,synth_cells,28504
 are_slice,timed_endpoints,38820

@@ -200,6 +200,8 @@ hold-top:
 # input is kept as 6_final.pre_trim.odb; a checksum tells a second run that
 # 6_final is its own output. TOP_POST_ECO_REUSE=1 takes the extraction
 # already in TOP_POST_ECO, from a sign-off run of the same database.
+# Sign-off reads the build's final.def, which the stages before write only
+# at the end of routing, so the slack run is given a DEF of 6_final first.
 TOP_POST_ECO ?= build/signoff/$(notdir $(TOP_BUILD))_post_eco
 TOP_POST_ECO_REUSE ?= 0
 TOP_PORT_SKEW_AIM := 38
@@ -217,6 +219,8 @@ TOP_TRIM_SESSION = ECO_SDC=$(TOP_SDC) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
 .PHONY: trim-top
 trim-top:
 	if [ "$(TOP_POST_ECO_REUSE)" != 1 ] || [ ! -f $(TOP_POST_ECO)/parasitics/SS.spef ]; then \
+	  LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_BUILD)/final.def \
+	    $(TOP_LAYOUT_RUN) flow/chambeshi_are/write_def.tcl > $(TOP_BUILD)/trim_def.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_def.log; exit 1; }; \
 	  signoff run signoff/chambeshi_are.toml -D work=$(TOP_BUILD) --only slack --out $(TOP_POST_ECO) -j 4 \
 	    > $(TOP_BUILD)/post_eco_slack.log 2>&1; tail -3 $(TOP_BUILD)/post_eco_slack.log; fi
 	test -f $(TOP_POST_ECO)/parasitics/SS.spef && test -f $(TOP_POST_ECO)/parasitics/FF.spef
