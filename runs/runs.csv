@@ -107,3 +107,5 @@ chambeshi_are-signoff-16,sign-off of route-24 without drc and slack: 22 pass; ro
 chambeshi_are-route-26,route-25 with the second ECO pass (1 slew driver to LVT; 22 leaf clock buffers to SLVT for port skew; 205 threshold swaps; no hold cell) and the knot stage (2 shorts to none) at 0ebbb31,9.3,,5.5,,0,
 chambeshi_are-signoff-17,whole sign-off of route-26 (SIGNOFF PASS; figures recorded): port skew 31.9 ps; IR 1.12/1.15%; 568.9 mW,3.2,,4.9,,0,472810
 chambeshi_are_eco-5,ECO revision rebuilt on route-26 (1403 of 112050 instances touched): slack (3 endpoints) open; frozen rtl electrical lvs routing pass,-76.4,-89.1,1.0,,0,
+are_slice-signoff-10,whole sign-off of route-10 with the bench of 6ebc038 (SIGNOFF PASS; figures recorded),10.2,,4.2,,0,27929
+chambeshi_are-route-27,top at 0f0197d (priming): layouts-top whole; ECO 1276 swaps; slew ECO 23 added 20 resized; hold 292 cells; trim again on a fresh DEF: 2 slew drivers swapped, port skew widest 50.1 ps from the mean (no buffer swapped), hold 3 cells; knots 0; no sign-off,,,,,0,

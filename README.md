@@ -11,41 +11,47 @@ south edge's east half and tightens both MAC budgets.
 
 The design is in its spine and merge revision (doc/merge_plan.rst): each
 slice has one shared output port, the top joins the slices' beats in chains
-along the spine and feeds them from two spine registers a stream. Since
-commit c863589 a unit's retry timer counts from its request's first beat on
-`mac_tx`, which the top reports back to the slice on two new slice inputs
-(`tx_sent`, `tx_sent_unit`, 1,822 slice ports), the refill poll gives a
-slice at most one batch in eight cycles, and the register word held for
-`hclk` is reset by neither reset. Both levels were laid out again on that
-RTL and both are signed off: the slice (are_slice-route-10,
-are_slice-signoff-9) and the top (chambeshi_are-route-26,
-chambeshi_are-signoff-17), each with SIGNOFF PASS. The ECO revision was
-rebuilt on the new top (chambeshi_are_eco-5) and is not signed off.
+along the spine and feeds them from two spine registers a stream. A unit's
+retry timer counts from its request's first beat on `mac_tx`, the refill
+poll gives a slice at most one batch in eight cycles, and after a start the
+transmit arbiter grants nothing until the first polls have filled every
+enabled unit (doc/specification.rst, "Refill scheduler"), so that the units
+start with the reserve that the refill latency needs.
+
+The RTL of commit 0f0197d (the priming) changes the top only. The slice's
+layout is unchanged and is signed off again with the present bench
+(are_slice-signoff-10, SIGNOFF PASS). The top was laid out on that RTL
+(chambeshi_are-route-27, `make layouts-top` and a second `make trim-top
+knots-top` after the flow fix of this commit range), and its whole
+sign-off has not run, so the top is not signed off on the present RTL. The
+top's last sign-off, chambeshi_are-signoff-17 (SIGNOFF PASS), is of
+route-26 on the RTL before the priming. The ECO revision was not rebuilt on
+route-27.
 
 ![routed top level, run chambeshi_are-route-26](runs/chambeshi_are_routed.png)
 
-**Signed off: the slice and the base top. Not signed off: the ECO
-revision. Missed outside sign-off: the boundary skew of the base top
-(47.3 ps against 25 ps, flat timing).** No release has been declared. What is open is listed under
-*Open* below and, with every figure, in signoff/pending.
+**Signed off on the present RTL: the slice. Not signed off on the present
+RTL: the base top (laid out as route-27, whole sign-off not run) and the
+ECO revision. Missed outside sign-off: the boundary skew of the base top
+(47.3 ps against 25 ps, flat timing of route-26).** No release has been
+declared. What is open is listed under *Open* below and, with every figure,
+in signoff/pending.
 
 ## Targets and results
 
 Sign-off figures are at SS, 0.63 V, 100 C (setup) and at SS and FF (hold),
 with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. Paths through
-the SRAMs rest on their typical-only views and are estimates. All levels
-are on the RTL of commit c863589. The slice was laid out at commit 55dfaf4.
-The top's full route and first ECO stages are route-24's (commit c863589,
-stages at 6f95464), routed again in 12 passes as route-25 (commit c3d38ad);
-its second ECO pass and knot stage, which made route-26, ran at commit
-0ebbb31, and its whole sign-off at commit b0c5a6a. The ECO revision was
-rebuilt on route-26 at commit c835e85 (chambeshi_are_eco-5). Their runs are
-named in the table. Figures of earlier layouts are in runs/.
+the SRAMs rest on their typical-only views and are estimates. The slice's
+figures are from are_slice-signoff-10 (present RTL, layout of commit
+55dfaf4). The top's figures are from chambeshi_are-signoff-17 on route-26,
+whose RTL (commit c863589) lacks the priming; the ECO revision's from
+chambeshi_are_eco-5 on route-26. They stand until the top's whole sign-off
+on route-27 has run. Figures of earlier layouts are in runs/.
 
 | target | specification | slice | top, base | top, ECO revision |
 |---|---|---|---|---|
-| core clock 1.125 GHz, setup | slack 0 or more | +10.2 ps (are_slice-signoff-9) | +3.2 ps (chambeshi_are-signoff-17) | -76.4 ps on 3 endpoints: `mac_tx_tready` into the port registers' clock gate at the 460 ps budget, and two port registers on the transmit ring's read (-9.3 and -3.4 ps) (chambeshi_are_eco-5) |
-| hold at SS and FF | slack 0 or more | +4.2 ps (are_slice-signoff-9) | +4.9 ps, both modes (chambeshi_are-signoff-17) | +1.0 ps (chambeshi_are_eco-5) |
+| core clock 1.125 GHz, setup | slack 0 or more | +10.2 ps (are_slice-signoff-10) | +3.2 ps (chambeshi_are-signoff-17) | -76.4 ps on 3 endpoints: `mac_tx_tready` into the port registers' clock gate at the 460 ps budget, and two port registers on the transmit ring's read (-9.3 and -3.4 ps) (chambeshi_are_eco-5) |
+| hold at SS and FF | slack 0 or more | +4.2 ps (are_slice-signoff-10) | +4.9 ps, both modes (chambeshi_are-signoff-17) | +1.0 ps (chambeshi_are_eco-5) |
 | core skew across the hierarchy | 100 ps |  | 81.4 ps at SS, 72.3 ps at FF (chambeshi_are-flat-5) | as the base (tree frozen) |
 | boundary skew, top to slice port registers | 25 ps |  | missed: 47.3 ps at SS and 33.5 ps at FF, at every slice (chambeshi_are-flat-5) | as the base |
 | port skew, registers on port paths | 5% of the period (44.4 ps) of their mean | met (are_slice-signoff-9) | 31.9 ps at SS (chambeshi_are-signoff-17) | as the base |
@@ -58,73 +64,55 @@ named in the table. Figures of earlier layouts are in runs/.
 | DRC, LVS | no class of error beyond a stock block's | pass (are_slice-signoff-9) | pass, DRC on the 958 windows drawn of 4,788 (chambeshi_are-signoff-17) | LVS passes; DRC not run (chambeshi_are_eco-5) |
 | equivalence to the RTL | proved | proved (are_slice-signoff-9) | proved (chambeshi_are-signoff-17) | the routed netlist matches the RTL (sign-off's rtl check, chambeshi_are_eco-5); equiv not run |
 | ECO reach | at most 10% of the top's instances touched |  |  | 1,403 of 112,050 instances (1.25%): 599 added, 804 resized (chambeshi_are_eco-5) |
-| sustained rate | 2.0 cycles a block at most |  | 2.0000 (testbench `workload`, replies at 128 cycles, the figure sign-off reads); `workload_refill` 2.0000; 2.0033 with replies out of order (`workload_spread`) |  |
+| sustained rate | 2.0 cycles a block at most |  | 2.0000 in every rate run, `mac_tx` busy in every cycle of each window: `workload` (replies at 128 cycles, the figure sign-off reads; are_slice-signoff-10's bench), `workload_spread` (replies out of order), `workload_refill` with replies at 110, 124, 127 and 128 cycles, DMA delays of 0, 2 and 5, `BATCH`/`WATERMARK` 4/4, 6/6 and 2/4; `workload_stall` and `workload_refill +stall` idle only in the 64-cycle stall (monitored bench, commit 6ebc038) |  |
 | latency, capture to capture | 4 + 6 + 4 cycles; 14 at the ports for slices 0 and 1, 13 for 2 to 7 | 6 in the slice (port monitor) | 14 and 13 cycles (testbench `latency`) |  |
 | retransmission | `RETRY_TIMEOUT` + 14 cycles between copies on `mac_tx`, none while a copy is inside |  | exactly 114 at 100 (`faults`); no pile-up across stalls of 3,000 and 10,240 cycles |  |
 | size | top at most 57,000 cells | 28,504 synthesized | 46,038 synthesized (chambeshi_are-signoff-17) |  |
 | coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | pass (are_slice-signoff-9) | pass (chambeshi_are-signoff-17) |  |
-| power |  | 57.97 mW (are_slice-signoff-9) | 568.9 mW (chambeshi_are-signoff-17) |  |
+| power |  | 57.84 mW (are_slice-signoff-10) | 568.9 mW (chambeshi_are-signoff-17) |  |
 
 ## Closed and open
 
-Closed: the three faults of the RTL, each with a run that fails before its
-mend (doc/verification.rst, "Stalls, refill spacing and the held read
-word"): a stall of `mac_tx` no longer spends time-outs or retries, the refill
-poll spaces each slice's batches by eight cycles, and a read cut by a core
-reset returns the word the core answered. The interface and integration
-notes state the AHB-Lite reset behaviour, the batch request's hold, the
-STATUS bits, CONTROL writes while running or in reset, the start after
-`STATUS.idle` and the shortest reset. The slice is signed off
-(are_slice-signoff-9, SIGNOFF PASS). The base top is signed off
-(chambeshi_are-signoff-17, SIGNOFF PASS: all 29 checks that apply, DRC,
-LVS, routing, slack, clocks, electrical, IR and the record among them): its
-second ECO pass mends the last slew miss with a threshold swap and brings
-the `mac_tx` port registers' gated branch within the port-skew limit by
-its leaf buffers' threshold, and the knot stage routes the nets of the
-router's last two shorts anew (runs/chambeshi_are-route-26.rst). The
-hand-off views (`make views`: LEF, GDS, netlist, Liberty and SPEF at SS, TT
-and FF, SDC of both modes) were built from the present layouts of the
-slice, the base top and the ECO revision, each with its sign-off run's
-extraction; the ECO revision's come from a revision that is not signed off.
-The monitored bench passes all 19 runs, and CI is green on a fresh clone of
-5bf0fe5 (later commits change README and runs/ only).
+Closed: the slice (are_slice-signoff-10, SIGNOFF PASS, with the present
+bench: bench, gatesim, coverage and mutants pass). At RTL, every rate run
+keeps `mac_tx` busy in every cycle of its window, and each new run fails on
+the RTL before the priming (runs/bench-checks.rst). The interface and
+integration notes state the AHB-Lite reset behaviour, the batch request's
+hold, the STATUS bits, CONTROL writes while running or in reset, the start
+after `STATUS.idle`, the wait for the priming and the shortest reset. The
+monitored bench passes all 25 runs, and `signoff run --only
+lock,design,bench,mutants,coverage` on the top passed at commit 0f0197d's
+RTL with the bench before the unanswered-round runs were added.
 
-Open, each with its figure and run in signoff/pending:
+Open, each with its figure and run in signoff/pending where sign-off has one:
 
-- The ECO revision (chambeshi_are_eco-5): setup -76.4 ps at SS on 3 endpoints. The worst is
-  `mac_tx_tready` into the port registers' clock gate, whose clock pin
-  stands on the frozen tree about 180 ps ahead of the registers that the
-  460 ps budget counts from; the input buffer, one buffer and one OA21 are
-  all the path holds, so sizing cannot give it back, and moving the gate's
-  delay line behind the gate would bring its clock pin 158 ps earlier still
-  (read on route-25's extraction). A base whose gated branch under that
-  gate is shallower, or whose gate is cloned nearer its leaves, is the next
-  attempt. Two port registers of the ring's read miss by 9.3 and 3.4 ps.
-  Frozen, rtl, electrical, LVS and routing pass; DRC, the other checks and
-  a whole run have not run on this build.
+- The base top on the present RTL: route-27 is laid out (the router's
+  items against the die's notch aside, no marker between wires after the
+  knot stage; its trim pass swapped 2 slew drivers and added 3 hold cells,
+  and its port skew ECO found the widest offset 50.1 ps from the mean
+  against an aim of 38 ps and swapped no buffer), but no whole sign-off
+  has run on it, so its slack, port skew, IR, DRC and LVS are not known.
+  The figures above are route-26's.
+- The ECO revision (chambeshi_are_eco-5, on route-26): setup -76.4 ps at SS
+  on 3 endpoints, the worst `mac_tx_tready` into the port registers' clock
+  gate at the 460 ps budget; a base whose gated branch under that gate is
+  shallower, or whose gate is cloned nearer its leaves, is the next attempt.
+  It is not rebuilt on route-27.
 - Boundary skew (chambeshi_are-flat-5, route-26): 47.3 ps at SS and 33.5
-  ps at FF against 25 ps, at every slice. After routing, the top's boundary
-  registers stand 35 to 45 ps after the slices' port registers at SS, and
-  the write-back chain's and receive broadcast's registers 29 to 33 ps
-  before them at FF. The port skew ECO's way (leaf buffers at a faster
-  threshold, setup given back by threshold swaps) would serve the late side
-  and was not tried, since a whole sign-off of the result would not have
-  ended within the session. The flat check also fails on 149 drivers that it
-  counts as loaded without parasitics: the unread AHB-Lite inputs and tie
-  cells' outputs. Setup, hold and core skew (81.4 ps) meet.
+  ps at FF against 25 ps, at every slice; the flat check also fails on 149
+  drivers that it counts as loaded without parasitics (unread AHB-Lite
+  inputs and tie outputs). Setup, hold and core skew (81.4 ps) meet.
 - A whole `make signoff` in one session, and release 1.0.
-- Weaknesses: mutant survivors of chambeshi_are-signoff-17's draw, 1
-  (`rtl/are_unit.sv:117`, the copy count that issue 20 added, stuck high:
-  read from the RTL, not from a run: a unit's timer would then run one
-  cycle in four, which a run that times a lost reply of that one unit
-  would see), 102 (unobservable only at
-  the specified clock ratio) and 107 (`rtl/are_top_arbiter.sv:99`), none
-  with a new test yet; `workload_spread` gives 2.0033 cycles a block
-  (replies out of order) against 2.0000 for the sign-off workload;
-  `workload_refill` gives 2.0000 on the scheduler before the mend too, so
-  only the spacing check tells them apart; the region check reads 97% at
-  the spine beside slices 5 and 1, where detailed routing leaves a few
-  shorts that only the knot stage mends.
+- Weaknesses: mutant survivors 102 (unobservable only at the specified
+  clock ratio) and 107 (`rtl/are_top_arbiter.sv:100`, proved equivalent
+  by `make wb-room-proof`) of the top's draw; survivor 1 (the unit's count
+  of its copies inside the engine, stuck counting up) now fails the
+  unanswered-round runs in a copy of the RTL with that one unit changed,
+  but sign-off's draw on the present bench has not run; no run measures the
+  rate with sparse streams or bounds the time from a start to the first
+  request (about 770 cycles at the reset values); the region check reads
+  97% at the spine beside slices 5 and 1, where only the knot stage closes
+  the route.
 
 ## Building and testing
 
@@ -140,15 +128,16 @@ and `signoff run --early` on both levels.
 ECO and hold stages, writes the slice's views, runs the slice's sign-off
 beside the top's layout, then the top's sign-off beside the ECO revision and
 its sign-off, the project's own checks, and the hand-off views, and prints
-its time. It runs outside CI and has not run end to end; its stages were
-run one by one on the mended RTL (runs/are_slice-route-10.rst,
-runs/chambeshi_are-route-26.rst). Every ECO stage that the present layouts
+its time. It runs outside CI and has not run end to end. `make layouts-top`
+ran whole for route-27; its `trim-top` then read a stale DEF, which the
+flow now writes before the stage's slack run, and `make trim-top
+knots-top` ran again. Every ECO stage that the present layouts
 used is in `make layouts`: the threshold ECO, the slew ECO (`make
 electrical-slice`, `make electrical-top`), the top's hold stage, its
 second ECO pass on a fresh extraction (`make trim-top`: slew, port skew,
-threshold swaps, hold) and its knot stage (`make knots-top`). Route-26's
-second pass took route-25's extraction (`TOP_POST_ECO_REUSE=1`), which
-`make trim-top` otherwise makes with a slack run of its own. No script of an
+threshold swaps, hold) and its knot stage (`make knots-top`). `make trim-top` makes its
+extraction with a slack run of its own, or takes one given with
+`TOP_POST_ECO_REUSE=1`. No script of an
 earlier layout's ECO was dropped. No sign-off item is pending
 with a 'tool:' reason.
 
