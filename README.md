@@ -80,9 +80,9 @@ the RTL before the priming (runs/bench-checks.rst). The interface and
 integration notes state the AHB-Lite reset behaviour, the batch request's
 hold, the STATUS bits, CONTROL writes while running or in reset, the start
 after `STATUS.idle`, the wait for the priming and the shortest reset. The
-monitored bench passes all 25 runs, and `signoff run --only
-lock,design,bench,mutants,coverage` on the top passed at commit 0f0197d's
-RTL with the bench before the unanswered-round runs were added.
+monitored bench passes all 25 runs, and CI is green on a fresh clone of
+e0ccf57 with an empty HOME (its `signoff run --only
+lock,design,bench,mutants,coverage` on the top passes, mutant 1 caught).
 
 Open, each with its figure and run in signoff/pending where sign-off has one:
 
@@ -105,10 +105,10 @@ Open, each with its figure and run in signoff/pending where sign-off has one:
 - A whole `make signoff` in one session, and release 1.0.
 - Weaknesses: mutant survivors 102 (unobservable only at the specified
   clock ratio) and 107 (`rtl/are_top_arbiter.sv:100`, proved equivalent
-  by `make wb-room-proof`) of the top's draw; survivor 1 (the unit's count
-  of its copies inside the engine, stuck counting up) now fails the
-  unanswered-round runs in a copy of the RTL with that one unit changed,
-  but sign-off's draw on the present bench has not run; no run measures the
+  by `make wb-room-proof`) of the top's draw; survivor 1 of the last
+  top run (the unit's count of its copies inside the engine, stuck
+  counting up) is caught by `faults` in sign-off's draw on the present
+  bench (CI run of commit e0ccf57); no run measures the
   rate with sparse streams or bounds the time from a start to the first
   request (about 770 cycles at the reset values); the region check reads
   97% at the spine beside slices 5 and 1, where only the knot stage closes
