@@ -158,13 +158,13 @@ would wait for a refill at any time and the ready ones would run short now
 and then. The transmit arbiter therefore grants nothing after a start until
 the first polls have filled every enabled unit, that is until no enabled
 unit has a batch outstanding or is still eligible, unless it has seen its
-final block (``primed`` in the scheduler). The units then start with about
-96 times ``WATERMARK`` blocks. In ``workload_refill`` they hold 376 through
-the window, the DMA engine's queue stays between 15 and 45 batches, and at
-most five units wait for a refill at a time. The first block
-request leaves about 770 cycles after the start at the reset values (96
-batches of eight beats). A stop opens the gate at once, so offers held at a
-stop still drain.
+final block (``primed`` in the scheduler). Each unit then starts filled in
+whole batches to at least ``WATERMARK`` blocks, or until no further batch
+fits. In ``workload_refill`` they hold 376 through the window, the DMA
+engine's queue stays between 15 and 45 batches, and at most five units wait
+for a refill at a time. The time from a start to the first request is given
+in doc/interface.rst, "Starting and stopping". A stop opens the gate at
+once, so offers held at a stop still drain.
 
 ``BATCH`` must be at most B - 1 and ``WATERMARK`` at least 2. A unit needs two
 entries to send its head block (the head and the index after it), so with a

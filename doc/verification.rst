@@ -645,8 +645,8 @@ Known gaps
 
 - The rate runs use dense streams. With sparse streams the units start
   with fewer held blocks, and no run measures the rate there.
-- No run bounds the time from a start to the first request, which the
-  priming makes about 770 cycles at the reset values.
+- No run bounds the time from a start to the first request
+  (doc/interface.rst, "Starting and stopping").
 - Credit and watermark checks are one-sided, because the testbench sees a freed
   block later than the engine does.
 - The latency bound is checked only with one unit running.
