@@ -196,9 +196,15 @@ hold-top:
 # (flow/common/eco_port_skew.tcl: leaf clock buffers above the latest port
 # registers to SLVT until the spread lies within TOP_PORT_SKEW_AIM ps of
 # the mean, against sign-off's 5% of the period, 44.4 ps), threshold swaps
-# that give the capture registers' setup back, and the hold stage. Its
+# that give the capture registers' setup back, and the hold stage, which
+# here first takes out delay cells of the layout's hold repair on paths
+# that still miss setup where hold meets without them (ECO_RELEASE): on
+# route-27 five such cells stood after the ingest_req_ready input buffer
+# with 48 ps of hold to spare at FF, and its 15 setup misses to the
+# scheduler (-26.7 ps at SS) had no cell left to swap. Its
 # input is kept as 6_final.pre_trim.odb; a checksum tells a second run that
-# 6_final is its own output. TOP_POST_ECO_REUSE=1 takes the extraction
+# 6_final is its own output or the knot stage's after it, and the run then
+# starts again from 6_final.pre_trim.odb. TOP_POST_ECO_REUSE=1 takes the extraction
 # already in TOP_POST_ECO, from a sign-off run of the same database.
 # Sign-off reads the build's final.def, which the stages before write only
 # at the end of routing, so the slack run is given a DEF of 6_final first.
@@ -225,6 +231,7 @@ trim-top:
 	    > $(TOP_BUILD)/post_eco_slack.log 2>&1; tail -3 $(TOP_BUILD)/post_eco_slack.log; fi
 	test -f $(TOP_POST_ECO)/parasitics/SS.spef && test -f $(TOP_POST_ECO)/parasitics/FF.spef
 	sha1sum --status -c $(TOP_RESULTS)/6_final.trim.sha1 2>/dev/null || \
+	  sha1sum --status -c $(TOP_RESULTS)/6_final.knots.sha1 2>/dev/null || \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.pre_trim.odb
 	ECO_DB=$(TOP_RESULTS)/6_final.pre_trim.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_1.odb $(TOP_TRIM_SESSION) \
 	  ECO_ROUTE_ITERATIONS=$(TOP_ELECTRICAL_ROUTE_ITERATIONS) ECO_SLEW_MARGIN=$(TOP_TRIM_SLEW_MARGIN) ECO_SLEW_SWAP_FIRST=1 \
@@ -239,10 +246,10 @@ trim-top:
 	  $(TOP_LAYOUT_RUN) flow/common/eco_vt_swap.tcl > $(TOP_BUILD)/trim_eco.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_eco.log; exit 1; }
 	grep '^ECO: [0-9]* cells swapped' $(TOP_BUILD)/trim_eco.log
 	ECO_DB=$(TOP_RESULTS)/6_trim_3.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb $(TOP_TRIM_SESSION) \
-	  ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_RELEASE=1 \
 	  ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ROUTE_ITERATIONS) \
 	  $(TOP_LAYOUT_RUN) flow/common/eco_hold.tcl > $(TOP_BUILD)/trim_hold.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_hold.log; exit 1; }
-	grep '^Hold ECO: [0-9]* cells inserted' $(TOP_BUILD)/trim_hold.log
+	grep '^Hold ECO: [0-9]* \(delay cells taken out\|cells inserted\)' $(TOP_BUILD)/trim_hold.log
 	sha1sum $(TOP_RESULTS)/6_final.odb > $(TOP_RESULTS)/6_final.trim.sha1
 
 # Knot ECO on the routed top

@@ -1,4 +1,6 @@
 # Hold ECO on the routed database: delay cells at the failing register inputs
+# With ECO_RELEASE set, delay cells that hold repair left on failing setup
+# paths are first taken out where hold still meets without them.
 
 foreach name {ECO_DB_OUT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -41,6 +43,148 @@ proc report_corners {stage} {
 set before [lmap corner $corners {worst_slack -min -corner $corner}]
 report_corners before
 
+set filler_masters [lsort -unique [lmap inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER"} continue
+  $master getName
+}]]
+
+# Editing starts once: fillers out, incremental global routing open
+set editing 0
+proc start_editing {} {
+  if {$::editing} return
+  remove_fillers
+  global_route -start_incremental
+  set ::editing 1
+}
+
+set inserted {}
+set released {}
+set new_insts {}
+set changed_nets {}
+
+# Worst hold slack at either corner of the paths through the given pins
+proc hold_through {pins} {
+  set worst 1e30
+  foreach corner $::corners {
+    foreach pin $pins {
+      foreach path_end [find_timing_paths -through $pin -path_delay min -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Release of delay cells on failing setup paths
+# Hold repair during layout timed the clock tree before its balance lines
+# and the port skew stage, so a chain that it placed can outlast its need.
+# On each setup path that misses the setup margin at either corner, the
+# cells that hold repair placed (named hold*) are taken out one at a time,
+# from the endpoint back, while the endpoint misses: the cell's loads go
+# onto its input net. The removal is kept only if the endpoint's setup
+# improves, every path through the former loads keeps the hold margin at
+# both corners, and the total hold miss grows at neither corner; else the
+# cell goes back in where it stood.
+proc release_cell {cell endpoint} {
+  set db_cell [sta::sta_to_db_inst $cell]
+  set master [get_property $cell ref_name]
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $input] != 1 || [llength $output] != 1} {
+    return 0
+  }
+  set in_net [get_nets -of_objects $input]
+  set out_net [get_nets -of_objects $output]
+  set db_out_net [sta::sta_to_db_net $out_net]
+  if {[$db_out_net getSigType] eq "CLOCK" || [llength [$db_out_net getBTerms]] > 0} {
+    return 0
+  }
+  set loads [lmap pin [get_pins -of_objects $out_net -filter "direction == input"] {
+    if {[get_full_name [$pin instance]] eq [get_full_name $cell]} continue
+    set pin
+  }]
+  if {![llength $loads]} {
+    return 0
+  }
+  if {[hold_through [list $output]] < $::hold_margin} {
+    return 0
+  }
+  set setup [get_property $endpoint slack_max]
+  set misses_before [hold_misses]
+  lassign [$db_cell getLocation] x y
+  set orient [$db_cell getOrient]
+  set group [$db_cell getGroup]
+  set name [get_full_name $cell]
+
+  foreach load $loads {
+    disconnect_pin $out_net $load
+    connect_pin $in_net $load
+  }
+  delete_instance $cell
+  delete_net $out_net
+
+  set kept [expr {[get_property $endpoint slack_max] > $setup && [hold_through $loads] >= $::hold_margin}]
+  foreach before $misses_before after [hold_misses] {
+    if {$after < $before - 1e-3} {
+      set kept 0
+    }
+  }
+  if {!$kept} {
+    set back [insert_buffer -buffer_cell $master -load_pins $loads \
+      -buffer_name hold_eco_ -net_name hold_eco_net_]
+    set db_back [sta::sta_to_db_inst $back]
+    $db_back setLocation $x $y
+    $db_back setOrient $orient
+    if {$group ne "NULL"} {
+      $group addInst $db_back
+    }
+    dict set ::new_insts $db_back 1
+    dict set ::changed_nets [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $back -filter "direction == output"]]] 1
+    puts "Hold ECO: $name kept ($master), put back as [get_full_name $back]"
+  } else {
+    puts [format "Hold ECO: %s (%s) taken out, %s setup %.2f -> %.2f ps" $name $master \
+      [get_full_name $endpoint] $setup [get_property $endpoint slack_max]]
+    lappend ::released $name
+  }
+  dict set ::changed_nets [sta::sta_to_db_net $in_net] 1
+  return $kept
+}
+
+if {[info exists ::env(ECO_RELEASE)] && $::env(ECO_RELEASE)} {
+  set setup_paths {}
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -corner $corner \
+      -group_path_count 1000 -endpoint_path_count 1] {
+      lappend setup_paths [list [$path_end pin] $corner]
+    }
+  }
+  puts "Hold ECO: [llength $setup_paths] setup endpoints under $setup_margin ps, delay cells on them tried for release"
+  foreach item $setup_paths {
+    lassign $item endpoint corner
+    set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -corner $corner \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq "" || [get_property $path_end slack] >= $setup_margin} continue
+    set cells {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set cell [$pin instance]
+      if {$cell eq "NULL" || [get_property $pin direction] ne "output"} continue
+      if {[string match hold* [get_full_name $cell]]} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    foreach name $cells {
+      if {[get_property $endpoint slack_max] >= $setup_margin} break
+      set cell [get_cells -quiet $name]
+      if {$cell eq ""} continue
+      start_editing
+      release_cell $cell $endpoint
+    }
+  }
+  puts "Hold ECO: [llength $released] delay cells taken out of setup paths"
+}
+
 # Endpoints to mend
 # A register input that misses at either corner, or comes within the margin.
 # Output ports are left to the report.
@@ -73,19 +217,9 @@ if {![llength $delay_cells]} {
   error "eco_hold.tcl: no HB delay cells in the libraries"
 }
 
-set filler_masters [lsort -unique [lmap inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER"} continue
-  $master getName
-}]]
-
-set inserted {}
-set new_insts {}
-set changed_nets {}
 set left {}
 if {[llength $endpoints]} {
-  remove_fillers
-  global_route -start_incremental
+  start_editing
 }
 
 # Insertion
@@ -181,7 +315,7 @@ foreach endpoint $endpoints {
 }
 
 # Legalization of the new cells alone
-if {[llength $endpoints]} {
+if {$editing} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_insts $inst]} {

@@ -10,11 +10,16 @@
 # port's fan-out ends at or a port's fan-in starts from), and swaps the
 # tree's leaf buffers above the latest of them to the faster threshold
 # (SLVT), a round at a time, until the spread at both corners lies within
-# ECO_PORT_SKEW_AIM ps of the mean. A threshold swap keeps the cell's
-# layout, so no wire moves. Registers earlier than the window cannot be
-# made later this way; the stage says so and leaves them. The capture
-# registers lose the setup that their earlier clock takes, which the
-# threshold swaps that follow this stage (eco_vt_swap.tcl) give back.
+# ECO_PORT_SKEW_AIM ps of the mean. Registers earlier than the window are
+# made later on the delay line that the clock balance stage put above their
+# local root (cells named *_line_N on their clock path): one buffer of each
+# such line a round goes to a slower threshold (SLVT to LVT, LVT to RVT).
+# On route-27 the whole local root clk_local_9_2, the receive path's first
+# registers, stood 50.1 ps before the mean at SS. A threshold swap keeps
+# the cell's layout, so no wire moves. The registers whose clock moves lose
+# setup on one side of them, which the threshold swaps that follow this
+# stage (eco_vt_swap.tcl) give back, and hold on the other, which the hold
+# stage mends.
 
 foreach name {ECO_DB_OUT ECO_PORT_CLOCK ECO_PORT_SKEW_AIM} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -114,6 +119,52 @@ proc faster_master {cell} {
   return $faster
 }
 
+proc slower_master {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^((?:BUF|INV)[^_]*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    return ""
+  }
+  set slower $stem[dict get {SL L L R} $vt]
+  if {[llength [get_lib_cells -quiet */$slower]] == 0} {
+    return ""
+  }
+  return $slower
+}
+
+# The delay line buffers on a register's clock path, walked back from its
+# leaf driver to the clock's source
+proc line_buffers {name} {
+  set found {}
+  set cell [leaf_driver $name]
+  set steps 0
+  while {$cell ne "" && [incr steps] < 64} {
+    if {[regexp {_line_[0-9]+$} [get_full_name $cell]]} {
+      lappend found $cell
+    }
+    set input [lindex [get_pins -quiet -of_objects $cell -filter "direction == input"] 0]
+    if {$input eq ""} break
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} break
+    set next ""
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set next [$driver instance]
+    }
+    set cell $next
+  }
+  return $found
+}
+
+# The line buffer of a line to slow next: the one nearest the leaves that a
+# slower threshold exists for
+proc line_pick {cells} {
+  foreach cell $cells {
+    if {[slower_master $cell] ne ""} {
+      return $cell
+    }
+  }
+  return ""
+}
+
 proc report_spread {stage} {
   set worst 0.0
   foreach corner $::corners {
@@ -133,12 +184,12 @@ set swapped {}
 set worst [report_spread before]
 for {set round 1} {$round <= $rounds && $worst > $aim} {incr round} {
   set picks {}
-  set early_only 1
+  set slows {}
+  set lines_seen {}
   foreach corner $corners {
     set found [arrivals $corner]
     lassign [spread $found] mean early late
     if {$late > $aim} {
-      set early_only 0
       dict for {name arrival} $found {
         if {$arrival - $mean <= $aim} continue
         set cell [leaf_driver $name]
@@ -146,13 +197,23 @@ for {set round 1} {$round <= $rounds && $worst > $aim} {incr round} {
         dict set picks [get_full_name $cell] $cell
       }
     }
+    if {$early > $aim} {
+      dict for {name arrival} $found {
+        if {$mean - $arrival <= $aim} continue
+        set line [line_buffers $name]
+        if {![llength $line]} continue
+        # One pick for each line, however many registers it clocks
+        set key [regsub {_line_[0-9]+$} [get_full_name [lindex $line 0]] {}]
+        if {[dict exists $lines_seen $key]} continue
+        dict set lines_seen $key 1
+        set cell [line_pick $line]
+        if {$cell eq ""} continue
+        dict set slows [get_full_name $cell] $cell
+      }
+    }
   }
-  if {$early_only} {
-    puts "Port skew ECO: the earliest registers bind, and this stage makes no clock later"
-    break
-  }
-  if {![dict size $picks]} {
-    puts "Port skew ECO: the latest registers' leaf buffers are all at the fastest threshold"
+  if {![dict size $picks] && ![dict size $slows]} {
+    puts "Port skew ECO: no leaf buffer above the latest registers and no line buffer above the earliest is left to swap"
     break
   }
   dict for {name cell} $picks {
@@ -162,8 +223,21 @@ for {set round 1} {$round <= $rounds && $worst > $aim} {incr round} {
     lappend swapped $name
     puts "Port skew ECO: $name $original -> $faster"
   }
+  dict for {name cell} $slows {
+    set original [get_property $cell ref_name]
+    set slower [slower_master $cell]
+    # The balance stage holds its lines against repair; the swap keeps the
+    # hold on the cell
+    set db_cell [sta::sta_to_db_inst $cell]
+    set held [$db_cell isDoNotTouch]
+    $db_cell setDoNotTouch 0
+    replace_cell $cell $slower
+    $db_cell setDoNotTouch $held
+    lappend swapped $name
+    puts "Port skew ECO: $name $original -> $slower (line above the earliest registers)"
+  }
   set worst [report_spread "round $round"]
 }
-puts [format "Port skew ECO: %d leaf buffers swapped; widest offset from the mean %.1f ps, aim %.1f ps" \
+puts [format "Port skew ECO: %d clock buffers swapped; widest offset from the mean %.1f ps, aim %.1f ps" \
   [llength $swapped] $worst $aim]
 write_db $::env(ECO_DB_OUT)
