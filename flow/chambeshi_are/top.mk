@@ -6,6 +6,7 @@ TOP_BUILD ?= build/topflow
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_OWN_RTL := $(filter-out rtl/are_slice.sv rtl/are_slice_%.sv rtl/are_unit%.sv rtl/are_%_ram.sv,$(TOP_RTL))
 TOP_SDC ?= constraints/chambeshi_are.func.sdc
+TOP_SHIFT_SDC ?= constraints/chambeshi_are.shift.sdc
 TOP_SYNTH_DIR ?= $(TOP_BUILD)/synth
 TOP_NETLIST ?= $(TOP_SYNTH_DIR)/chambeshi_are.v
 TOP_THREADS := 6
@@ -204,7 +205,11 @@ hold-top:
 # scheduler (-26.7 ps at SS) had no cell left to swap. Its
 # input is kept as 6_final.pre_trim.odb; a checksum tells a second run that
 # 6_final is its own output or the knot stage's after it, and the run then
-# starts again from 6_final.pre_trim.odb. TOP_POST_ECO_REUSE=1 takes the extraction
+# starts again from 6_final.pre_trim.odb. A last session runs the hold
+# stage in scan shift mode, where clk and hclk share the tester clock and
+# the paths between them have hold: on route-27 u_control.acknowledge into
+# the AHB side's acknowledge synchronizer missed it by 6.6 ps at FF, which
+# the functional sessions do not time. TOP_POST_ECO_REUSE=1 takes the extraction
 # already in TOP_POST_ECO, from a sign-off run of the same database.
 # Sign-off reads the build's final.def, which the stages before write only
 # at the end of routing, so the slack run is given a DEF of 6_final first.
@@ -245,11 +250,16 @@ trim-top:
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SWAP_LOGIC=1 \
 	  $(TOP_LAYOUT_RUN) flow/common/eco_vt_swap.tcl > $(TOP_BUILD)/trim_eco.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_eco.log; exit 1; }
 	grep '^ECO: [0-9]* cells swapped' $(TOP_BUILD)/trim_eco.log
-	ECO_DB=$(TOP_RESULTS)/6_trim_3.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb $(TOP_TRIM_SESSION) \
+	ECO_DB=$(TOP_RESULTS)/6_trim_3.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_4.odb $(TOP_TRIM_SESSION) \
 	  ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_RELEASE=1 \
 	  ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ROUTE_ITERATIONS) \
 	  $(TOP_LAYOUT_RUN) flow/common/eco_hold.tcl > $(TOP_BUILD)/trim_hold.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_hold.log; exit 1; }
 	grep '^Hold ECO: [0-9]* \(delay cells taken out\|cells inserted\)' $(TOP_BUILD)/trim_hold.log
+	ECO_DB=$(TOP_RESULTS)/6_trim_4.odb ECO_DB_OUT=$(TOP_RESULTS)/6_final.odb $(TOP_TRIM_SESSION) ECO_SDC=$(TOP_SHIFT_SDC) \
+	  ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_ROUTE_ITERATIONS=$(TOP_HOLD_ROUTE_ITERATIONS) \
+	  $(TOP_LAYOUT_RUN) flow/common/eco_hold.tcl > $(TOP_BUILD)/trim_hold_shift.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_hold_shift.log; exit 1; }
+	grep '^Hold ECO: [0-9]* cells inserted' $(TOP_BUILD)/trim_hold_shift.log
 	sha1sum $(TOP_RESULTS)/6_final.odb > $(TOP_RESULTS)/6_final.trim.sha1
 
 # Knot ECO on the routed top
