@@ -30,7 +30,8 @@ ECO_SETUP_MARGIN := 10
 ECO_SIZE_HOLD_MARGIN := 10
 
 # The hold stage, in a session of its own on the ECO's database and its last
-# extraction, as hold-top runs it on the base; then the knot stage, as
+# extraction, as hold-top runs it on the base, then again in scan shift
+# mode, as trim-top's last session does; then the knot stage, as
 # knots-top runs it on the base, on the shorts that routing left
 ECO_HOLD_TCL := flow/common/eco_hold.tcl
 ECO_HOLD_MARGIN := 5
@@ -60,7 +61,7 @@ eco-revision:
 	  $(ECO_RUN) eco/chambeshi_are_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	grep '^ECO' $(ECO_BUILD)/eco.log
 	if [ -f $(ECO_HOLD_TCL) ]; then \
-	  ECO_DB=$(ECO_RESULTS)/6_final.pre_hold.odb ECO_DB_OUT=$(ECO_RESULTS)/6_final.odb \
+	  ECO_DB=$(ECO_RESULTS)/6_final.pre_hold.odb ECO_DB_OUT=$(ECO_RESULTS)/6_final.hold_func.odb \
 	    ECO_SDC=$(ECO_SDC) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_ROUTE_ITERATIONS=$(ECO_HOLD_ROUTE_ITERATIONS) \
@@ -68,6 +69,14 @@ eco-revision:
 	    ECO_SLOW_LIBS=$(SLICE_SLOW_LIB) ECO_FAST_LIBS=$(SLICE_FAST_LIB) \
 	    $(ECO_RUN) $(ECO_HOLD_TCL) > $(ECO_BUILD)/hold.log 2>&1 || { tail -20 $(ECO_BUILD)/hold.log; exit 1; }; \
 	  grep '^Hold ECO: [0-9]* cells inserted' $(ECO_BUILD)/hold.log; \
+	  ECO_DB=$(ECO_RESULTS)/6_final.hold_func.odb ECO_DB_OUT=$(ECO_RESULTS)/6_final.odb \
+	    ECO_SDC=$(TOP_SHIFT_SDC) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_ROUTE_ITERATIONS=$(ECO_HOLD_ROUTE_ITERATIONS) \
+	    ECO_SPEF_SS=$(ECO_BUILD)/routed.spef ECO_SPEF_FF=$(ECO_BUILD)/routed.spef \
+	    ECO_SLOW_LIBS=$(SLICE_SLOW_LIB) ECO_FAST_LIBS=$(SLICE_FAST_LIB) \
+	    $(ECO_RUN) $(ECO_HOLD_TCL) > $(ECO_BUILD)/hold_shift.log 2>&1 || { tail -20 $(ECO_BUILD)/hold_shift.log; exit 1; }; \
+	  grep '^Hold ECO: [0-9]* cells inserted' $(ECO_BUILD)/hold_shift.log; \
 	else \
 	  echo "eco-revision: no hold stage ($(ECO_HOLD_TCL) is missing)"; \
 	  cp $(ECO_RESULTS)/6_final.pre_hold.odb $(ECO_RESULTS)/6_final.odb; \
