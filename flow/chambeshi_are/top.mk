@@ -216,6 +216,10 @@ hold-top:
 TOP_POST_ECO ?= build/signoff/$(notdir $(TOP_BUILD))_post_eco
 TOP_POST_ECO_REUSE ?= 0
 TOP_PORT_SKEW_AIM := 38
+# The same session holds the spread over all the top's registers within
+# TOP_CORE_SKEW_AIM ps at SS, against the specification's 100 ps of core
+# skew across the hierarchy, by slowing the lines above the earliest
+TOP_CORE_SKEW_AIM := 95
 # The second slew pass first tries each failing net's driver at a faster
 # threshold, which moves no wire, and mends only the pins still over the
 # limit: each net that it routes again in the spine beside slice 1 risks a
@@ -243,7 +247,7 @@ trim-top:
 	  $(TOP_LAYOUT_RUN) flow/common/eco_electrical.tcl > $(TOP_BUILD)/trim_electrical.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_electrical.log; exit 1; }
 	grep '^Electrical ECO: ' $(TOP_BUILD)/trim_electrical.log | tail -2
 	ECO_DB=$(TOP_RESULTS)/6_trim_1.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_2.odb $(TOP_TRIM_SESSION) \
-	  ECO_PORT_CLOCK=clk ECO_PORT_SKEW_AIM=$(TOP_PORT_SKEW_AIM) ECO_PORT_SKEW_SKIP="scan_* test_mode" \
+	  ECO_PORT_CLOCK=clk ECO_PORT_SKEW_AIM=$(TOP_PORT_SKEW_AIM) ECO_CORE_SKEW_AIM=$(TOP_CORE_SKEW_AIM) ECO_PORT_SKEW_SKIP="scan_* test_mode" \
 	  $(TOP_LAYOUT_RUN) flow/common/eco_port_skew.tcl > $(TOP_BUILD)/trim_port_skew.log 2>&1 || { tail -20 $(TOP_BUILD)/trim_port_skew.log; exit 1; }
 	grep '^Port skew ECO: ' $(TOP_BUILD)/trim_port_skew.log | tail -1
 	ECO_DB=$(TOP_RESULTS)/6_trim_2.odb ECO_DB_OUT=$(TOP_RESULTS)/6_trim_3.odb $(TOP_TRIM_SESSION) \

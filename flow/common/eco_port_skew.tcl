@@ -73,16 +73,20 @@ foreach port [get_ports *] {
   }
 }
 
-# Arrivals of the port registers that this clock reaches, at one corner
-proc arrivals {corner} {
+# Arrivals of the given registers that this clock reaches, at one corner
+proc arrivals_of {registers corner} {
   set found {}
-  dict for {name pin} $::registers {
+  dict for {name pin} $registers {
     set arrival [clock_arrival $pin $corner]
     if {$arrival ne ""} {
       dict set found $name $arrival
     }
   }
   return $found
+}
+
+proc arrivals {corner} {
+  arrivals_of $::registers $corner
 }
 
 proc spread {found} {
@@ -141,7 +145,14 @@ proc line_buffers {name} {
     if {[regexp {_line_[0-9]+$} [get_full_name $cell]]} {
       lappend found $cell
     }
-    set input [lindex [get_pins -quiet -of_objects $cell -filter "direction == input"] 0]
+    # A clock gate is followed back through its clock input
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set input [lindex $inputs 0]
+    foreach pin $inputs {
+      if {[regexp {/CLK$} [get_full_name $pin]]} {
+        set input $pin
+      }
+    }
     if {$input eq ""} break
     set net [get_nets -quiet -of_objects $input]
     if {$net eq ""} break
@@ -163,6 +174,21 @@ proc line_pick {cells} {
     }
   }
   return ""
+}
+
+# A line buffer to the next slower threshold. The balance stage holds its
+# lines against repair; the swap keeps the hold on the cell.
+proc slow_line_buffer {cell why} {
+  set name [get_full_name $cell]
+  set original [get_property $cell ref_name]
+  set slower [slower_master $cell]
+  set db_cell [sta::sta_to_db_inst $cell]
+  set held [$db_cell isDoNotTouch]
+  $db_cell setDoNotTouch 0
+  replace_cell $cell $slower
+  $db_cell setDoNotTouch $held
+  lappend ::swapped $name
+  puts "Port skew ECO: $name $original -> $slower ($why)"
 }
 
 proc report_spread {stage} {
@@ -224,20 +250,68 @@ for {set round 1} {$round <= $rounds && $worst > $aim} {incr round} {
     puts "Port skew ECO: $name $original -> $faster"
   }
   dict for {name cell} $slows {
-    set original [get_property $cell ref_name]
-    set slower [slower_master $cell]
-    # The balance stage holds its lines against repair; the swap keeps the
-    # hold on the cell
-    set db_cell [sta::sta_to_db_inst $cell]
-    set held [$db_cell isDoNotTouch]
-    $db_cell setDoNotTouch 0
-    replace_cell $cell $slower
-    $db_cell setDoNotTouch $held
-    lappend swapped $name
-    puts "Port skew ECO: $name $original -> $slower (line above the earliest registers)"
+    slow_line_buffer $cell "line above the earliest port registers"
   }
   set worst [report_spread "round $round"]
 }
+# Core skew
+# With ECO_CORE_SKEW_AIM set, the spread of the clock arrival over every
+# register of the clock in this database (the hardened blocks' own
+# registers are not seen here) is brought within that many ps at SS, the
+# specification's core skew across the hierarchy being 100 ps: the lines
+# above the registers earlier than the latest by more than the aim are made
+# slower, one buffer of each line a round, as for the earliest port
+# registers. On route-27 the write-back queue's entries 4 and 2, behind
+# their clock gates, stood 105.7 ps before the transmit queue's port
+# registers at SS in flat timing (chambeshi_are-flat-6).
+if {[info exists ::env(ECO_CORE_SKEW_AIM)] && $::env(ECO_CORE_SKEW_AIM) ne ""} {
+  set core_aim $::env(ECO_CORE_SKEW_AIM)
+  set core_registers {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set core_registers [get_full_name $pin] $pin
+  }
+  proc core_spread {stage corner} {
+    set found [arrivals_of $::core_registers $corner]
+    set values [dict values $found]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "Port skew ECO: core %s, %s: %d registers, earliest %.1f ps, latest %.1f ps, spread %.1f ps; setup %.2f ps, hold %.2f ps" \
+      $stage $corner [dict size $found] $low $high [expr {$high - $low}] \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    return [list $found $high [expr {$high - $low}]]
+  }
+  lassign [core_spread before fast] found high core_fast
+  lassign [core_spread before slow] found high core_worst
+  for {set round 1} {$round <= $rounds && $core_worst > $core_aim} {incr round} {
+    set slows {}
+    set lines_seen {}
+    dict for {name arrival} $found {
+      if {$high - $arrival <= $core_aim} continue
+      set line [line_buffers $name]
+      if {![llength $line]} continue
+      set key [regsub {_line_[0-9]+$} [get_full_name [lindex $line 0]] {}]
+      if {[dict exists $lines_seen $key]} continue
+      dict set lines_seen $key 1
+      set cell [line_pick $line]
+      if {$cell eq ""} continue
+      dict set slows [get_full_name $cell] $cell
+    }
+    if {![dict size $slows]} {
+      puts "Port skew ECO: no line buffer above the earliest registers is left to swap"
+      break
+    }
+    dict for {name cell} $slows {
+      slow_line_buffer $cell "line above the earliest registers"
+    }
+    lassign [core_spread "round $round" slow] found high core_worst
+  }
+  core_spread after fast
+  puts [format "Port skew ECO: core spread %.1f ps at SS, aim %.1f ps" $core_worst $core_aim]
+  set worst [report_spread "after the core skew rounds"]
+}
+
 puts [format "Port skew ECO: %d clock buffers swapped; widest offset from the mean %.1f ps, aim %.1f ps" \
   [llength $swapped] $worst $aim]
 write_db $::env(ECO_DB_OUT)
