@@ -109,3 +109,11 @@ chambeshi_are-signoff-17,whole sign-off of route-26 (SIGNOFF PASS; figures recor
 chambeshi_are_eco-5,ECO revision rebuilt on route-26 (1403 of 112050 instances touched): slack (3 endpoints) open; frozen rtl electrical lvs routing pass,-76.4,-89.1,1.0,,0,
 are_slice-signoff-10,whole sign-off of route-10 with the bench of 6ebc038 (SIGNOFF PASS; figures recorded),10.2,,4.2,,0,27929
 chambeshi_are-route-27,top at 0f0197d (priming): layouts-top whole; ECO 1276 swaps; slew ECO 23 added 20 resized; hold 292 cells; trim again on a fresh DEF: 2 slew drivers swapped, port skew widest 50.1 ps from the mean (no buffer swapped), hold 3 cells; knots 0; no sign-off,,,,,0,
+chambeshi_are-route-28,route-27 with trim pass 3 at 2a2767e (5 line buffers slower for port skew: 50.1 to 37.2 ps; 2 hold-repair cells taken out of the ingest_req_ready input; session reading),10.1,,5.0,,0,
+chambeshi_are-signoff-18,whole sign-off of route-28 stopped after slack failed: hold in shift mode at FF (u_control.acknowledge into the acknowledge synchronizer; setup and the other 18 checks run so far passed),,,-6.6,,,
+chambeshi_are_eco-6,ECO revision built on route-28 (1086 of 109941 instances touched; session reading -59.2 ps); superseded before its sign-off,,,,,,
+chambeshi_are-route-29,route-28 with the hold stage in scan shift mode at be40795 (1 delay cell),10.1,,5.0,,0,
+chambeshi_are-signoff-19,whole sign-off of route-29 (SIGNOFF PASS; figures recorded): port skew 37.1 ps; IR 1.21%; 564.2 mW,0.7,,5.0,,0,472815
+chambeshi_are-flat-6,flat timing of route-29 on chambeshi_are-signoff-19's parasitics: core skew 105.65 ps at SS over 100 (69.39 at FF); boundary skew 46.33 ps SS and 20.55 ps FF; 150 drivers unannotated,6.3,,4.2,,,
+chambeshi_are_eco-7,ECO revision built on route-29 with the shift-mode hold stage (1088 of 109942 instances touched); superseded before its sign-off,,,,,,
+chambeshi_are-route-30,route-29 with the core skew rounds at 3fb2570 (5 gate-line buffers of the write-back queue slower: 105.5 to 94.8 ps by the session) and 21 threshold swaps,10.0,,5.0,,0,
