@@ -252,10 +252,10 @@ runs on the revision's RTL cover them so far.
        slices read 1.92% and 1.77% on route-7's placement, but its straps at
        the slices' port edges blocked detailed routing (chambeshi_are-ir-1).
        The grid redrawn with M7 and M8 straps to the slices' feed nodes
-       (commit 629fc27) reads 1.12% and 1.15% on route-26, within 2%
+       (commit 629fc27) reads at most 1.21% on route-29 and route-30, within 2%
      - chambeshi_are-signoff-2 (route-3); ir of chambeshi_are-signoff-5
-       (route-7); chambeshi_are-ir-1; ir of chambeshi_are-signoff-17
-       (route-26)
+       (route-7); chambeshi_are-ir-1; ir of chambeshi_are-signoff-19 and -20
+       (route-29, route-30)
    * - T12
      - the flow times one mode at its own reading: the crossings between
        clk and hclk, which the functional SDC leaves without hold, missed
@@ -284,20 +284,20 @@ runs on the revision's RTL cover them so far.
        ``scan_in[7]`` into slice 0 at -173.8 ps
      - major
      - open as a finding: the trunk is as deep as before. Setup is met on
-       route-26 (+3.2 ps at sign-off, +3.1 ps flat) by the spine revision's
-       register stages and the threshold ECOs, not by a shallower trunk
+       route-30 (sign-off and +6.3 ps flat) by the spine revision's register
+       stages and the threshold ECOs, not by a shallower trunk
      - chambeshi_are-flat-3 (route-7 after its ECO); sign-off slack;
-       chambeshi_are-signoff-17 and chambeshi_are-flat-5 (route-26)
+       chambeshi_are-signoff-20 and chambeshi_are-flat-7 (route-30)
    * - T15
      - the top's grid draws M6 taller than 640 nm at the 5.4 um pitch of
        its M7 straps over the slices (M6.W.2, 2,587 markers), and its via
        stacks break V6 spacing and V7 enclosure by M7 (390 and 804)
      - major
      - a cut pitch of the grid's own for the M6 to M7 and M7 to M8
-       connections (flow/chambeshi_are/grid.tcl); DRC passes on route-26 on
-       the 958 windows that sign-off draws of 4,788
+       connections (flow/chambeshi_are/grid.tcl); DRC passes on route-29 and
+       route-30 on the 958 windows that sign-off draws of 4,788
      - chambeshi_are-signoff-9 (route-9 after its ECO, DRC); DRC of
-       chambeshi_are-signoff-17 (route-26)
+       chambeshi_are-signoff-19 and -20 (route-29, route-30)
    * - T16
      - the rebuilt top misses hold by up to 9.3 ps at SS and 6.5 ps at FF
        on 11 input ports straight into their first registers
@@ -315,9 +315,9 @@ runs on the revision's RTL cover them so far.
        the pads also take 37% of the spine's M6 tracks
      - major
      - stacks of at most seven cuts a column (flow/chambeshi_are/grid.tcl);
-       no M6.W.2 marker on route-26 in the windows drawn
+       no M6.W.2 marker on route-29 or route-30 in the windows drawn
      - chambeshi_are-signoff-9 markers read again by location; DRC of
-       chambeshi_are-signoff-17 (route-26)
+       chambeshi_are-signoff-19 and -20 (route-29, route-30)
    * - T18
      - the slice has 2,367 ports at 12 units, not the 2,379 given for T4,
        which is the count at 16 units

@@ -633,12 +633,12 @@ tests/cases (``make xprop-bad``, ``make scan-shift-bad``, ``make test``).
    * - flat timing and skew (``make flat-timing``)
      - both levels' final netlists and parasitics in OpenSTA, each slice's
        with ``-path``, at SS and FF in both modes
-     - on chambeshi_are-route-3: func SS setup -228.5 ps, hold -10.2 ps,
-       core skew 141.3 ps, boundary skew up to 106.8 ps; func FF hold
-       -37.5 ps, core skew 74.8 ps, boundary skew up to 51.4 ps; shift hold
-       -370.8 ps at SS, -272.3 ps at FF (chambeshi_are-signoff-1's
-       parasitics). Not run on route-5, which sign-off could not extract
-       into a readable SPEF (signoff/pending)
+     - fail on chambeshi_are-route-30 (chambeshi_are-flat-7, on
+       chambeshi_are-signoff-20's parasitics): func SS setup +6.3 ps, hold
+       +13.0 ps, core skew 95.0 ps, boundary skew up to 46.3 ps; func FF
+       hold +4.2 ps, core skew 66.9 ps, boundary skew up to 20.6 ps; shift
+       hold +13.4 ps at SS, +5.1 ps at FF; 150 drivers without parasitics
+       in each session (signoff/pending)
 
 Known gaps
 ----------

@@ -21,8 +21,8 @@ chambeshi_are,exceptions,12
 chambeshi_are,hold_slack_ns,0.005038
 chambeshi_are,max_delays_ns,0.888
 chambeshi_are,period_ns,0.8888
-chambeshi_are,power_mw,564.218
-chambeshi_are,setup_slack_ns,0.000744
+chambeshi_are,power_mw,564.217
+chambeshi_are,setup_slack_ns,0.000185
 chambeshi_are,synth_cells,46258
 chambeshi_are,timed_endpoints,108088
 chambeshi_are,wire_length_um,3.98856e+06
