@@ -119,3 +119,4 @@ chambeshi_are_eco-7,ECO revision built on route-29 with the shift-mode hold stag
 chambeshi_are-route-30,route-29 with the core skew rounds at 3fb2570 (5 gate-line buffers of the write-back queue slower: 105.5 to 94.8 ps by the session) and 21 threshold swaps,10.0,,5.0,,0,
 chambeshi_are-signoff-20,whole sign-off of route-30 (SIGNOFF PASS; figures recorded): port skew 37.8 ps; IR 1.21%; 564.2 mW,0.2,,5.0,,0,472815
 chambeshi_are-flat-7,flat timing of route-30 on chambeshi_are-signoff-20's parasitics: core skew 95.00 ps at SS (66.86 at FF) within 100; boundary skew 46.33 ps SS over 25 and 20.55 ps FF; 150 drivers unannotated,6.3,,4.2,,,
+chambeshi_are_eco-8,ECO revision built on route-30 (1085 of 109942 instances touched): slack (14 endpoints) open; frozen rtl electrical clocks lvs pass; routing drc ir not run,-65.4,-121.0,5.0,,,
