@@ -80,7 +80,7 @@ The interface and integration notes state the AHB-Lite reset behaviour, the
 batch request's hold, the STATUS bits, CONTROL writes while running or in
 reset, the start after `STATUS.idle`, the wait for the priming and the
 shortest reset. The monitored bench passes all 25 runs, and CI is green on
-a fresh clone of 6787e33 with an empty HOME; the commits after it change documents and run records only.
+a fresh clone of 6787e33 with an empty HOME; the commits after it change documents, run records and the wording of one pending row only.
 
 Open, each with its figure and run in signoff/pending where sign-off has one:
 
